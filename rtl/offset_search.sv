@@ -180,6 +180,18 @@ module offset_search (
     end
   end
 
+  // The right sums are formed for both sources and selected after the adders, so that the heavily
+  // loaded turn select lies at the end of the path and not ahead of a 17-bit carry chain.
+  logic [16:0] ramp_minus;
+  logic [16:0] ramp_plus;
+  logic [16:0] before_minus;
+  logic [16:0] before_plus;
+
+  assign ramp_minus   = 17'($signed(ramp_phasor[15:0])) - 17'($signed(ramp_phasor[31:16]));
+  assign ramp_plus    = 17'($signed(ramp_phasor[15:0])) + 17'($signed(ramp_phasor[31:16]));
+  assign before_minus = 17'($signed(bin_before[15:0])) - 17'($signed(bin_before[31:16]));
+  assign before_plus  = 17'($signed(bin_before[15:0])) + 17'($signed(bin_before[31:16]));
+
   logic [15:0] factor_common;
   logic [15:0] factor_minus;
   logic [15:0] factor_plus;
@@ -192,8 +204,8 @@ module offset_search (
     factor_minus  <= factor_minus_next;
     factor_plus   <= factor_plus_next;
     sum_common    <= 17'(left_re) + 17'(left_im);
-    sum_minus     <= 17'(right_re) - 17'(right_im);
-    sum_plus      <= 17'(right_re) + 17'(right_im);
+    sum_minus     <= turn ? ramp_minus : before_minus;
+    sum_plus      <= turn ? ramp_plus : before_plus;
   end
 
   // PRODUCTS
