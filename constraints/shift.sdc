@@ -23,6 +23,11 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
+# DESIGN RULES
+# The SRAM's Liberty limits its address and mask pins to 0.04 ns, the last point of its tables, which
+# no cell meets. The flow's copy of the view drops that limit, and those pins are held to this one.
+set_max_transition 0.75 [current_design]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -27,12 +27,14 @@ proc verdict {ok what} {
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($aspect - 3.5) <= 0.1}] [format "die aspect %.2f (3.5)" $aspect]
 set area 0.0
+# Fill is left out, so the figure also holds for the finished layout.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set used [expr {100 * $area / [$core dx] / [$core dy]}]
-verdict [expr {$used >= 40 && $used <= 68}] [format "placed utilization %.1f%% (40 to 68)" $used]
+verdict [expr {$used >= 40 && $used <= 68}] [format "utilization %.1f%% (40 to 68)" $used]
 
 # MACRO SIDES
 # The side of the unrotated macro that holds each pin group, read from the LEF.
@@ -114,7 +116,7 @@ verdict [expr {$macro_halo <= 10.0}] "halo $macro_halo um (at most 10)"
 set intruders 0
 set halo [expr {round($macro_halo * $dbu) - 1}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   foreach {name macro_box} $placed {
     if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
