@@ -9,19 +9,21 @@ checked against them.
 Clock structure
 ---------------
 
-``clk_core`` enters at the middle of the west edge. A trunk of inverters runs east along the
-centre channel on met3, at double width and spacing, to the middle of the strip, and from there
-splits into equal branches that end at the eighths of the strip. The tree builder builds only the
+``clk_core`` enters at the middle of the west edge. A trunk runs east along the centre channel on
+met3, at double width and spacing, from a buffer at the edge to the middle of the strip, and from
+there splits into equal branches, each with an inverter of its own, that end at the eighths of the
+strip. The tree builder builds only the
 nets below the trunk:
 
 - one tree for each leaf tap: the unscheduled registers of one eighth of the strip in the south
-  strip, the centre channel or the north strip, cut into parts of at most 250 registers;
+  strip, the centre channel or the north strip, cut into parts of at most 120 registers;
 - one tree for each clock gate, and a copy of the gate for each further eighth that its registers
-  reach, so that no gated tree spans the whole FFT cluster;
+  reach and for each further 120 registers, so that no gated tree spans the whole FFT cluster;
 - one tree for each scheduled domain listed below.
 
-Every gate and domain root is a buffer on the trunk line, or an inverter where the trunk branch
-carries the clock inverted. After the trees are built, each root is moved to the trunk branch
+Every gate and domain root is a buffer (``clkbuf_8``) on the trunk line, or an inverter
+(``clkinv_4``) where the trunk branch carries the clock inverted. Both have small inputs, because
+forty ``clkinv_8`` roots once loaded one branch with 0.75 pF. After the trees are built, each root is moved to the trunk branch
 that arrives latest while still leaving room for its target, and delay cells ahead of the root
 make up the rest. Each macro clock pin has a buffer of its own just outside the macro's halo, so
 that the long wire from the trunk does not end on the macro's small antenna gate area.

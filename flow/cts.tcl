@@ -73,9 +73,10 @@ set clock_net [[$block findBTerm clk_core] getNet]
 # CLOCK GATES
 # A gate whose registers spread over several leaf taps is cloned once for each further tap, with the
 # same enables, since one tree from one gate across the FFT cluster came out 1.2 ns later than a leaf
-# tap's tree.
+# tap's tree. A tap's share of more than 120 registers is cut by position into parts of a clone each.
 proc tap_of {x} { return [expr {min($::leaf_taps - 1, max(0, int(($x - $::core_x0) / $::tap_width)))}] }
 set least_clone 16
+set largest_tree 120
 foreach iterm [$clock_net getITerms] {
   set gate [$iterm getInst]
   if {![$iterm isInputSignal] || [$gate findITerm GCLK] eq "NULL"} continue
@@ -84,6 +85,20 @@ foreach iterm [$clock_net getITerms] {
   foreach load [$gated getITerms] {
     if {[$load isInputSignal]} { dict lappend by_tap [tap_of [lindex [inst_center [$load getInst]] 0]] $load }
   }
+  set chunks {}
+  dict for {tap loads} $by_tap {
+    set parts [expr {int(ceil([llength $loads] / double($largest_tree)))}]
+    if {$parts <= 1} {
+      dict set chunks $tap $loads
+      continue
+    }
+    set sorted [lmap entry [lsort -real -index 0 [lmap load $loads { list [lindex [inst_center [$load getInst]] 0] $load }]] { lindex $entry 1 }]
+    set size [expr {int(ceil([llength $sorted] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      dict set chunks ${tap}_$part [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  }
+  set by_tap $chunks
   set ranked [lsort -integer -decreasing -index 1 [lmap {tap loads} $by_tap { list $tap [llength $loads] }]]
   foreach entry [lrange $ranked 1 end] {
     lassign $entry tap count
@@ -136,12 +151,11 @@ foreach iterm [$clock_net getITerms] {
   dict lappend domains $domain $iterm
 }
 
-# A leaf tap of more than a few hundred registers is cut by position into parts of about equal size,
-# since a tree over a thousand registers of the channel was 0.25 ns deeper than one over 250.
-set largest_tap 250
+# A leaf tap of more than 120 registers is cut by position into parts of about equal size. Trees of
+# about 115 registers took 1.0 to 1.2 ns at ss, against 1.3 to 1.5 ns for 250.
 dict for {domain iterms} $domains {
-  if {![string match tap:* $domain] || [llength $iterms] <= $largest_tap} continue
-  set parts [expr {int(ceil([llength $iterms] / double($largest_tap)))}]
+  if {![string match tap:* $domain] || [llength $iterms] <= $largest_tree} continue
+  set parts [expr {int(ceil([llength $iterms] / double($largest_tree)))}]
   set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [inst_center [$iterm getInst]] 0] $iterm }]]
   set size [expr {int(ceil([llength $sorted] / double($parts)))}]
   dict unset domains $domain
@@ -153,8 +167,9 @@ dict for {domain iterms} $domains {
 # TRUNK
 # clk_core enters at the middle of the west edge and runs east along the centre channel to the middle
 # of the strip, where a binary trunk of equal branches spreads it to a branch for each quarter of the
-# strip. The trunk is inverters, each branch with its own inverter at the node it leaves: at ss a
-# buffer stage cost about 0.2 ns more, and one driver for both branches 0.4 ns more.
+# strip. The run from the west edge has a buffer at its start, and each branch its own inverter at
+# the node it leaves: at ss a buffer stage cost about 0.2 ns more than an inverter, and one driver for
+# both branches 0.4 ns more. With the buffer the last branches carry the clock true.
 # The trunk is placed here, on met3 with double width and spacing, and only the nets below it are
 # given to clock_tree_synthesis, which would otherwise buffer it again.
 set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
@@ -186,9 +201,9 @@ proc add_trunk {master name input x} {
 # nets, each with the stretch of the channel it runs along and whether it carries the clock inverted.
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set root_x [expr {$core_x0 + 5}]
-set root_net [add_trunk $trunk_master clock_root $clock_net $root_x]
+set root_net [add_trunk $trunk_master_buffer clock_root $clock_net $root_x]
 lappend trunk_nets $root_net
-set segments [list [list $root_net $root_x $middle 1]]
+set segments [list [list $root_net $root_x $middle 0]]
 set nodes(0) [list [list $middle $root_net]]
 set depth [expr {int(log($leaf_taps) / log(2))}]
 set span [expr {($core_x1 - $core_x0) / 2}]
@@ -203,7 +218,7 @@ for {set level 1} {$level < $depth} {incr level} {
       set child [add_trunk $trunk_master clock_trunk_${level}_$index $net $x]
       lappend nodes($level) [list $child_x $child]
       lappend trunk_nets $child
-      lappend segments [list $child [expr {min($x, $child_x)}] [expr {max($x, $child_x)}] [expr {$level % 2 == 0}]]
+      lappend segments [list $child [expr {min($x, $child_x)}] [expr {max($x, $child_x)}] [expr {$level % 2 == 1}]]
       incr index
     }
   }
@@ -215,10 +230,11 @@ for {set level 1} {$level < $depth} {incr level} {
 # 0.45 ns of skew. Each leaf tap, clock gate and group gets a root of its own, set on the trunk line
 # so that the trunk sees one pin and not a stub. The root is a buffer on a true branch and an
 # inverter on an inverted one. Roots first hang on the last trunk branches, and all but the leaf
-# taps move once their trees are measured.
+# taps move once their trees are measured. Forty clkinv_8 roots (0.020 pF each) loaded one last
+# branch with 0.75 pF and a 0.79 ns slew, so roots are clkbuf_8 (0.004 pF) or clkinv_4.
 set root_masters [dict create \
   0 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
-  1 [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]]
+  1 [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]]
 set reach $tap_width
 
 proc segment_gap {segment x} {
