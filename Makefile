@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  cts route finish eco handoff check-schedule hold-area
+  cts route finish eco handoff check-schedule hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -75,8 +75,15 @@ $(eval $(call stage,place,pdn,constraints/func.sdc))
 $(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
 $(eval $(call stage,route,cts,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
 
+# ECO: timing repair on the routed database, with the routed layout's extraction from a session of its own
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb flow/extract.tcl flow/eco.tcl $(COMMON) constraints/func.sdc FORCE
+	@scripts/stage_hash $@ $(filter-out FORCE,$^)
+$(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl; })
+eco: $(BUILD)/eco/$(DESIGN_NAME).odb
+
 # FINISH: fill, final database, DEF, netlists, GDS, SPEF, LEF abstract, SDC copies
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
@@ -87,16 +94,42 @@ $(BUILD)/handoff/$(DESIGN_NAME)_%.lib: $(BUILD)/final/$(DESIGN_NAME).odb
 	VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl > $(BUILD)/handoff/liberty_$*.log 2>&1 || { tail -30 $(BUILD)/handoff/liberty_$*.log; exit 1; }
 handoff: $(BUILD)/handoff/$(DESIGN_NAME)_ss.lib $(BUILD)/handoff/$(DESIGN_NAME)_ff.lib
 
-# ECO on the final database (reads build/bsd/final/bsd.spef, or ECO_SPEF_SS / ECO_SPEF_FF from sign-off)
-$(eval $(call stage,eco,final,constraints/func.sdc))
-
 # CHECKS (exit 1 on a miss)
-check-schedule: $(BUILD)/route/$(DESIGN_NAME).odb
-	$(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/route/schedule.log 2>&1; status=$$?; \
-	  sed -n '/clock arrivals/,$$p' $(BUILD)/route/schedule.log; exit $$status
+check-schedule: $(BUILD)/final/$(DESIGN_NAME).odb
+	SCHEDULE_DB=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/final/schedule.log 2>&1; status=$$?; \
+	  sed -n '/clock arrivals/,$$p' $(BUILD)/final/schedule.log; exit $$status
 hold-area: $(BUILD)/final/$(DESIGN_NAME).odb
 	$(OPENROAD) scripts/hold_area.tcl > $(BUILD)/final/hold_area.log 2>&1; status=$$?; \
 	  sed -n '/hold buffers in/,$$p' $(BUILD)/final/hold_area.log; exit $$status
+
+# Gate-level simulations of the final netlist. NETLIST=FILE runs them on another netlist, without the flow.
+.PHONY: scan-shift four-state
+NETLIST ?=
+SIM_NETLIST := $(or $(NETLIST),$(BUILD)/final/$(DESIGN_NAME).v)
+SIM_INPUT := $(or $(NETLIST),$(BUILD)/final/$(DESIGN_NAME).odb)
+scan-shift: $(SIM_INPUT)
+	python3 scripts/scan_shift.py $(SIM_NETLIST) --report $(BUILD)/place/scan_chains.rpt
+four-state: $(SIM_INPUT)
+	python3 scripts/four_state.py $(SIM_NETLIST)
+
+# SIGN-OFF
+# Every result from the committed files to GDS, the sign-off command on it, and the project's own
+# checks on the same layout. Only SIGNOFF PASS and a pass of every own check let it succeed.
+# RECORD=1 renews runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/bsd
+OWN_CHECKS := scan-shift four-state hold-area check-schedule check-layout
+check-layout: $(BUILD)/final/$(DESIGN_NAME).odb
+	CHECK_DB=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_floorplan.tcl
+signoff: handoff
+	@mkdir -p $(SIGNOFF_OUT); failed=""; \
+	signoff run signoff/bsd.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off, failed:$$failed"; exit 1; fi; \
+	echo "make signoff: signed off"
 
 # TIMING REPORTS
 # report: stage, mode; setup and hold at the slow corner by path group.

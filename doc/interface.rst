@@ -106,7 +106,7 @@ Ports
      - in, out
      - 10 each
      -
-     - scan chains; ``scan_out`` is low until scan insertion
+     - scan chains; in functional use ``scan_out`` shows the last flop of each chain and has no meaning
 
 Sample port
 -----------

@@ -162,3 +162,16 @@ proc balance_domains {roots sinks goals tolerance refresh prefix {rounds 12}} {
   }
   return $found
 }
+
+# Delay cells ahead of a root take over its trunk net's double width, and the global router then
+# spends its congestion rounds dropping those rules a net at a time. Only the trunk keeps its rule.
+proc trunk_rules_only {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [regexp {^clock_(root|trunk_\d+_\d+)_net$} [$net getName]]} continue
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+  return $cleared
+}
+

@@ -78,7 +78,10 @@ set utilization 0.45
 set aspect_ratio 3.5
 set core_margin 10.0
 set strip_height 90.0
-set macro_gap 60.0
+# The working banks' gap is wider, since both ports of all four banks are busy in every transform
+# cycle and their write data reach the outer strips through it. With 60 um the global router left
+# 2,200 overflows over those macros.
+set macro_gaps {ring 100.0 fft 200.0}
 set cluster_gap 400.0
 set macro_halo 5.0
 set macro_grid 6.9
@@ -132,7 +135,7 @@ set met5_straps_per_net 10
 set supply_pin_length 10.0
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.50
 set tie_padding 1
 
 # LIBRARIES

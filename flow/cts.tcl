@@ -453,6 +453,7 @@ foreach corner [sta::scenes] {
   }
 }
 report_domains $report "ARRIVALS AFTER REPAIR (ss late, ns)" [domain_arrivals [domain_sinks $roots]] $goals
+puts $report "\nnon-default rules taken off [trunk_rules_only] nets below the trunk"
 close $report
 
 write_db $out/$design_name.odb

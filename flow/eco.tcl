@@ -1,5 +1,5 @@
 source flow/config.tcl
-read_db $build_dir/final/$design_name.odb
+read_db $build_dir/route/$design_name.odb
 read_timing_libraries
 set_dont_use $dont_use
 set ::clock_tree_built 1
@@ -25,16 +25,13 @@ proc report_slack {title} {
 }
 
 # PARASITICS
-# Sign-off's extraction of each corner where ECO_SPEF_SS and ECO_SPEF_FF name it, else the final
-# stage's. Extracting here would drop the router's patches from the database that is edited.
-set spef_ss [expr {[info exists env(ECO_SPEF_SS)] ? $env(ECO_SPEF_SS) : "$build_dir/final/$design_name.spef"}]
-set spef_ff [expr {[info exists env(ECO_SPEF_FF)] ? $env(ECO_SPEF_FF) : "$build_dir/final/$design_name.spef"}]
-read_spef -corner ss $spef_ss
-read_spef -corner ff $spef_ff
+# The routed layout's extraction, made in a session of its own by flow/extract.tcl, since extracting
+# here would drop the router's patches from the database that is edited.
+read_spef -corner ss $out/route.spef
+read_spef -corner ff $out/route.spef
 report_slack "SLACK BEFORE (routed parasitics)"
 
 # OPEN THE LAYOUT
-remove_fillers
 global_route -start_incremental
 
 # Every cell is locked so that only new and resized cells move when legalized.
@@ -83,27 +80,20 @@ dict for {name net} $touched {
 }
 puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] new, $moved moved or resized, nets rerouted: [dict size $touched]"
 global_route -end_incremental
-detailed_route -output_drc $out/drc.rpt -verbose 1
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter 24 -verbose 1
+}
 
 # Rerouted long nets can break the antenna rule again. On a routed layout the repair moves cells that
 # still have wires, so it runs only after detailed routing, one iteration a round.
-for {set round 0} {$round < 3 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   global_connect
-  detailed_route -output_drc $out/drc.rpt -verbose 1
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter 24 -verbose 1
 }
-puts $report "detailed route: [drt::detailed_route_num_drvs] violations, antenna violations: [check_antennas -report_file $out/antenna.rpt]"
+puts $report "antenna violations: [check_antennas -report_file $out/antenna.rpt]"
 
-# Fill may abut the tie cells, whose padding would otherwise fail the placement check.
-set_placement_padding -masters $tie_cell -left 0 -right 0
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
 write_db $out/$design_name.odb
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design_name.spef
-read_spef $out/$design_name.spef
-report_slack "SLACK AFTER (flow extraction)"
 close $report

@@ -18,7 +18,7 @@ if {[info exists env(VIEW_CORNER)]} {
   exit
 }
 
-read_db $build_dir/route/$design_name.odb
+read_db $build_dir/eco/$design_name.odb
 read_timing_libraries
 set ::clock_tree_built 1
 read_flow_constraints

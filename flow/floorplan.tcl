@@ -35,9 +35,10 @@ set macro_height [um [$sram getHeight]]
 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set die_height [expr {sqrt($core_area / $aspect_ratio) + 2 * $core_margin}]
-set cluster_width [expr {2 * $macro_width + $macro_gap}]
+set cluster_width [dict map {cluster gap} $macro_gaps { expr {2 * $macro_width + $gap} }]
+set clusters_width [expr {[dict get $cluster_width ring] + [dict get $cluster_width fft]}]
 set least_height [expr {2 * $core_margin + 2 * $strip_height + 2 * $macro_height + 150.0}]
-set least_width [expr {2 * $core_margin + 2 * $cluster_width + $cluster_gap + 2 * 300.0}]
+set least_width [expr {2 * $core_margin + $clusters_width + $cluster_gap + 2 * 300.0}]
 set die_height [expr {max($die_height, $least_height, $least_width / $aspect_ratio)}]
 set core_height [snap_up [expr {$die_height - 2 * $core_margin}] $row_height]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -62,10 +63,10 @@ set channel [expr {$north_top - $macro_height - $south_top}]
 
 # CLUSTERS
 # Ring banks west of the centre and working banks east of it, with the derotator between them.
-set end_width [expr {($core_width - 2 * $cluster_width - $cluster_gap) / 2}]
+set end_width [expr {($core_width - $clusters_width - $cluster_gap) / 2}]
 set cluster_x0 [dict create \
   ring [expr {$core_x0 + $end_width}] \
-  fft [expr {$core_x0 + $end_width + $cluster_width + $cluster_gap}]]
+  fft [expr {$core_x0 + $end_width + [dict get $cluster_width ring] + $cluster_gap}]]
 
 set report [open $out/floorplan.rpt w]
 puts $report [format "die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
@@ -78,7 +79,7 @@ foreach {name cluster row column orient} $macros {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "macro $name not found" }
   set x [dict get $cluster_x0 $cluster]
-  if {$column eq "east"} { set x [expr {$x + $macro_width + $macro_gap}] }
+  if {$column eq "east"} { set x [expr {$x + $macro_width + [dict get $macro_gaps $cluster]}] }
   set x [snap $x $site_width]
   set y [dict get $row_bottom $row]
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -112,7 +113,7 @@ dict for {cluster x0} $cluster_x0 {
   set channel_y0 $south_top
   set channel_y1 [expr {$south_top + $channel}]
   soft_blockage [expr {$x0 - $mouth / 2}] $channel_y0 [expr {$x0 + $mouth / 2}] $channel_y1
-  set x1 [expr {$x0 + $cluster_width}]
+  set x1 [expr {$x0 + [dict get $cluster_width $cluster]}]
   soft_blockage [expr {$x1 - $mouth / 2}] $channel_y0 [expr {$x1 + $mouth / 2}] $channel_y1
 }
 
@@ -285,7 +286,7 @@ puts $report "sram pin drivers: $drivers"
 # west. clk_core enters at the middle of the west edge, where the clock trunk starts.
 set spans [dict create \
   whole {} \
-  ring_cluster [list [dict get $cluster_x0 ring] [expr {[dict get $cluster_x0 ring] + $cluster_width}]] \
+  ring_cluster [list [dict get $cluster_x0 ring] [expr {[dict get $cluster_x0 ring] + [dict get $cluster_width ring]}]] \
   east_end [list [expr {$core_x1 - $end_width}] $core_x1]]
 place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list 0 [expr {$die_height / 2}]] -pin_size {0.3 2.0} -force_to_die_boundary
 foreach {group edge span patterns} $pin_groups {

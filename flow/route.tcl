@@ -36,7 +36,8 @@ set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 # Overflow stops the stage: the tool then ends with GRT-0116 and leaves its congested tiles in the
 # report below.
 proc route_globally {} {
-  if {[catch {global_route -congestion_iterations 100 -congestion_report_file $::out/congestion.rpt} message]} {
+  trunk_rules_only
+  if {[catch {global_route -congestion_iterations 30 -congestion_report_file $::out/congestion.rpt} message]} {
     puts $::report "global route: overflow, congested tiles in $::out/congestion.rpt"
     close $::report
     error "global route left overflow: $message"
@@ -93,18 +94,20 @@ check_placement
 write_db $out/${design_name}_global.odb
 
 # DETAILED ROUTE
+# The rounds are bounded so that a layout that does not converge ends with its violations listed.
 detailed_route \
   -output_drc $out/drc.rpt \
   -save_guide_updates \
+  -droute_end_iter 24 \
   -verbose 1
 
 # Wires that the router lengthened can break the antenna rule again: repair and route again while
 # any net does.
 # On detailed routes the repair takes one iteration a round.
-for {set round 0} {$round < 3 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   global_connect
-  detailed_route -output_drc $out/drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $out/drc.rpt -save_guide_updates -droute_end_iter 24 -verbose 1
 }
 puts $report "detailed route: [drt::detailed_route_num_drvs] violations, $round antenna rounds after it"
 puts $report "antenna violations: [check_antennas -report_file $out/antenna.rpt]"

@@ -102,7 +102,8 @@ dict for {cluster rows} $macro_at {
     set west [dict get $columns west]
     set east [dict get $columns east]
     set gap [um [expr {[$east xMin] - [$west xMax]}]]
-    verdict [expr {abs($gap - $macro_gap) < 0.5}] [format "%s %s row gap %.2f um (%.0f)" $cluster $row $gap $macro_gap]
+    set planned [dict get $macro_gaps $cluster]
+    verdict [expr {abs($gap - $planned) < 0.5}] [format "%s %s row gap %.2f um (%.0f)" $cluster $row $gap $planned]
     set covered 0
     foreach box $soft {
       if {[$box xMin] <= [$west xMax] && [$box xMax] >= [$east xMin] && [$box yMin] <= [$west yMin] && [$box yMax] >= [$west yMax]} { set covered 1 }
