@@ -173,7 +173,7 @@ Each bootstrap gives one record of six words:
      - 15:0, 31:16
      - ``sync_cycles`` and the largest ``signal_cycles``, saturating at 65,535
 
-``res_last`` is high with word 5 only.
+``res_last`` is high with word 5 only, and low whenever ``res_valid`` is low.
 
 The output FIFO holds eight words. A record that finds fewer than six free
 entries when it is made is dropped whole and counted.

@@ -126,7 +126,8 @@ module result_port (
     end
   end
 
+  // The entries have no reset, so res_last is qualified by res_valid to be defined from reset on.
   assign res_data = entry[0][31:0];
-  assign res_last = entry[0][32];
+  assign res_last = res_valid & entry[0][32];
 
 endmodule
