@@ -161,7 +161,7 @@ ci:
 	@passed=0; failed=0; \
 	step() { name=$$1; shift; echo "== $$name: $$*"; \
 	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$name FAILED"; fi; }; \
-	step bench signoff run signoff/bsd.toml --only lock,design,bench,mutants --out build/signoff/ci-bench; \
+	step bench signoff run signoff/bsd.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/bsd.toml --early $(BUILD)/place/$(DESIGN_NAME).odb --out build/signoff/ci-early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan; \

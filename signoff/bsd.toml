@@ -102,3 +102,15 @@ scheme = "qualified"
 from = ["u_detect.snapshot_state", "u_detect.snapshot_loaded", "u_detect.snapshot_records", "u_detect.snapshot_dropped", "u_detect.snapshot_timing", "u_detect.snapshot_cycles"]
 to = ["u_slice.status_state", "u_slice.status_loaded", "u_slice.status_records", "u_slice.status_dropped", "u_slice.status_timing", "u_slice.status_cycles"]
 reason = "the status snapshot is held from the acknowledge toggle until the next request, and the register slice copies it only when the synchronized acknowledge changes"
+
+# OUTLINE
+# Fixed at RTL freeze (commit 3769c1c) from the synthesized area at 45% utilization.
+[[goal]]
+figure = "die_width_um"
+min = 4744.6
+max = 4744.7
+
+[[goal]]
+figure = "die_height_um"
+min = 1355.5
+max = 1355.6
