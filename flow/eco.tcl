@@ -32,7 +32,7 @@ read_spef -corner ff $out/route.spef
 report_slack "SLACK BEFORE (routed parasitics)"
 
 # OPEN THE LAYOUT
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Every cell is locked so that only new and resized cells move when legalized.
 set before {}
@@ -79,7 +79,7 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] new, $moved moved or resized, nets rerouted: [dict size $touched]"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $out/drc.rpt -droute_end_iter 24 -verbose 1
 }

@@ -80,7 +80,7 @@ report_domains $report "CLOCK ARRIVALS AFTER BALANCING (ss late, ns)" $found $go
 # TIMING REPAIR
 # Hold is repaired again on routed lengths, since the clock stage's margin was spent on some short
 # paths at ff once the wires were routed.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
