@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  cts route finish eco handoff check-schedule hold-area check-layout signoff
+  cts groute route finish eco handoff check-schedule hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -73,7 +73,8 @@ $(eval $(call stage,place,pdn,constraints/func.sdc))
 
 # CLOCK TREE, ROUTING
 $(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
-$(eval $(call stage,route,cts,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
+$(eval $(call stage,groute,cts,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
+$(eval $(call stage,route,groute,))
 
 # ECO: timing repair on the routed database, with the routed layout's extraction from a session of its own
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb flow/extract.tcl flow/eco.tcl $(COMMON) constraints/func.sdc FORCE

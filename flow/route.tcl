@@ -1,122 +1,33 @@
 source flow/config.tcl
-source flow/clock_domains.tcl
-read_db $build_dir/cts/$design_name.odb
-read_timing_libraries
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_flow_constraints
-set_layer_parasitics
+read_db $build_dir/groute/$design_name.odb
 set_thread_count $threads
 set out [stage_dir route]
 set report [open $out/route.rpt w]
 
-proc report_slack {title} {
-  puts $::report "\n$title"
-  foreach corner [sta::scenes] {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      puts $::report [format "%-3s %-5s worst %8.3f ns  total %10.3f ns" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-  }
-  flush $::report
-}
-
-# GLOBAL ROUTE
-# The adjustments are set here and not before placement, because the placer reads them too and
-# packs the rest of the die harder. At 0.45 and 0.35 on met1 and met2 a probe of three rip-up rounds
-# left 4,079 overflows on run c9's tree, and 1,953 at these.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-
-# About a hundred nets into the outer SRAM pins still cross the macros in the global route, where no
-# tile has room. The stage goes on to detailed routing, which must take them round, and reports the
-# overflow that is left from the congestion report.
-proc overflow_left {} {
-  set total 0
-  if {![file exists $::out/congestion.rpt]} { return 0 }
-  set handle [open $::out/congestion.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {overflow:(\d+)} $line -> count]} { incr total $count }
-  }
-  close $handle
-  return $total
-}
-
-proc route_globally {} {
-  trunk_rules_only
-  file delete $::out/congestion.rpt
-  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::out/congestion.rpt
-  puts $::report "global route: overflow [overflow_left]"
-  estimate_parasitics -global_routing
-}
-route_globally
-report_slack "SLACK AT GLOBAL ROUTE (global-route parasitics)"
-
-# CLOCK BALANCE
-# Routed wires to the macro clock pins and across the trunk differ from the placement estimate by up
-# to 0.3 ns, so the clock domains are balanced again on global-route parasitics, routing afresh after
-# each round.
-# insert_buffer legalizes each new cell, which needs the placer's grid built first.
-detailed_placement
-set roots [domain_roots]
-set sinks [domain_sinks $roots]
-set found [domain_arrivals $sinks]
-set goals [domain_goals $found [read_schedule doc/skew_schedule.rst]]
-report_domains $report "CLOCK ARRIVALS AT GLOBAL ROUTE (ss late, ns)" $found $goals
-set reroute {
-  set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-  detailed_placement
-  route_globally
-}
-set found [balance_domains $roots $sinks $goals 0.05 $reroute clock_trim 3]
-report_domains $report "CLOCK ARRIVALS AFTER BALANCING (ss late, ns)" $found $goals
-
-# TIMING REPAIR
-# Hold is repaired again on routed lengths, since the clock stage's margin was spent on some short
-# paths at ff once the wires were routed.
-global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-detailed_placement
-file delete $out/congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-estimate_parasitics -global_routing
-puts $report "global route after repair: overflow [overflow_left]"
-report_slack "SLACK AFTER BALANCING AND REPAIR (global-route parasitics)"
-
-# ANTENNAS
-# The SRAM copy of the LEF gives each input pin an antenna gate area, so nets into the macros are
-# repaired too. One diode a pin was not enough there, hence the margin and the iterations.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-global_connect
-check_placement
-write_db $out/${design_name}_global.odb
-
 # DETAILED ROUTE
 # The rounds are bounded so that a layout that does not converge ends with its violations listed.
+# On run r2 each round took about ten minutes at 60,000 violations, so four rounds are allowed.
 detailed_route \
   -output_drc $out/drc.rpt \
   -save_guide_updates \
-  -droute_end_iter 24 \
+  -droute_end_iter 4 \
   -verbose 1
 
 # Wires that the router lengthened can break the antenna rule again: repair and route again while
 # any net does.
 # On detailed routes the repair takes one iteration a round.
-for {set round 0} {$round < 2 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+# A layout that the router left with many violations is not repaired, since each round reroutes it.
+set violations [drt::detailed_route_num_drvs]
+for {set round 0} {$round < 2 && $violations < 1000 && [check_antennas -report_file $out/antenna.rpt] > 0} {incr round} {
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+    puts $report "antenna repair after detailed route stopped: $message"
+    break
+  }
   global_connect
-  detailed_route -output_drc $out/drc.rpt -save_guide_updates -droute_end_iter 24 -verbose 1
+  detailed_route -output_drc $out/drc.rpt -save_guide_updates -droute_end_iter 4 -verbose 1
+  set violations [drt::detailed_route_num_drvs]
 }
-puts $report "detailed route: [drt::detailed_route_num_drvs] violations, $round antenna rounds after it"
+puts $report "detailed route: $violations violations, $round antenna rounds after it"
 puts $report "antenna violations: [check_antennas -report_file $out/antenna.rpt]"
 write_db $out/$design_name.odb
 close $report
