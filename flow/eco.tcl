@@ -31,6 +31,18 @@ read_spef -corner ss $out/route.spef
 read_spef -corner ff $out/route.spef
 report_slack "SLACK BEFORE (routed parasitics)"
 
+# A route that the router left with many violations is passed on unchanged, since an ECO's reroute
+# would start over on all of them.
+set handle [open $build_dir/route/route.rpt]
+if {![regexp {detailed route: (\d+) violations} [read $handle] -> violations]} { error "route.rpt gives no violation count" }
+close $handle
+if {$violations >= 1000} {
+  puts $report "\nECO skipped: $violations routing violations left"
+  close $report
+  write_db $out/$design_name.odb
+  exit
+}
+
 # OPEN THE LAYOUT
 global_route -start_incremental -allow_congestion
 
