@@ -113,3 +113,22 @@ placement estimate.
 Every sink is over the 3.5 ns insertion limit. The trunk takes about 2.3 ns to its last branch and
 a leaf tree of 250 registers about 1.7 ns at ss. The placed slack of the correlator sums (9.6 ns
 into the group, 4.6 ns out of it) allows ``acc_loop`` to be taken well earlier than the flops.
+
+Routed arrivals
+---------------
+
+``make check-schedule`` on the first routed layout (run r2, extracted, ss with 5% OCV) gives:
+
+.. table:: Routed clock arrivals, run r2
+
+   ============ ======= ======== ======== ========= ========= ===========================
+   Sinks        Count   Min (ns) Max (ns) Target    Off by    Result
+   ============ ======= ======== ======== ========= ========= ===========================
+   flops        6,855   4.056    4.531    \-        \-        skew 0.475, insertion over
+   ram_clock    368     3.398    3.865    3.511     0.354     off by more than 0.15
+   acc_loop     234     3.847    3.942    3.811     0.131     insertion over
+   peak_loop    33      4.277    4.303    4.311     0.034     insertion over
+   ============ ======= ======== ======== ========= ========= ===========================
+
+Capture registers lie up to 0.293 ns from their macro's clock pin. The flop skew is within its
+limit, and every ``clk_core`` sink but some ``ram_clock`` ones is over the 3.5 ns insertion limit.

@@ -2,7 +2,7 @@ Runs
 ====
 
 One line a run. Slack is at ss_100C_1v60 with 5% derates, the locked uncertainty and wires estimated
-from placement; hold is with ideal clocks before the tree. Area is standard-cell area after
+from placement, unless the stage is later; hold is with ideal clocks before the tree. Area is standard-cell area after
 placement, without the macros. The c runs are clock trees on the placement of the p run they follow;
 c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of cell area at ff).
 
@@ -89,3 +89,63 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not routed
      - not routed
      - 554,544
+   * - c4
+     - 84b6578
+     - clock tree
+     - 56,330
+     - -0.647 / not run
+     - -1.8
+     - +0.181 (ss), +0.050 (ff)
+     - not routed
+     - not routed
+     - not measured
+   * - c5 to c8
+     - 84b6578
+     - clock tree trials (``runs/c4_clock_trunk.rst``)
+     - 56,330
+     - -0.655 to -0.603 / not run
+     - -1.8 to -1.7
+     - +0.181 to +0.189 (ss), +0.049 to +0.051 (ff)
+     - not routed
+     - not routed
+     - not measured
+   * - r1
+     - 84b6578
+     - global route, stopped (``runs/r1_global_route.rst``)
+     - 56,330
+     - not measured
+     - not measured
+     - not measured
+     - 7,494 (probe, three rounds)
+     - not routed
+     - not measured
+   * - p6
+     - 348c93d
+     - global placement
+     - 56,765
+     - -0.260 / +11.027
+     - -5.0
+     - +0.095
+     - 3,680 (probe, three rounds)
+     - not routed
+     - 594,302
+   * - c9
+     - 348c93d
+     - clock tree
+     - 56,765
+     - -0.026 / not run
+     - -0.03
+     - +0.317 (ss), +0.053 (ff)
+     - not routed
+     - not routed
+     - not measured
+   * - r2
+     - 348c93d
+     - routed, GDS (``runs/r2_first_layout.rst``)
+     - 56,765
+     - -0.145 / not measured (flow extraction); -0.169 at sign-off
+     - -0.17
+     - +0.239 (ss), -0.045 (ff)
+     - 91 at global route
+     - 7,282 after four rounds
+     - not measured
