@@ -10,7 +10,9 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`.
 
 The block is not signed off. The first full pass from RTL to GDS (run r2) and
-its sign-off run (s1) are below, with every miss in `signoff/pending`.
+its sign-off run s1 (`runs/s1_signoff.rst`) ended `SIGNOFF FAIL`, with 20
+checks passing and `rtl`, `routing`, `antenna`, `drc`, `lvs`, `slack`,
+`clocks` and `electrical` failing; every miss stands in `signoff/pending`.
 
 ![bsd, routed layout of run r2](doc/layout.png)
 
@@ -30,10 +32,11 @@ the next layout is built from the frozen RTL.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-Layout figures are from run r2 (flow of 679f40d with the routing and ECO stages
-of dedf709, RTL of 348c93d) and its sign-off run s1; bench and coverage figures
-from `signoff run --only design,bench,coverage` on 3769c1c. Timing rests on the
-SRAM's typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
+Layout figures are from run r2 (flow of 679f40d with the routing and ECO
+stages as committed up to 67f78bc, RTL of 348c93d) and its sign-off run s1;
+bench and coverage figures from `signoff run --only design,bench,coverage` on
+3769c1c. Timing rests on the SRAM's typical-only Liberty view, derated by 10%,
+so SRAM paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,7 +54,8 @@ SRAM's typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 | each group within its target, capture registers within 0.15 ns of their macro | 0.15 ns | ram_clock up to 0.354 ns off, acc_loop 0.131, peak_loop 0.034; captures up to 0.293 ns | r2 |
 | routing | no violation | 7,282 router violations after four rounds, 1,544 shorts | r2, s1 |
 | antennas | none | 416 nets | s1 |
-| static IR drop per rail | 2% | 1.88% (VDD), 1.81% (VSS), fed at the met5 strap ends | s1 |
+| static IR drop per rail | 2% | 1.88% (VDD), 1.81% (VSS), fed at the met5 strap ends (estimate, SRAM power from the limits) | s1 |
+| power on the workload | plan: about 73 mW | 143.5 mW (estimate) | s1 |
 | clock-pin slew at tt | 150 ps | 444 ps worst, 251 of 7,983 pins over | s1 |
 | hold buffers at ff | under 8% of cell area | 70 cells, 0.11% | r2 (`make hold-area`) |
 
@@ -75,11 +79,15 @@ Closed:
   its inputs changes, and `make signoff`, which rebuilds everything, runs
   `signoff run signoff/bsd.toml` and the project's own checks on the same
   layout, and fails unless all of them pass.
-- The own checks, each seen to fail on a bad input: scan shift through all ten
-  chains on the netlist (`scripts/scan_shift.py`), a four-state reset
-  simulation in Icarus (`scripts/four_state.py`), hold-buffer area
-  (`scripts/hold_area.tcl`), the skew schedule (`scripts/check_schedule.tcl`)
-  and the floorplan and utilization check (`scripts/check_floorplan.tcl`).
+- The own checks: scan shift through all ten chains on the netlist
+  (`scripts/scan_shift.py`) and a four-state reset simulation in Icarus
+  (`scripts/four_state.py`), both seen to fail on bad inputs (a broken chain,
+  a wrong length, a cut netlist, an unreset counter), hold-buffer area
+  (`scripts/hold_area.tcl`), the skew schedule (`scripts/check_schedule.tcl`,
+  which fails on r2) and the floorplan and utilization check
+  (`scripts/check_floorplan.tcl`). On r2 scan shift, hold area (0.11%) and the
+  floorplan check pass.
+- Sign-off run s1 is recorded in `runs/signoff.csv`.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 Open (each miss also stands in `signoff/pending` with its figure):
@@ -119,6 +127,8 @@ Open (each miss also stands in `signoff/pending` with its figure):
   (see the picture); the units planned for the ends are not fenced there.
 - CI takes about 28 minutes against the aim of 20, 19 of them in placement,
   where repair to the 0.75 ns slew limit inserts about 4,000 buffers.
+- Power on the workload is 143.5 mW, about twice the plan's 73 mW; not yet
+  looked into.
 - Sign-off run s1 ran in a checkout without the lead's lock beside it, so its
   `lock` check had nothing to compare; CI runs `lock` on every landing.
 
