@@ -63,5 +63,5 @@ to the picosecond and was stopped.
 
 The limit needs the trunk under about 1.5 ns to its last branches. Three cell stages over the
 4.1 mm from the west edge to the far branches cost 2.2 to 2.6 ns at ss with the strongest clock
-cells of the library, so we see no way to meet it while the clock enters at the west edge. The miss
-stands in ``signoff/pending`` with the routed figure.
+cells of the library, and none of the four trials came near that. The miss stands in
+``signoff/pending`` with the routed figure.

@@ -10,7 +10,7 @@ built, most of it in the kit's DRC (1,734 s). Its verdict line::
 
 The run used the pending list of that checkout, which did not yet name these checks, hence FAIL and
 not OPEN. Each failed check now stands in ``signoff/pending``. ``lock`` was not applicable because
-the checkout it ran in had no lock beside it; CI runs ``lock`` on every landing.
+the second checkout it ran in found nothing to compare; CI runs ``lock`` on every landing.
 
 .. list-table::
    :header-rows: 1

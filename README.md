@@ -105,10 +105,10 @@ Open (each miss also stands in `signoff/pending` with its figure):
 - `electrical`: 3,867 pins over the 0.75 ns slew limit at ss after routing,
   and SRAM read-data pins (`dout1`) loaded with up to 51 fF against 27.56 fF.
 - `clocks`: clock-pin slew reaches 444 ps at tt against 150 ps on 251 pins.
-- Insertion delay is 3.40 to 4.53 ns against 3.5 ns (routed, extracted). Four trial trees
-  (`runs/c4_clock_trunk.rst`) brought the placed figure from 4.71 to 4.63 ns;
-  the trunk alone needs 2.2 to 2.6 ns at ss to its last branches from the west
-  edge, so the limit is not met with this clock entry.
+- Insertion delay is 3.40 to 4.53 ns against 3.5 ns (routed, extracted).
+  Four trial trees (`runs/c4_clock_trunk.rst`) brought the placed figure only
+  from 4.71 to 4.63 ns, since the trunk alone needs 2.2 to 2.6 ns at ss from
+  the west edge to its last branches.
 - `ram_clock` sinks lie up to 0.354 ns from their target, and capture
   registers up to 0.293 ns from their macro's clock pin, against 0.15 ns.
 - `rtl`: 614 of 7,905 registers' next states are not matched to the RTL,
@@ -129,8 +129,8 @@ Open (each miss also stands in `signoff/pending` with its figure):
   where repair to the 0.75 ns slew limit inserts about 4,000 buffers.
 - Power on the workload is 143.5 mW, about twice the plan's 73 mW; not yet
   looked into.
-- Sign-off run s1 ran in a checkout without the lead's lock beside it, so its
-  `lock` check had nothing to compare; CI runs `lock` on every landing.
+- Sign-off run s1 ran in a second checkout, where its `lock` check found
+  nothing to compare; CI runs `lock` on every landing.
 
 
 ## Building and testing
