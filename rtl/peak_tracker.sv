@@ -28,7 +28,10 @@ module peak_tracker (
   logic [2:0]  stage_valid;
   logic [2:0]  stage_first;
   logic [2:0]  stage_last;
-  logic [8:0]  stage_cycle [3];
+  logic [8:0]  stage_cycle [2];
+  logic [9:0]  cycle_number;
+  logic        replay;
+  logic [15:0] opening [4];
 
   assign lane_data[0] = peak_data0;
   assign lane_data[1] = peak_data1;
@@ -48,25 +51,24 @@ module peak_tracker (
     stage_last     <= {stage_last[1:0], peak_cycle == 9'd511};
     stage_cycle[0] <= peak_cycle;
     stage_cycle[1] <= stage_cycle[0];
-    stage_cycle[2] <= stage_cycle[1];
+    cycle_number   <= replay ? 10'd512 : {1'b0, stage_cycle[1]};
     for (int i = 0; i < 4; i++) begin
       absolute_re[i] <= lane_data[i][15] ? 16'd0 - lane_data[i][15:0] : lane_data[i][15:0];
       absolute_im[i] <= lane_data[i][31] ? 16'd0 - lane_data[i][31:16] : lane_data[i][31:16];
       larger[i]      <= (absolute_re[i] > absolute_im[i]) ? absolute_re[i] : absolute_im[i];
       smaller[i]     <= (absolute_re[i] > absolute_im[i]) ? absolute_im[i] : absolute_re[i];
-      magnitude[i]   <= larger[i] + {1'b0, smaller[i][15:1]};
+      magnitude[i]   <= replay ? opening[i ^ 2] : larger[i] + {1'b0, smaller[i][15:1]};
     end
   end
 
   // NEIGHBOUR RULE
   // Cycle c decides samples 2c-1 and 2c in the lower half and 2c+1023 and 2c+1024 in the upper half. The first
   // cycle's magnitudes are kept, and one extra cycle after c = 511 replays them as c = 512 to close the wrap.
-  logic [15:0] previous [4];
-  logic [15:0] opening [4];
+  // The replay is loaded into the magnitude registers themselves, so that no select lies between them and
+  // the comparisons.
   logic        wrap_cycle;
   logic        neighbour_valid;
-  logic [15:0] current [4];
-  logic [9:0]  cycle_number;
+  logic [15:0] previous [4];
   logic [10:0] odd_position_low;
   logic [10:0] even_position_low;
   logic [10:0] odd_position_high;
@@ -74,24 +76,13 @@ module peak_tracker (
   logic [26:0] candidate_low;
   logic [26:0] candidate_high;
 
+  assign replay = stage_valid[2] & stage_last[2];
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       wrap_cycle <= 1'b0;
     end else begin
-      wrap_cycle <= stage_valid[2] & stage_last[2];
-    end
-  end
-
-  always_comb begin
-    if (wrap_cycle) begin
-      current[0]   = opening[2];
-      current[1]   = opening[3];
-      current[2]   = opening[0];
-      current[3]   = opening[1];
-      cycle_number = 10'd512;
-    end else begin
-      current      = magnitude;
-      cycle_number = {1'b0, stage_cycle[2]};
+      wrap_cycle <= replay;
     end
   end
 
@@ -105,15 +96,15 @@ module peak_tracker (
     candidate_low  = '0;
     candidate_high = '0;
     if (neighbour_valid) begin
-      if (previous[1] > previous[0] && previous[1] >= current[0]) begin
+      if (previous[1] > previous[0] && previous[1] >= magnitude[0]) begin
         candidate_low = {previous[1], ~odd_position_low};
-      end else if (current[0] > previous[1] && current[0] >= current[1]) begin
-        candidate_low = {current[0], ~even_position_low};
+      end else if (magnitude[0] > previous[1] && magnitude[0] >= magnitude[1]) begin
+        candidate_low = {magnitude[0], ~even_position_low};
       end
-      if (previous[3] > previous[2] && previous[3] >= current[2]) begin
+      if (previous[3] > previous[2] && previous[3] >= magnitude[2]) begin
         candidate_high = {previous[3], ~odd_position_high};
-      end else if (current[2] > previous[3] && current[2] >= current[3]) begin
-        candidate_high = {current[2], ~even_position_high};
+      end else if (magnitude[2] > previous[3] && magnitude[2] >= magnitude[3]) begin
+        candidate_high = {magnitude[2], ~even_position_high};
       end
     end
   end
