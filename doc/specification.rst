@@ -277,16 +277,24 @@ main peak, and a sync symbol with a single peak keeps no spacing, so every
 signaling symbol then applies the rule afresh.
 
 A symbol is valid when it has at least one peak and its main peak's magnitude
-times 16 is at least ``PEAK_RATIO`` times the mean. The sync timing is
-``w0 + p0`` (the first sample of the sync symbol's A), and signaling value
-``i`` is ``(p_i - p_{i-1}) mod 2048``, where ``p_i`` is the main peak position
-of symbol ``i``.
+times 16 is at least ``PEAK_RATIO`` times the mean. The sync timing is the
+first sample of the sync symbol's A, and signaling value ``i`` is
+``(p_i - p_{i-1}) mod 2048``, where ``p_i`` is the main peak position of
+symbol ``i``.
 
-The timing is ``w0 + p0`` with no wrap. A candidate taken in the last samples
-of C, which can happen right at the end of a holdoff, puts the window's start
-after the first sample of A. Then ``p0`` is near 2047 and the timing reads 2,048
-samples late. A signaling symbol's decision waits until its metric check window
-has closed at sample ``e_i + 256``, so a paused stream holds it.
+The sync window starts within 1,024 samples of the first sample of A, so ``p0``
+is read as a signed 11-bit offset from ``w0``. The timing is ``w0 + p0`` when
+``p0 < 1024`` and ``w0 + p0 - 2048`` when ``p0 >= 1024``. The bound holds
+because the lag-2048 metric can only cross while its 520-sample sum overlaps
+the last 520 samples of A, which C repeats. So ``n_c`` lies within samples
+2,048 to 3,086 of the sync symbol and ``w0`` within 524 samples of A. An echo
+taken as the main path adds its delay, which leaves room for echoes up to 500
+samples. A candidate taken late in the crossing, as at the end of a holdoff,
+can start the window after the first sample of A, and ``p0`` is then above
+1,524. The record keeps the raw ``p0``.
+
+A signaling symbol's decision waits until its metric check window has closed at
+sample ``e_i + 256``, so a paused stream holds it.
 
 Failure and holdoff
 ~~~~~~~~~~~~~~~~~~~

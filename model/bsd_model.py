@@ -450,7 +450,9 @@ def detect_segment(x_re, x_im, config, trace=None):
             continue
 
         signaling = [(positions[i] - positions[i - 1]) % SIZE for i in range(1, 4)]
-        result = {"timing": (w0 + positions[0]) & 0xFFFFFFFF, "theta": theta, "offset": offset,
+        # The window starts within 1024 samples of A, so p0 is a signed offset from w0.
+        timing = w0 + signed(positions[0], 11)
+        result = {"timing": timing & 0xFFFFFFFF, "theta": theta, "offset": offset,
                   "signaling": signaling, "p0": positions[0], "n_c": n_c, "w0": w0}
         attempt["outcome"] = "record"
         results.append(result)

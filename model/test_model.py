@@ -202,6 +202,26 @@ def test_holdoff_sequence():
                 [(a["n_c"], a["outcome"]) for a in tried[:2]]
 
 
+def test_late_candidate_timing():
+    case, records, results, trace = built("late_candidate")
+    tried = attempts(trace)
+    holdoff = case["registers"][5]
+    assert [attempt["outcome"] for attempt in tried] == ["sync invalid", "record"]
+    resume = tried[0]["w0"] + 3576 + 3072 * holdoff
+    assert tried[1]["n_c"] == resume
+    assert trace["segments"][0]["correlator"]["sync_cross"][resume - 300:resume + 1].all()
+
+    # the window starts after the first sample of A, so p0 is a negative offset
+    result = results[0]
+    truth = case["truth"][-1]["timing"]
+    assert result["p0"] >= 1024
+    assert result["w0"] > truth
+    assert result["timing"] == truth
+    assert result["w0"] + result["p0"] == truth + 2048
+    assert records[0][1] == truth
+    assert records[0][4] >> 16 == result["p0"]
+
+
 @pytest.mark.parametrize("name", sorted(stimulus.OFFSET_TARGETS))
 def test_offset_search_edge(name):
     case, records, _, _ = built(name)

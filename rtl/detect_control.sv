@@ -589,12 +589,13 @@ module detect_control (
   logic [15:0] sync_cycles;
   logic [31:0] sync_timing;
 
-  // The main peak is chosen at least nine cycles before the decision, so its timing is added ahead.
+  // The main peak is chosen at least nine cycles before the decision, so its timing is added ahead. The
+  // window starts within 1024 samples of A's first sample, so the position counts as a signed offset.
   always_ff @(posedge clock) begin
     if (phase == IDLE && candidate) begin
       sync_window <= seen_index - 32'd2043;
     end
-    sync_timing <= sync_window + {21'd0, main_position};
+    sync_timing <= sync_window + {{21{main_position[10]}}, main_position};
     if (phase == ACT && symbol_valid) begin
       if (symbol == 2'd0) begin
         memory_valid       <= two_peaks;

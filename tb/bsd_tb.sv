@@ -169,8 +169,9 @@ module bsd_tb;
     $display("case %s: %0d samples, %0d records, restart %0d", name, case_samples, case_records, case_restart);
   endtask
 
+  // p0 is signed, since a late candidate starts its window after the first sample of A.
   function automatic int window_start(input int record);
-    return int'(case_words[6 * record + 1]) - int'(case_words[6 * record + 4][26:16]);
+    return int'(case_words[6 * record + 1]) - int'($signed(case_words[6 * record + 4][26:16]));
   endfunction
 
   // CLOCKS
@@ -736,6 +737,8 @@ module bsd_tb;
 
   // STATUS along each expected record of the case: sync work, signaling, search again.
   task automatic follow_records(input int base);
+    int first;
+    first = expect_count - case_records;
     for (int r = 0; r < case_records; r++) begin
       int start;
       start = base + window_start(r);
@@ -745,9 +748,9 @@ module bsd_tb;
       check_state(SIGNALING, $sformatf("signaling of record %0d", r));
 
       // the record leaves before sample d_3 arrives, and the control waits until then
-      while (expect_head <= r && stream_next < start + SEARCH_RESUMES && stream_next < stream_stop)
+      while (expect_head <= first + r && stream_next < start + SEARCH_RESUMES && stream_next < stream_stop)
         @(posedge clk_dfe);
-      if (expect_head > r && stream_next + 10 < start + SEARCH_RESUMES) begin
+      if (expect_head > first + r && stream_next + 10 < start + SEARCH_RESUMES) begin
         #1000.0;
         check_state(WAITING, $sformatf("between record %0d and the search", r));
       end else if (ready_mode == READY_ALWAYS)
@@ -1084,6 +1087,31 @@ module bsd_tb;
     check_counters("holdoff");
   endtask
 
+  // A sync symbol of another root fails its peak ratio, and the next candidate comes at the end of the holdoff,
+  // so late that the sync window starts 40 samples after the first sample of A. After another case, a core reset
+  // restarts the sample count.
+  task automatic late_candidate_run(input bit after_case);
+    load_case("late_candidate");
+    ring_noise = 10;
+    ready_mode = READY_ALWAYS;
+    measure_ports = 1'b1;
+    apply_config();
+    if (after_case)
+      restart_stream(1'b1, 1'b0, 0, case_samples, 1, some_length(CORE_RESET_NS));
+    else
+      play(0, case_samples);
+    expect_case_records(0);
+    wait_sample(500);
+    check_state(SEARCH, "before the failing sync symbol");
+    wait_sample(window_start(0) + 2043 - 600);
+    check_state(WAITING, "holdoff after the peak ratio failure");
+    follow_records(0);
+    wait_stream_end();
+    wait_records(200000.0);
+    #20000.0;
+    check_counters("late_candidate");
+  endtask
+
   // Minimum-length resets swept over a sample's crossing, from a random state, then the restart case.
   task automatic sweep_burst(input bit core, input bit dfe, input bit ring, input int position);
     if (ring && !core) begin
@@ -1334,7 +1362,7 @@ module bsd_tb;
       "workload": watchdog(9.0e6);
       "mid_start": watchdog(6.0e6);
       "result": watchdog(12.0e6);
-      "holdoff": watchdog(6.0e6);
+      "holdoff": watchdog(10.0e6);
       "reset_dfe": watchdog(7.0e6);
       "reset_sweep": watchdog(5.0e6);
       "ring": watchdog(1.0e6);
@@ -1344,7 +1372,11 @@ module bsd_tb;
 
     case (test)
       "workload": case_run("workload", READY_ALWAYS);
-      "holdoff": holdoff_run();
+      "holdoff": begin
+        holdoff_run();
+        late_candidate_run(1'b1);
+      end
+      "late_candidate": late_candidate_run(1'b0);
       "echo_wrap": case_run("echo_wrap", READY_ALWAYS);
       "two_paths": case_run("two_paths", READY_RANDOM);
       "steady_echo": case_run("steady_echo", READY_ALWAYS);
