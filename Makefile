@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  cts groute route finish eco handoff check-schedule hold-area check-layout signoff
+  gplace cts groute route finish eco handoff check-schedule hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -69,7 +69,8 @@ $(1): $(BUILD)/$(1)/$(DESIGN_NAME).odb
 endef
 $(eval $(call stage,floorplan,scan,))
 $(eval $(call stage,pdn,floorplan,))
-$(eval $(call stage,place,pdn,constraints/func.sdc))
+$(eval $(call stage,gplace,pdn,constraints/func.sdc))
+$(eval $(call stage,place,gplace,constraints/func.sdc))
 
 # CLOCK TREE, ROUTING
 $(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
@@ -143,21 +144,24 @@ $(BUILD)/$(1)/timing_$(2).rpt: $(BUILD)/$(1)/timing_$(2).sha
 	@STAGE=$(1) MODE=$(2) $(OPENROAD) flow/report.tcl > $(BUILD)/$(1)/report_$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/report_$(2).log; exit 1; }
 	@cat $$@
 endef
-$(foreach mode,$(MODES),$(eval $(call report,place,$(mode))))
+$(foreach stage,gplace place,$(foreach mode,$(MODES),$(eval $(call report,$(stage),$(mode)))))
 place-reports: $(foreach mode,$(MODES),$(BUILD)/place/timing_$(mode).rpt)
+gplace-reports: $(foreach mode,$(MODES),$(BUILD)/gplace/timing_$(mode).rpt)
 
 # FLOW GATE
 # The flow through global placement fails on a constraint that matches nothing or an unconstrained
-# endpoint in either mode; place.tcl itself stops on an illegal cell or macro or an unconnected supply.
-ci-flow: place-reports
-	@! grep -H -E 'STA-(0349|0350|0351|0352|0366|0367|0471)' $(foreach mode,$(MODES),$(BUILD)/place/report_$(mode).log)
+# endpoint in either mode; gplace.tcl itself stops on an illegal macro or an unconnected supply.
+ci-flow: gplace-reports
+	@! grep -H -E 'STA-(0349|0350|0351|0352|0366|0367|0471)' $(foreach mode,$(MODES),$(BUILD)/gplace/report_$(mode).log)
 	@for mode in $(MODES); do \
-	  if [ -s $(BUILD)/place/check_setup_$$mode.rpt ]; then cat $(BUILD)/place/check_setup_$$mode.rpt; exit 1; fi; \
+	  if [ -s $(BUILD)/gplace/check_setup_$$mode.rpt ]; then cat $(BUILD)/gplace/check_setup_$$mode.rpt; exit 1; fi; \
 	done
 	@echo "flow through global placement: clean"
 
-check-floorplan: $(BUILD)/place/$(DESIGN_NAME).odb
-	$(OPENROAD) scripts/check_floorplan.tcl
+# FLOORPLAN_DB=gplace checks the globally placed database, as CI does.
+FLOORPLAN_DB ?= place
+check-floorplan: $(BUILD)/$(FLOORPLAN_DB)/$(DESIGN_NAME).odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -166,8 +170,8 @@ ci:
 	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$name FAILED"; fi; }; \
 	step bench signoff run signoff/bsd.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
-	step early signoff run signoff/bsd.toml --early $(BUILD)/place/$(DESIGN_NAME).odb --out build/signoff/ci-early; \
-	step floorplan $(MAKE) --no-print-directory check-floorplan; \
+	step early signoff run signoff/bsd.toml --early $(BUILD)/gplace/$(DESIGN_NAME).odb --out build/signoff/ci-early; \
+	step floorplan $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=gplace; \
 	if ls model/test_*.py > /dev/null 2>&1; then step model python3 -m pytest -q model; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

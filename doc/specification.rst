@@ -410,6 +410,92 @@ modes and have no budget.
 
 .. _arithmetic:
 
+Floorplan
+---------
+
+The die is 4,744.66 x 1,355.52 um with a 10 um margin. From south to north the
+core holds a 90 um strip, a macro row, the centre channel, a macro row and a
+90 um strip. From west to east it holds the west end (646 um), the ring
+cluster, a 400 um gap with the derotator, the working-bank cluster and the east
+end (646 um). Each cluster is two rows of two banks with a gap inside each row,
+100 um for the ring banks and 200 um for the working banks.
+
+Macro edges
+~~~~~~~~~~~
+
+The macro (683.1 x 416.5 um, unrotated) has pins on every edge. The table
+counts the nets on each edge of one bank in the last layout's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge (unrotated)
+     - pins
+     - ring bank nets
+     - working bank nets
+   * - bottom
+     - port 0 write data, mask, read data, two address bits; two port 1 address bits
+     - 72
+     - 40
+   * - top
+     - port 1 read data, two address bits, clock
+     - 27
+     - 35
+   * - left
+     - port 0 clock, select, write enable, seven address bits
+     - 10
+     - 10
+   * - right
+     - port 1 select, five address bits
+     - 6
+     - 6
+
+Each row turns its busiest edge to the centre channel and port 1's address edge
+to the gap inside the row. A ring bank reads on both ports. Port 0 carries the
+writer's data and the correlator's old and lagged reads, and port 1 only the
+window copy's reads, so port 0's bottom edge faces the
+channel (south row MX and R180, north row R0 and MY). A working bank writes on
+port 0 and reads on port 1, and port 1 faces the channel (south row R0 and MY,
+north row MX and R180), because its read data leaves the macro after the
+falling edge and feeds the operand crossbar and butterflies there.
+
+Buses
+~~~~~
+
+- Ring banks: the writer's data, mask and low address bits and port 0's read
+  data for the correlator meet the channel at the inner edges. The window
+  copy's read data (port 1, 24 bits a bank) is captured at the outer edge and
+  reaches the channel through the 100 um row gap.
+- Working banks: read data enters the channel directly. The write data, mask
+  and low address bits of port 0 (40 nets a bank) leave the channel through
+  the 200 um row gap to the outer edges. The port 0 clock, select, enable and
+  high address pins face the clusters' outer sides.
+- The register that captures each read-data pin is fixed in the first free
+  row beside the pin, and each address and mask pin is driven by a fixed
+  inverter beside it from a register right behind.
+
+The gaps are sized from the vertical tracks. At the global-route adjustments
+met2 keeps 1.63 and met4 1.03 usable tracks per micron, so the 92 nets through
+a working-bank gap (80 to the outer edges and 12 on the gap edges) need about
+35 um and the 66 through a ring-bank gap about 25 um. The gaps hold soft
+placement blockages, so that only buffers and the fixed pin cells sit there.
+
+Regions
+~~~~~~~
+
+The ring slice, detection control and the core and ring reset synchronizers
+are fenced into the west end, and the Zadoff-Chu generator, offset search,
+peak tracker and result port into the east end. Each fence stops 60 um short
+of the cluster beside it, clear of the macro pins on the clusters' outer
+sides. A gate joins a fence when every register and output that it feeds
+belongs to that end, so the fences hold the units' whole cones. The sample
+FIFO sits under the ``dfe_`` pins above the ring cluster, and the correlator,
+derotator and transform logic are placed freely in the channel and the strips.
+
+Placement targets a density of 0.40 with a site of padding on the right of
+every cell, so that the channel keeps met1 free for pin access. Signals route
+on met1 to met4, with met1 and met3 horizontal.
+
 Arithmetic
 ----------
 

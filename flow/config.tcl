@@ -87,23 +87,29 @@ set macro_halo 5.0
 set macro_grid 6.9
 set macro_top_offset 0.8
 
-# Macro rows face port 1's read data (top edge unrotated) to the centre channel and turn port 1's
-# address edge (right edge unrotated) to the gap inside each row.
+# Each macro row turns its busiest edge to the centre channel. A ring bank carries 72 nets on port 0's
+# edge (write data, mask and the window copy's read data) and 27 on port 1's, so port 0 faces the
+# channel. A working bank carries 40 on port 0's edge (write data) and 35 on port 1's (read data), and
+# port 1 faces the channel, since its read data leaves after the falling edge. Port 1's address edge
+# (right edge unrotated) faces the gap inside each row.
 set macros {
-  u_ring.bank0.macro       ring south west R0
-  u_ring.bank1.macro       ring south east MY
-  u_ring.bank2.macro       ring north west MX
-  u_ring.bank3.macro       ring north east R180
+  u_ring.bank0.macro       ring south west MX
+  u_ring.bank1.macro       ring south east R180
+  u_ring.bank2.macro       ring north west R0
+  u_ring.bank3.macro       ring north east MY
   u_fft_memory.bank0.macro fft  south west R0
   u_fft_memory.bank1.macro fft  south east MY
   u_fft_memory.bank2.macro fft  north west MX
   u_fft_memory.bank3.macro fft  north east R180
 }
 set cluster_order {ring fft}
+set channel_pins {ring din0* fft dout1*}
 
 # SRAM pin drivers: each address and mask pin is driven by a strong inverter next to it, fed from the
 # inverted output of its register, because the pin allows only 40 ps of slew.
 set sram_driven_pins {addr0* addr1* wmask0*}
+set sram_read_pins {dout0* dout1*}
+set capture_reach 30.0
 set sram_driver sky130_fd_sc_hd__clkinv_8
 set sram_driver_reach 20.0
 
@@ -135,7 +141,16 @@ set met5_straps_per_net 10
 set supply_pin_length 10.0
 
 # PLACEMENT
-set place_density 0.50
+set place_density 0.40
+set cell_padding 1
+
+# End regions: units kept off the centre channel, as fences over the ends of the strip, clear of the
+# macro pins on the clusters' outer sides
+set end_clearance 60.0
+set end_units {
+  west {u_slice.* u_detect.* u_core_reset.* u_ring_reset.*}
+  east {u_zc.* u_search.* u_peak.* u_result.*}
+}
 set tie_padding 1
 
 # LIBRARIES
@@ -218,6 +233,44 @@ proc connect_supplies {} {
   }
   global_connect
   foreach inst $held { $inst setDoNotTouch 1 }
+}
+
+# Legal placement with the padding that met1 pin access needs. Cells that repair or the tree builder
+# added inside an end region join its fence first, since the legalizer would carry them out of it.
+proc legalize {} {
+  global tie_cell tie_padding cell_padding
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach box [$region getBoundaries] { lappend fences $group $box }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {group fence} $fences {
+      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  set_placement_padding -global -left 0 -right $cell_padding
+  set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+  detailed_placement
+}
+
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+      }
+    }
+  }
 }
 
 proc stage_dir {stage} {

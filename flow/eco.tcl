@@ -68,8 +68,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 puts $report "\ndelay cells for leftover hold misses: $mended"
 
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-detailed_placement
+legalize
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }

@@ -200,12 +200,34 @@ proc place_fixed {inst x y axis sign} {
   error "no room for [$inst getName]"
 }
 
+# Target of a cell beside a macro pin, outside the halo: rows beyond the first row on a top or bottom
+# edge, or microns beyond the halo on a side edge
+proc spot_beside {iterm width rows columns} {
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  set px [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set py [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set mx0 [um [$macro_box xMin]]
+  set my0 [um [$macro_box yMin]]
+  set mx1 [um [$macro_box xMax]]
+  set my1 [um [$macro_box yMax]]
+  set side [lindex [lsort -real -index 0 [list \
+    [list [expr {$py - $my0}] south] [list [expr {$my1 - $py}] north] \
+    [list [expr {$px - $mx0}] west] [list [expr {$mx1 - $px}] east]]] 0 1]
+  set away [expr {$::macro_halo + ($rows + 0.5) * $::row_height}]
+  switch $side {
+    south { return [list [expr {$px - $width / 2}] [expr {$my0 - $away}] y -1] }
+    north { return [list [expr {$px - $width / 2}] [expr {$my1 + $away}] y 1] }
+    west  { return [list [expr {$mx0 - $::macro_halo - $columns - $width}] $py x -1] }
+    east  { return [list [expr {$mx1 + $::macro_halo + $columns}] $py x 1] }
+  }
+}
+
 # Inverters first, since their distance to the pin counts, then the registers behind them.
 set drivers 0
 set behind {}
 foreach {name cluster row column orient} $macros {
   set macro [$block findInst $name]
-  set macro_box [$macro getBBox]
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
     set driven 0
@@ -239,46 +261,133 @@ foreach {name cluster row column orient} $macros {
     [$driver findITerm A] connect $qn_net
     [$driver findITerm Y] connect $net
 
-    # Outside the halo, in line with the pin
-    set pin_box [$iterm getBBox]
-    set px [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set py [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set mx0 [um [$macro_box xMin]]
-    set my0 [um [$macro_box yMin]]
-    set mx1 [um [$macro_box xMax]]
-    set my1 [um [$macro_box yMax]]
-    set side [lindex [lsort -real -index 0 [list \
-      [list [expr {$py - $my0}] south] [list [expr {$my1 - $py}] north] \
-      [list [expr {$px - $mx0}] west] [list [expr {$mx1 - $px}] east]]] 0 1]
     set register_width [um [[$register getMaster] getWidth]]
-    switch $side {
-      south {
-        place_fixed $driver [expr {$px - $driver_width / 2}] [expr {$my0 - $macro_halo - $row_height / 2}] y -1
-        lappend behind $register [expr {$px - $register_width / 2}] [expr {$my0 - $macro_halo - 1.5 * $row_height}] y -1
-      }
-      north {
-        place_fixed $driver [expr {$px - $driver_width / 2}] [expr {$my1 + $macro_halo + $row_height / 2}] y 1
-        lappend behind $register [expr {$px - $register_width / 2}] [expr {$my1 + $macro_halo + 1.5 * $row_height}] y 1
-      }
-      west {
-        place_fixed $driver [expr {$mx0 - $macro_halo - $driver_width}] $py x -1
-        lappend behind $register [expr {$mx0 - $macro_halo - $driver_width - $register_width}] $py x -1
-      }
-      east {
-        place_fixed $driver [expr {$mx1 + $macro_halo}] $py x 1
-        lappend behind $register [expr {$mx1 + $macro_halo + $driver_width}] $py x 1
-      }
-    }
+    place_fixed $driver {*}[spot_beside $iterm $driver_width 0 0]
+    lappend behind $register [spot_beside $iterm $register_width 1 $driver_width]
     $driver setDoNotTouch 1
     $qn_net setDoNotTouch 1
     $net setDoNotTouch 1
     incr drivers
   }
 }
-foreach {register x y axis sign} $behind {
-  place_fixed $register $x $y $axis $sign
+
+# CAPTURE REGISTERS
+# The register that captures each read-data pin is fixed right beside it, since the data leaves the
+# macro after the falling edge and a long net loaded the pin over its limit. The largest twin is taken,
+# so that repair can only shrink it in place.
+set capture_twin sky130_fd_sc_hd__sdfxtp_4
+set captures 0
+foreach {name cluster row column orient} $macros {
+  set macro [$block findInst $name]
+  foreach iterm [$macro getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set read 0
+    foreach pattern $sram_read_pins { if {[string match $pattern $pin]} { set read 1 } }
+    set net [$iterm getNet]
+    if {!$read || $net eq "NULL"} continue
+    set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+    if {[llength $loads] == 0} continue
+    set register [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__sdfxtp_* [[$register getMaster] getName]]} {
+      error "$name/$pin does not feed a single capture register"
+    }
+    set register [replace_master $register $capture_twin]
+    place_fixed $register {*}[spot_beside $iterm [um [[$register getMaster] getWidth]] 0 0]
+    incr captures
+  }
 }
-puts $report "sram pin drivers: $drivers"
+
+foreach {register spot} $behind {
+  place_fixed $register {*}$spot
+}
+puts $report "sram pin drivers: $drivers, capture registers: $captures"
+
+# END REGIONS
+# Each end unit is fenced into its end of the strip. Flat synthesis names only the registers, so a
+# gate joins a fence when every register and output that it feeds belongs to that end.
+proc end_of {name} {
+  foreach {end patterns} $::end_units {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { return $end }
+    }
+  }
+  return other
+}
+
+proc sequential {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match *__*df* $master] || [string match *__*dl* $master]}]
+}
+
+set end_label {}
+proc label_cone {iterms end} {
+  set work $iterms
+  while {[llength $work]} {
+    set next {}
+    foreach iterm $work {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
+        set name [$inst getName]
+        set old [expr {[dict exists $::end_label $name] ? [dict get $::end_label $name] : ""}]
+        set new [expr {$old eq "" || $old eq $end ? $end : "other"}]
+        if {$new eq $old} continue
+        dict set ::end_label $name $new
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend next $input }
+        }
+      }
+    }
+    set work $next
+  }
+}
+
+set sinks {west {} east {} other {}}
+foreach inst [$block getInsts] {
+  if {![sequential $inst] && ![[$inst getMaster] isBlock]} continue
+  set end [expr {[[$inst getMaster] isBlock] ? "other" : [end_of [$inst getName]]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK GATE}} { dict lappend sinks $end $iterm }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set end [expr {[string match res_* [$bterm getName]] ? "east" : "other"}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal]} { dict lappend sinks $end $input }
+      }
+    }
+  }
+}
+foreach end {east west other} { label_cone [dict get $sinks $end] $end }
+
+set end_box [dict create \
+  west [list $core_x0 $core_y0 [expr {[dict get $cluster_x0 ring] - $end_clearance}] $core_y1] \
+  east [list [expr {[dict get $cluster_x0 fft] + [dict get $cluster_width fft] + $end_clearance}] $core_y0 $core_x1 $core_y1]]
+dict for {end box} $end_box {
+  set region [odb::dbRegion_create $block ${end}_end]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region ${end}_end]
+  set members 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[sequential $inst] ? [end_of $name] ne $end : !([dict exists $end_label $name] && [dict get $end_label $name] eq $end)} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} continue
+    $group addInst $inst
+    incr members
+    set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+  }
+  lassign $box x0 y0 x1 y1
+  puts $report [format "%s end region %.1f %.1f %.1f %.1f: %d cells, %.0f um2, %.1f%% of the region" $end $x0 $y0 $x1 $y1 \
+    $members $area [expr {100 * $area / ($x1 - $x0) / ($y1 - $y0)}]]
+}
 
 # PINS
 # Each interface on its own edge: samples above the ring cluster's north strip, results below the

@@ -25,14 +25,13 @@ proc report_slack {title} {
 
 # GLOBAL ROUTE
 # The adjustments are set here and not before placement, because the placer reads them too and
-# packs the rest of the die harder. At 0.45 and 0.35 on met1 and met2 a probe of three rip-up rounds
-# left 4,079 overflows on run c9's tree, and 1,953 at these.
+# packs the rest of the die harder. met1 keeps almost half its tracks for pin access: at 0.30 on the
+# packed channel of run r2 the router left 5,988 met1 and met2 violations there.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.05
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
 
 # About a hundred nets into the outer SRAM pins still cross the macros in the global route, where no
 # tile has room. The stage goes on to detailed routing, which must take them round, and reports the
@@ -63,15 +62,14 @@ report_slack "SLACK AT GLOBAL ROUTE (global-route parasitics)"
 # to 0.3 ns, so the clock domains are balanced again on global-route parasitics, routing afresh after
 # each round.
 # insert_buffer legalizes each new cell, which needs the placer's grid built first.
-detailed_placement
+legalize
 set roots [domain_roots]
 set sinks [domain_sinks $roots]
 set found [domain_arrivals $sinks]
 set goals [domain_goals $found [read_schedule doc/skew_schedule.rst]]
 report_domains $report "CLOCK ARRIVALS AT GLOBAL ROUTE (ss late, ns)" $found $goals
 set reroute {
-  set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-  detailed_placement
+  legalize
   route_globally
 }
 set found [balance_domains $roots $sinks $goals 0.05 $reroute clock_trim 3]
@@ -83,9 +81,8 @@ report_domains $report "CLOCK ARRIVALS AFTER BALANCING (ss late, ns)" $found $go
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-detailed_placement
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+legalize
 file delete $out/congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
@@ -100,6 +97,11 @@ report_slack "SLACK AFTER BALANCING AND REPAIR (global-route parasitics)"
 if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
   puts $report "antenna repair at global route stopped: $message"
 }
+global_connect
+
+# Diodes load the nets that they guard, so slew is repaired once more.
+repair_design
+legalize
 global_connect
 check_placement
 route_globally

@@ -5,12 +5,9 @@ set out [stage_dir route]
 set report [open $out/route.rpt w]
 
 # DETAILED ROUTE
-# The rounds are bounded so that a layout that does not converge ends with its violations listed.
-# On run r2 each round took about ten minutes at 60,000 violations, so four rounds are allowed.
 detailed_route \
   -output_drc $out/drc.rpt \
   -save_guide_updates \
-  -droute_end_iter 4 \
   -verbose 1
 
 # Wires that the router lengthened can break the antenna rule again: repair and route again while
@@ -24,7 +21,7 @@ for {set round 0} {$round < 2 && $violations < 1000 && [check_antennas -report_f
     break
   }
   global_connect
-  detailed_route -output_drc $out/drc.rpt -save_guide_updates -droute_end_iter 4 -verbose 1
+  detailed_route -output_drc $out/drc.rpt -save_guide_updates -verbose 1
   set violations [drt::detailed_route_num_drvs]
 }
 puts $report "detailed route: $violations violations, $round antenna rounds after it"

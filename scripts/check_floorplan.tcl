@@ -58,7 +58,6 @@ proc turned {side orient} {
   set map [dict get $flips $orient]
   return [expr {[dict exists $map $side] ? [dict get $map $side] : $side}]
 }
-set read_side [pin_side $sram dout1*]
 set address_side [pin_side $sram csb1]
 
 # MACROS
@@ -69,10 +68,11 @@ foreach {name cluster row column orient} $macros {
     verdict 0 "$name exists"
     continue
   }
-  set want_read [expr {$row eq "south" ? "N" : "S"}]
+  set busy_pins [dict get $channel_pins $cluster]
+  set want_busy [expr {$row eq "south" ? "N" : "S"}]
   set want_address [expr {$column eq "west" ? "E" : "W"}]
-  verdict [expr {[turned $read_side $orient] eq $want_read && [turned $address_side $orient] eq $want_address}] \
-    "$name setting $orient turns port 1 read data to the centre channel and its address to the row gap"
+  verdict [expr {[turned [pin_side $sram $busy_pins] $orient] eq $want_busy && [turned $address_side $orient] eq $want_address}] \
+    "$name setting $orient turns its $busy_pins edge to the centre channel and port 1's address to the row gap"
   verdict [expr {[$inst getOrient] eq $orient}] "$name placed $orient as set ([$inst getOrient])"
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed"
   set box [$inst getBBox]
@@ -168,6 +168,53 @@ foreach {name macro_box} $placed {
 }
 verdict [expr {$missing == 0}] "every SRAM address and mask pin driven by an inverter from a register ($missing missing)"
 verdict [expr {$far == 0}] "every SRAM pin driver within $sram_driver_reach um of its pin ($far beyond)"
+
+# CAPTURE REGISTERS
+set far 0
+set count 0
+foreach {name macro_box} $placed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set read 0
+    foreach pattern $sram_read_pins { if {[string match $pattern $pin]} { set read 1 } }
+    if {!$read || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isInputSignal]} continue
+      set pin_box [$iterm getBBox]
+      set cell_box [[$other getInst] getBBox]
+      set distance [um [expr {abs(([$pin_box xMin] + [$pin_box xMax] - [$cell_box xMin] - [$cell_box xMax]) / 2) +
+        abs(([$pin_box yMin] + [$pin_box yMax] - [$cell_box yMin] - [$cell_box yMax]) / 2)}]]
+      incr count
+      if {$distance > $capture_reach || [[$other getInst] getPlacementStatus] ni {FIRM LOCKED}} {
+        incr far
+        puts [format "      %s/%s load %s %.1f um away, %s" $name $pin [[$other getInst] getName] $distance [[$other getInst] getPlacementStatus]]
+      }
+    }
+  }
+}
+verdict [expr {$count > 0 && $far == 0}] "every SRAM read-data load fixed within $capture_reach um of its pin ($count loads, $far beyond)"
+
+# END REGIONS
+foreach end [dict keys $end_units] {
+  set region [$block findRegion ${end}_end]
+  if {$region eq "NULL"} {
+    verdict 0 "$end end region exists"
+    continue
+  }
+  set fence [lindex [$region getBoundaries] 0]
+  set members 0
+  set outside 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < [$fence xMin] || $x > [$fence xMax] || $y < [$fence yMin] || $y > [$fence yMax]} { incr outside }
+    }
+  }
+  verdict [expr {$members > 0 && $outside == 0}] "$end end units inside their region ($members cells, $outside outside)"
+}
 
 # PINS
 set ring_x0 [lindex [lsort -real [lmap {name box} $placed { expr {[string match u_ring.* $name] ? [$box xMin] : 1e12} }]] 0]
