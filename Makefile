@@ -161,7 +161,7 @@ ci-flow: gplace-reports
 # FLOORPLAN_DB=gplace checks the globally placed database, as CI does.
 FLOORPLAN_DB ?= place
 check-floorplan: $(BUILD)/$(FLOORPLAN_DB)/$(DESIGN_NAME).odb
-	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$< CHECK_GLOBAL=$(if $(filter gplace,$(FLOORPLAN_DB)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -488,9 +488,13 @@ are fenced into the west end, and the Zadoff-Chu generator, offset search,
 peak tracker and result port into the east end. Each fence stops 60 um short
 of the cluster beside it, clear of the macro pins on the clusters' outer
 sides. A gate joins a fence when every register and output that it feeds
-belongs to that end, so the fences hold the units' whole cones. The sample
-FIFO sits under the ``dfe_`` pins above the ring cluster, and the correlator,
-derotator and transform logic are placed freely in the channel and the strips.
+belongs to that end, so the fences hold the units' whole cones. The fences
+are exclusive, so the correlator sits in the ring cluster's channel and not
+in the west end. The sample FIFO sits under the ``dfe_`` pins above the ring
+cluster, and the derotator and transform logic are placed freely in the
+channel and the strips. About 700 nets join the west end to the rest,
+among them 255 that run the length of the die from detection control to the
+east end's units, and the 47 ``ring_out_`` outputs.
 
 Placement targets a density of 0.40 with a site of padding on the right of
 every cell, so that the channel keeps met1 free for pin access. Signals route

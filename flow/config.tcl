@@ -88,8 +88,8 @@ set macro_grid 6.9
 set macro_top_offset 0.8
 
 # Each macro row turns its busiest edge to the centre channel. A ring bank carries 72 nets on port 0's
-# edge (write data, mask and the window copy's read data) and 27 on port 1's, so port 0 faces the
-# channel. A working bank carries 40 on port 0's edge (write data) and 35 on port 1's (read data), and
+# edge (write data, mask and the correlator's read data) and 27 on port 1's (the window copy's read
+# data), so port 0 faces the channel. A working bank carries 40 on port 0's edge (write data) and 35 on port 1's (read data), and
 # port 1 faces the channel, since its read data leaves after the falling edge. Port 1's address edge
 # (right edge unrotated) faces the gap inside each row.
 set macros {

@@ -327,18 +327,17 @@ proc label_cone {iterms end} {
     foreach iterm $work {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
-        set name [$inst getName]
-        set old [expr {[dict exists $::end_label $name] ? [dict get $::end_label $name] : ""}]
-        set new [expr {$old eq "" || $old eq $end ? $end : "other"}]
-        if {$new eq $old} continue
-        dict set ::end_label $name $new
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} { lappend next $input }
-        }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
+      set name [$inst getName]
+      set old [expr {[dict exists $::end_label $name] ? [dict get $::end_label $name] : ""}]
+      set new [expr {$old eq "" || $old eq $end ? $end : "other"}]
+      if {$new eq $old} continue
+      dict set ::end_label $name $new
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend next $input }
       }
     }
     set work $next
@@ -366,9 +365,10 @@ foreach bterm [$block getBTerms] {
 }
 foreach end {east west other} { label_cone [dict get $sinks $end] $end }
 
+set core_box [$block getCoreArea]
 set end_box [dict create \
-  west [list $core_x0 $core_y0 [expr {[dict get $cluster_x0 ring] - $end_clearance}] $core_y1] \
-  east [list [expr {[dict get $cluster_x0 fft] + [dict get $cluster_width fft] + $end_clearance}] $core_y0 $core_x1 $core_y1]]
+  west [list [um [$core_box xMin]] [um [$core_box yMin]] [expr {[dict get $cluster_x0 ring] - $end_clearance}] [um [$core_box yMax]]] \
+  east [list [expr {[dict get $cluster_x0 fft] + [dict get $cluster_width fft] + $end_clearance}] [um [$core_box yMin]] [um [$core_box xMax]] [um [$core_box yMax]]]]
 dict for {end box} $end_box {
   set region [odb::dbRegion_create $block ${end}_end]
   $region setRegionType EXCLUSIVE

@@ -114,10 +114,13 @@ dict for {cluster rows} $macro_at {
 
 # HALOS
 verdict [expr {$macro_halo <= 10.0}] "halo $macro_halo um (at most 10)"
+# A global placement (CHECK_GLOBAL=1) is not legal yet, so only its fixed cells are judged there.
+set global_only [expr {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL)}]
 set intruders 0
 set halo [expr {round($macro_halo * $dbu) - 1}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  if {$global_only && [$inst getPlacementStatus] eq "PLACED"} continue
   set box [$inst getBBox]
   foreach {name macro_box} $placed {
     if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
@@ -127,7 +130,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict [expr {$intruders == 0}] "no cell inside a macro halo ($intruders)"
+verdict [expr {$intruders == 0}] "no [expr {$global_only ? "fixed cell (movable cells not legal yet)" : "cell"}] inside a macro halo ($intruders)"
 
 # SRAM PIN DRIVERS
 set far 0
