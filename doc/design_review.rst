@@ -165,3 +165,76 @@ Second review
      - A peak must exceed its earlier neighbour and equal or exceed its later
        one.
      - model test of the tie rule
+
+Floorplan review
+----------------
+
+The floorplan of the specification's Floorplan section (ring rows turned,
+end units fenced, capture registers beside their pins) was read against the
+requirements by a reviewer who had no part in it, from the documents, the
+flow scripts and the floorplan database of run r3. The placement of run r3
+ran while the review was read, and its findings were applied before the
+clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The clock stage legalizes with plain ``detailed_placement``, so the
+       tree's buffers for the 3,888 flops in the two exclusive fences,
+       among them the trunk root at the west edge, are carried out of the
+       fences by up to 586 um.
+     - serious
+     - Every legalization goes through ``legalize``, which adds new cells
+       inside a fence to its group and sets the padding.
+     - floorplan check of fence membership on the placed and final
+       databases
+   * - F2
+     - 255 nets of 3.6 to 4.7 mm join detection control in the west end to
+       the result port, Zadoff-Chu generator and peak tracker in the east end,
+       with about 2 to 3 ns of buffered transport at ss, and they run through
+       the centre channel.
+     - moderate
+     - Kept as planned (detection control in the west). The paths are judged
+       at global route; a register stage at the receiving end is the fix if
+       they miss.
+     - signoff ``slack``; global-route congestion map
+   * - F3
+     - The fences are 8% and 20% full, and at density 0.40 the other cells
+       can again pack the centre channel, about 40% beside the working banks
+       against r2's 50%.
+     - moderate
+     - Kept at 0.40: the site of padding on every cell brings the cell area
+       in the channel to about a third, against r2's half with no padding.
+       Judged at global route and in the detailed route's first rounds.
+     - run r3 global route and detailed route
+   * - F4
+     - The exclusive west fence keeps the correlator out of the west end,
+       where the plan allowed it.
+     - minor
+     - The specification places the correlator in the ring cluster's
+       channel.
+     - specification, Floorplan
+   * - F5
+     - 47 ``ring_out_`` nets run 4.7 mm from the ring slice to the east edge.
+     - minor
+     - Counted with F2; their budget leaves 20 ns.
+     - signoff ``slack``
+   * - F6
+     - The fence boxes were built from the margin (10.0 um) and not from the
+       snapped core (10.12, 10.88), so they reached beyond the core.
+     - minor
+     - The boxes are taken from the core area.
+     - floorplan report
+   * - F7
+     - A comment gave port 0 of a ring bank the window copy's reads, which use
+       port 1.
+     - minor
+     - Corrected.
+     - none needed
