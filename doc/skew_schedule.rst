@@ -11,22 +11,29 @@ Clock structure
 
 ``clk_core`` enters at the middle of the west edge. A trunk runs east along the centre channel on
 met3, at double width and spacing, from a buffer at the edge to the middle of the strip, and from
-there splits into equal branches, each with an inverter of its own, that end at the eighths of the
-strip. The tree builder builds only the
-nets below the trunk:
+there splits into equal branches that end at the middle of each quarter. Every run is a repeated
+line of ``clkinv_16`` cells at most 1,200 um apart, so that each stage drives one stretch of wire
+and the next stage (0.2 to 0.35 pF) instead of 0.34 to 0.75 pF as in the three-stage trunk of
+run c4. From the end of each branch four ribs run out, a near and a far one to each side, and each
+rib carries the domain roots of one half of an eighth of the strip. The tree builder builds only
+the nets below the ribs:
 
 - one tree for each leaf tap: the unscheduled registers of one eighth of the strip in the south
   strip, the centre channel or the north strip, cut into parts of at most 120 registers;
 - one tree for each clock gate, and a copy of the gate for each further eighth that its registers
   reach and for each further 120 registers, so that no gated tree spans the whole FFT cluster;
-- one tree for each scheduled domain listed below.
+- one tree each for ``acc_loop`` and ``peak_loop``.
+
+Each macro port is one ``ram_clock`` domain that the clock stage builds itself: a driver near the
+middle of the port's read-data edge feeds a leaf buffer for every eight capture registers and one
+buffer beside the macro's clock pin, all at the same depth. The buffer beside the pin also keeps
+the long wire from the trunk off the macro's small antenna gate area.
 
 Every gate and domain root is a buffer (``clkbuf_8``) on the trunk line, or an inverter
 (``clkinv_4``) where the trunk branch carries the clock inverted. Both have small inputs, because
-forty ``clkinv_8`` roots once loaded one branch with 0.75 pF. After the trees are built, each root is moved to the trunk branch
-that arrives latest while still leaving room for its target, and delay cells ahead of the root
-make up the rest. Each macro clock pin has a buffer of its own just outside the macro's halo, so
-that the long wire from the trunk does not end on the macro's small antenna gate area.
+forty ``clkinv_8`` roots once loaded one branch with 0.75 pF. After the trees are built, each root
+except the leaf taps' is moved to the trunk stage that arrives latest while still leaving room for
+its target, and delay cells ahead of the root make up the rest.
 
 Placement estimates of the clock wires differ from the routed ones by up to 0.3 ns, most on the
 wires to the macro pins. The routing stage therefore measures the domains again on global-route
@@ -59,9 +66,8 @@ ram_clock
    own macro's clock pin (port 0's registers against ``clk0``, port 1's against ``clk1``). The
    whole group is clocked 0.8 ns early: the operand transport from the capture registers to the
    butterflies gains 0.8 ns, which the short address and write paths into the macros give up.
-   In each bank the two clock pins and the capture registers of each port are four domains of
-   their own with one target, because the tree builder would otherwise hang the macro on a
-   shallower branch.
+   The clock pin and the capture registers of each port hang below one driver, so that only the
+   domain as a whole is moved to its target and the registers stay with their pin.
 
 acc_loop, peak_loop
    A running sum and the compare-and-replace of the peaks are one-cycle loops, and a loop cannot

@@ -43,9 +43,9 @@ foreach group {acc_loop peak_loop} {
 
 # CLOCK SINKS
 # Each sink of clk_core goes to one domain: a leaf tap of the trunk by its position, the clock gate
-# that it sits behind, or its scheduled group. In each bank the macro's two clock pins and the
-# capture registers of each port are domains of their own with one target, since the tree builder
-# would otherwise put the macro on a shallower branch of its own.
+# that it sits behind, or its scheduled group. Each macro port is one domain, its clock pin with
+# the capture registers of that port, since the registers must follow the pin within 0.15 ns and
+# two domains of their own drifted apart by up to 0.29 ns.
 set core [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_x1 [um [$core xMax]]
@@ -69,6 +69,16 @@ proc inst_center {inst} {
 }
 
 set clock_net [[$block findBTerm clk_core] getNet]
+
+proc centroid {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    set x [expr {$x + [lindex $entry 0] / [llength $entries]}]
+    set y [expr {$y + [lindex $entry 1] / [llength $entries]}]
+  }
+  return [list $x $y]
+}
 
 # CLOCK GATES
 # A gate whose registers spread over several leaf taps is cloned once for each further tap, with the
@@ -125,6 +135,14 @@ foreach iterm [$clock_net getITerms] {
     $clone setPlacementStatus PLACED
     puts $report [format "gate %s cloned as %s for %d registers" [$gate getName] $name $count]
   }
+
+  # The gate itself moves to the middle of the registers left to it. Where the placer had left it,
+  # its root drove 0.27 pF of wire and took 0.9 ns.
+  set left [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? [inst_center [$load getInst]] : [continue]} }]
+  if {[llength $left] && [$gate getPlacementStatus] eq "PLACED"} {
+    lassign [centroid $left] x y
+    $gate setLocation [dbu $x] [dbu $y]
+  }
 }
 
 # Domains by name
@@ -135,7 +153,10 @@ foreach iterm [$clock_net getITerms] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    set domain ram_clock:$name/[[$iterm getMTerm] getName]
+    if {![regexp {^(.*)\.[^.]+$} $name -> bank] || ![regexp {^clk([01])$} [[$iterm getMTerm] getName] -> port]} {
+      error "$name/[[$iterm getMTerm] getName] is no macro clock pin of a bank"
+    }
+    set domain ram_clock:$bank.port$port
   } elseif {[set group [group_of $name]] eq "ram_clock"} {
     if {![regexp {^(.*)\.(port[01])_read_data} $name -> bank port]} { error "$name matches ram_clock but names no bank" }
     set domain ram_clock:$bank.$port
@@ -166,16 +187,23 @@ dict for {domain iterms} $domains {
 
 # TRUNK
 # clk_core enters at the middle of the west edge and runs east along the centre channel to the middle
-# of the strip, where a binary trunk of equal branches spreads it to a branch for each quarter of the
-# strip. The run from the west edge has a buffer at its start, and each branch its own inverter at
-# the node it leaves: at ss a buffer stage cost about 0.2 ns more than an inverter, and one driver for
-# both branches 0.4 ns more. With the buffer the last branches carry the clock true.
+# of the strip, where a binary trunk of equal branches spreads it to the middle of each quarter. Every
+# run is a repeated line of clkinv_16 at most 1,200 um apart, so each stage drives one stretch of wire
+# and the next stage (0.2 to 0.35 pF). Each branch ends in four ribs, a near and a far one to each
+# side, and each rib carries the roots of half an eighth. The line starts with a buffer, which the
+# weak port driver sees as a small load.
+# Repeaters on the old trunk (run c5) came out slower because the roots still loaded its last
+# branches with 0.75 pF and every repeater took a slow edge. The line is limited by its cells and not
+# by the wire, so its stages are as long as a slew near 0.3 ns allows.
 # The trunk is placed here, on met3 with double width and spacing, and only the nets below it are
 # given to clock_tree_synthesis, which would otherwise buffer it again.
 set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set trunk_master_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set repeater_spacing 1200
 set trunk_nets {}
 set trunk_insts {}
+set segments {}
+array set trunk_count {}
 
 # A net never shares its cell's name: the SPEF reader takes NAME:NODE of such a net for a pin of the
 # cell and drops the net's parasitics.
@@ -197,30 +225,57 @@ proc add_trunk {master name input x} {
   return $net
 }
 
-# Nodes of each level as {x net}, the net being the one that arrives at x. Segments are the trunk
-# nets, each with the stretch of the channel it runs along and whether it carries the clock inverted.
+# Repeated line of a level from x_from to x_to, fed by net input. Each stage's net is a segment:
+# {net x0 x1 inverted}, inverted meaning that it carries the clock's falling edge for its rising one.
+proc add_line {level input inverted x_from x_to {first ""}} {
+  set stages [expr {max(1, int(ceil(abs($x_to - $x_from) / $::repeater_spacing - 1e-6)))}]
+  set step [expr {($x_to - $x_from) / double($stages)}]
+  set net $input
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set x [expr {$x_from + $stage * $step}]
+    if {$stage == 0 && $first ne ""} {
+      lassign $first master name
+    } else {
+      set master $::trunk_master
+      set name clock_trunk_${level}_[incr ::trunk_count($level)]
+    }
+    set net [add_trunk $master $name $net $x]
+    if {$master eq $::trunk_master} { set inverted [expr {!$inverted}] }
+    lappend ::trunk_nets $net
+    lappend ::segments [list $net [expr {min($x, $x + $step)}] [expr {max($x, $x + $step)}] $inverted]
+  }
+  return [list $net $inverted]
+}
+
+# Nodes of each level as {x net inverted}, the net being the one that arrives at x
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set root_x [expr {$core_x0 + 5}]
-set root_net [add_trunk $trunk_master_buffer clock_root $clock_net $root_x]
-lappend trunk_nets $root_net
-set segments [list [list $root_net $root_x $middle 0]]
-set nodes(0) [list [list $middle $root_net]]
+set nodes(0) [list [list $middle {*}[add_line 0 $clock_net 0 $root_x $middle [list $trunk_master_buffer clock_root]]]]
 set depth [expr {int(log($leaf_taps) / log(2))}]
 set span [expr {($core_x1 - $core_x0) / 2}]
 for {set level 1} {$level < $depth} {incr level} {
   set span [expr {$span / 2}]
   set nodes($level) {}
-  set index 0
   foreach node $nodes([expr {$level - 1}]) {
-    lassign $node x net
+    lassign $node x net inverted
     foreach side {-1 1} {
       set child_x [expr {$x + $side * $span}]
-      set child [add_trunk $trunk_master clock_trunk_${level}_$index $net $x]
-      lappend nodes($level) [list $child_x $child]
-      lappend trunk_nets $child
-      lappend segments [list $child [expr {min($x, $child_x)}] [expr {max($x, $child_x)}] [expr {$level % 2 == 1}]]
-      incr index
+      lappend nodes($level) [list $child_x {*}[add_line $level $net $inverted $x $child_x]]
     }
+  }
+}
+
+# Ribs
+set first_segments {}
+foreach node $nodes([expr {$depth - 1}]) {
+  lassign $node x net inverted
+  foreach side {-1 1} {
+    add_line $depth $net $inverted $x [expr {$x + $side * $tap_width / 2}]
+    lappend first_segments [lindex $segments end]
+    add_line $depth $net $inverted $x [expr {$x + $side * $tap_width}]
+    lset segments end 1 [expr {min($x + $side * $tap_width / 2, $x + $side * $tap_width)}]
+    lset segments end 2 [expr {max($x + $side * $tap_width / 2, $x + $side * $tap_width)}]
+    lappend first_segments [lindex $segments end]
   }
 }
 
@@ -229,9 +284,9 @@ for {set level 1} {$level < $depth} {incr level} {
 # strip, the centre channel and the north strip, since one tree around the macro rows came out with
 # 0.45 ns of skew. Each leaf tap, clock gate and group gets a root of its own, set on the trunk line
 # so that the trunk sees one pin and not a stub. The root is a buffer on a true branch and an
-# inverter on an inverted one. Roots first hang on the last trunk branches, and all but the leaf
-# taps move once their trees are measured. Forty clkinv_8 roots (0.020 pF each) loaded one last
-# branch with 0.75 pF and a 0.79 ns slew, so roots are clkbuf_8 (0.004 pF) or clkinv_4.
+# inverter on an inverted one. Roots first hang on the ribs, and all but the leaf taps move once
+# their trees are measured. Forty clkinv_8 roots (0.020 pF each) once loaded one branch with 0.75 pF
+# and a 0.79 ns slew, so roots are clkbuf_8 (0.004 pF) or clkinv_4.
 set root_masters [dict create \
   0 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
   1 [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]]
@@ -262,11 +317,6 @@ proc attach {root segment x} {
   return $root
 }
 
-set first_segments {}
-foreach segment $segments {
-  if {[string match clock_trunk_[expr {$depth - 1}]_* [[lindex $segment 0] getName]]} { lappend first_segments $segment }
-}
-
 # A macro clock pin is driven by a buffer of its own just outside the macro's halo. The SRAM's pins
 # have a tiny antenna gate area, and a long wire straight from the trunk took some 70 diodes.
 set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
@@ -282,6 +332,67 @@ proc beside_pin {iterm} {
     [list [expr {$y - [um [$macro yMin]]}] $x [expr {[um [$macro yMin]] - $away}]] \
     [list [expr {[um [$macro yMax]] - $y}] $x [expr {[um [$macro yMax]] + $away}]]]
   return [lrange [lindex [lsort -real -index 0 $sides] 0] 1 2]
+}
+
+# PORT DOMAINS
+# A macro port's clock pin and its capture registers hang one level below a single driver near the
+# middle of the read-data edge: a leaf buffer for every eight registers and one beside the macro pin,
+# so that the registers follow the pin to within a few tens of ps. The pin's buffer is a clkbuf_4,
+# which with the pin's 0.007 pF is about as fast as a clkbuf_8 with eight registers. The capture
+# registers may be fixed beside the read-data pins, so only the new buffers are placed.
+set port_driver [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set port_leaf [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set port_leaf_size 8
+# A leaf's registers span at most 200 um (width plus height of their box), in case they are not yet
+# beside the macro.
+set port_leaf_span 200
+proc leaf_span {entries} {
+  set xs [lmap entry $entries { lindex $entry 0 }]
+  set ys [lmap entry $entries { lindex $entry 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc add_port_tree {name input iterms} {
+  set macro_pins {}
+  set registers {}
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    } else {
+      lappend registers [list {*}[inst_center [$iterm getInst]] $iterm]
+    }
+  }
+  set suffix [string range $name [string length clock_] end]
+  set drive $input
+  if {[llength $registers]} {
+    set drive [add_cell $::port_driver clock_drive_$suffix $input {*}[centroid $registers]]
+    set sorted [lsort -real -index 0 $registers]
+    set parts [expr {int(ceil([llength $sorted] / double($::port_leaf_size)))}]
+    set size [expr {int(ceil([llength $sorted] / double($parts)))}]
+    set groups {}
+    set group {}
+    foreach entry $sorted {
+      if {[llength $group] && ([llength $group] == $size || [leaf_span [concat $group [list $entry]]] > $::port_leaf_span)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $entry
+    }
+    lappend groups $group
+    set part 0
+    foreach group $groups {
+      set leaf [add_cell $::port_leaf clock_leaf_${suffix}_[incr part] $drive {*}[centroid $group]]
+      foreach entry $group {
+        [lindex $entry 2] disconnect
+        [lindex $entry 2] connect $leaf
+      }
+    }
+  }
+  foreach pin $macro_pins {
+    set leaf [add_cell $::pin_master ${name}_pin $drive {*}[beside_pin $pin]]
+    $pin disconnect
+    $pin connect $leaf
+  }
 }
 
 set roots {}
@@ -301,8 +412,9 @@ dict for {domain iterms} $domains {
   dict set root_segment $name $segment
   if {[string match gate:* $domain]} {
     lappend tree_nets [[[[lindex $iterms 0] getInst] findITerm GCLK] getNet]
-  } elseif {[string match ram_clock:*/* $domain]} {
-    set net [add_cell $pin_master ${name}_pin $net {*}[beside_pin [lindex $iterms 0]]]
+  } elseif {[string match ram_clock:* $domain]} {
+    add_port_tree $name $net $iterms
+    set iterms {}
   } else {
     lappend tree_nets $net
   }
@@ -336,8 +448,7 @@ foreach clock {clk_dfe clk_ring} {
   lappend tree_nets $net
 }
 
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-detailed_placement
+legalize
 
 # Double width and spacing on the trunk
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
@@ -347,7 +458,7 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 set tree_names {}
 foreach net $tree_nets { lappend tree_names [$net getName] }
 clock_tree_synthesis -clk_nets $tree_names \
-  -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
   -apply_ndr none \
@@ -355,10 +466,28 @@ clock_tree_synthesis -clk_nets $tree_names \
 dict for {name location} $pin_roots {
   [$block findInst $name] setLocation {*}$location
 }
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-detailed_placement
+legalize
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# TRUNK STAGES
+proc report_trunk {title} {
+  puts $::report "\n$title"
+  puts $::report [format "%-20s %8s %8s %6s %8s %8s" stage x load loads slew arrival]
+  foreach inst $::trunk_insts {
+    set output [output_of $inst]
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    set edge [expr {[get_property $pin arrival_max_rise] < [get_property $pin arrival_max_fall] ? "rise" : "fall"}]
+    set loads [llength [lsearch -all [lmap iterm [[$output getNet] getITerms] { $iterm isInputSignal }] 1]]
+    sta::redirect_string_begin
+    report_net -digits 4 [[$output getNet] getName]
+    regexp {Total capacitance:\s*([0-9.]+)} [sta::redirect_string_end] -> load
+    puts $::report [format "%-20s %8.0f %8.4f %6d %8.3f %8.3f" [$inst getName] [lindex [inst_center $inst] 0] $load $loads \
+      [get_property $pin slew_max_$edge] [get_property $pin arrival_max_$edge]]
+  }
+  flush $::report
+}
+report_trunk "TRUNK AFTER THE TREE (ss late, net load in pF, ns)"
 
 # ATTACH POINTS
 # Each root moves to the trunk segment within reach that arrives latest while leaving its tree room
@@ -418,14 +547,13 @@ report_domains $report "ARRIVALS AFTER ATTACHING (ss late, ns)" $found $goals
 set refresh {
   estimate_parasitics -placement
 }
-set legalize {
-  set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-  detailed_placement
+set settle {
+  legalize
   estimate_parasitics -placement
 }
 balance_domains $roots $sinks $goals $tolerance $refresh clock_delay
-uplevel #0 $legalize
-set found [balance_domains $roots $sinks $goals $tolerance $legalize clock_delay 4]
+uplevel #0 $settle
+set found [balance_domains $roots $sinks $goals $tolerance $settle clock_delay 4]
 report_domains $report "ARRIVALS AFTER LATENCY (ss late, ns)" $found $goals
 
 # TIMING REPAIR
@@ -437,8 +565,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
-set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-detailed_placement
+legalize
 check_placement
 global_connect
 estimate_parasitics -placement
@@ -453,6 +580,7 @@ foreach corner [sta::scenes] {
   }
 }
 report_domains $report "ARRIVALS AFTER REPAIR (ss late, ns)" [domain_arrivals [domain_sinks $roots]] $goals
+report_trunk "TRUNK AFTER REPAIR (ss late, net load in pF, ns)"
 puts $report "\nnon-default rules taken off [trunk_rules_only] nets below the trunk"
 close $report
 
