@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute route finish eco handoff check-schedule hold-area check-layout signoff
+  gplace cts groute route finish eco check-schedule hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -86,17 +86,14 @@ $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl; })
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 
-# FINISH: fill, final database, DEF, netlists, GDS, SPEF, LEF abstract, SDC copies
+# FINISH: fill, final database, DEF, netlists, GDS, SPEF
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 finish: $(BUILD)/final/$(DESIGN_NAME).odb
 
-# HAND-OFF LIBERTY: one corner a session (finish.tcl with VIEW_CORNER writes only that view)
-$(BUILD)/handoff/$(DESIGN_NAME)_%.lib: $(BUILD)/final/$(DESIGN_NAME).odb
-	VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl > $(BUILD)/handoff/liberty_$*.log 2>&1 || { tail -30 $(BUILD)/handoff/liberty_$*.log; exit 1; }
-handoff: $(BUILD)/handoff/$(DESIGN_NAME)_ss.lib $(BUILD)/handoff/$(DESIGN_NAME)_ff.lib
+include flow/handoff.mk
 
 # CHECKS (exit 1 on a miss)
 check-schedule: $(BUILD)/final/$(DESIGN_NAME).odb
@@ -121,7 +118,7 @@ four-state: $(SIM_INPUT)
 # checks on the same layout. Only SIGNOFF PASS and a pass of every own check let it succeed.
 # RECORD=1 renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/bsd
-OWN_CHECKS := scan-shift four-state hold-area check-schedule check-layout
+OWN_CHECKS := scan-shift four-state hold-area check-schedule check-layout check-views
 check-layout: $(BUILD)/final/$(DESIGN_NAME).odb
 	CHECK_DB=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_floorplan.tcl
 signoff: handoff

@@ -1,22 +1,5 @@
 source flow/config.tcl
 set out [stage_dir final]
-set handoff [stage_dir handoff]
-
-# LIBERTY VIEW
-# One corner a session: with both loaded, the fast view took the slow clock-to-output and hid hold
-# at the top. The SDC is read without its driving cells, which write_timing_model would otherwise
-# count into every arc from the clock port.
-if {[info exists env(VIEW_CORNER)]} {
-  set corner $env(VIEW_CORNER)
-  read_db $out/$design_name.odb
-  read_liberty [dict get $corner_libs $corner]
-  read_liberty $sram_lib
-  set ::clock_tree_built 1
-  read_sdc $handoff/view.sdc
-  read_spef $out/$design_name.spef
-  write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $handoff/${design_name}_$corner.lib
-  exit
-}
 
 read_db $build_dir/eco/$design_name.odb
 read_timing_libraries
@@ -72,20 +55,5 @@ exec klayout -zz \
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$design_name.spef
-
-# HAND-OFF
-write_abstract_lef -bloat_occupied_layers $handoff/$design_name.lef
-file copy -force $out/$design_name.v $out/$design_name.spef $out/$design_name.gds $handoff
-foreach mode {func shift} {
-  file copy -force constraints/$mode.sdc $handoff/$mode.sdc
-}
-set handle [open constraints/func.sdc]
-set constraints [read $handle]
-close $handle
-set handle [open $handoff/view.sdc w]
-foreach line [split $constraints \n] {
-  if {![string match set_driving_cell* [string trim $line]]} { puts $handle $line }
-}
-close $handle
 
 puts "final: [llength [[ord::get_db_block] getInsts]] instances"

@@ -114,3 +114,12 @@ max = 4744.7
 figure = "die_height_um"
 min = 1355.5
 max = 1355.6
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/bsd.lef"
+built = "build/bsd/handoff/bsd.lef"
+
+[[rebuilt]]
+committed = "handoff/bsd_*.lib"
+built = "build/bsd/handoff/bsd_*.lib"
