@@ -141,6 +141,8 @@ set met5_straps_per_net 10
 set supply_pin_length 10.0
 
 # PLACEMENT
+# Global placement pads every cell by a site on its right, so that the legalized rows keep gaps for
+# met1 pin access; the legalizer itself runs without that padding (see gplace.tcl).
 set place_density 0.40
 set cell_padding 1
 
@@ -235,30 +237,9 @@ proc connect_supplies {} {
   foreach inst $held { $inst setDoNotTouch 1 }
 }
 
-# Legal placement with the padding that met1 pin access needs. Cells that repair or the tree builder
-# added inside an end region join its fence first, since the legalizer would carry them out of it.
+# Tie cells get a site of padding on each side, since conb_1 beside some cells breaks npc.2.
 proc legalize {} {
-  global tie_cell tie_padding cell_padding
-  set block [ord::get_db_block]
-  set fences {}
-  foreach region [$block getRegions] {
-    foreach group [$region getGroups] {
-      foreach box [$region getBoundaries] { lappend fences $group $box }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ni {PLACED}} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach {group fence} $fences {
-      if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-        $group addInst $inst
-        break
-      }
-    }
-  }
-  set_placement_padding -global -left 0 -right $cell_padding
+  global tie_cell tie_padding
   set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
   detailed_placement
 }

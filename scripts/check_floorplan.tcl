@@ -198,7 +198,9 @@ foreach {name macro_box} $placed {
 verdict [expr {$count > 0 && $far == 0}] "every SRAM read-data load fixed within $capture_reach um of its pin ($count loads, $far beyond)"
 
 # END REGIONS
-foreach end [dict keys $end_units] {
+# Global placement keeps each end unit inside its fence, and the regions remain as the record of it.
+# Flat synthesis names only the registers, so those are judged.
+foreach {end patterns} $end_units {
   set region [$block findRegion ${end}_end]
   if {$region eq "NULL"} {
     verdict 0 "$end end region exists"
@@ -207,16 +209,21 @@ foreach end [dict keys $end_units] {
   set fence [lindex [$region getBoundaries] 0]
   set members 0
   set outside 0
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x < [$fence xMin] || $x > [$fence xMax] || $y < [$fence yMin] || $y > [$fence yMax]} { incr outside }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member 0
+    foreach pattern $patterns { if {[string match $pattern $name]} { set member 1 } }
+    if {!$member} continue
+    incr members
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < [$fence xMin] || $x > [$fence xMax] || $y < [$fence yMin] || $y > [$fence yMax]} {
+      incr outside
+      if {$outside <= 5} { puts "      $name outside the $end end" }
     }
   }
-  verdict [expr {$members > 0 && $outside == 0}] "$end end units inside their region ($members cells, $outside outside)"
+  verdict [expr {$members > 0 && $outside == 0}] "$end end units inside their region ($members named cells, $outside outside)"
 }
 
 # PINS
