@@ -1,5 +1,8 @@
 source flow/config.tcl
 read_db $build_dir/route/$design_name.odb
+
+# Hold is repaired at tt as well, where sign-off found misses that ff did not show.
+dict set corner_libs tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_timing_libraries
 set_dont_use $dont_use
 set ::clock_tree_built 1
@@ -27,8 +30,7 @@ proc report_slack {title} {
 # PARASITICS
 # The routed layout's extraction, made in a session of its own by flow/extract.tcl, since extracting
 # here would drop the router's patches from the database that is edited.
-read_spef -corner ss $out/route.spef
-read_spef -corner ff $out/route.spef
+foreach corner [dict keys $corner_libs] { read_spef -corner $corner $out/route.spef }
 report_slack "SLACK BEFORE (routed parasitics)"
 
 # A route that the router left with many violations is passed on unchanged, since an ECO's reroute
@@ -54,6 +56,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
