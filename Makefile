@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute route finish eco check-schedule hold-area check-layout signoff
+  gplace cts groute route finish eco check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -73,8 +73,13 @@ $(eval $(call stage,gplace,pdn,constraints/func.sdc))
 $(eval $(call stage,place,gplace,constraints/func.sdc))
 
 # CLOCK TREE, ROUTING
-$(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
-$(eval $(call stage,groute,cts,flow/clock_domains.tcl constraints/func.sdc doc/skew_schedule.rst))
+# The clock stages read the schedule's targets from doc/skew_schedule.rst; the routed arrivals that
+# make schedule-table splices into it are left out of their inputs.
+$(BUILD)/schedule/targets.rst: doc/skew_schedule.rst
+	@mkdir -p $(dir $@)
+	sed '/^\.\. routed arrivals: begin/,/^\.\. routed arrivals: end/d' $< > $@
+$(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
+$(eval $(call stage,groute,cts,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
 $(eval $(call stage,route,groute,))
 
 $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
@@ -102,6 +107,16 @@ check-schedule: $(BUILD)/final/$(DESIGN_NAME).odb
 hold-area: $(BUILD)/final/$(DESIGN_NAME).odb
 	$(OPENROAD) scripts/hold_area.tcl > $(BUILD)/final/hold_area.log 2>&1; status=$$?; \
 	  sed -n '/hold buffers in/,$$p' $(BUILD)/final/hold_area.log; exit $$status
+
+# ROUTED ARRIVALS
+# The table is spliced whatever the verdict, since it records the misses too. RUN names the layout.
+RUN ?=
+schedule-table: $(BUILD)/final/$(DESIGN_NAME).odb
+	@test -n "$(RUN)" || { echo "schedule-table: name the layout's run, for example RUN=r3"; exit 1; }
+	rm -f $(BUILD)/final/schedule_table.rst
+	SCHEDULE_DB=$(BUILD)/final/$(DESIGN_NAME).odb SCHEDULE_TABLE=$(BUILD)/final/schedule_table.rst SCHEDULE_RUN=$(RUN) \
+	  $(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/final/schedule.log 2>&1; tail -1 $(BUILD)/final/schedule.log
+	python3 scripts/splice_table.py doc/skew_schedule.rst "routed arrivals" $(BUILD)/final/schedule_table.rst
 
 # Gate-level simulations of the final netlist. NETLIST=FILE runs them on another netlist, without the flow.
 .PHONY: scan-shift four-state
