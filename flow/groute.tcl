@@ -25,12 +25,13 @@ proc report_slack {title} {
 
 # GLOBAL ROUTE
 # The adjustments are set here and not before placement, because the placer reads them too and
-# packs the rest of the die harder. met1 keeps almost half its tracks for pin access: at 0.30 on the
-# packed channel of run r2 the router left 5,988 met1 and met2 violations there.
+# packs the rest of the die harder. At 0.45, 0.25, 0.10 and 0.05 run r3 left 767 overflows, two
+# thirds of them horizontal, in the working banks' channel east of x = 3,500 um, where read data,
+# write words and the peak tracker's results meet.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 # About a hundred nets into the outer SRAM pins still cross the macros in the global route, where no
