@@ -90,7 +90,11 @@ estimate_parasitics -global_routing
 puts $report "global route after repair: overflow [overflow_left]"
 report_slack "SLACK AFTER BALANCING AND REPAIR (global-route parasitics)"
 
+write_db $out/${design_name}_repaired.odb
+
 # ANTENNAS
+# The diodes' load on the nets that they guard is repaired in the ECO stage on the routed layout: a
+# repair_design right after a stopped antenna repair failed with EST-0104 (run r4).
 # The SRAM copy of the LEF gives each input pin an antenna gate area, so nets into the macros are
 # repaired too. One diode a pin was not enough there, hence the margin and the iterations.
 # The repair's own incremental global route stops on the congestion that is left (GRT-0232) after
@@ -98,11 +102,6 @@ report_slack "SLACK AFTER BALANCING AND REPAIR (global-route parasitics)"
 if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
   puts $report "antenna repair at global route stopped: $message"
 }
-global_connect
-
-# Diodes load the nets that they guard, so slew is repaired once more.
-repair_design
-legalize
 global_connect
 check_placement
 route_globally
