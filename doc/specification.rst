@@ -420,6 +420,15 @@ cluster, a 400 um gap with the derotator, the working-bank cluster and the east
 end (646 um). Each cluster is two rows of two banks with a gap inside each row,
 100 um for the ring banks and 200 um for the working banks.
 
+Size
+~~~~
+
+The frozen RTL synthesizes to 56,745 cells (about 57,000) with 477,931 um2 of
+standard cells, 523,635 um2 once the flops are scan flops, beside the eight
+macros' 2,276,308 um2. Two butterflies a cycle are needed to meet the cycle
+budgets, so the size is not reduced further. Placement with taps, repair
+buffers and scan adds about as many instances again (114,392 in run r3).
+
 Macro edges
 ~~~~~~~~~~~
 
