@@ -149,3 +149,53 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 91 at global route
      - 7,282 after four rounds
      - not measured
+   * - s1
+     - 348c93d
+     - sign-off of r2 (``runs/s1_signoff.rst``)
+     - 56,765
+     - -0.169 (ss, extracted)
+     - see record
+     - -0.043 (ff), -0.005 (tt)
+     - see r2
+     - 7,282 router violations
+     - not measured
+   * - c10 to c22
+     - 348c93d
+     - clock trees on r2's placement (``runs/c10_clock_repeated_trunk.rst``)
+     - 56,765
+     - -0.002 / not measured (c19, after repair)
+     - see record
+     - +0.051 (ff)
+     - not routed
+     - not routed
+     - not measured
+   * - w1
+     - 348c93d
+     - power of r2 on the workload (``runs/w1_power_breakdown.rst``)
+     - 56,765
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - r3
+     - 2502560
+     - global route (``runs/r3_r4_layout.rst``)
+     - 56,910
+     - -0.107 / +10.064 (placed); -2.518 at global route before repair
+     - -0.669 (placed)
+     - +0.032 (placed, ss); -0.146 (ff, global route before repair)
+     - 767, then 728, stopped
+     - not routed
+     - 616,903
+   * - r4
+     - 2502560
+     - global route, from r3's clock tree (``runs/r3_r4_layout.rst``)
+     - 56,910
+     - -0.164 at global route after repair
+     - -1.39 (ss, global route)
+     - +0.100 (ff, global route)
+     - 148 at the first route, 166 after repair
+     - not routed
+     - 616,903 before the tree
