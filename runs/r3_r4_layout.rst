@@ -84,3 +84,36 @@ registers and the bank data behind them. Clock arrivals after balancing were 3.5
 ss. The first attempt of r4's stage stopped after that with EST-0104, in a slew repair that followed
 an antenna repair which had stopped on congestion (GRT-0232); the repair was taken out and the
 stage was run again from the clock tree.
+
+The repeated stage wrote its database with 159 overflows left after the antenna repair, which placed
+3,552 diodes before it stopped on congestion (GRT-0232). The stage took 2,739 s on 8 threads.
+
+Detailed route
+--------------
+
+Run r4's detailed route ran unbounded on 14 threads and converged::
+
+   round   0       1       2       3      4      5      6      7      8     9    10   11   12
+        61,493  38,894  35,876  9,907  3,656  2,267  1,663  1,497  1,375  889  407  297  271
+   round  13   14   15   16   17   18   19   20   21   22 to 25   26   27   28   29
+         237  205  142  134  134  104   66   22   17   16         10    4    4    0
+
+The first rounds took about four minutes each, the whole route about 78 minutes. The stage then
+found antenna violations, repaired them and called ``detailed_route`` again, which started over on
+the whole layout (81,083 violations in its round 0, 49,157 after round 2). The session ended in that
+second route, so the route stage wrote no database and the ECO, finish and sign-off stages did not
+run on r4.
+
+Not run or not measured on r3 and r4: extraction, routed timing, the ECO stage, DRC, LVS, IR drop,
+power, the schedule check on a routed layout and every sign-off check but ``rtl`` (run on r3's
+placement: 615 of 7,906 registers not matched, ``signoff/pending``).
+
+Next
+----
+
+- Keep the converged database before the antenna round, and route only the nets that the repair
+  touched (or repair antennas with more margin at global route) so that the route is not started over.
+- Then run the ECO stage, ``make signoff RECORD=1`` from a clean checkout, the views and the schedule
+  table.
+- Clear the remaining global-route overflow above the south working banks before the next detailed
+  route.

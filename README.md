@@ -7,131 +7,132 @@ six-word record on a valid/ready port. It is one flat block in sky130hd
 (`sky130_fd_sc_hd`) at 80 MHz with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros: four hold the 2,048-sample ring, four the working memory of the
 2,048-point transform. The specification is `doc/specification.rst`, the ports
-and registers are in `doc/interface.rst`.
+and registers are in `doc/interface.rst`, and the top owner's notes are in
+`doc/integration.rst`.
 
-The block is not signed off. The first full pass from RTL to GDS (run r2) and
-its sign-off run s1 (`runs/s1_signoff.rst`) ended `SIGNOFF FAIL`, with 20
-checks passing and `rtl`, `routing`, `antenna`, `drc`, `lvs`, `slack`,
-`clocks` and `electrical` failing; every miss stands in `signoff/pending`.
+**The block is not signed off.** The only sign-off run on a routed layout (s1,
+on run r2) ended `SIGNOFF FAIL`. The layout of the new floorplan (runs r3 and
+r4) has not yet reached a routed, signed-off GDS; every miss stands in
+`signoff/pending` with its best figure.
 
 ![bsd, routed layout of run r2](doc/layout.png)
 
-## RTL freeze
-
-The RTL is frozen at commit 3769c1c. Its synthesis has 56,745 cells and
-477,931 um2 of standard cells (523,635 um2 once the flops are scan flops),
-beside the eight macros' 2,276,308 um2. At 45% utilization that gives a die of
-4744.66 x 1355.52 um (core 4724.66 x 1335.52 um, 44.4% at the floorplan), which
-`signoff/bsd.toml` holds as goals. From here on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
-
-Run r2 was built from the RTL of 348c93d. The one change after it, `res_last`
-qualified by `res_valid` in 3769c1c, answers r2's four-state simulation, and
-the next layout is built from the frozen RTL.
-
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`.
-Layout figures are from run r2 (flow of 679f40d with the routing and ECO
-stages as committed up to 67f78bc, RTL of 348c93d) and its sign-off run s1;
-bench and coverage figures from `signoff run --only design,bench,coverage` on
-3769c1c. Timing rests on the SRAM's typical-only Liberty view, derated by 10%,
-so SRAM paths are estimates.
+Figures come from the runs named in the last column, recorded in `runs/`
+(`runs/runs.rst` has one line a run). Figures of r3 and r4 come from commits
+up to 01172f7; those of r2 and s1 from RTL 348c93d and the flow of
+679f40d to 67f78bc. Timing rests on the SRAM's typical-only Liberty view,
+derated by 10%, so SRAM paths are estimates.
 
-| target | limit | measured | run |
+| target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.169 ns, 11 of 16,368 endpoints | s1 |
-| hold at ff and tt, routed | no negative slack | -0.043 ns at ff (6 endpoints), -0.005 at tt (2) | s1 |
-| setup at ff, hold at ss, routed | no negative slack | pass | s1 |
-| `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.260 ns | p6 |
-| shift mode setup at ss after placement | within 5% of 40 ns | +11.027 ns | p6 |
-| sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
-| signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` |
-| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,765 synthesized; 113,723 instances placed with taps, scan and repair buffers | p6 |
-| starting utilization | 45% | 44.4% at the floorplan, 46.6% placed | p6 |
-| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns at ss, routed | r2 (`make check-schedule`) |
-| skew outside the groups | 0.6 ns | 0.475 ns, routed | r2 |
-| each group within its target, capture registers within 0.15 ns of their macro | 0.15 ns | ram_clock up to 0.354 ns off, acc_loop 0.131, peak_loop 0.034; captures up to 0.293 ns | r2 |
-| routing | no violation | 7,282 router violations after four rounds, 1,544 shorts | r2, s1 |
-| antennas | none | 416 nets | s1 |
-| static IR drop per rail | 2% | 1.88% (VDD), 1.81% (VSS), fed at the met5 strap ends (estimate, SRAM power from the limits) | s1 |
-| power on the workload | plan: about 73 mW | 143.5 mW (estimate) | s1 |
-| clock-pin slew at tt | 150 ps | 444 ps worst, 251 of 7,983 pins over | s1 |
-| hold buffers at ff | under 8% of cell area | 70 cells, 0.11% | r2 (`make hold-area`) |
+| `clk_core` setup at ss, routed | no negative slack | -0.169 ns, 11 endpoints (r2); -0.164 ns at global route after repair (r4) | s1; r4 |
+| hold at ff and tt, routed | no negative slack | -0.043 ns at ff, -0.005 at tt (r2); +0.100 ns at ff at global route (r4) | s1; r4 |
+| `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
+| shift mode setup at ss after placement | within 5% of 40 ns | +10.064 ns | r3 |
+| sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (2502560) |
+| signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (2502560) |
+| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,910 synthesized; 114,392 instances placed with taps, scan and repair buffers | r3 |
+| starting utilization | 45% | 44.4% at the floorplan, 47.0% placed | r3 |
+| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4) | r2; r3; r4 |
+| skew outside the groups | 0.6 ns | 0.475 ns routed (r2); 0.247 ns after the tree (c19) | r2; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 0.354, captures 0.293 (r2); captures 0.085 after the tree (c19); ram_clock 0.225 at global route (r4) | r2; c19; r4 |
+| global route | no overflow | 91 (r2), 678 (r3), 159 (r4) | r2; r3; r4 |
+| routing | no violation | 7,282 after four bounded rounds (r2); 0 after 30 rounds, before the antenna round rerouted it (r4) | r2; r4 |
+| antennas | none | 416 nets (s1) | s1 |
+| static IR drop per rail | 2% | 1.88% (VDD), 1.81% (VSS), fed at the met5 strap ends (estimate) | s1 |
+| power on the workload | plan: about 73 mW | 143.5 mW, of which the SRAMs 83.6 (48 added by the limits) and the clock tree 23.3 (estimate) | s1; w1 |
+| clock-pin slew at tt | 150 ps | 444 ps on 251 pins routed (r2); no register pin over 150 ps after the tree on r2's placement (c19) | s1; c19 |
+| hold buffers at ff | under 8% of cell area | 70 cells, 0.11% | r2 |
+| CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
+## RTL
+
+The RTL was frozen at 3769c1c (56,745 cells, 477,931 um2 of standard cells,
+523,635 um2 with scan flops, die 4744.66 x 1355.52 um), and the outline is a
+goal of the locked limits. Two changes followed, each with its reason:
+
+- 84d2dca: the peak tracker loads its wrap replay into the magnitude
+  registers, since s1's worst setup path (-0.169 ns) ran through the replay's
+  select from `u_peak.wrap_cycle`.
+- 2502560: the timing counts the main peak's position as a signed offset from
+  the window. The directed case `late_candidate` (in the `holdoff` bench run)
+  failed before it with timing 0x1d33 against 0x1533.
 
 ## Status
 
 Closed:
 
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`)
-  and the review table of both review rounds (`doc/design_review.rst`).
+- Specification (`doc/specification.rst`, with a Floorplan section that counts
+  each macro edge's nets and routes each bus), interface (`doc/interface.rst`),
+  integration notes (`doc/integration.rst`) and the review tables, including
+  the floorplan review (`doc/design_review.rst`).
 - Bit-exact reference model and its stimulus cases, with tests that find the
-  true timing, offsets and signaling values.
-- The whole RTL at full size with two butterflies a cycle, matching the model
-  in unit benches and in all twelve runs of the top-level bench, and frozen.
-  `signoff --only lock,design,bench,mutants,coverage` passes (29 of 30 mutants
-  caught, 17 of 20 in control logic; 99.59% of lines, 99.04% of branches), and
-  CI runs all five.
-- Constraints by mode, with the clock-domain crossings listed for sign-off
-  (reset, two synchronizer and three qualified schemes; `crossings` passes).
+  true timing, offsets and signaling values, the late candidate among them.
+- The RTL at full size with two butterflies a cycle, matching the model in
+  unit benches and in all twelve runs of the top-level bench. `signoff --only
+  lock,design,bench,mutants,coverage` passes, and CI runs all five.
+- Constraints by mode, with the clock-domain crossings listed for sign-off.
 - The flow from RTL to GDS with `make`, each stage rebuilt when the content of
   its inputs changes, and `make signoff`, which rebuilds everything, runs
   `signoff run signoff/bsd.toml` and the project's own checks on the same
   layout, and fails unless all of them pass.
-- The own checks: scan shift through all ten chains on the netlist
-  (`scripts/scan_shift.py`) and a four-state reset simulation in Icarus
-  (`scripts/four_state.py`), both seen to fail on bad inputs (a broken chain,
-  a wrong length, a cut netlist, an unreset counter), hold-buffer area
-  (`scripts/hold_area.tcl`), the skew schedule (`scripts/check_schedule.tcl`,
-  which fails on r2) and the floorplan and utilization check
-  (`scripts/check_floorplan.tcl`). On r2 scan shift, hold area (0.11%) and the
-  floorplan check pass.
-- Sign-off run s1 is recorded in `runs/signoff.csv`.
+- Floorplan from pin traffic: the ring banks turn port 0's edge (72 nets) to
+  the centre channel, every read-data pin has its capture register fixed
+  beside it, and the end units are fenced into the ends through global
+  placement (`runs/r3_r4_layout.rst`).
+- Clock tree as a repeated trunk with ribs, and one domain for each macro
+  port's clock pin and capture registers (`runs/c10_clock_repeated_trunk.rst`):
+  on r2's placement the farthest sink moved from 4.82 to 4.16 ns at ss and no
+  register clock pin stayed over 150 ps at tt.
+- Hand-off: `make handoff` writes the GDS, abstract LEF, Liberty views at ss
+  and ff (one corner a session, no driving cell), netlists, SPEF, SDC and the
+  hold-buffer report; `make check-views` compares the views with the block's
+  own timing (seen to fail on a view with one wrong arc); `make
+  schedule-table` writes the routed arrivals into `doc/skew_schedule.rst`.
+- The own checks: scan shift through all ten chains (`scripts/scan_shift.py`),
+  the four-state reset simulation (`scripts/four_state.py`), hold-buffer area
+  (`scripts/hold_area.tcl`), the skew schedule (`scripts/check_schedule.tcl`),
+  the floorplan and utilization check (`scripts/check_floorplan.tcl`) and the
+  view check (`scripts/check_views.tcl`). Each was seen to fail on a bad input.
+- Power breakdown of r2 (`runs/w1_power_breakdown.rst`).
+- CI through global placement: 9 min 26 s on an idle machine (run of
+  2d46603), against 26 minutes before, since the flow gate stops after global
+  placement and scan stitching.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- The layout is not clean. Detailed routing was bounded to four rounds to
-  reach sign-off within the session and left 7,282 violations, most of them
-  met1 shorts and spacing in the centre channel beside the working banks, so
-  `routing`, `antenna`, `drc` and `lvs` fail (run r2,
-  `runs/r2_first_layout.rst`). The next run needs more rounds, met1's global
-  adjustment back at 0.45 and a less crowded channel there.
-- Routed timing misses by -0.169 ns of setup at ss (`u_peak.wrap_cycle` to
-  `u_peak.pair_low`, 11 endpoints) and -0.043 ns of hold at ff (6 endpoints in
-  the offset search). No ECO round was run, since the ECO stage passes an
-  unclean route on unchanged.
-- `electrical`: 3,867 pins over the 0.75 ns slew limit at ss after routing,
-  and SRAM read-data pins (`dout1`) loaded with up to 51 fF against 27.56 fF.
-- `clocks`: clock-pin slew reaches 444 ps at tt against 150 ps on 251 pins.
-- Insertion delay is 3.40 to 4.53 ns against 3.5 ns (routed, extracted).
-  Four trial trees (`runs/c4_clock_trunk.rst`) brought the placed figure only
-  from 4.71 to 4.63 ns, since the trunk alone needs 2.2 to 2.6 ns at ss from
-  the west edge to its last branches.
-- `ram_clock` sinks lie up to 0.354 ns from their target, and capture
-  registers up to 0.293 ns from their macro's clock pin, against 0.15 ns.
-- `rtl`: 614 of 7,905 registers' next states are not matched to the RTL,
-  while `equiv` (final against synthesized netlist) and `gatesim` pass; the
-  cause is not yet found.
-- The four-state simulation fails on r2's netlist (`res_last` unknown after
-  reset). The frozen RTL mends it and its synthesized netlist passes, but no
-  layout has been built from it yet.
-- The bench runs took 44 to 53 s together on a loaded machine, against a
-  budget of 40 s.
-- The record's timing is 2,048 samples late when a candidate is taken in the
-  last samples of C (specification, Peak and decision).
-- Size: 56,765 synthesized cells against the plan's 34,000, and the locked
-  planned size (78,000) is twice the specification's estimate.
-- Placement leaves the west and east ends and the outer strips nearly empty
-  (see the picture); the units planned for the ends are not fenced there.
-- CI takes about 28 minutes against the aim of 20, 19 of them in placement,
-  where repair to the 0.75 ns slew limit inserts about 4,000 buffers.
-- Power on the workload is 143.5 mW, about twice the plan's 73 mW; not yet
-  looked into.
-- Sign-off run s1 ran in a second checkout, where its `lock` check found
-  nothing to compare; CI runs `lock` on every landing.
-
+- No layout of the new floorplan has been signed off. Run r4's detailed
+  route converged from 61,493 violations to 0 in 30 rounds (about 78 minutes on 14 threads), but the route stage then repaired antennas and routed the whole layout again from the start (81,083 violations in that round 0), and the session ended inside that second route, so no routed database was written. The route stage must keep the converged database before the antenna round and route only the repaired nets. `routing`, `antenna`, `drc`, `lvs`, `slack`,
+  `electrical` and `clocks` are therefore judged only on r2 (s1), where they
+  failed.
+- Global route of r4 left 159 overflows, 120 of them in the first 100 um of
+  the working banks' channel above the south banks, on the read-data nets
+  into the capture registers and the bank data behind them. The target is
+  none before detailed routing.
+- Insertion delay misses the 3.5 ns limit with both clock designs (three
+  inverter stages, c4 to c9; the repeated trunk with ribs, c10 to c22); the
+  leaf trees add 1.3 to 1.6 ns below the ribs. A third design is still to be
+  tried.
+- `rtl`: 615 of 7,906 registers are not matched to the RTL on r3's
+  placement, so the layout's age was not the cause. Synthesis names the
+  flops of the unpacked array `u_result.entry` as two halves of 132 bits, so
+  the netlist's `entry[1][0]` is element 4, bit 0 of the RTL, and 581
+  registers have no partner. The flops need names by element and bit before
+  mapping, which needs a new synthesis and layout.
+- The hand-off views are not committed yet, so `rebuilt` fails; they are
+  written from the first final database of the new floorplan, and release
+  1.0 follows the closure's final `make signoff`.
+- The four-state simulation failed on r2's netlist; the synthesized netlist
+  of the current RTL passes, and no routed netlist of it exists yet.
+- The bench runs take 42 to 53 s of simulation against the 40 s budget.
+- Power on the workload (s1) is 143.5 mW against the plan's 73 mW: 48 mW of
+  it is the limits' own addition for the SRAMs, which the SRAM Liberty
+  already charges at every clock edge, and the clock tree takes 23.3 mW
+  (`runs/w1_power_breakdown.rst`). The IR margin (1.88% of 2%) has not been
+  measured on the new floorplan.
 
 ## Building and testing
 
@@ -146,21 +147,26 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/bsd.toml --only lock,design,bench,mutants,coverage`
-on the RTL and the bench, the flow through global placement (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply), `signoff run --early` on the placed database, the
-floorplan check `scripts/check_floorplan.tcl`, and the reference model's tests
-(`python3 -m pytest model`). It ends with a line `N passed, N failed`.
+on the RTL and the bench, the flow through global placement and scan stitching
+(the `gplace` stage, failing on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply), `signoff run
+--early` on that database, the floorplan check `scripts/check_floorplan.tcl`
+(movable cells are judged against the macro halos only on legal placements),
+and the reference model's tests (`python3 -m pytest model`). It ends with a
+line `N passed, N failed`.
 
 The sign-off command is
 
     make signoff
 
 which takes a few hours. It builds every stage (`synth`, `scan`, `floorplan`,
-`pdn`, `place`, `cts`, `route`, `eco`, `finish`, `handoff`; databases under
-`build/bsd/STAGE/`), runs `signoff run signoff/bsd.toml` on the final layout
-and then `make scan-shift four-state hold-area check-schedule check-layout`.
-`make signoff RECORD=1` also renews `runs/signoff.csv`.
+`pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, then the
+hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
+signoff/bsd.toml` on the final layout and then `make scan-shift four-state
+hold-area check-schedule check-layout check-views`. `make signoff RECORD=1`
+also renews `runs/signoff.csv`. `make handoff-views` copies the abstract and
+Liberty views into `handoff/`, and `make schedule-table RUN=NAME` writes the
+routed arrivals into `doc/skew_schedule.rst`.
 
 ## Repository
 
@@ -174,5 +180,6 @@ and then `make scan-shift four-state hold-area check-schedule check-layout`.
 | `flow/` | the Tcl flow, one script a stage, driven by the `Makefile` |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration, locked limits and open items (`pending`) |
-| `doc/` | specification, interface, design review, skew schedule |
+| `doc/` | specification, interface, integration notes, design review, skew schedule |
+| `handoff/` | the abstract and Liberty views, written by `make handoff-views` |
 | `runs/` | table of runs, a record of each run that decided something, and `signoff.csv` |
