@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute route finish eco check-schedule schedule-table hold-area check-layout signoff
+  gplace cts groute antenna route finish eco check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -80,7 +80,8 @@ $(BUILD)/schedule/targets.rst: doc/skew_schedule.rst
 	sed '/^\.\. routed arrivals: begin/,/^\.\. routed arrivals: end/d' $< > $@
 $(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
 $(eval $(call stage,groute,cts,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
-$(eval $(call stage,route,groute,))
+$(eval $(call stage,antenna,groute,))
+$(eval $(call stage,route,antenna,))
 
 $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
 

@@ -259,3 +259,40 @@ proc stage_dir {stage} {
   file mkdir $build_dir/$stage
   return $build_dir/$stage
 }
+
+# GLOBAL ROUTE, shared by the global-route and antenna stages
+# The adjustments are set there and not before placement, because the placer reads them too and
+# packs the rest of the die harder. At 0.45, 0.25, 0.10 and 0.05 run r3 left 767 overflows, two
+# thirds of them horizontal, in the working banks' channel east of x = 3,500 um, where read data,
+# write words and the peak tracker's results meet; run r4 at the values below left 159.
+proc global_route_settings {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.20
+  set_global_routing_layer_adjustment met3 0.05
+  set_global_routing_layer_adjustment met4 0.05
+}
+
+# The overflow that is left, summed from the stage's congestion report (none written means none).
+proc overflow_left {} {
+  set total 0
+  if {![file exists $::out/congestion.rpt]} { return 0 }
+  set handle [open $::out/congestion.rpt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} { incr total $count }
+  }
+  close $handle
+  return $total
+}
+
+# A global route of the whole design; only the clock trunk keeps its wide-wire rule (trunk_rules_only
+# in flow/clock_domains.tcl). Nets into the outer SRAM pins that still cross the macros are left to
+# the detailed router, and the overflow left is reported.
+proc route_globally {} {
+  trunk_rules_only
+  file delete $::out/congestion.rpt
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::out/congestion.rpt
+  puts $::report "global route: overflow [overflow_left]"
+  estimate_parasitics -global_routing
+}

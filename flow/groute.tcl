@@ -24,37 +24,7 @@ proc report_slack {title} {
 }
 
 # GLOBAL ROUTE
-# The adjustments are set here and not before placement, because the placer reads them too and
-# packs the rest of the die harder. At 0.45, 0.25, 0.10 and 0.05 run r3 left 767 overflows, two
-# thirds of them horizontal, in the working banks' channel east of x = 3,500 um, where read data,
-# write words and the peak tracker's results meet.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-
-# About a hundred nets into the outer SRAM pins still cross the macros in the global route, where no
-# tile has room. The stage goes on to detailed routing, which must take them round, and reports the
-# overflow that is left from the congestion report.
-proc overflow_left {} {
-  set total 0
-  if {![file exists $::out/congestion.rpt]} { return 0 }
-  set handle [open $::out/congestion.rpt]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {overflow:(\d+)} $line -> count]} { incr total $count }
-  }
-  close $handle
-  return $total
-}
-
-proc route_globally {} {
-  trunk_rules_only
-  file delete $::out/congestion.rpt
-  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::out/congestion.rpt
-  puts $::report "global route: overflow [overflow_left]"
-  estimate_parasitics -global_routing
-}
+global_route_settings
 route_globally
 report_slack "SLACK AT GLOBAL ROUTE (global-route parasitics)"
 
@@ -90,20 +60,7 @@ estimate_parasitics -global_routing
 puts $report "global route after repair: overflow [overflow_left]"
 report_slack "SLACK AFTER BALANCING AND REPAIR (global-route parasitics)"
 
-write_db $out/${design_name}_repaired.odb
-
-# ANTENNAS
-# The diodes' load on the nets that they guard is repaired in the ECO stage on the routed layout: a
-# repair_design right after a stopped antenna repair failed with EST-0104 (run r4).
-# The SRAM copy of the LEF gives each input pin an antenna gate area, so nets into the macros are
-# repaired too. One diode a pin was not enough there, hence the margin and the iterations.
-# The repair's own incremental global route stops on the congestion that is left (GRT-0232) after
-# its diodes are placed, so the whole design is then routed globally again for fresh guides.
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
-  puts $report "antenna repair at global route stopped: $message"
-}
-global_connect
-check_placement
-route_globally
+# The antenna stage follows from this database, so that a change there does not repeat the clock
+# balance and the repair.
 write_db $out/$design_name.odb
 close $report
