@@ -36,7 +36,7 @@ report_slack "SLACK BEFORE (routed parasitics)"
 # A route that the router left with many violations is passed on unchanged, since an ECO's reroute
 # would start over on all of them.
 set handle [open $build_dir/route/route.rpt]
-if {![regexp {detailed route: (\d+) violations} [read $handle] -> violations]} { error "route.rpt gives no violation count" }
+if {![regexp {final: (\d+) routing violations} [read $handle] -> violations]} { error "route.rpt gives no final violation count" }
 close $handle
 if {$violations >= 1000} {
   puts $report "\nECO skipped: $violations routing violations left"
