@@ -108,6 +108,36 @@ Not run or not measured on r3 and r4: extraction, routed timing, the ECO stage, 
 power, the schedule check on a routed layout and every sign-off check but ``rtl`` (run on r3's
 placement: 615 of 7,906 registers not matched, ``signoff/pending``).
 
+Antenna repair at global route, trial on r4 (commit a33a0ce's stages)
+-----------------------------------------------------------------------
+
+The route log of r4 shows why the antenna round was so large::
+
+   [INFO ANT-0002] Found 655 net violations.
+   [INFO ANT-0001] Found 811 pin violations.
+   [INFO GRT-0015] Inserted 3706 diodes.        (770 cells moved by the legalizer)
+
+and the global-route log why so many nets were left: the repair there found 1,375 violations, then
+732 after its second iteration, and stopped, since its own incremental route gave up on the
+overflow that is left (GRT-0232). The detailed route was therefore handed 732 known violations. The
+worst were side-area ratios on met2 and met3 (900 against 400 on a scan flop's data net in
+``u_corr``), on nets with no diode at all.
+
+The repair now has a stage of its own (``flow/antenna.tcl``), from the global-route stage's
+repaired database, with ``-allow_congestion`` so that its incremental route goes on. On r4's
+database (7 threads, 414 s)::
+
+   global route: overflow 139
+   antenna violations on the global route before repair: 919 nets
+   diodes: 5783
+   antenna violations on the global route after repair: 6 nets
+
+The route stage now writes its database as soon as the detailed route ends, repairs antennas there
+only when the route is clean and fewer than 100 nets are left, and writes a final line that the ECO
+stage reads. The trial's detailed route was started on 7 threads (62,768 violations in round 0,
+40,116 in round 1, nine minutes a round) and then stopped, so that run r5, a clean build of the
+same flow with the new synthesis, had the cores; r4 has no routed database.
+
 Next
 ----
 
