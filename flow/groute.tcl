@@ -45,18 +45,19 @@ set reroute {
 }
 set found [balance_domains $roots $sinks $goals 0.05 $reroute clock_trim 3]
 report_domains $report "CLOCK ARRIVALS AFTER BALANCING (ss late, ns)" $found $goals
+write_db $out/${design_name}_balanced.odb
 
 # TIMING REPAIR
 # Hold is repaired again on routed lengths, since the clock stage's margin was spent on some short
 # paths at ff once the wires were routed.
-global_route -start_incremental -allow_congestion
+# The repair works on the global route's parasitics and the whole design is then routed again. Inside
+# an incremental global route, run r5's setup repair stopped at its first move with GRT-0229 (an
+# edge's usage counted as 65,535 against 2,200), which r4's netlist had not met.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 legalize
-file delete $out/congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
-estimate_parasitics -global_routing
+route_globally
 puts $report "global route after repair: overflow [overflow_left]"
 report_slack "SLACK AFTER BALANCING AND REPAIR (global-route parasitics)"
 
