@@ -199,3 +199,33 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 148 at the first route, 166 after repair
      - not routed
      - 616,903 before the tree
+   * - n1 to n3
+     - 2502560
+     - synthesis and floorplan, ``rtl`` check on the floorplan (``runs/n1_register_names.rst``)
+     - 56,486 (n1), 57,292 (n2), 56,773 (n3)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not routed
+     - not routed
+     - not measured
+   * - c23 to c36
+     - 2502560
+     - clock tree on r3's placement, third design (``runs/c23_clock_third_design.rst``)
+     - 56,910
+     - -0.012 (c36, ss, after the tree)
+     - -0.013 (c36)
+     - +0.052 (c36, ff)
+     - not routed
+     - not routed
+     - 616,903 before the tree
+   * - r5
+     - 2502560
+     - global route, from a clean build of a33a0ce to 888b1b0 (``runs/r5_layout.rst``)
+     - 56,773
+     - -0.226 after the tree
+     - -0.538 (ss, after the tree)
+     - +0.050 (ff, after the tree)
+     - see the record
+     - not routed
+     - 618,272 before the tree

@@ -11,8 +11,10 @@ and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
 **The block is not signed off.** The only sign-off run on a routed layout (s1,
-on run r2) ended `SIGNOFF FAIL`. The layout of the new floorplan (runs r3 and
-r4) has not yet reached a routed, signed-off GDS; every miss stands in
+on run r2) ended `SIGNOFF FAIL`. No layout of the new floorplan (runs r3 to r5)
+has reached a routed GDS yet: r4's detailed route converged but its antenna
+round started the route over, and r5, a clean build with the new synthesis, was
+in global routing when this session ended. Every miss stands in
 `signoff/pending` with its best figure.
 
 ![bsd, routed layout of run r2](doc/layout.png)
@@ -20,9 +22,11 @@ r4) has not yet reached a routed, signed-off GDS; every miss stands in
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.rst` has one line a run). Figures of r3 and r4 come from commits
-up to 01172f7; those of r2 and s1 from RTL 348c93d and the flow of
-679f40d to 67f78bc. Timing rests on the SRAM's typical-only Liberty view,
+(`runs/runs.rst` has one line a run). Figures of r5 come from a clean build of
+commits a33a0ce to 888b1b0, those of n1 to n3 and c23 to c36 from the RTL of
+2502560 with the synthesis or clock scripts named in their records, those of
+r3 and r4 from commits up to 01172f7 (r4's antenna trial: a33a0ce), and those
+of r2 and s1 from RTL 348c93d and the flow of 679f40d to 67f78bc. Timing rests on the SRAM's typical-only Liberty view,
 derated by 10%, so SRAM paths are estimates.
 
 | target | limit | best measured | run |
@@ -33,14 +37,14 @@ derated by 10%, so SRAM paths are estimates.
 | shift mode setup at ss after placement | within 5% of 40 ns | +10.064 ns | r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (2502560) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (2502560) |
-| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,910 synthesized; 114,392 instances placed with taps, scan and repair buffers | r3 |
-| starting utilization | 45% | 44.4% at the floorplan, 47.0% placed | r3 |
-| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4) | r2; r3; r4 |
+| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,773 synthesized with one flop for each RTL register; 114,421 instances placed with taps, scan and repair buffers | r5 |
+| starting utilization | 45% | 44.4% at the floorplan, 47.0% placed | r3; r5 |
+| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4); flops at 3.075 to 3.438 ns after the tree with the third design, ram_clock group failing (c36) | r2; r3; r4; c36 |
 | skew outside the groups | 0.6 ns | 0.475 ns routed (r2); 0.247 ns after the tree (c19) | r2; c19 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 0.354, captures 0.293 (r2); captures 0.085 after the tree (c19); ram_clock 0.225 at global route (r4) | r2; c19; r4 |
 | global route | no overflow | 91 (r2), 678 (r3), 159 (r4) | r2; r3; r4 |
 | routing | no violation | 7,282 after four bounded rounds (r2); 0 after 30 rounds, before the antenna round rerouted it (r4) | r2; r4 |
-| antennas | none | 416 nets (s1) | s1 |
+| antennas | none | 416 nets (s1); 6 nets on r4's global route after the antenna stage, 5,783 diodes | s1; r4 |
 | static IR drop per rail | 2% | 1.88% (VDD), 1.81% (VSS), fed at the met5 strap ends (estimate) | s1 |
 | power on the workload | plan: about 73 mW | 143.5 mW, of which the SRAMs 83.6 (48 added by the limits) and the clock tree 23.3 (estimate) | s1; w1 |
 | clock-pin slew at tt | 150 ps | 444 ps on 251 pins routed (r2); no register pin over 150 ps after the tree on r2's placement (c19) | s1; c19 |
@@ -105,28 +109,44 @@ Closed:
 Open (each miss also stands in `signoff/pending` with its figure):
 
 - No layout of the new floorplan has been signed off. Run r4's detailed
-  route converged from 61,493 violations to 0 in 30 rounds (about 78 minutes on 14 threads), but the route stage then repaired antennas and routed the whole layout again from the start (81,083 violations in that round 0), and the session ended inside that second route, so no routed database was written. The route stage must keep the converged database before the antenna round and route only the repaired nets. `routing`, `antenna`, `drc`, `lvs`, `slack`,
-  `electrical` and `clocks` are therefore judged only on r2 (s1), where they
-  failed.
+  route converged from 61,493 violations to 0 in 30 rounds (about 78 minutes
+  on 14 threads), but the antenna round then routed the whole layout again
+  (81,083 violations in its round 0), and no routed database was kept. The
+  cause was the antenna repair at global route, which had stopped on
+  congestion with 732 nets left; it is now a stage of its own with
+  `-allow_congestion` (919 nets to 6 on r4's global route), and the route
+  stage keeps its database before any antenna round
+  (`runs/r3_r4_layout.rst`). Run r5 (`runs/r5_layout.rst`) stopped once in
+  the global-route stage's setup repair with GRT-0229 inside an incremental
+  route; the repair now runs without it, and r5's second global route was
+  running when the session ended. `routing`, `antenna`, `drc`, `lvs`,
+  `slack`, `electrical` and `clocks` are therefore judged only on r2 (s1),
+  where they failed.
 - Global route of r4 left 159 overflows, 120 of them in the first 100 um of
   the working banks' channel above the south banks, on the read-data nets
   into the capture registers and the bank data behind them. The target is
   none before detailed routing.
-- Insertion delay misses the 3.5 ns limit with both clock designs (three
-  inverter stages, c4 to c9; the repeated trunk with ribs, c10 to c22); the
-  leaf trees add 1.3 to 1.6 ns below the ribs. A third design is still to be
-  tried.
-- `rtl`: 615 of 7,906 registers are not matched to the RTL on r3's
-  placement, so the layout's age was not the cause. Synthesis names the
-  flops of the unpacked array `u_result.entry` as two halves of 132 bits, so
-  the netlist's `entry[1][0]` is element 4, bit 0 of the RTL, and 581
-  registers have no partner. The flops need names by element and bit before
-  mapping, which needs a new synthesis and layout.
+- Insertion delay misses the 3.5 ns limit with all three clock designs
+  recorded: three inverter stages (c4 to c9), the repeated trunk with ribs
+  (c10 to c22, in the flow) and an express line to the east end with trees
+  of at most 60 registers (c23 to c36, `runs/c23_clock_third_design.rst`).
+  The third put the flops at 3.075 to 3.438 ns after the tree on r3's
+  placement, short of the 3.0 ns aim that leaves room for routing, and left
+  the `ram_clock` domains 0.716 ns apart; its script is on the branch `c23`,
+  not in the flow, and it was not routed.
+- `rtl`: the check failed on r3's placement (615 of 7,906 registers) because
+  synthesis merged the result queue's entries into two words and merged or
+  removed 113 registers. Synthesis now maps register arrays by element and
+  keeps every register's flop (`runs/n1_register_names.rst`); the check then
+  passes on the floorplan database of that synthesis (139 of 24,834 compare
+  points resting on random cycles). It is still to be judged on a routed
+  layout.
 - The hand-off views are not committed yet, so `rebuilt` fails; they are
   written from the first final database of the new floorplan, and release
   1.0 follows the closure's final `make signoff`.
-- The four-state simulation failed on r2's netlist; the synthesized netlist
-  of the current RTL passes, and no routed netlist of it exists yet.
+- The four-state simulation failed on r2's netlist; the synthesized
+  netlists of r3 and r5 pass, and no routed netlist of the current RTL exists
+  yet.
 - The bench runs take 42 to 53 s of simulation against the 40 s budget.
 - Power on the workload (s1) is 143.5 mW against the plan's 73 mW: 48 mW of
   it is the limits' own addition for the SRAMs, which the SRAM Liberty
@@ -160,7 +180,7 @@ The sign-off command is
     make signoff
 
 which takes a few hours. It builds every stage (`synth`, `scan`, `floorplan`,
-`pdn`, `gplace`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, then the
+`pdn`, `gplace`, `place`, `cts`, `groute`, `antenna`, `route`, `eco`, `finish`, then the
 hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
 signoff/bsd.toml` on the final layout and then `make scan-shift four-state
 hold-area check-schedule check-layout check-views`. `make signoff RECORD=1`
