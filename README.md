@@ -17,7 +17,10 @@ round started the route over, and r5, a clean build with the new synthesis, was
 in global routing when this session ended. Every miss stands in
 `signoff/pending` with its best figure.
 
-![bsd, routed layout of run r2](doc/layout.png)
+![bsd, run r5 placed with its clock tree: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+
+The picture is run r5 after the clock tree (no routing yet), drawn by
+`scripts/layout_picture.py` from a DEF of `build/bsd/cts/bsd.odb`.
 
 ## Targets and results
 
