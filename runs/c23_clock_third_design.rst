@@ -22,8 +22,13 @@ kept on the branch ``c23`` of the repository (commit 52ce547) and is not in the 
   roots.
 - A local line from the same root, with stages at most 700 um apart, carries the roots of the
   west half and the middle.
-- Leaf trees hold at most 60 registers (120 before), and each macro port keeps its own domain with
-  the capture registers on the leaf buffer of its macro's clock pin.
+- Every root drives its leaf drivers directly (in c23, the committed script, each rib fed a root
+  and then three levels of buffers from the tree builder, some driving only 0.02 pF). Leaf trees
+  hold at most 60 registers (120 before), and each macro port keeps its own domain with the capture
+  registers on the leaf buffer of its macro's clock pin.
+- The balancing of domains (``balance_domains`` in ``flow/clock_domains.tcl``) chooses delay cells
+  that never pass the goal, keeps the delay it learns for each kind of root, and swaps a cell that
+  overshoots for a shorter one or removes it; before, domains ended up to 0.45 ns past their goal.
 
 Trunk of c36 after repair (ss late)::
 
@@ -46,8 +51,10 @@ Trials
 ------
 
 Figures from each trial's ``cts.rpt`` and ``scripts/check_schedule.tcl`` on its database
-(placement estimate). Trials c23 to c28 left no record in the trial folders and are not listed;
-what changed between the listed trials was not written down, so only their figures are given.
+(placement estimate). c23 is the committed script on this placement (r3's tree again). c24 was
+stopped. For c25 to c28 only the sink range after repair was kept: 2.964 to 4.058 (c25), 2.771 to
+3.780 (c26), 2.511 to 3.705 (c27) and 2.535 to 3.738 ns (c28). What changed between the trials
+was not written down, so only their figures are given.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +64,11 @@ what changed between the listed trials was not written down, so only their figur
      - clk_core flops (ns), spread
      - ram_clock (ns), target, spread
      - setup ss / hold ff (ns)
+   * - c23
+     - 3.145 to 4.184
+     - not kept
+     - not kept
+     - not kept
    * - c29
      - 2.244 to 3.696
      - 3.019 to 3.436, 0.417
@@ -111,5 +123,8 @@ short of the aim of about 3.0 ns that leaves room for the 0.4 to 0.5 ns that glo
 in run r4. The design is not in the flow: its ``ram_clock`` domains are up to 0.716 ns from their
 target, which the global-route stage's balancing would have to close, and that was not tried.
 Not run or not measured: register clock-pin slew at tt, global route, routing, extraction and the
-routed schedule check of this design. The trials ran beside other work and were stopped at 12:15
-UTC; no trial after c36 was made.
+routed schedule check of this design. Slews of the express stages are 0.29 to 0.31 ns,
+of the end lines 0.27 to 0.41 ns and of one local stage 0.465 ns, above the 0.25 ns aimed at. The
+east end sits at about 3.25 to 3.3 ns before balancing, so 3.0 ns at the clock stage looks out of
+reach on this placement with the kit's ss delays. The exact script of c36 was kept outside the
+repository with its report and database; the branch ``c23`` (52ce547) holds the same design.
