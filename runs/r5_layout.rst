@@ -44,10 +44,30 @@ warnings.
 Global route, second attempt
 ----------------------------
 
-Not finished when this record was written.
+The stage ran again from r5's clock-tree database with commit 888b1b0 (2,494 s), then the antenna
+stage (349 s). From ``groute.rpt`` and ``antenna.rpt``::
+
+   global route: overflow 116                      (first route)
+   ss setup -3.678 ns (TNS -460.3), ff hold -0.116 ns (TNS -0.518)   before balancing and repair
+   global route after repair: overflow 91
+   ss setup -0.635 ns (TNS -3.901), ss hold +0.230, ff hold -0.026 ns (TNS -0.081)
+   antenna stage: global route overflow 132; 930 nets over the rule before repair, 11 after,
+                  6,227 diodes
+
+Clock arrivals on global-route parasitics were 3.326 to 4.975 ns at ss before balancing and 3.891
+to 5.203 ns after it, against 3.543 to 4.669 ns for r4 from a tree of the same script and about the
+same placement (r5's tree: 3.150 to 4.240 ns, r3's: 3.145 to 4.179 ns). The global route added
+about 0.73 ns to the latest sink where it added 0.49 ns in r4. The router dropped the trunk's
+wide-wire rule on 7 trunk nets to reduce congestion (GRT-0273), against 5 in r4; whether that
+explains the difference was not measured. The ram_clock domains ended 3.891 to 4.410 ns against a
+target of 4.166 ns, and the setup and ff hold misses that are left are for the ECO stage on the
+routed layout.
+
+The route stage was started and then stopped after a minute, since it could not end inside the
+session; the databases up to the antenna stage are kept in the build folder.
 
 Not run
 -------
 
 Detailed routing, the ECO stage, finish, the hand-off views and every sign-off check on r5's
-layout.
+layout. The ``rtl`` check of n3 on a routed layout.

@@ -221,11 +221,11 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 616,903 before the tree
    * - r5
      - 2502560
-     - global route, from a clean build of a33a0ce to 888b1b0 (``runs/r5_layout.rst``)
+     - antenna stage, from a clean build of a33a0ce to 888b1b0 (``runs/r5_layout.rst``)
      - 56,773
-     - -0.226 after the tree
-     - -0.538 (ss, after the tree)
-     - +0.050 (ff, after the tree)
-     - see the record
+     - -0.226 after the tree; -0.635 at global route after repair
+     - -3.901 (ss, global route after repair)
+     - -0.026 (ff, global route after repair)
+     - 116 at the first route, 91 after repair, 132 after the antenna stage
      - not routed
      - 618,272 before the tree

@@ -13,8 +13,8 @@ and registers are in `doc/interface.rst`, and the top owner's notes are in
 **The block is not signed off.** The only sign-off run on a routed layout (s1,
 on run r2) ended `SIGNOFF FAIL`. No layout of the new floorplan (runs r3 to r5)
 has reached a routed GDS yet: r4's detailed route converged but its antenna
-round started the route over, and r5, a clean build with the new synthesis, was
-in global routing when this session ended. Every miss stands in
+round started the route over, and r5, a clean build with the new synthesis,
+reached the antenna stage (its detailed route was not run). Every miss stands in
 `signoff/pending` with its best figure.
 
 ![bsd, run r5 placed with its clock tree: ring banks west, working banks east, the end units at both ends](doc/layout.png)
@@ -34,20 +34,20 @@ derated by 10%, so SRAM paths are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.169 ns, 11 endpoints (r2); -0.164 ns at global route after repair (r4) | s1; r4 |
-| hold at ff and tt, routed | no negative slack | -0.043 ns at ff, -0.005 at tt (r2); +0.100 ns at ff at global route (r4) | s1; r4 |
+| `clk_core` setup at ss, routed | no negative slack | -0.169 ns, 11 endpoints (r2); -0.164 ns at global route after repair (r4); -0.635 ns, TNS -3.901 (r5) | s1; r4; r5 |
+| hold at ff and tt, routed | no negative slack | -0.043 ns at ff, -0.005 at tt (r2); +0.100 ns at ff at global route (r4); -0.026 ns at ff at global route (r5) | s1; r4; r5 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
 | shift mode setup at ss after placement | within 5% of 40 ns | +10.064 ns | r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (2502560) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (2502560) |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,773 synthesized with one flop for each RTL register; 114,421 instances placed with taps, scan and repair buffers | r5 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.0% placed | r3; r5 |
-| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4); flops at 3.075 to 3.438 ns after the tree with the third design, ram_clock group failing (c36) | r2; r3; r4; c36 |
+| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4), 3.891 to 5.203 ns at global route (r5); flops at 3.075 to 3.438 ns after the tree with the third design, ram_clock group failing (c36) | r2; r3; r4; c36 |
 | skew outside the groups | 0.6 ns | 0.475 ns routed (r2); 0.247 ns after the tree (c19) | r2; c19 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 0.354, captures 0.293 (r2); captures 0.085 after the tree (c19); ram_clock 0.225 at global route (r4) | r2; c19; r4 |
-| global route | no overflow | 91 (r2), 678 (r3), 159 (r4) | r2; r3; r4 |
+| global route | no overflow | 91 (r2), 678 (r3), 159 (r4), 132 after the antenna stage (r5) | r2; r3; r4; r5 |
 | routing | no violation | 7,282 after four bounded rounds (r2); 0 after 30 rounds, before the antenna round rerouted it (r4) | r2; r4 |
-| antennas | none | 416 nets (s1); 6 nets on r4's global route after the antenna stage, 5,783 diodes | s1; r4 |
+| antennas | none | 416 nets (s1); on the global route after the antenna stage 6 nets with 5,783 diodes (r4), 11 nets with 6,227 diodes (r5) | s1; r4; r5 |
 | static IR drop per rail | 2% | 1.88% (VDD), 1.81% (VSS), fed at the met5 strap ends (estimate) | s1 |
 | power on the workload | plan: about 73 mW | 143.5 mW, of which the SRAMs 83.6 (48 added by the limits) and the clock tree 23.3 (estimate) | s1; w1 |
 | clock-pin slew at tt | 150 ps | 444 ps on 251 pins routed (r2); no register pin over 150 ps after the tree on r2's placement (c19) | s1; c19 |
@@ -121,8 +121,12 @@ Open (each miss also stands in `signoff/pending` with its figure):
   stage keeps its database before any antenna round
   (`runs/r3_r4_layout.rst`). Run r5 (`runs/r5_layout.rst`) stopped once in
   the global-route stage's setup repair with GRT-0229 inside an incremental
-  route; the repair now runs without it, and r5's second global route was
-  running when the session ended. `routing`, `antenna`, `drc`, `lvs`,
+  route; the repair now runs without it, and the second attempt reached the
+  antenna stage with 132 overflows, setup -0.635 ns at ss and hold -0.026 ns
+  at ff on global-route parasitics, and 11 antenna nets left. Its clock
+  arrivals came out 0.73 ns later at global route than after the tree
+  (0.49 ns in r4), with the trunk's wide-wire rule dropped on 7 nets; the
+  cause is not yet found. Its detailed route was not run. `routing`, `antenna`, `drc`, `lvs`,
   `slack`, `electrical` and `clocks` are therefore judged only on r2 (s1),
   where they failed.
 - Global route of r4 left 159 overflows, 120 of them in the first 100 um of
