@@ -141,9 +141,9 @@ same flow with the new synthesis, had the cores; r4 has no routed database.
 Next
 ----
 
-- Keep the converged database before the antenna round, and route only the nets that the repair
-  touched (or repair antennas with more margin at global route) so that the route is not started over.
-- Then run the ECO stage, ``make signoff RECORD=1`` from a clean checkout, the views and the schedule
-  table.
+- Done from commit a33a0ce on: the antenna repair is a stage of its own with ``-allow_congestion``,
+  and the route stage keeps the converged database before any antenna round.
+- The ECO stage, ``make signoff RECORD=1`` from a clean checkout, the views and the schedule table
+  follow on run r5 (``runs/r5_layout.rst``).
 - Clear the remaining global-route overflow above the south working banks before the next detailed
   route.
