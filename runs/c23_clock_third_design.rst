@@ -1,4 +1,4 @@
-Runs c23 to c36: express line to the east end (third clock design)
+Runs c23 to c43: express line to the east end (third clock design)
 ==================================================================
 
 The repeated trunk of runs c10 to c22 (``flow/cts.tcl``) puts the ``clk_core`` flops of run r3's
@@ -115,16 +115,81 @@ In c36 ``acc_loop`` (2.670 to 2.699 ns against 2.756) and ``peak_loop`` (3.294 t
 its macro's clock pin. The ``ram_clock`` group fails: the working banks' pins are at 2.70 to 2.95 ns
 and the ring banks' at 2.34 to 2.49 ns, against one target of 2.456 ns.
 
+Trials c37 to c43: the working banks' ports on the express line
+----------------------------------------------------------------
+
+Cause of c36's ``ram_clock`` miss, read in its report: a port domain was placed at the centroid of
+its sinks with the macro pin counted at the macro's middle, so a write port's domain, which holds
+only its pin, stood 340 to 600 um from that pin; and the port domains could only tap the local
+lines, whose stages over the working banks arrive at 1.7 to 2.3 ns, with the pin or registers up to
+1,300 um away, so the port trees took 0.9 to 1.4 ns. No tap of the local lines could meet the
+target. The working banks' ports now hang on the express line itself (its third stage arrives at
+1.5 ns) with light ``clkbuf_8`` roots, each on the stage of least cost, and delay cells make up the
+rest. The balancing takes the delay cell nearest a group's need, and gives an unscheduled domain no
+cell that puts its latest sink past the latest flop before latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - clk_core flops (ns), spread
+     - ram_clock (ns), target, worst offset
+     - capture worst (ns)
+     - setup ss / hold ff (ns)
+   * - c37, c38
+     - port roots at the middle of their registers, off the line (stubs of 100 to 530 um made
+       the east end 0.25 to 0.5 ns later); stopped before the check
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - c39
+     - roots on the line, each working-bank port on its express stage of least cost
+     - 3.177 to 3.507, 0.330
+     - 2.323 to 2.576, 2.491, 0.168
+     - 0.064
+     - -0.116 / +0.052
+   * - c40
+     - c39 with the balancing change
+     - 3.140 to 3.420, 0.280
+     - 2.397 to 2.592, 2.489, 0.103 (pass)
+     - 0.064
+     - -0.029 / +0.052
+   * - c41
+     - c40 with a shorter third express stage; not kept (acc_loop 0.142 from its target)
+     - 3.120 to 3.423, 0.304
+     - 2.397 to 2.611, 2.480, 0.130 (pass)
+     - 0.065
+     - -0.008 / +0.052
+   * - c42
+     - c40 with a ``clkinv_1`` for the ``clkinv_2`` beside a macro pin on an inverted segment
+     - 3.140 to 3.419, 0.280
+     - 2.419 to 2.605, 2.489, 0.116 (pass)
+     - 0.039
+     - -0.029 / +0.052
+   * - c43
+     - c42 again from the script on the branch (comments differ only)
+     - 3.140 to 3.419, 0.280
+     - 2.419 to 2.605, 2.489, 0.116 (pass)
+     - 0.039
+     - -0.029 / +0.052
+
+In c43 ``acc_loop`` lies 0.037 ns and ``peak_loop`` 0.044 ns from its target; the working banks'
+write-port pins arrive at 2.589 to 2.605 ns, their read ports at 2.419 to 2.572 ns and the ring
+banks at 2.455 to 2.592 ns against 2.489 ns. Every group and capture limit of the schedule check
+passes at the clock stage, and every flop is under 3.5 ns.
+
 Result and what was not run
 ---------------------------
 
-The latest flop came down from 4.179 ns (r3's tree) to 3.438 ns (c36) at the clock stage, 0.56 ns
-short of the aim of about 3.0 ns that leaves room for the 0.4 to 0.5 ns that global routing added
-in run r4. The design is not in the flow: its ``ram_clock`` domains are up to 0.716 ns from their
-target, which the global-route stage's balancing would have to close, and that was not tried.
-Not run or not measured: register clock-pin slew at tt, global route, routing, extraction and the
-routed schedule check of this design. Slews of the express stages are 0.29 to 0.31 ns,
-of the end lines 0.27 to 0.41 ns and of one local stage 0.465 ns, above the 0.25 ns aimed at. The
-east end sits at about 3.25 to 3.3 ns before balancing, so 3.0 ns at the clock stage looks out of
-reach on this placement with the kit's ss delays. The exact script of c36 was kept outside the
-repository with its report and database; the branch ``c23`` (52ce547) holds the same design.
+The latest flop came down from 4.179 ns (r3's tree, the design in the flow) to 3.419 ns (c42 and
+c43) at the clock stage, with every schedule group and capture register within its limit there.
+That is 0.4 ns short of the aim of about 3.0 ns, and runs r4 and r5 added 0.49 and 0.73 ns to the
+latest sink at global route, so the routed figure would still miss 3.5 ns unless the routing's
+addition is cut. Slews of c36's express stages were 0.29 to 0.31 ns, of its end lines 0.27 to
+0.41 ns and of one local stage 0.465 ns, above the 0.25 ns aimed at. The east end sat at about 3.25
+to 3.3 ns before balancing in c36, so 3.0 ns at the clock stage looks out of reach on this placement
+with the kit's ss delays. The design's script is on the branch ``c23`` of the repository and not yet
+in the flow. Not run or not measured: register clock-pin slew at tt, global route, routing,
+extraction and the routed schedule check of this design.

@@ -42,7 +42,7 @@ derated by 10%, so SRAM paths are estimates.
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (2502560) |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,773 synthesized with one flop for each RTL register; 114,421 instances placed with taps, scan and repair buffers | r5 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.0% placed | r3; r5 |
-| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4), 3.891 to 5.203 ns at global route (r5); flops at 3.075 to 3.438 ns after the tree with the third design, ram_clock group failing (c36) | r2; r3; r4; c36 |
+| insertion delay at every sink | 3.5 ns | 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4), 3.891 to 5.203 ns at global route (r5); flops at 3.140 to 3.419 ns after the tree with the third design, every schedule group passing there (c42) | r2; r3; r4; r5; c42 |
 | skew outside the groups | 0.6 ns | 0.475 ns routed (r2); 0.247 ns after the tree (c19) | r2; c19 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 0.354, captures 0.293 (r2); captures 0.085 after the tree (c19); ram_clock 0.225 at global route (r4) | r2; c19; r4 |
 | global route | no overflow | 91 (r2), 678 (r3), 159 (r4), 132 after the antenna stage (r5) | r2; r3; r4; r5 |
@@ -135,12 +135,14 @@ Open (each miss also stands in `signoff/pending` with its figure):
   none before detailed routing.
 - Insertion delay misses the 3.5 ns limit with all three clock designs
   recorded: three inverter stages (c4 to c9), the repeated trunk with ribs
-  (c10 to c22, in the flow) and an express line to the east end with trees
-  of at most 60 registers (c23 to c36, `runs/c23_clock_third_design.rst`).
-  The third put the flops at 3.075 to 3.438 ns after the tree on r3's
-  placement, short of the 3.0 ns aim that leaves room for routing, and left
-  the `ram_clock` domains 0.716 ns apart; its script is on the branch `c23`,
-  not in the flow, and it was not routed.
+  (c10 to c22, in the flow) and an express line to the east end with the
+  working banks' ports hung on it and trees of at most 60 registers (c23 to
+  c43, `runs/c23_clock_third_design.rst`). The third put the flops at 3.140
+  to 3.419 ns after the tree on r3's placement with every schedule group and
+  capture register within 0.15 ns (c42), but global routing added 0.49 to
+  0.73 ns to the tree in r4 and r5, so the routed figure would still miss.
+  Its script is on the branch `c23`, not yet in the flow, and it was not
+  routed.
 - `rtl`: the check failed on r3's placement (615 of 7,906 registers) because
   synthesis merged the result queue's entries into two words and merged or
   removed 113 registers. Synthesis now maps register arrays by element and
