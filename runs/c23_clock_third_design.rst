@@ -12,7 +12,7 @@ Design
 
 Each trial is the clock stage alone on a copy of run r3's placement (current floorplan, RTL
 2502560), two threads, placement parasitics, ss with 5% derates. The script of the last trial is
-kept on the branch ``c23`` of the repository (commit 52ce547) and is not in the flow:
+kept on the branch ``c23`` of the repository (commit 81e61cc) and is not in the flow:
 
 - An express line of ``clkinv_16`` runs from a ``clkbuf_16`` at the west edge east along the centre
   channel to the east end, in four stages of about 1,100 um sized to equal loads (0.27 to 0.28 pF,
@@ -190,6 +190,9 @@ latest sink at global route, so the routed figure would still miss 3.5 ns unless
 addition is cut. Slews of c36's express stages were 0.29 to 0.31 ns, of its end lines 0.27 to
 0.41 ns and of one local stage 0.465 ns, above the 0.25 ns aimed at. The east end sat at about 3.25
 to 3.3 ns before balancing in c36, so 3.0 ns at the clock stage looks out of reach on this placement
-with the kit's ss delays. The design's script is on the branch ``c23`` of the repository and not yet
-in the flow. Not run or not measured: register clock-pin slew at tt, global route, routing,
+with the kit's ss delays. The design's script is on the branch ``c23`` of the repository (commit 81e61cc, which c43 ran)
+and not yet in the flow. Its setup at ss after the tree is 0.017 ns worse than c36's, on a path from
+the leaf tap ``clock_tap_2_channel1`` into the ``acc_loop`` register ``u_corr.sum_q_re[32]``, which
+was traced and not fixed, and the eight port roots on the express line make the whole tree about
+0.045 ns later than in c36. Not run or not measured: register clock-pin slew at tt, global route, routing,
 extraction and the routed schedule check of this design.
