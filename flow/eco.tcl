@@ -28,12 +28,25 @@ proc report_slack {title} {
 }
 
 # PARASITICS
-# The routed layout's extraction, made in a session of its own by flow/extract.tcl, since extracting
-# here would drop the router's patches from the database that is edited.
+# The routed layout's extraction at each corner, made by the sign-off command's slack check in a session
+# of its own (flow/extract.tcl), since extracting here would drop the router's patches from the database
+# that is edited. Its SPEF may divide names with a bar, which the reader is told.
 # Placement estimates come first, so that a net that the repair changes is estimated from its new
 # placement and not from a global route that the detailed route has left behind.
 estimate_parasitics -placement
-foreach corner [dict keys $corner_libs] { read_spef -corner $corner $out/route.spef }
+foreach corner [dict keys $corner_libs] {
+  set spef $out/signoff/parasitics/$corner.spef
+  set handle [open $spef]
+  set divider ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $handle
+  if {$divider eq ""} { error "$spef gives no divider" }
+  sta::set_path_divider $divider
+  read_spef -corner $corner $spef
+}
+sta::set_path_divider /
 report_slack "SLACK BEFORE (routed parasitics)"
 
 # A route that the router left with many violations is passed on unchanged, since an ECO's reroute
@@ -110,6 +123,18 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 }
 puts $report "\ndelay cells for leftover hold misses: $mended"
 
+# A resized cell keeps its place and grows over its neighbours, so it is set free before the legalizer
+# runs; locked, it stayed where it overlapped (run r6: 2 overlaps and 6 padding misses).
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts $report "resized cells set free for legalization: $resized"
 legalize
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -1,7 +1,16 @@
+# Routed parasitics for the ECO, from the sign-off command's own extraction of the routed database (its
+# slack check, with the kit's maximum, minimum and nominal RC rules and the cuts' resistance), so that
+# the ECO repairs the paths that sign-off times. Run r6's ECO extracted with the platform's nominal
+# rules and read setup -0.314 ns where sign-off then read -0.913 ns.
+# The check's verdict is not used here: the slack that matters is read again by eco.tcl and by the
+# sign-off run on the final layout. A missing SPEF stops the stage.
 source flow/config.tcl
-read_db $build_dir/route/$design_name.odb
 set out [stage_dir eco]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/route.spef
+set folder $out/signoff
+catch {exec signoff run signoff/bsd.toml --only slack -D stage=route -j $threads --out $folder >@ stdout 2>@ stderr} message
+puts "sign-off extraction: [lindex [split [string trim $message] \n] end]"
+foreach corner {ss ff tt} {
+  set spef $folder/parasitics/$corner.spef
+  if {![file exists $spef] || [file size $spef] == 0} { error "sign-off extraction left no $spef" }
+  puts "parasitics at $corner: $spef"
+}
