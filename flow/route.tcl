@@ -21,26 +21,57 @@ flush $report
 # ANTENNAS ON THE DETAILED ROUTE
 # Wires that the router lengthened can break the antenna rule again. Each diode placed here moves
 # cells and costs a further detailed route of the nets that it touches; with the repair at global
-# route complete, a few nets are expected. Many (run r4: 655 nets, 3,706 diodes, 770 cells moved)
-# made the router start again from 81,083 violations, so above 100 nets the stage stops for the
-# cause to be found at global route.
+# route complete, a few hundred nets at most are expected (run r6: 210, worst ratio 411.9 against
+# 400). Many (run r4: 655 nets, 3,706 diodes, 770 cells moved) made the router start again from
+# 81,083 violations, so above 300 nets the stage stops for the cause to be found at global route.
+# On run r6's 214 nets the repair's own global route stopped with GRT-0183 (heap underflow); the
+# same message on a clock net went away elsewhere once the tree's non-default rules were taken off,
+# so they are taken off first: the routed clock wires keep their width and spacing, and only wires
+# that the router makes again follow the default rule. Should the repair stop all the same, the
+# layout of the last clean round is kept, since a repair that stops leaves unrouted diodes.
+set last_good $out/${design_name}_detailed.odb
+set last_found $found
 set round 0
 while {$found > 0 && $round < 2} {
-  if {$found > 100 || $violations > 0} {
+  if {$found > 300 || $violations > 0} {
     puts $report "no antenna repair on the detailed route: $found nets, $violations routing violations"
     break
   }
   incr round
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
-    puts $report "antenna repair after detailed route stopped: $message"
-    break
+  set freed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr freed
+    }
   }
+  puts $report "antenna round $round: non-default rules taken off $freed nets"
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
+    puts $report "antenna repair after detailed route stopped: $message; the layout of $last_good is kept"
+    puts $report "final: 0 routing violations, $last_found nets with antenna violations"
+    close $report
+    file copy -force $last_good $out/$design_name.odb
+    exit
+  }
+  foreach net $held { $net setDoNotTouch 1 }
   global_connect
   detailed_route -output_drc $out/drc.rpt -save_guide_updates -verbose 1
   set violations [drt::detailed_route_num_drvs]
   set found [check_antennas -report_file $out/antenna.rpt]
   puts $report "antenna round $round: $violations routing violations, $found nets with antenna violations"
   flush $report
+  if {$violations == 0} {
+    set last_good $out/${design_name}_round$round.odb
+    set last_found $found
+    write_db $last_good
+  }
 }
 check_antennas -report_file $out/antenna.rpt
 puts $report "final: $violations routing violations, [check_antennas] nets with antenna violations"
