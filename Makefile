@@ -119,13 +119,22 @@ schedule-table: $(BUILD)/final/$(DESIGN_NAME).odb
 	  $(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/final/schedule.log 2>&1; tail -1 $(BUILD)/final/schedule.log
 	python3 scripts/splice_table.py doc/skew_schedule.rst "routed arrivals" $(BUILD)/final/schedule_table.rst
 
+# INTEGRATION NOTES
+# Renews the run-specific tables of doc/integration.rst from the hand-off views and the logs of
+# make check-schedule and make check-views, which are read whether those checks passed or not.
+# RUN names the layout.
+.PHONY: integration-tables
+integration-tables: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/func.sdc $(HANDOFF)/hold_area.rpt
+	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, for example RUN=r9"; exit 1; }
+	python3 scripts/integration_tables.py --build $(BUILD) --run $(RUN) doc/integration.rst
+
 # Gate-level simulations of the final netlist. NETLIST=FILE runs them on another netlist, without the flow.
 .PHONY: scan-shift four-state
 NETLIST ?=
 SIM_NETLIST := $(or $(NETLIST),$(BUILD)/final/$(DESIGN_NAME).v)
 SIM_INPUT := $(or $(NETLIST),$(BUILD)/final/$(DESIGN_NAME).odb)
 scan-shift: $(SIM_INPUT)
-	python3 scripts/scan_shift.py $(SIM_NETLIST) --report $(BUILD)/place/scan_chains.rpt
+	python3 scripts/scan_shift.py $(SIM_NETLIST) --report $(BUILD)/gplace/scan_chains.rpt
 four-state: $(SIM_INPUT)
 	python3 scripts/four_state.py $(SIM_NETLIST)
 

@@ -42,13 +42,22 @@ compares every port's figures and each clock's insertion delay with the block's 
    * - ``func.sdc``, ``shift.sdc``
      - constraints of each mode; both source ``/opt/signoff/sdc.tcl`` for the mean clock arrival
    * - ``hold_area.rpt``
-     - hold buffers against their budget of 8% of standard-cell area (run r2: 70 cells, 701 um2,
-       0.11%)
+     - hold buffers against their budget of 8% of standard-cell area
+
+       .. hold area: begin
+
+       Run r2: 70 cells, 701 um2, 0.11%.
+
+       .. hold area: end
 
 On r2 the check passed at both corners within its tolerance of 5 ps. Per corner it compared 171
 setup and 166 hold figures, 182 latest and 182 earliest clock-to-output figures and 6 insertion
 delays, and the largest difference was 0.3 ps. It was
 seen to fail on a copy of the ss view in which one setup arc of ``dfe_valid`` was 1 ns short.
+
+.. view check: begin
+
+.. view check: end
 
 The Liberty views model the functional mode only. Shift timing at the top needs the netlist with
 its SPEF and ``shift.sdc``.
@@ -66,6 +75,8 @@ The outline is 4744.66 x 1355.52 um, fixed at RTL freeze. Signal pins sit on the
 on the west and east edges and on met2 on the north and south edges. The pin order is the pin
 placer's, so bits of one bus are not in sequence, and the abstract is the reference.
 
+.. pins by edge: begin
+
 .. table:: Pins by edge, run r2
 
    ====== ===== ===== ====================== ============= ===================================
@@ -79,6 +90,10 @@ placer's, so bits of one bus are not in sequence, and the abstract is the refere
    south  met2  35    x = 4089.2 to 4167.4   0.14 x 0.485  ``res_*``
    east   met3  47    y = 630.7 to 724.5     0.8 x 0.3     ``ring_out_*``
    ====== ===== ===== ====================== ============= ===================================
+
+.. pins by edge: end
+
+.. pin order: begin
 
 ``clk_core`` has a pin of 0.3 x 2.0 um. The order along each edge in run r2, west and east from
 south to north, north and south from west to east::
@@ -114,6 +129,8 @@ south to north, north and south from west to east::
           ring_out_data[29] ring_out_data[9] ring_out_addr[7] ring_out_data[1] ring_out_data[7]
           ring_out_data[26] ring_out_valid
 
+.. pin order: end
+
 Clocks
 ------
 
@@ -123,6 +140,8 @@ give the range without on-chip variation as their clock-tree arcs. The figures w
 own 5% derates are given beside them, with the mean arrival at the registers that the port budgets
 count from (with the derates, midway between early and late, macros left out). Entry positions are
 in um.
+
+.. clock insertion: begin
 
 .. table:: Clock entry points and rising-edge insertion delay (ns), run r2
 
@@ -138,6 +157,8 @@ in um.
                    y = 740.9
    ======== ====== =========== =========== =========== ===== =========== =========== =====
 
+.. clock insertion: end
+
 The wide ``clk_core`` range is the skew schedule below, not skew among its flops, which lie within
 0.475 ns of each other at ss (run r2, ``make check-schedule``). The three clocks are asynchronous
 to each other, and the block times every crossing itself, so the top needs no relation between
@@ -152,6 +173,8 @@ Targets are offsets from the mean arrival of the unscheduled flops at ss with 5%
 them only through the clock-tree range and the port arcs, and needs to balance nothing against
 them.
 
+.. group latencies: begin
+
 .. table:: Group latencies at ss, late rising edge, run r2 (``make check-schedule``)
 
    =========== ======= ============= ============= =========================================
@@ -162,6 +185,8 @@ them.
    acc_loop    -0.50   3.811         3.847-3.942   the correlator's running sums
    peak_loop   +0.00   4.311         4.277-4.303   the peak tracker's loop registers
    =========== ======= ============= ============= =========================================
+
+.. group latencies: end
 
 These arrivals come from the flow's own extraction with the kit's nominal rules. With the hand-off
 SPEF, which takes the maximum RC rules at ss, the latest sink arrives at 4.745 ns instead of
@@ -262,6 +287,8 @@ shift mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 25 MHz. `
 the clock gates pass the clock. In functional use both are 0, and ``scan_out`` shows the last flop
 of each chain, which has no meaning.
 
+.. scan chains: begin
+
 .. table:: Scan chains, run r2 (``build/bsd/place/scan_chains.rpt``)
 
    ========= ========== ======
@@ -271,6 +298,8 @@ of each chain, which has no meaning.
    8         clk_dfe    203
    9         clk_ring   296
    ========= ========== ======
+
+.. scan chains: end
 
 A full load takes 933 shift cycles. The scan shift simulation of sign-off run s1 passed through
 all ten chains on r2's netlist.
@@ -283,6 +312,8 @@ straps and ten horizontal met5 straps per net, 3.0 um wide, which also reach the
 supply pins. Each met5 strap ends in a supply pin 10 um long at the west and east edges, 20 pins
 per net, and the chip's met5 straps must continue them there.
 
+.. supply pins: begin
+
 .. table:: Supply pins on met5, x = 0 to 10 um and 4734.66 to 4744.66 um, run r2
 
    ====== ========================================================================
@@ -291,6 +322,8 @@ per net, and the chip's met5 straps must continue them there.
    VDD    110.5, 246.5, 382.5, 518.5, 654.5, 790.5, 926.5, 1062.5, 1198.5, 1334.5
    VSS    42.5, 178.5, 314.5, 450.5, 586.5, 722.5, 858.5, 994.5, 1130.5, 1266.5
    ====== ========================================================================
+
+.. supply pins: end
 
 The grid must be fed at both ends of every strap. Sign-off feeds it only there and measured a
 static drop of 1.88% on VDD (33.8 mV) and 1.81% on VSS (sign-off run s1 on r2, 143.5 mW on the

@@ -260,7 +260,7 @@ def run(command, log, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--report", default=os.path.join(ROOT, "build/bsd/place/scan_chains.rpt"))
+    parser.add_argument("--report", default=os.path.join(ROOT, "build/bsd/gplace/scan_chains.rpt"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.tcl"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/netsim/scan_shift"))
     parser.add_argument("--seed", type=int, default=1)
@@ -312,7 +312,7 @@ def main():
         if sorted(reported) != sorted(chains):
             fail("%s lists chains %s" % (arguments.report, sorted(reported)))
     else:
-        print("no %s, lengths not compared" % arguments.report)
+        fail("no %s: the chain lengths cannot be compared with the flow's report" % arguments.report)
 
     # BENCH
     lengths = os.path.join(arguments.out, "chains.txt")
