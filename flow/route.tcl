@@ -21,9 +21,11 @@ flush $report
 # ANTENNAS ON THE DETAILED ROUTE
 # Wires that the router lengthened can break the antenna rule again. Each diode placed here moves
 # cells and costs a further detailed route of the nets that it touches; with the repair at global
-# route complete, a few hundred nets at most are expected (run r6: 210, worst ratio 411.9 against
-# 400). Many (run r4: 655 nets, 3,706 diodes, 770 cells moved) made the router start again from
-# 81,083 violations, so above 300 nets the stage stops for the cause to be found at global route.
+# route complete, a few nets are expected. Many (run r4: 655 nets, 3,706 diodes, 770 cells moved)
+# made the router start again from 81,083 violations, and run r8's 222 nets (side-area ratios up to
+# 977 against 400, a fifth of them on buf_12 inputs) took 528 diodes, after which the reroute stood
+# at 5,174 violations after 42 minutes. Above 100 nets the stage therefore stops for the cause to be
+# found at global route.
 # On run r6's 214 nets the repair's own global route stopped with GRT-0183 (heap underflow); the
 # same message on a clock net went away elsewhere once the tree's non-default rules were taken off,
 # so they are taken off first: the routed clock wires keep their width and spacing, and only wires
@@ -33,7 +35,7 @@ set last_good $out/${design_name}_detailed.odb
 set last_found $found
 set round 0
 while {$found > 0 && $round < 2} {
-  if {$found > 300 || $violations > 0} {
+  if {$found > 100 || $violations > 0} {
     puts $report "no antenna repair on the detailed route: $found nets, $violations routing violations"
     break
   }
