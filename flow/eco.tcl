@@ -35,7 +35,7 @@ proc report_slack {title} {
 # placement and not from a global route that the detailed route has left behind.
 estimate_parasitics -placement
 foreach corner [dict keys $corner_libs] {
-  set spef $out/signoff/parasitics/$corner.spef
+  set spef [lindex [glob $out/signoff/parasitics/${corner}_*.spef] 0]
   set handle [open $spef]
   set divider ""
   while {[gets $handle line] >= 0} {

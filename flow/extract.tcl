@@ -9,8 +9,9 @@ set out [stage_dir eco]
 set folder $out/signoff
 catch {exec signoff run signoff/bsd.toml --only slack -D stage=route -j $threads --out $folder >@ stdout 2>@ stderr} message
 puts "sign-off extraction: [lindex [split [string trim $message] \n] end]"
+# Its files are named by the corner's Liberty, as ss_100C_1v60.spef.
 foreach corner {ss ff tt} {
-  set spef $folder/parasitics/$corner.spef
-  if {![file exists $spef] || [file size $spef] == 0} { error "sign-off extraction left no $spef" }
-  puts "parasitics at $corner: $spef"
+  set found [glob -nocomplain $folder/parasitics/${corner}_*.spef]
+  if {[llength $found] != 1 || [file size [lindex $found 0]] == 0} { error "sign-off extraction left no single ${corner}_*.spef in $folder/parasitics" }
+  puts "parasitics at $corner: [lindex $found 0]"
 }
