@@ -259,3 +259,33 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 28 at the first route, 32 after repair, 34 after the antenna stage
      - not judged
      - 618,563 before the tree
+   * - r8
+     - 2502560
+     - sign-off s3, from a clean build of b6b5874 brought to 5ea38dc and the ECO of 546e299; route and ECO results passed on by hand (``runs/r8_r9_layout.rst``)
+     - 56,773
+     - -0.145 after the tree; -0.487 at global route after repair; -0.654 routed (s3)
+     - -30.63 (ss, routed, s3)
+     - +0.050 (ff, routed, s3)
+     - 28 at the first route, 32 after repair, 34 after the antenna stage
+     - 0 router violations (23 rounds), 0 DRC (s3)
+     - 618,563 before the tree
+   * - r9
+     - branch r9 (342b041)
+     - global route, stopped (repair margins at placement)
+     - 56,975
+     - -0.041 after the tree
+     - not judged
+     - +0.050 (ff, after the tree)
+     - 648 at the first route
+     - not routed
+     - 671,772 before the tree
+   * - r9b
+     - branch r9 (39f0c45)
+     - detailed route (0 violations after 28 rounds, 208 antenna nets), stopped there
+     - 56,975
+     - -0.027 after the tree; -0.192 at global route after repair
+     - -0.587 (ss, global route after repair)
+     - +0.036 (ff, global route after repair)
+     - 35 at the first route, 49 after repair, 50 after the antenna stage
+     - 0 router violations (28 rounds)
+     - 623,091 before the tree

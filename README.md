@@ -10,52 +10,57 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run r6, a clean build of the current
-synthesis and placement with the third clock design, is the first layout of
-the new floorplan routed to GDS: its detailed route ended with no violation,
-and it was finished by hand without the ECO, whose placement check failed.
-Its sign-off run s2 ended `SIGNOFF FAIL`: routing, DRC and LVS are
-clean, and slack, slew, clock slew, antennas and the views are open. The flow on main has since taken run r7's macro-row offset, which brought
-the global route's overflow from 119 to 32 (r7 was not yet routed in detail).
-Every miss stands in `signoff/pending` with its best figure.
+**The block is not signed off.** Run r8, a clean build of the flow's
+floorplan (`make signoff RECORD=1` from an empty build folder), routed to no
+violation in 23 rounds and went through the finish, the hand-off views,
+sign-off and the own checks; its route stage's antenna round and its ECO
+stage did not finish and the detailed route's database was passed on by hand
+in their place. Its sign-off run s3 ended `SIGNOFF OPEN` with 25 checks
+passed: routing, DRC, LVS, `rtl`, IR drop and power pass, and slack, slew,
+clock slew, antennas and the views are open. Main has since taken the result
+port's field registers (review finding F2, run r9b, not yet signed off).
+Every miss stands in `signoff/pending` with its best figure and cause.
 
-![bsd, run r6 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+![bsd, run r8 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-The picture is run r6's final layout, drawn by `scripts/layout_picture.py` from
+The picture is run r8's final layout, drawn by `scripts/layout_picture.py` from
 `build/bsd/final/bsd.def`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.rst` has one line a run). Figures of r6 come from a clean build of
-d1427ff to e277967 with the ECO script of e1b4cb2 (its layout has no ECO), and
-those of r7 from branch r7 at ebbbdab, merged as b0af6d3. Figures of r5 come from a clean build of
-commits a33a0ce to 888b1b0, those of n1 to n3 and c23 to c36 from the RTL of
-2502560 with the synthesis or clock scripts named in their records, those of
-r3 and r4 from commits up to 01172f7 (r4's antenna trial: a33a0ce), and those
-of r2 and s1 from RTL 348c93d and the flow of 679f40d to 67f78bc. Timing rests on the SRAM's typical-only Liberty view,
-derated by 10%, so SRAM paths are estimates.
+(`runs/runs.rst` has one line a run). Figures of r8 and s3 come from a clean
+build of b6b5874 brought forward to 5ea38dc, with the ECO script of 546e299
+(its layout has no ECO), and those of r9b from branch r9 at 39f0c45, merged
+into main. Figures of r6 come from a clean build of d1427ff to e277967, those
+of r7 from branch r7 at ebbbdab, those of r5 from commits a33a0ce to 888b1b0,
+those of n1 to n3 and c23 to c36 from the RTL of 2502560 with the synthesis or
+clock scripts named in their records, those of r3 and r4 from commits up to
+01172f7, and those of r2 and s1 from RTL 348c93d and the flow of 679f40d to
+67f78bc. Timing rests on the SRAM's typical-only Liberty view, derated by 10%,
+so SRAM paths are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.169 ns, 11 endpoints (r2); -0.164 ns at global route after repair (r4); -0.635 ns, TNS -3.901 (r5) | s1; r4; r5 |
-| hold at ff and tt, routed | no negative slack | -0.043 ns at ff, -0.005 at tt (r2); +0.100 ns at ff at global route (r4); -0.026 ns at ff at global route (r5) | s1; r4; r5 |
+| `clk_core` setup at ss, routed | no negative slack | -0.654 ns, 78 endpoints, TNS -30.63 (r8, no ECO); -0.913 ns (r6, no ECO); -0.192 ns at global route after repair with the result port's field registers (r9b), against -0.487 (r8) | s3; s2; r9b |
+| hold at ff and tt, routed | no negative slack | +0.050 ns at ff, +0.156 at tt (r8) | s3 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
 | shift mode setup at ss after placement | within 5% of 40 ns | +10.064 ns | r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (2502560) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (2502560) |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,773 synthesized with one flop for each RTL register; 114,421 instances placed with taps, scan and repair buffers | r5 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.0% placed | r3; r5 |
-| insertion delay at every sink | 3.5 ns | 3.123 to 3.603 ns routed and extracted, 574 of 6,942 `clk_core` sinks over (r6, express line); 3.40 to 4.53 ns routed (r2); 3.145 to 4.179 ns after the tree, 3.543 to 4.669 ns at global route (r3, r4), 3.891 to 5.203 ns at global route (r5); flops at 3.140 to 3.419 ns after the tree with the third design, every schedule group passing there (c42) | r6 (check-schedule on s2's layout); r2; r3; r4; r5; c42 |
+| insertion delay at every sink | 3.5 ns | 3.083 to 3.616 ns routed and extracted, 247 of 6,942 `clk_core` sinks over (r8, express line); 3.123 to 3.603 (r6); 3.40 to 4.53 ns routed (r2) | r8 (check-schedule on s3's layout); r6; r2 |
 | skew outside the groups | 0.6 ns | 0.475 ns routed (r2); 0.247 ns after the tree (c19) | r2; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.381 to 2.814 against 2.519 (0.295 off), captures within 0.062, acc_loop and peak_loop pass (r6); routed: ram_clock 0.354, captures 0.293 (r2); captures 0.085 after the tree (c19); ram_clock 0.225 at global route (r4) | r6 (check-schedule); r2; c19; r4 |
-| global route | no overflow | 32 after repair (r7, flow's floorplan); 119 (r6); 91 (r2), 678 (r3), 159 (r4), 132 after the antenna stage (r5) | r7; r6; r2; r3; r4; r5 |
-| routing | no violation | 0 after 20 rounds (r6), 0 after 23 rounds (r5); 7,282 after four bounded rounds (r2); 0 after 30 rounds, before the antenna round rerouted it (r4) | r6; r5; r2; r4 |
-| antennas | none | 416 nets (s1); on the global route after the antenna stage 6 nets with 5,783 diodes (r4), 11 nets with 6,227 diodes (r5) | s1; r4; r5 |
-| static IR drop per rail | 2% | 1.88% (VDD), 1.81% (VSS), fed at the met5 strap ends (estimate) | s1 |
-| power on the workload | plan: about 73 mW | 143.5 mW, of which the SRAMs 83.6 (48 added by the limits) and the clock tree 23.3 (estimate) | s1; w1 |
-| clock-pin slew at tt | 150 ps | 444 ps on 251 pins routed (r2); no register pin over 150 ps after the tree on r2's placement (c19) | s1; c19 |
-| hold buffers at ff | under 8% of cell area | 50 cells, 495 um2 of 675,986 um2, 0.07% | r6 (s2) |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.440 to 2.766 against 2.453 (0.313 off), acc_loop 0.174 off, captures within 0.058, peak_loop passes (r8); ram_clock 0.295 off (r6); 0.354 and captures 0.293 (r2) | r8 (check-schedule); r6; r2 |
+| global route | no overflow | 32 after repair (r8, r7); 49 with the margins of r9b; 119 (r6); 91 (r2) | r8; r7; r9b; r6; r2 |
+| routing | no violation | 0 after 23 rounds (r8), 20 (r6), 23 (r5); 7,282 after four bounded rounds (r2) | r8 (s3); r6; r5; r2 |
+| antennas | none | 222 nets after the detailed route, 11 after the global route's antenna stage with 6,433 diodes (r8); 210 (r6); 416 (s1) | s3; s2; s1 |
+| static IR drop per rail | 2% | 1.572% (28.3 mV) (r8); 1.57% (r6); 1.88% (r2) | s3; s2; s1 |
+| power on the workload | plan: about 73 mW | 138.0 mW, of which the SRAMs 83.5 and the clock 18.0 (estimate) | s3 |
+| clock-pin slew at tt | 150 ps | 241.9 ps on 325 of 8,071 pins (r8); 198.7 ps on 316 (r6); 444 ps on 251 (r2) | s3; s2; s1 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 5,103 pins on 867 nets, worst 2.717 ns; 3 pins over their capacitance limit (r8); 5,036 pins (r6) | s3; s2 |
+| hold buffers at ff | under 8% of cell area | 40 cells, 399 um2 of 671,334 um2, 0.06% | r8 (s3) |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
 ## RTL
@@ -119,56 +124,54 @@ Closed:
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- `make signoff` does not yet run through on the new floorplan. Run r6
-  (`runs/r6_layout.rst`) routed to no violation in 20 rounds (4,107 s on 8
-  threads), but its ECO stage, after a clean reroute of its 9 nets, failed its
-  own placement check with 2 overlaps and 6 padding misses left by the
-  legalization of resized cells among locked ones. Its layout was finished by
-  hand from the detailed route, without the ECO, and sign-off and the own
-  checks were run on it by hand (s2). Run r5's ECO (`runs/r5_layout.rst`)
-  stalled at 5,400 violations when it repaired slew as well (1,596 nets
-  rerouted), and stopped with DRT-1231 on a reset pin whose access point the
-  ECO's cells had taken; the ECO now repairs setup and hold only.
-- Sign-off s2 on r6's layout (by hand, without the ECO) ended `SIGNOFF FAIL`
-  with 22 checks passed. Routing, DRC with the kit's deck and LVS (the SRAMs
-  as black boxes) are clean, and `rtl` matches every register on the routed
-  layout. Static IR drop is 1.57% (limit 2%) and power on the workload
-  138.0 mW, of which the SRAMs 83.5 and the clock 18.1 mW. Still open:
-  setup -0.913 ns at ss on 32 endpoints from `u_detect.record_timing` to
-  `u_result.entry` (the west-to-east paths of review finding F2) and
-  recovery -0.065 ns on 14 reset pins; 5,036 pins over the 0.75 ns slew limit
-  at ss; clock-pin slew up to 198.7 ps at tt on 316 pins; 210 antenna nets;
-  and `rebuilt`. Hold is +0.052 ns, with hold buffers at 0.07% of cell area.
-- Antennas: the detailed route leaves 194 (r5) and 210 (r6) nets over the
-  rule where the global route's antenna stage had left 11 and 13, and a repair
-  of that many nets on the routed layout restarts the router (r4) or stops in
-  its own route (r6, GRT-0183).
-- Global route: run r7 (`runs/r7_macro_offset.rst`, now the flow's
-  floorplan) left 32 overflows after repair, all horizontal in the working
-  channel between x = 2,900 and 4,000 um, against 119 for r6. The target is
-  none before detailed routing. r7 was not routed in detail.
+- `make signoff` runs through the finish, the views, sign-off and the own
+  checks, but not yet unattended: in run r8 (`runs/r8_r9_layout.rst`) the
+  route stage's antenna round (222 nets, 528 diodes) left the router at 5,174
+  violations after 42 minutes, and the ECO stopped, so the detailed route's
+  database was passed on by hand for both. The route stage now repairs
+  antennas on the detailed route only up to 100 nets.
+- ECO: it now reads sign-off's own extraction, and its slack before repair
+  equals sign-off's (-0.654 ns; r6's own extraction had read -0.314 against
+  -0.913). Its setup repair stops with RSZ-0074 on a net whose global route
+  reaches 3 of its 10 pins, its reroute ended at 357 violations, and its
+  placement check still finds 3 padding misses (r8).
+- Sign-off s3 on r8's layout ended `SIGNOFF OPEN` with 25 checks passed.
+  Open: setup -0.654 ns at ss on 78 endpoints, the east-to-west paths from
+  the peak tracker to detection control through `buf_16` wire repeaters of
+  0.3 to 0.4 pF (up to 1.32 ns each in sign-off's extraction); 5,103 pins over
+  the 0.75 ns slew limit at ss, mostly `buf_12` and `buf_16` wire repeaters
+  over 720 to 1,380 um that the flow's own estimates held to 0.75 ns; 3 pins
+  over their capacitance limit; clock-pin slew 241.9 ps at tt on 325 pins;
+  222 antenna nets; and `rebuilt`. The next step is to bound the repeaters'
+  wire length and check the flow's layer values against sign-off's
+  extraction.
+- Own checks on r8: scan shift, four-state and hold-buffer area pass; the
+  schedule check fails (247 sinks over 3.5 ns, up to 3.616; ram_clock 0.313
+  and acc_loop 0.174 off their targets); the floorplan check fails (45 of 353
+  read-data loads beyond 30 um, 5 east-end cells outside their region); the
+  view check fails on `res_last`'s earliest clock-to-output (0.358 ns later in
+  the ss view than in the block, since the view keeps one of its two arcs).
+- The result port's field registers are merged from run r9b, whose global
+  route read setup -0.192 ns after repair against r8's -0.487, with 49
+  overflows against 32, and whose detailed route reached 0 violations after
+  28 rounds (208 antenna nets); r9b has no ECO or sign-off run, so the change
+  is not signed off.
 - Insertion delay misses the 3.5 ns limit with all three clock designs
-  recorded: three inverter stages (c4 to c9), the repeated trunk with ribs
-  (c10 to c22) and the express line (c23 to c43, in the flow since
-  d1427ff). On r6 the express line put the sinks at 2.462 to 3.457 ns after
-  the tree and 2.735 to 3.866 ns after the global route's balance, against
-  4.240 and 5.203 ns for the repeated trunk on the same placement (r5). The
-  global route adds the delay by detouring the trunk out of the congested
-  channel's met3 (`runs/g1_clock_global_route.rst`); routing the clock first
-  gained 0.09 ns on r7 at six times the overflow and was left out.
-- Schedule groups: at r6's global route one working-bank port domain (fft
-  bank 2, port 1) lay 0.389 ns late of its target, since its drive net
-  detours like the trunk and the balance only adds delay; r7's placement
-  brought the worst to 0.088 ns.
-- The hand-off views are not committed, so `rebuilt` fails: they are to be
-  written by a `make signoff` that runs through on the flow's floorplan, and
-  release 1.0 follows it.
+  recorded (c4 to c9, c10 to c22, c23 to c43); the global route adds the delay
+  by detouring the trunk out of the congested channel's met3
+  (`runs/g1_clock_global_route.rst`).
+- The hand-off views are not committed, since main's RTL has changed since
+  r8 wrote them; release 1.0 waits for a `make signoff` that runs through.
+- Mutants: survivors 12 (result port, a FIFO slot written after the last word
+  has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
+  a pipe cleared while it is already empty) and 105 (derotator, a register
+  reloaded before it is read) cannot be told apart at the ports within the
+  specification; a 4-million-cycle comparison of survivor 12's mutant found
+  differences only while `res_valid` was low. No test was added for them.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
-- Power on the workload (s1, r2) was 143.5 mW against the plan's 73 mW: 48 mW
-  of it is the limits' own addition for the SRAMs, which the SRAM Liberty
-  already charges at every clock edge, and the clock tree takes 23.3 mW
-  (`runs/w1_power_breakdown.rst`).
+- Power on the workload is 138.0 mW against the plan's 73 mW: the SRAMs take
+  83.5 mW, of which 48 mW is the limits' own addition (`runs/w1_power_breakdown.rst`).
 
 ## Building and testing
 
