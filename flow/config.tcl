@@ -173,6 +173,12 @@ proc read_timing_libraries {} {
   }
 }
 
+# Slew and capacitance are repaired with a margin, since sign-off extracts the slow corner with the kit's
+# maximum RC rules (about 11% over nominal) where the flow estimates nominal layer values: run r6 met
+# every 0.75 ns limit in the flow and sign-off then found 5,036 pins over it at ss, most of them just
+# over.
+set repair_margins {-slew_margin 20 -cap_margin 20}
+
 proc set_layer_parasitics {} {
   set_layer_rc -layer li1 -capacitance 1.499e-04 -resistance 7.176e-02
   set_layer_rc -layer met1 -capacitance 1.72375e-04 -resistance 8.929e-04
@@ -183,8 +189,10 @@ proc set_layer_parasitics {} {
   set_layer_rc -via mcon -resistance 9.249146e-3
   set_layer_rc -via via -resistance 4.5e-3
   set_layer_rc -via via2 -resistance 3.368786e-3
-  set_layer_rc -via via3 -resistance 0.376635e-3
-  set_layer_rc -via via4 -resistance 0.00580e-3
+  # via3 and via4 as the sign-off extraction counts them (3.41 and 0.38 ohm a cut); the platform's
+  # 0.38 and 0.0058 ohm are nine and sixty-five times lower.
+  set_layer_rc -via via3 -resistance 3.41e-3
+  set_layer_rc -via via4 -resistance 0.38e-3
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3
 }

@@ -53,8 +53,11 @@ write_db $out/${design_name}_balanced.odb
 # The repair works on the global route's parasitics and the whole design is then routed again. Inside
 # an incremental global route, run r5's setup repair stopped at its first move with GRT-0229 (an
 # edge's usage counted as 65,535 against 2,200), which r4's netlist had not met.
-repair_design
-repair_timing -setup -repair_tns 100
+# Setup is repaired with 0.1 ns of margin and slew with the margins of config.tcl, since sign-off's
+# slow-corner extraction reads more RC than these estimates (run r6: -0.314 ns in the ECO's own
+# extraction, -0.913 ns in sign-off's, on the same paths).
+repair_design {*}$repair_margins
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 legalize
 route_globally

@@ -62,14 +62,40 @@ module result_port (
     end
   end
 
+  // The fields from detection control, which sits at the far (west) end of the block, are taken into
+  // registers here in the cycle of record_valid, so that the 4 to 5 mm between the two units is crossed
+  // by a register-to-register path with only the load enable behind it, and the word multiplexer and
+  // the FIFO's entry multiplexers start from local registers. Detection control changes these fields
+  // only in a later bootstrap, so the words are those of the record. Theta and the offset come from
+  // units at this end and are read directly.
+  logic [31:0] field_timing;
+  logic [10:0] field_signal1;
+  logic [10:0] field_signal2;
+  logic [10:0] field_signal3;
+  logic [10:0] field_sync_position;
+  logic [15:0] field_sync_cycles;
+  logic [15:0] field_signal_cycles;
+
+  always_ff @(posedge clock) begin
+    if (record_valid) begin
+      field_timing        <= record_timing;
+      field_signal1       <= record_signal1;
+      field_signal2       <= record_signal2;
+      field_signal3       <= record_signal3;
+      field_sync_position <= record_sync_position;
+      field_sync_cycles   <= record_sync_cycles;
+      field_signal_cycles <= record_signal_cycles;
+    end
+  end
+
   always_comb begin
     case (word_count)
       3'd0:    word = {8'hB5, header_sequence, header_dropped, 8'd4};
-      3'd1:    word = record_timing;
+      3'd1:    word = field_timing;
       3'd2:    word = {8'd0, {4{record_offset[3]}}, record_offset, record_theta};
-      3'd3:    word = {5'd0, record_signal2, 5'd0, record_signal1};
-      3'd4:    word = {5'd0, record_sync_position, 5'd0, record_signal3};
-      default: word = {record_signal_cycles, record_sync_cycles};
+      3'd3:    word = {5'd0, field_signal2, 5'd0, field_signal1};
+      3'd4:    word = {5'd0, field_sync_position, 5'd0, field_signal3};
+      default: word = {field_signal_cycles, field_sync_cycles};
     endcase
   end
 
