@@ -203,7 +203,10 @@ clock tree.
      - moderate
      - Kept as planned (detection control in the west). The paths are judged
        at global route; a register stage at the receiving end is the fix if
-       they miss.
+       they miss. They missed in sign-off s2 on run r6 (setup -0.913 ns on 32
+       endpoints from ``u_detect.record_timing`` to ``u_result.entry``), and
+       the result port now registers the 108 record-field bits from
+       detection control in the cycle of ``record_valid`` (run r9).
      - signoff ``slack``; global-route congestion map
    * - F3
      - The fences are 8% and 20% full, and at density 0.40 the other cells

@@ -512,7 +512,14 @@ in the west end. The sample FIFO sits under the ``dfe_`` pins above the ring
 cluster, and the derotator and transform logic are placed freely in the
 channel and the strips. About 700 nets join the west end to the rest,
 among them 255 that run the length of the die from detection control to the
-east end's units, and the 47 ``ring_out_`` outputs.
+east end's units, and the 47 ``ring_out_`` outputs. The result port takes
+detection control's record fields (timing, signal spacings, sync position and
+cycle counts, 108 bits) into registers of its own in the cycle of
+``record_valid``, so that those nets are crossed register to register with
+only a load enable at the east end, and the word and FIFO multiplexers start
+from local registers (review finding F2; run r6 missed setup by 0.913 ns on
+the unregistered path). Detection control changes the fields only in a later
+bootstrap, so the words are unchanged.
 
 Placement targets a density of 0.40 with a site of padding on the right of
 every cell, so that the channel keeps met1 free for pin access. Signals route
