@@ -173,10 +173,12 @@ proc read_timing_libraries {} {
   }
 }
 
-# Slew and capacitance are repaired with a margin, since sign-off extracts the slow corner with the kit's
-# maximum RC rules (about 11% over nominal) where the flow estimates nominal layer values: run r6 met
-# every 0.75 ns limit in the flow and sign-off then found 5,036 pins over it at ss, most of them just
-# over.
+# Slew and capacitance are repaired with a margin on the global route, since sign-off extracts the
+# slow corner with the kit's maximum RC rules where the flow estimates nominal layer values: run r6 met
+# every 0.75 ns limit in the flow and sign-off then found 5,036 pins over it at ss. The margin is
+# kept out of placement: there (run r9) it found 8,186 slew misses against 5,634, resized 7,860
+# cells and added 6,849 buffers against 5,395 and 4,541, for 8.6% more cell area, and the global
+# route's overflow rose from 28 to 648.
 set repair_margins {-slew_margin 20 -cap_margin 20}
 
 proc set_layer_parasitics {} {

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
-repair_design {*}$repair_margins
+repair_design
 repair_timing -setup -repair_tns 0
 
 # DETAILED PLACEMENT
