@@ -70,6 +70,11 @@ goal of the locked limits. Two changes followed, each with its reason:
 - 2502560: the timing counts the main peak's position as a signed offset from
   the window. The directed case `late_candidate` (in the `holdoff` bench run)
   failed before it with timing 0x1d33 against 0x1533.
+- The result port registers detection control's 108 record-field bits in
+  the cycle of `record_valid` (review finding F2), since sign-off s2 found
+  setup -0.913 ns at ss on 32 endpoints from `u_detect.record_timing`, 4 to
+  5 mm west, through the word and FIFO multiplexers to `u_result.entry`. The
+  bench passes all its runs and mutants and coverage are unchanged.
 
 ## Status
 
@@ -201,8 +206,11 @@ hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
 signoff/bsd.toml` on the final layout and then `make scan-shift four-state
 hold-area check-schedule check-layout check-views`. `make signoff RECORD=1`
 also renews `runs/signoff.csv`. `make handoff-views` copies the abstract and
-Liberty views into `handoff/`, and `make schedule-table RUN=NAME` writes the
-routed arrivals into `doc/skew_schedule.rst`.
+Liberty views into `handoff/`, `make schedule-table RUN=NAME` writes the
+routed arrivals into `doc/skew_schedule.rst`, and `make integration-tables
+RUN=NAME` renews the run tables of `doc/integration.rst` from the hand-off
+views and the logs of `make check-schedule` and `make check-views`
+(`scripts/integration_tables.py`, tested on `tests/cases/integration/`).
 
 ## Repository
 
