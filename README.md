@@ -74,7 +74,9 @@ goal of the locked limits. Two changes followed, each with its reason:
   the cycle of `record_valid` (review finding F2), since sign-off s2 found
   setup -0.913 ns at ss on 32 endpoints from `u_detect.record_timing`, 4 to
   5 mm west, through the word and FIFO multiplexers to `u_result.entry`. The
-  bench passes all its runs and mutants and coverage are unchanged.
+  bench passes all its runs; mutants kill 96.7% (control 90%) and coverage
+  reads 99.6% of lines and 99.0% of branches (`signoff run --only
+  lock,design,bench` and `--only mutants,coverage` on the change).
 
 ## Status
 
