@@ -67,7 +67,7 @@ so SRAM paths are estimates.
 
 The RTL was frozen at 3769c1c (56,745 cells, 477,931 um2 of standard cells,
 523,635 um2 with scan flops, die 4744.66 x 1355.52 um), and the outline is a
-goal of the locked limits. Two changes followed, each with its reason:
+goal of the locked limits. Three changes followed, each with its reason:
 
 - 84d2dca: the peak tracker loads its wrap replay into the magnitude
   registers, since s1's worst setup path (-0.169 ns) ran through the replay's
