@@ -160,11 +160,33 @@ puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] 
 global_route -end_incremental -allow_congestion
 set violations 0
 if {[dict size $touched] > 0} {
-  reroute
-  set violations [drt::detailed_route_num_drvs]
+  if {[catch reroute message]} {
+    puts $report "detailed route of the ECO stopped: $message"
+    set violations -1
+  } else {
+    set violations [drt::detailed_route_num_drvs]
+  }
 }
 puts $report "detailed route of the ECO: $violations violations"
 flush $report
+
+# ACCEPTANCE
+# An edited layout is kept only if its detailed route is clean and its placement legal. Otherwise the
+# last good database is passed on unchanged and the report says so: run r8's ECO rerouted its nets to
+# 357 violations and failed its placement check on 3 padding misses, and a layout worse than its input
+# is of no use to sign-off.
+proc accept {violations fallback what} {
+  global_connect
+  set legal [expr {![catch {check_placement -verbose} message]}]
+  if {!$legal} { puts $::report "placement check after $what: $message" }
+  if {$violations == 0 && $legal} { return 1 }
+  puts $::report "$what not applied: $violations routing violations, placement [expr {$legal ? {legal} : {illegal}}]; $fallback is passed on unchanged"
+  close $::report
+  file copy -force $fallback $::out/$::design_name.odb
+  exit
+}
+accept $violations $build_dir/route/$design_name.odb "timing repair"
+write_db $out/${design_name}_timing.odb
 
 # Rerouted long nets can break the antenna rule again. On a routed layout the repair moves cells that
 # still have wires, so it runs only after a clean detailed route, one iteration a round. The SRAM pin
@@ -186,16 +208,20 @@ for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= 100
     break
   }
   global_connect
-  reroute
+  if {[catch reroute message]} {
+    puts $report "detailed route of the antenna round stopped: $message"
+    set violations -1
+    break
+  }
   set violations [drt::detailed_route_num_drvs]
   set found [check_antennas -report_file $out/antenna.rpt]
   puts $report "antenna round $round: $violations routing violations, $found nets"
   flush $report
 }
 foreach net $held { $net setDoNotTouch 1 }
-puts $report "final: $violations routing violations, [check_antennas -report_file $out/antenna.rpt] nets with antenna violations"
+puts $report "after the antenna rounds: $violations routing violations, [check_antennas -report_file $out/antenna.rpt] nets with antenna violations"
 
-global_connect
-check_placement
+accept $violations $out/${design_name}_timing.odb "antenna round"
+puts $report "ECO applied"
 write_db $out/$design_name.odb
 close $report
