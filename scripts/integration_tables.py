@@ -513,6 +513,163 @@ def view_check(tolerance, corners, failures, run):
     return lines + ["", f"The check {verdict} at a tolerance of {um(tolerance * 1000)} ps."]
 
 
+# VIEW PORT FIGURES
+# The hand-off Liberty views as make handoff writes them (flow/handoff.tcl, write_timing_model): one
+# statement or group head a line. Each port's setup and hold constraints and its clock-to-output
+# delay at the smallest load of the table are read, and the worst of each group of ports is given.
+def read_liberty(path):
+    lines = read_lines(path)
+    stack = [{"kind": "file", "name": "", "attributes": {}, "groups": []}]
+    index = 0
+    while index < len(lines):
+        where = f"{path}:{index + 1}"
+        line = lines[index].strip()
+        while line.endswith("\\") and index + 1 < len(lines):
+            index += 1
+            line = line[:-1] + lines[index].strip()
+        index += 1
+        if not line or (line.startswith("/*") and line.endswith("*/")):
+            continue
+        found = re.fullmatch(r"(\w+)\s*\((.*)\)\s*\{", line)
+        if found:
+            group = {"kind": found.group(1), "name": found.group(2).strip().strip('"'), "attributes": {},
+                     "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+            continue
+        if line == "}":
+            if len(stack) == 1:
+                raise InputError(f"{where}: '}}' without an open group")
+            stack.pop()
+            continue
+        found = re.fullmatch(r"(\w+)\s*:\s*(.*?)\s*;?", line) or re.fullmatch(r"(\w+)\s*\((.*)\)\s*;", line)
+        if not found:
+            raise InputError(f"{where}: unreadable line: {line}")
+        stack[-1]["attributes"][found.group(1)] = found.group(2).strip().strip('"')
+    if len(stack) != 1:
+        raise InputError(f"{path}: {len(stack) - 1} groups not closed at the end")
+    cells = [group for library in stack[0]["groups"] if library["kind"] == "library"
+             for group in library["groups"] if group["kind"] == "cell"]
+    if len(cells) != 1 or cells[0]["name"] != DESIGN:
+        raise InputError(f"{path}: {len(cells)} cells, expected the one cell {DESIGN}")
+    pins = []
+    for group in cells[0]["groups"]:
+        members = group["groups"] if group["kind"] == "bus" else [group]
+        pins += [member for member in members if member["kind"] == "pin"]
+    if not pins:
+        raise InputError(f"{path}: no pins")
+    return pins
+
+
+def table_values(where, group):
+    text = group["attributes"].get("values")
+    if text is None:
+        raise InputError(f"{where}: {group['kind']} table without values")
+    values = [number(where, value.strip()) for value in text.replace('"', "").split(",") if value.strip()]
+    if not values:
+        raise InputError(f"{where}: {group['kind']} table with no value")
+    return values
+
+
+# Figures by port: setup, hold (worst of rise and fall) and clock-to-output at the smallest load.
+def view_figures(path):
+    figures = {}
+    for pin in read_liberty(path):
+        name = pin["name"]
+        direction = pin["attributes"].get("direction")
+        if direction not in ("input", "output", "inout"):
+            raise InputError(f"{path}: pin {name} has no direction")
+        for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
+            where = f"{path}: pin {name}"
+            kind = timing["attributes"].get("timing_type")
+            clock = timing["attributes"].get("related_pin")
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            if kind is None or clock is None:
+                raise InputError(f"{where}: timing group without timing_type or related_pin")
+            if kind in ("setup_rising", "hold_rising", "setup_falling", "hold_falling"):
+                tables = [group for group in timing["groups"] if group["kind"] in ("rise_constraint", "fall_constraint")]
+                figure = kind.split("_")[0]
+                value = max(max(table_values(where, table)) for table in tables) if tables else None
+            elif kind in ("rising_edge", "falling_edge"):
+                tables = [group for group in timing["groups"] if group["kind"] in ("cell_rise", "cell_fall")]
+                figure = "output"
+                value = max(table_values(where, table)[0] for table in tables) if tables else None
+            else:
+                continue
+            if value is None:
+                raise InputError(f"{where}: {kind} arc without its tables")
+            figures.setdefault((name, direction, clock), {})[figure] = value
+    if not figures:
+        raise InputError(f"{path}: no port has a timing arc")
+    return figures
+
+
+# Ports are grouped by interface (the part of the name up to the second underscore for the ring and
+# front-end ports, the bus name otherwise) and by clock, and a bus split over clocks names its bits.
+def port_family(name):
+    base = re.sub(r"\[\d+\]$", "", name)
+    for prefix in ("dfe_", "ring_in_", "ring_out_"):
+        if base.startswith(prefix):
+            return f"``{prefix}*``"
+    if base in ("res_data", "res_valid", "res_last"):
+        return "``res_data``, ``res_valid``, ``res_last``"
+    return base
+
+
+def family_label(family, names, split):
+    if not split or not all(re.search(r"\[\d+\]$", name) for name in names):
+        return family if family.startswith("`") else f"``{family}``"
+    bits = sorted(int(re.search(r"\[(\d+)\]$", name).group(1)) for name in names)
+    if bits == list(range(bits[0], bits[-1] + 1)):
+        part = f"{bits[-1]}:{bits[0]}" if len(bits) > 1 else str(bits[0])
+        return f"``{family}[{part}]``"
+    return f"``{family}[{','.join(str(bit) for bit in reversed(bits))}]``"
+
+
+def view_ports(paths, run):
+    (ss_path, ss), (ff_path, ff) = paths
+    if set(ss) != set(ff):
+        raise InputError(f"{ss_path} and {ff_path}: the views time different ports or clocks")
+    for key in ss:
+        if set(ss[key]) != set(ff[key]):
+            raise InputError(f"{ss_path} and {ff_path}: {key[0]} has {', '.join(sorted(ss[key]))} arcs against {key[2]} "
+                             f"in one view and {', '.join(sorted(ff[key]))} in the other")
+    groups = collections.OrderedDict()
+    for key in sorted(ss, key=lambda key: (key[1] != "input", key[0])):
+        name, direction, clock = key
+        groups.setdefault((direction, port_family(name)), collections.OrderedDict()).setdefault(clock, []).append(name)
+    inputs, outputs = [], []
+    for (direction, family), clocks in groups.items():
+        for clock, names in clocks.items():
+            label = family_label(family, names, len(clocks) > 1)
+            if direction == "input":
+                row = [label, clock]
+                for corner in (ss, ff):
+                    for figure in ("setup", "hold"):
+                        values = [corner[(name, direction, clock)].get(figure) for name in names]
+                        values = [value for value in values if value is not None]
+                        row.append(f"{max(values):.3f}" if values else "\\-")
+                if row[2:] == ["\\-"] * 4:
+                    raise InputError(f"{ss_path}: {label} has neither setup nor hold arcs against {clock}")
+                inputs.append(row)
+            else:
+                row = [label, clock]
+                for corner, pick in ((ss, max), (ff, min)):
+                    values = [corner[(name, direction, clock)].get("output") for name in names]
+                    if None in values:
+                        raise InputError(f"{ss_path if corner is ss else ff_path}: a port of {label} has no clock-to-output arc")
+                    row.append(f"{pick(values):.3f}")
+                outputs.append(row)
+    if not inputs or not outputs:
+        raise InputError(f"{ss_path}: no {'input' if not inputs else 'output'} with a timing arc")
+    lines = table(f"Port figures of the views (ns, worst of each group, no OCV), run {run}",
+                  ["Ports", "Clock", "Setup ss", "Hold ss", "Setup ff", "Hold ff"], inputs, {0: 40})
+    lines += [""] + table(f"Clock to output of the views (ns, smallest load of the table), run {run}",
+                          ["Ports", "Clock", "ss, latest", "ff, earliest"], outputs, {0: 40})
+    return lines
+
+
 # HOLD BUFFERS
 def read_hold_area(path):
     lines = [line for line in read_lines(path) if line.strip()]
@@ -590,6 +747,7 @@ def main():
     views_path = os.path.join(handoff, "check_views.log")
     hold_path = os.path.join(handoff, "hold_area.rpt")
     chains_path = os.path.join(arguments.build, "gplace", "scan_chains.rpt")
+    view_paths = [os.path.join(handoff, f"{DESIGN}_{corner}.lib") for corner in ("ss", "ff")]
 
     # Every input is read and every marker found before the document is written.
     try:
@@ -603,6 +761,7 @@ def main():
             "clock insertion": clock_insertion((sdc_path, lef_path, schedule_path), clocks, signals, arrivals, run),
             "group latencies": group_latencies(schedule_path, arrivals, run),
             "view check": view_check(*read_view_check(views_path), run),
+            "view ports": view_ports([(path, view_figures(path)) for path in view_paths], run),
             "hold area": hold_area(read_hold_area(hold_path), run),
             "scan chains": scan_chains(read_scan_chains(chains_path), run),
             "supply pins": supply_pins(lef_path, size, pins, run),
