@@ -124,7 +124,7 @@ schedule-table: $(BUILD)/final/$(DESIGN_NAME).odb
 # make check-schedule and make check-views, which are read whether those checks passed or not.
 # RUN names the layout.
 .PHONY: integration-tables
-integration-tables: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF)/func.sdc $(HANDOFF)/hold_area.rpt
+integration-tables: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(HANDOFF)/func.sdc $(HANDOFF)/hold_area.rpt
 	@test -n "$(RUN)" || { echo "integration-tables: name the layout's run, for example RUN=r9"; exit 1; }
 	python3 scripts/integration_tables.py --build $(BUILD) --run $(RUN) doc/integration.rst
 
