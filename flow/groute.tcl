@@ -64,6 +64,22 @@ route_globally
 puts $report "global route after repair: overflow [overflow_left]"
 report_slack "SLACK AFTER BALANCING AND REPAIR (global-route parasitics)"
 
+# SECOND REPAIR
+# The route after the repair takes other paths than the ones that the repair read: in run r8's routed
+# layout 812 of the 3,786 nets over 300 um ran more than 1.5 times their half-perimeter, round the
+# crowded east channel, and sign-off found 5,103 slew misses where the repair had left none. The
+# misses on the new route are counted, the same repair runs once more on it, and the design is routed
+# again.
+puts $report "slew misses on the route after repair: [sta::max_slew_violation_count], capacitance misses: [sta::max_capacitance_violation_count]"
+repair_design {*}$repair_margins
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
+legalize
+route_globally
+puts $report "global route after the second repair: overflow [overflow_left]"
+puts $report "slew misses on the route after the second repair: [sta::max_slew_violation_count], capacitance misses: [sta::max_capacitance_violation_count]"
+report_slack "SLACK AFTER THE SECOND REPAIR (global-route parasitics)"
+
 # The antenna stage follows from this database, so that a change there does not repeat the clock
 # balance and the repair.
 write_db $out/$design_name.odb
