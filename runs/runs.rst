@@ -289,3 +289,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 35 at the first route, 49 after repair, 50 after the antenna stage
      - 0 router violations (28 rounds)
      - 623,091 before the tree
+   * - r11
+     - branch r11 (7c3e6cf)
+     - global route, stopped (repeated wires cut at 500 um; ``runs/r10_r12_layout.rst``)
+     - 56,975
+     - -0.092 after the tree; -2.779 at the first global route
+     - -374.4 (ss, first global route)
+     - -0.122 (ff, first global route)
+     - 2,475 at the first route, 2,606 during the balance
+     - not routed
+     - 636,507 before the tree
