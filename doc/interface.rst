@@ -174,6 +174,8 @@ Each bootstrap gives one record of six words:
      - ``sync_cycles`` and the largest ``signal_cycles``, saturating at 65,535
 
 ``res_last`` is high with word 5 only, and low whenever ``res_valid`` is low.
+``res_data``, ``res_valid`` and ``res_last`` each come straight from a register
+clocked by ``clk_core``, so each has one clock-to-output path.
 
 The output FIFO holds eight words. A record that finds fewer than six free
 entries when it is made is dropped whole and counted.

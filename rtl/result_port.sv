@@ -144,16 +144,23 @@ module result_port (
     end
   end
 
+  // res_last is a register of its own, equal in every cycle to res_valid AND the last-word bit of entry 0, so
+  // that the port has one clock-to-output path; as a gate after both, its earliest arrival was 0.358 ns before
+  // the latest at ss, which a timing view with one arc for each port does not show (make check-views, run r8).
+  // The entries have no reset, so the bit is qualified by the next res_valid to be defined from reset on.
+  logic next_valid;
+  assign next_valid = (used_after_pop + {3'd0, push}) != 4'd0;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
+      res_last  <= 1'b0;
     end else begin
-      res_valid <= (used_after_pop + {3'd0, push}) != 4'd0;
+      res_valid <= next_valid;
+      res_last  <= next_valid & (pop ? entry_shifted[0][32] : entry_kept[0][32]);
     end
   end
 
-  // The entries have no reset, so res_last is qualified by res_valid to be defined from reset on.
   assign res_data = entry[0][31:0];
-  assign res_last = res_valid & entry[0][32];
 
 endmodule

@@ -476,6 +476,11 @@ module bsd_tb;
       end else begin
         if (core_edges < 2 && res_valid)
           fail("res_valid high in the first cycle after a core reset");
+
+        // res_last must be low in every cycle without res_valid (Bootstrap detector interface, Result port)
+        if (!res_valid && res_last !== 1'b0)
+          fail($sformatf("res_last is %b while res_valid is low", res_last));
+
         if (held_valid && (!res_valid || res_data != held_data || res_last != held_last))
           fail($sformatf("result word %h withdrawn or changed before it moved (now valid %b, %h)", held_data, res_valid, res_data));
         if (res_valid && word_count == 0 && !header_seen) begin
