@@ -37,20 +37,13 @@ foreach net [[ord::get_db_block] getNets] {
 # that the global route and the floorplan check have judged moves: the repair's legalizer had moved
 # 25 of the 352 capture registers fixed beside the read-data pins, leaving them PLACED, and one cell
 # of the east end out of its region (run r10's antenna stage).
-set unlocked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set status [$inst getPlacementStatus]
-  if {$status in {PLACED FIRM} && ![[$inst getMaster] isBlock]} {
-    lappend unlocked $inst $status
-    $inst setPlacementStatus LOCKED
-  }
-}
+set unlocked [lock_cells]
 if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion} message]} {
   puts $report "antenna repair at global route stopped: $message"
   error "antenna repair at global route stopped: $message"
 }
 foreach net $held { $net setDoNotTouch 1 }
-foreach {inst status} $unlocked { $inst setPlacementStatus $status }
+unlock_cells $unlocked
 global_connect
 check_placement
 set diodes 0

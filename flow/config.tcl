@@ -270,6 +270,56 @@ proc stage_dir {stage} {
   return $build_dir/$stage
 }
 
+# LOCKED CELLS
+# Every placed cell is locked while antenna diodes are placed, so that the diodes take free sites and no
+# cell that has been judged or routed moves; each gets its own status back afterwards.
+set antenna_net_limit 300
+proc lock_cells {} {
+  set unlocked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM} && ![[$inst getMaster] isBlock]} {
+      lappend unlocked $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $unlocked
+}
+proc unlock_cells {unlocked} {
+  foreach {inst status} $unlocked { $inst setPlacementStatus $status }
+}
+
+# DETAILED ROUTE AGAIN, on a routed layout (ECO and antenna rounds)
+# The router can stop with DRT-1231 on a pin that has lost its access points, on a net that the edit
+# did not touch (runs r5, r8 and r10: a flop's RESET_B in u_detect or u_slice, in the ECO and in the
+# route stage's antenna round). That instance's nets lose their wires as well and the route is
+# started again. The caller's out folder takes the router's report and its report the notes.
+proc reroute {} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance $name is not found" }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts $::report "detailed route stopped on $pin without access point; wires of $cleared nets of $name removed"
+    flush $::report
+  }
+  error "detailed route still stops on pins without access points after $attempt attempts"
+}
+
 # GLOBAL ROUTE, shared by the global-route and antenna stages
 # The adjustments are set there and not before placement, because the placer reads them too and
 # packs the rest of the die harder. At 0.45, 0.25, 0.10 and 0.05 run r3 left 767 overflows, two

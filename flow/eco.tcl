@@ -61,34 +61,27 @@ if {$violations >= 1000} {
   exit
 }
 
-# The router can stop with DRT-1231 on a pin that has lost its access points, on a net that the ECO
-# did not touch (run r5, a reset pin in u_detect). That instance's nets lose their wires as well and
-# the route is started again.
-proc reroute {} {
-  set block [ord::get_db_block]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} return
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance $name is not found" }
-    set cleared 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts $::report "detailed route stopped on $pin without access point; wires of $cleared nets of $name removed"
-    flush $::report
+# PLACEMENT CHECK
+# The misses that check_placement lists, as check:instance, with the tie cells' padding that the
+# legalizer keeps (legalize in config.tcl). Run r10's routed layout already had 6 padding misses at
+# tie cells beside the mask registers' twins, which sign-off's placement check passes, so the ECO is
+# judged by the misses that it adds.
+proc placement_misses {} {
+  global tie_cell tie_padding
+  set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+  utl::teeStringBegin
+  catch {check_placement -verbose}
+  set output [utl::teeStringEnd]
+  set misses {}
+  set check ""
+  foreach line [split $output \n] {
+    if {[regexp {DPL-\d+\] (.+) check failed} $line -> check]} continue
+    if {$check ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} { lappend misses "$check:$name" }
   }
-  error "detailed route still stops on pins without access points after $attempt attempts"
+  return [lsort -unique $misses]
 }
+set misses_before [placement_misses]
+puts $report "placement misses in the routed layout: [llength $misses_before]"
 
 # OPEN THE LAYOUT
 global_route -start_incremental -allow_congestion
@@ -177,12 +170,19 @@ flush $report
 # is of no use to sign-off.
 proc accept {violations fallback what} {
   global_connect
-  set legal [expr {![catch {check_placement -verbose} message]}]
-  if {!$legal} { puts $::report "placement check after $what: $message" }
+  set added {}
+  foreach miss [placement_misses] {
+    if {$miss ni $::misses_before} { lappend added $miss }
+  }
+  set legal [expr {[llength $added] == 0}]
+  if {!$legal} { puts $::report "placement misses added by the $what: [llength $added], first [lrange $added 0 4]" }
   if {$violations == 0 && $legal} { return 1 }
   puts $::report "$what not applied: $violations routing violations, placement [expr {$legal ? {legal} : {illegal}}]; $fallback is passed on unchanged"
   close $::report
   file copy -force $fallback $::out/$::design_name.odb
+  # The copy keeps its source's date, which is older than the stage's input hash, and make would run
+  # the stage again in every later call (run r10's own checks did).
+  file mtime $::out/$::design_name.odb [clock seconds]
   exit
 }
 accept $violations $build_dir/route/$design_name.odb "timing repair"
@@ -198,15 +198,19 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-# Above 100 nets the repair is left to the global route's antenna stage, as in the route stage: on
-# run r6's 210 nets it placed 867 diodes and its own global route then stopped with GRT-0183.
+# Above the route stage's limit the repair is left to the global route's antenna stage, as in the route
+# stage: on run r6's 210 nets it placed 867 diodes and its own global route then stopped with GRT-0183.
+# Cells are locked while the diodes are placed (lock_cells in config.tcl).
 set found [check_antennas -report_file $out/antenna.rpt]
 puts $report "antenna violations before repair: $found nets"
-for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= 100} {incr round} {
+for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= $antenna_net_limit} {incr round} {
+  set unlocked [lock_cells]
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
     puts $report "antenna repair stopped: $message"
+    unlock_cells $unlocked
     break
   }
+  unlock_cells $unlocked
   global_connect
   if {[catch reroute message]} {
     puts $report "detailed route of the antenna round stopped: $message"

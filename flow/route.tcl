@@ -24,8 +24,10 @@ flush $report
 # route complete, a few nets are expected. Many (run r4: 655 nets, 3,706 diodes, 770 cells moved)
 # made the router start again from 81,083 violations, and run r8's 222 nets (side-area ratios up to
 # 977 against 400, a fifth of them on buf_12 inputs) took 528 diodes, after which the reroute stood
-# at 5,174 violations after 42 minutes. Above 100 nets the stage therefore stops for the cause to be
-# found at global route.
+# at 5,174 violations after 42 minutes. The repair's legalizer makes room for each diode by moving
+# cells (r4: 770), whose routed wires then no longer meet their pins. Every cell is now locked while
+# the diodes are placed, so that only the diodes' own stubs are new, as in the antenna stage, and the
+# stage repairs up to 300 nets (r10 left 208).
 # On run r6's 214 nets the repair's own global route stopped with GRT-0183 (heap underflow); the
 # same message on a clock net went away elsewhere once the tree's non-default rules were taken off,
 # so they are taken off first: the routed clock wires keep their width and spacing, and only wires
@@ -35,7 +37,7 @@ set last_good $out/${design_name}_detailed.odb
 set last_found $found
 set round 0
 while {$found > 0 && $round < 2} {
-  if {$found > 100 || $violations > 0} {
+  if {$found > $antenna_net_limit || $violations > 0} {
     puts $report "no antenna repair on the detailed route: $found nets, $violations routing violations"
     break
   }
@@ -55,16 +57,23 @@ while {$found > 0 && $round < 2} {
       $net setDoNotTouch 0
     }
   }
+  set unlocked [lock_cells]
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
     puts $report "antenna repair after detailed route stopped: $message; the layout of $last_good is kept"
     puts $report "final: 0 routing violations, $last_found nets with antenna violations"
     close $report
     file copy -force $last_good $out/$design_name.odb
+    file mtime $out/$design_name.odb [clock seconds]
     exit
   }
   foreach net $held { $net setDoNotTouch 1 }
+  unlock_cells $unlocked
   global_connect
-  detailed_route -output_drc $out/drc.rpt -save_guide_updates -verbose 1
+  if {[catch reroute message]} {
+    puts $report "detailed route of antenna round $round stopped: $message"
+    set violations -1
+    break
+  }
   set violations [drt::detailed_route_num_drvs]
   set found [check_antennas -report_file $out/antenna.rpt]
   puts $report "antenna round $round: $violations routing violations, $found nets with antenna violations"
@@ -74,6 +83,13 @@ while {$found > 0 && $round < 2} {
     set last_found $found
     write_db $last_good
   }
+}
+if {$violations != 0} {
+  puts $report "final: 0 routing violations, $last_found nets with antenna violations (the layout of $last_good, since the last round left $violations routing violations)"
+  close $report
+  file copy -force $last_good $out/$design_name.odb
+  file mtime $out/$design_name.odb [clock seconds]
+  exit
 }
 check_antennas -report_file $out/antenna.rpt
 puts $report "final: $violations routing violations, [check_antennas] nets with antenna violations"
