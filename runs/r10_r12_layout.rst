@@ -114,3 +114,90 @@ afterwards (0269415). Run on r10's global-route database with that change::
 
 Two diodes on read-data nets remain outside the check: one lies 37.4 um from its pin, and neither
 is fixed. The change is in main but was not part of r10 or r12.
+
+Run r10: make signoff from an empty build folder
+------------------------------------------------
+
+``make signoff RECORD=1 THREADS=8`` in a fresh clone of e1b6140, started at 03:09 with an empty
+build folder, ran without help through every stage.
+
+::
+
+   synth 58 s, place 1,423 s, cts 175 s, groute 3,182 s, antenna 303 s, route 6,641 s, eco 698 s,
+   final 54 s
+   synth:   56,975 cells
+   place:   114,661 instances, 623,091 um2 of cells, utilization 47.1%
+   cts:     ss setup -0.027 ns (TNS -0.069), ss hold +0.173, ff hold +0.050
+   groute:  overflow 35 at the first route, 49 after balance and repair
+            ss setup -1.758 ns before repair, -0.192 ns (TNS -0.587) after; ff hold +0.036 ns
+   antenna: 909 nets before repair, 5 after, 6,814 diodes; overflow 50
+   route:   0 violations after 28 rounds (111 minutes); 208 nets over the antenna rule, more than
+            the 100 that the stage repairs, so its database is the detailed route's own
+   eco:     sign-off's extraction: ss setup -0.488 ns (TNS -2.916), ff hold +0.061, tt hold +0.162
+            setup repair stopped: RSZ-0074 (net _15958_, a global route to 1 of 2 pins)
+            5 cells resized, 15 nets rerouted; detailed route stopped on
+            u_detect.root[8]/RESET_B without access point, its 6 nets cleared, then 0 violations
+            placement check: DPL-0033 (6 padding misses at tie cells beside mask registers)
+            timing repair not applied; the routed database passed on unchanged
+
+Every figure up to the detailed route equals run r9b's, built from the same scripts, to the last
+digit, on 8 threads where r9b had 7.
+
+The six padding misses were already in the routed layout (``check_placement`` with the tie cells'
+padding on r10's route database lists the same six), so the ECO's acceptance now counts only the
+misses that it adds.
+
+Sign-off s4 (r10)
+-----------------
+
+``make signoff RECORD=1`` went on to ``signoff run signoff/bsd.toml -j 8 --record`` (06:33 to
+07:01) and the own checks on r10's final layout, which is the detailed route's::
+
+   SIGNOFF OPEN bsd (not signed off): 25 passed; open: antenna, slack, clocks, electrical, rebuilt;
+   not applicable: frozen, levels, faults, record
+   OPEN  antenna      208 nets break an antenna rule (_00182_ on met3 at u_corr.shifted_y[19]/D,
+                      ratio 564.88, at most 400, and 207 more)
+   OPEN  electrical   slew at ss: 1,798 pins over 0.75 ns (s3: 5,103), worst wire3769/A 2.03 ns;
+                      tt 380 pins, ff 67; no capacitance miss (s3: 3)
+   OPEN  slack        setup/func/ss: -0.48751 ns, u_fly1.digits_re[18] to u_fly1.save_re[17];
+                      26 of 16,792 endpoints miss, by 2.916 ns in all (s3: -0.654, 78, 30.63)
+   OPEN  clocks       slew at tt: 237.54 ps (at most 150), 318 of 8,179 pins (s3: 241.9, 325)
+   OPEN  rebuilt      no committed views in the clone
+   PASS  routing, drc (1,654 s), lvs, rtl, ir, power, gatesim, crossings, placement, grid,
+         parasitics, corners, constrained, sdc, exceptions, macros, goals, size, structure, equiv,
+         bench, coverage, mutants, design, lock
+
+Figures (report.json): hold slack +0.061 ns (ff), +0.162 (tt); power 139.33 mW on the workload
+(SRAMs 83.51, clock 18.44); IR drop 1.582% (28.5 mV); 71,411 placed cells, 705,089 um2 of cell
+area (48.4%); wire 5,450,410 um with 585,513 vias; 0 router and 0 DRC violations; synthesized
+cells 56,967; shift mode setup +8.565 ns at ss.
+
+Own checks on the same layout::
+
+   SCAN SHIFT PASS
+   FOUR STATE PASS
+   hold buffers 40, 398 um2 of 705089 um2 standard cells: 0.06% (budget 8.0%)
+   clk_core   -            7050   3.103   3.304   3.546       -   0.443  FAIL
+   clk_core   ram_clock     368   2.516   2.676   2.824   2.504   0.320  FAIL
+   clk_core   acc_loop      234   3.004   3.028   3.090   2.804   0.286  FAIL
+   clk_core   peak_loop      33   3.202   3.206   3.208   3.304   0.102  pass
+   schedule: FAIL (622)         (every macro's capture registers within 0.071 ns of its pin: pass)
+   FAIL  every SRAM read-data load fixed within 30.0 um of its pin (354 loads, 27 beyond)
+   FAIL  east end units inside their region (2669 named cells, 1 outside)
+   ss: output_early of res_last against clk_core (fall): view 4.879 ns, block 4.675 ns
+   views: FAIL (4)
+   make signoff: not signed off, failed:signoff check-schedule check-layout check-views
+
+The floorplan check's misses are the antenna stage's (above); the view check's are ``res_last``'s
+two paths, now one register in main (95620ca, not yet built).
+
+During the own checks, ``make scan-shift`` ran the ECO stage a second time: the ECO had passed on a
+copy of the routed database, which kept the route's date and so was older than the ECO's input
+hash. The rerun gave the same result. The copy was then dated by hand (``touch``) as soon as the
+rerun ended, so that the later checks did not run it again; the ECO now dates its copy itself
+(158ca81).
+
+Run r12 beside it: its detailed route ended with 0 violations after 6,361 s and 227 antenna nets
+(r10: 208); its ECO read setup -0.430 ns (TNS -11.84) in sign-off's extraction before repair
+(r10: -0.488, -2.92), and ff hold +0.077 ns; its repair stopped with RSZ-0074 and was not applied
+for the same padding misses.
