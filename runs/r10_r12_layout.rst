@@ -150,12 +150,13 @@ misses that it adds.
 Sign-off s4 (r10)
 -----------------
 
-``make signoff RECORD=1`` went on to ``signoff run signoff/bsd.toml -j 8 --record`` (06:33 to
-07:01) and the own checks on r10's final layout, which is the detailed route's::
+``make signoff RECORD=1`` went on to ``signoff run signoff/bsd.toml -j 8 --record`` (06:41 to
+07:09) and the own checks on r10's final layout, which is the detailed route's::
 
    SIGNOFF OPEN bsd (not signed off): 25 passed; open: antenna, slack, clocks, electrical, rebuilt;
    not applicable: frozen, levels, faults, record
-   OPEN  antenna      208 nets break an antenna rule (_00182_ on met3 at u_corr.shifted_y[19]/D,
+   OPEN  antenna      208 nets break an antenna rule on 272 pins, side-area ratios up to 3,212
+                      against 400 (_00182_ on met3 at u_corr.shifted_y[19]/D,
                       ratio 564.88, at most 400, and 207 more)
    OPEN  electrical   slew at ss: 1,798 pins over 0.75 ns (s3: 5,103), worst wire3769/A 2.03 ns;
                       tt 380 pins, ff 67; no capacitance miss (s3: 3)

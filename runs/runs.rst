@@ -299,3 +299,23 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 2,475 at the first route, 2,606 during the balance
      - not routed
      - 636,507 before the tree
+   * - r10
+     - 7675be3 (main at e1b6140)
+     - sign-off s4, from an empty build folder, unattended (``runs/r10_r12_layout.rst``)
+     - 56,975
+     - -0.027 after the tree; -0.192 at global route after repair; -0.488 routed (s4)
+     - -2.916 (ss, routed, s4)
+     - +0.061 (ff, routed, s4)
+     - 35 at the first route, 49 after repair, 50 after the antenna stage
+     - 0 router violations (28 rounds), 0 DRC (s4)
+     - 623,091 before the tree
+   * - r12
+     - 7675be3 (branch r12 at 9b22196)
+     - ECO and beyond (stages to the tree from r10; a second repair at global route)
+     - 56,975
+     - -0.087 at global route after the second repair; -0.430 routed before the ECO
+     - -11.84 (ss, routed, before the ECO)
+     - +0.077 (ff, routed, before the ECO)
+     - 35 at the first route, 49 after repair, 38 after the second, 40 after the antenna stage
+     - 0 router violations
+     - 623,091 before the tree
