@@ -10,64 +10,63 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run r8, a clean build of the flow's
-floorplan (`make signoff RECORD=1` from an empty build folder), routed to no
-violation in 23 rounds and went through the finish, the hand-off views,
-sign-off and the own checks; its route stage's antenna round and its ECO
-stage did not finish and the detailed route's database was passed on by hand
-in their place. Its sign-off run s3 ended `SIGNOFF OPEN` with 25 checks
-passed: routing, DRC, LVS, `rtl`, IR drop and power pass, and slack, slew,
-clock slew, antennas and the views are open. Main has since taken the result
-port's field registers (review finding F2, run r9b, not yet signed off).
-Every miss stands in `signoff/pending` with its best figure and cause.
+**The block is not signed off.** Run r10, `make signoff RECORD=1` from an
+empty build folder on e1b6140, ran unattended through every stage, the
+hand-off views, sign-off and the own checks (`runs/r10_r12_layout.rst`). Its
+sign-off run s4 ended `SIGNOFF OPEN` with 25 checks passed: routing, DRC, LVS,
+`rtl`, IR drop, power, gate-level simulation and the bench pass; setup slack,
+slew, clock-pin slew and antennas miss, and the own schedule, floorplan and
+view checks fail. Every miss stands in `signoff/pending` with its best figure
+and cause. Main has since taken flow fixes and one RTL change that r10 did not
+build (listed under Status).
 
-![bsd, run r8 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+![bsd, run r10 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-The picture is run r8's final layout, drawn by `scripts/layout_picture.py` from
+The picture is run r10's final layout, drawn by `scripts/layout_picture.py` from
 `build/bsd/final/bsd.def`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.rst` has one line a run). Figures of r8 and s3 come from a clean
-build of b6b5874 brought forward to 5ea38dc, with the ECO script of 546e299
-(its layout has no ECO), and those of r9b from branch r9 at 39f0c45, merged
-into main. Figures of r6 come from a clean build of d1427ff to e277967, those
-of r7 from branch r7 at ebbbdab, those of r5 from commits a33a0ce to 888b1b0,
-those of n1 to n3 and c23 to c36 from the RTL of 2502560 with the synthesis or
-clock scripts named in their records, those of r3 and r4 from commits up to
-01172f7, and those of r2 and s1 from RTL 348c93d and the flow of 679f40d to
-67f78bc. Timing rests on the SRAM's typical-only Liberty view, derated by 10%,
-so SRAM paths are estimates.
+(`runs/runs.rst` has one line a run). Figures of r10 and s4 come from a clean
+build of e1b6140 (RTL of 7675be3); r12 is branch r12 at 9b22196 (e1b6140 and a
+second repair at global route), built on r10's stages up to the clock tree.
+Figures of r8 and s3 come from a clean build of b6b5874 brought forward to
+5ea38dc, those of r6 from d1427ff to e277967, those of r5 from a33a0ce to
+888b1b0, those of c23 to c36 from the RTL of 2502560 with the clock scripts
+named in their records, those of r3 and r4 from commits up to 01172f7, and
+those of r2 and s1 from RTL 348c93d and the flow of 679f40d to 67f78bc. Timing
+rests on the SRAM's typical-only Liberty view, derated by 10%, so SRAM paths
+are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.654 ns, 78 endpoints, TNS -30.63 (r8, no ECO); -0.913 ns (r6, no ECO); -0.192 ns at global route after repair with the result port's field registers (r9b), against -0.487 (r8) | s3; s2; r9b |
-| hold at ff and tt, routed | no negative slack | +0.050 ns at ff, +0.156 at tt (r8) | s3 |
+| `clk_core` setup at ss, routed | no negative slack | -0.488 ns on 26 endpoints, TNS -2.92 (r10, no ECO applied); -0.654 ns on 78 (r8); -0.430 ns, TNS -11.84, before the ECO (r12) | s4; s3; r12 |
+| hold at ff and tt, routed | no negative slack | +0.061 ns at ff, +0.162 at tt (r10) | s4 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
-| shift mode setup at ss after placement | within 5% of 40 ns | +10.064 ns | r3 |
-| sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (2502560) |
-| signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (2502560) |
-| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,773 synthesized with one flop for each RTL register; 114,421 instances placed with taps, scan and repair buffers | r5 |
-| starting utilization | 45% | 44.4% at the floorplan, 47.0% placed | r3; r5 |
-| insertion delay at every sink | 3.5 ns | 3.083 to 3.616 ns routed and extracted, 247 of 6,942 `clk_core` sinks over (r8, express line); 3.123 to 3.603 (r6); 3.40 to 4.53 ns routed (r2) | r8 (check-schedule on s3's layout); r6; r2 |
-| skew outside the groups | 0.6 ns | 0.475 ns routed (r2); 0.247 ns after the tree (c19) | r2; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.440 to 2.766 against 2.453 (0.313 off), acc_loop 0.174 off, captures within 0.058, peak_loop passes (r8); ram_clock 0.295 off (r6); 0.354 and captures 0.293 (r2) | r8 (check-schedule); r6; r2 |
-| global route | no overflow | 32 after repair (r8, r7); 49 with the margins of r9b; 119 (r6); 91 (r2) | r8; r7; r9b; r6; r2 |
-| routing | no violation | 0 after 23 rounds (r8), 20 (r6), 23 (r5); 7,282 after four bounded rounds (r2) | r8 (s3); r6; r5; r2 |
-| antennas | none | 222 nets after the detailed route, 11 after the global route's antenna stage with 6,433 diodes (r8); 210 (r6); 416 (s1) | s3; s2; s1 |
-| static IR drop per rail | 2% | 1.572% (28.3 mV) (r8); 1.57% (r6); 1.88% (r2) | s3; s2; s1 |
-| power on the workload | plan: about 73 mW | 138.0 mW, of which the SRAMs 83.5 and the clock 18.0 (estimate) | s3 |
-| clock-pin slew at tt | 150 ps | 241.9 ps on 325 of 8,071 pins (r8); 198.7 ps on 316 (r6); 444 ps on 251 (r2) | s3; s2; s1 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 5,103 pins on 867 nets, worst 2.717 ns; 3 pins over their capacitance limit (r8); 5,036 pins (r6) | s3; s2 |
-| hold buffers at ff | under 8% of cell area | 40 cells, 399 um2 of 671,334 um2, 0.06% | r8 (s3) |
+| shift mode setup at ss | within 5% of 40 ns | +8.565 ns routed (r10); +10.064 ns after placement (r3) | s4; r3 |
+| sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (s4) |
+| signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (s4) |
+| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,967 synthesized with one flop for each RTL register; 71,411 placed cells in sign-off's count; 114,661 instances after placement, with taps, scan and repair buffers | s4; r10 |
+| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.4% routed | r3; r10; s4 |
+| insertion delay at every sink | 3.5 ns | 3.103 to 3.546 ns routed and extracted (r10, express line); 3.083 to 3.616 (r8); 3.40 to 4.53 ns routed (r2) | r10 (check-schedule); r8; r2 |
+| skew outside the groups | 0.6 ns | 0.443 ns among `clk_core`'s unscheduled sinks routed (r10); 0.247 ns after the tree (c19) | r10; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.516 to 2.824 against 2.504 (0.320 off), acc_loop 0.286 off, captures within 0.071, peak_loop passes (r10); ram_clock 0.313 and acc_loop 0.174 off (r8) | r10 (check-schedule); r8 |
+| global route | no overflow | 38 after a second repair (r12); 49 after repair (r10); 32 (r8); 91 (r2) | r12; r10; r8; r2 |
+| routing | no violation | 0 after 28 rounds (r10, r12), 23 (r8); 7,282 after four bounded rounds (r2) | s4; r12; s3; r2 |
+| antennas | none | 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | s4; r12; s1 |
+| static IR drop per rail | 2% | 1.582% (28.5 mV) (r10); 1.88% (r2) | s4; s1 |
+| power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.4 (estimate) | s4 |
+| clock-pin slew at tt | 150 ps | 237.5 ps on 318 of 8,179 pins (r10); 241.9 ps on 325 (r8); 444 ps on 251 (r2) | s4; s3; s1 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 1,798 pins, worst 2.03 ns, no capacitance miss (r10); 5,103 pins and 3 capacitance misses (r8) | s4; s3 |
+| hold buffers at ff | under 8% of cell area | 40 cells, 398 um2 of 705,089 um2, 0.06% | r10 (s4) |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
 ## RTL
 
 The RTL was frozen at 3769c1c (56,745 cells, 477,931 um2 of standard cells,
 523,635 um2 with scan flops, die 4744.66 x 1355.52 um), and the outline is a
-goal of the locked limits. Three changes followed, each with its reason:
+goal of the locked limits. Four changes followed, each with its reason:
 
 - 84d2dca: the peak tracker loads its wrap replay into the magnitude
   registers, since s1's worst setup path (-0.169 ns) ran through the replay's
@@ -82,6 +81,15 @@ goal of the locked limits. Three changes followed, each with its reason:
   bench passes all its runs; mutants kill 96.7% (control 90%) and coverage
   reads 99.6% of lines and 99.0% of branches (`signoff run --only
   lock,design,bench` and `--only mutants,coverage` on the change).
+- 95620ca: `res_last` is a register of its own, equal in every cycle to
+  `res_valid` AND entry 0's last-word bit, so that the port has one
+  clock-to-output path; as a gate after both, the view check failed on it
+  (r10: view 4.879 ns, block 4.675 ns at ss). Yosys `equiv_induct` proved the
+  new result port equal to the old at every output (965 of 965 points; the
+  proof failed on a wrong next value). The bench now checks that `res_last`
+  is low whenever `res_valid` is low, which killed the one new surviving
+  mutant; bench 17 of 17, mutants 96.7% (control 90%), coverage passes, 56,950
+  synthesized cells. Not yet built into a layout.
 
 ## Status
 
@@ -94,12 +102,12 @@ Closed:
 - Bit-exact reference model and its stimulus cases, with tests that find the
   true timing, offsets and signaling values, the late candidate among them.
 - The RTL at full size with two butterflies a cycle, matching the model in
-  unit benches and in all twelve runs of the top-level bench. `signoff --only
-  lock,design,bench,mutants,coverage` passes, and CI runs all five. The twelve
-  runs take 31.6 s together (median of three passes on a loaded machine,
-  against 40.2 s before the bench's delays were made constant and nine cases
-  lost their ring-filling lead-in; one loaded pass took 41 s), with mutants
-  and coverage unchanged.
+  unit benches and in all 17 runs of the top-level bench (s4). `signoff --only
+  lock,design,bench,mutants,coverage` passes, and CI runs all five. When the
+  bench had twelve runs they took 31.6 s together (median of three passes on a
+  loaded machine, against 40.2 s before the bench's delays were made constant
+  and nine cases lost their ring-filling lead-in); s4's sign-off read 28.0 s of
+  RTL simulation for the 17.
 - Constraints by mode, with the clock-domain crossings listed for sign-off.
 - The flow from RTL to GDS with `make`, each stage rebuilt when the content of
   its inputs changes, and `make signoff`, which rebuilds everything, runs
@@ -131,53 +139,60 @@ Closed:
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- `make signoff` runs through the finish, the views, sign-off and the own
-  checks, but not yet unattended: in run r8 (`runs/r8_r9_layout.rst`) the
-  route stage's antenna round (222 nets, 528 diodes) left the router at 5,174
-  violations after 42 minutes, and the ECO stopped, so the detailed route's
-  database was passed on by hand for both. The route stage now repairs
-  antennas on the detailed route only up to 100 nets.
-- ECO: it now reads sign-off's own extraction, and its slack before repair
-  equals sign-off's (-0.654 ns; r6's own extraction had read -0.314 against
-  -0.913). Its setup repair stops with RSZ-0074 on a net whose global route
-  reaches 3 of its 10 pins, its reroute ended at 357 violations, and its
-  placement check still finds 3 padding misses (r8).
-- Sign-off s3 on r8's layout ended `SIGNOFF OPEN` with 25 checks passed.
-  Open: setup -0.654 ns at ss on 78 endpoints, the east-to-west paths from
-  the peak tracker to detection control through `buf_16` wire repeaters of
-  0.3 to 0.4 pF (up to 1.32 ns each in sign-off's extraction); 5,103 pins over
-  the 0.75 ns slew limit at ss, mostly `buf_12` and `buf_16` wire repeaters
-  over 720 to 1,380 um that the flow's own estimates held to 0.75 ns; 3 pins
-  over their capacitance limit; clock-pin slew 241.9 ps at tt on 325 pins;
-  222 antenna nets; and `rebuilt`. The next step is to bound the repeaters'
-  wire length and check the flow's layer values against sign-off's
-  extraction.
-- Own checks on r8: scan shift, four-state and hold-buffer area pass; the
-  schedule check fails (247 sinks over 3.5 ns, up to 3.616; ram_clock 0.313
-  and acc_loop 0.174 off their targets); the floorplan check fails (45 of 353
-  read-data loads beyond 30 um, 5 east-end cells outside their region); the
-  view check fails on `res_last`'s earliest clock-to-output (0.358 ns later in
-  the ss view than in the block, since the view keeps one of its two arcs).
-- The result port's field registers are merged from run r9b, whose global
-  route read setup -0.192 ns after repair against r8's -0.487, with 49
-  overflows against 32, and whose detailed route reached 0 violations after
-  28 rounds (208 antenna nets); r9b has no ECO or sign-off run, so the change
-  is not signed off.
+- Sign-off s4 on r10's layout ended `SIGNOFF OPEN` with 25 checks passed
+  (`runs/r10_r12_layout.rst`). Open: setup -0.488 ns at ss on 26 endpoints
+  (s3: -0.654 on 78), worst inside the second butterfly; 1,798 pins over the
+  0.75 ns slew limit at ss (s3: 5,103), worst 2.03 ns at a wire repeater, and
+  no capacitance miss (s3: 3); clock-pin slew 237.5 ps at tt on 318 pins; 208
+  antenna nets after the detailed route (5 after the global route's antenna
+  stage); and `rebuilt` (the clone had no committed views).
+- Cause of most slew and antenna misses, read on r8's layout: the router takes
+  long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
+  more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
+  2,338 um by the south strip, 1.95 ns in sign-off's extraction against 0.36
+  ns in the flow's estimate). Cutting repeated wires at 500 um (run r11)
+  raised the global route's overflow from 35 to 2,475 and was dropped; a
+  second repair on the route after repair (run r12) gave 38 overflows,
+  setup -0.087 ns and 2 antenna nets at global route against r10's 49, -0.192
+  and 5, and is in main; r12's routed slack before the ECO was -0.430 ns.
+- ECO: it reads sign-off's own extraction (its slack before repair equals
+  s4's). In r10 its setup repair stopped with RSZ-0074 after 5 resizes, its
+  reroute reached 0 violations after the DRT-1231 retry, and it was refused
+  for 6 tie-cell padding misses that the routed layout already had, so no ECO
+  reached s4. Main now judges it by the misses that it adds (158ca81, not yet
+  run); the RSZ-0074 stop remains.
+- Own checks on r10: scan shift, four-state and hold-buffer area pass; the
+  schedule check fails (`clk_core` sinks at 3.103 to 3.546 ns; ram_clock 0.320
+  and acc_loop 0.286 off their targets; 622 misses in all); the floorplan
+  check fails (27 of 354 read-data loads not fixed within 30 um and 1 east-end
+  cell outside its region, all moved by the antenna stage's legalizer; main
+  now locks every cell there, and a probe on r10 left 2 diodes); the view check
+  fails on `res_last`'s earliest clock-to-output (main now registers it).
+- Not yet built into a layout, so not signed off: the second repair at global
+  route, the antenna stage's and route stage's cell locks (the route stage's
+  antenna round now repairs up to 300 nets), the ECO's acceptance rule and
+  `res_last`'s register. The committed hand-off views (`handoff/`) are r10's,
+  so main's next `make signoff` will write other views, to be committed from
+  that run; release 1.0 waits for it.
+- During r10's own checks, `make` ran the ECO stage once more, since its
+  passed-on database kept the route's date; the database was dated by hand to
+  stop further reruns, and the ECO now dates it itself.
 - Insertion delay misses the 3.5 ns limit with all three clock designs
   recorded (c4 to c9, c10 to c22, c23 to c43); the global route adds the delay
   by detouring the trunk out of the congested channel's met3
-  (`runs/g1_clock_global_route.rst`).
-- The hand-off views are not committed, since main's RTL has changed since
-  r8 wrote them; release 1.0 waits for a `make signoff` that runs through.
+  (`runs/g1_clock_global_route.rst`). The clock-pin slew comes from the
+  working banks' port roots on the express line (`clkbuf_8` over 0.6 to
+  1.3 mm), the acc_loop root and the west leaf taps (read on r8's tree).
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
   has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
-  a pipe cleared while it is already empty) and 105 (derotator, a register
-  reloaded before it is read) cannot be told apart at the ports within the
-  specification; a 4-million-cycle comparison of survivor 12's mutant found
-  differences only while `res_valid` was low. No test was added for them.
+  a pipe cleared while it is already empty) and 106 (derotator, a register
+  reloaded before it is read; 105 before the `res_last` change renumbered
+  them) cannot be told apart at the ports within the specification; a
+  4-million-cycle comparison of survivor 12's mutant found differences only
+  while `res_valid` was low. No test was added for them.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
-- Power on the workload is 138.0 mW against the plan's 73 mW: the SRAMs take
+- Power on the workload is 139.3 mW against the plan's 73 mW: the SRAMs take
   83.5 mW, of which 48 mW is the limits' own addition (`runs/w1_power_breakdown.rst`).
 
 ## Building and testing
@@ -222,7 +237,7 @@ views and the logs of `make check-schedule` and `make check-views`
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `bsd.sv` is the top |
-| `tb/` | `bsd_tb.sv`, the self-checking top-level bench (twelve runs); `unit/`, unit benches against the model; `netlist/`, the scan shift and four-state benches |
+| `tb/` | `bsd_tb.sv`, the self-checking top-level bench (17 runs); `unit/`, unit benches against the model; `netlist/`, the scan shift and four-state benches |
 | `model/` | the bit-exact reference model, the stimulus generator and their tests |
 | `tests/cases/` | stimulus and expected records, generated by `model/stimulus.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
