@@ -198,7 +198,46 @@ hash. The rerun gave the same result. The copy was then dated by hand (``touch``
 rerun ended, so that the later checks did not run it again; the ECO now dates its copy itself
 (158ca81).
 
-Run r12 beside it: its detailed route ended with 0 violations after 6,361 s and 227 antenna nets
-(r10: 208); its ECO read setup -0.430 ns (TNS -11.84) in sign-off's extraction before repair
-(r10: -0.488, -2.92), and ff hold +0.077 ns; its repair stopped with RSZ-0074 and was not applied
-for the same padding misses.
+Sign-off s5 (r12)
+-----------------
+
+r12 went on beside r10 on 6 threads: its detailed route ended with 0 violations after 6,361 s and
+227 antenna nets (r10: 208); its ECO read setup -0.430 ns (TNS -11.84) in sign-off's extraction
+before repair (r10: -0.488, -2.92) and ff hold +0.077 ns; the repair stopped with RSZ-0074, the
+reroute was clean, and the result was refused for the same pre-existing padding misses. Its
+``make signoff RECORD=1`` then ran sign-off and the own checks unattended (the ECO's copy was dated
+by hand at once, as in r10)::
+
+   SIGNOFF OPEN bsd (not signed off): 25 passed; open: antenna, slack, clocks, electrical, rebuilt
+   OPEN  antenna      227 nets (r10: 208)
+   OPEN  electrical   slew at ss: 1,133 pins over 0.75 ns (r10: 1,798), worst _67081_/C1 2.413 ns on
+                      a net with a diode; tt 126 (380), ff 13 (67); no capacitance miss
+   OPEN  slack        setup/func/ss: -0.4299 ns, u_peak.best_second[0] to u_detect.spacing[3];
+                      55 of 16,771 endpoints miss, by 11.84 ns in all (r10: -0.488, 26, 2.92)
+   OPEN  clocks       slew at tt: 243.77 ps, 308 of 8,179 pins (r10: 237.54, 318)
+   figures: hold +0.077 ns (ff), power 139.37 mW, IR drop 1.583%, 708,147 um2 of cell area
+
+   SCAN SHIFT PASS, FOUR STATE PASS
+   hold buffers 51, 508 um2 of 708147 um2 standard cells: 0.07% (budget 8.0%)
+   clk_core   -            7050   3.103   3.285   3.531       -   0.428  FAIL
+   clk_core   ram_clock     368   2.495   2.653   2.885   2.485   0.400  FAIL
+   clk_core   acc_loop      234   3.000   3.023   3.093   2.785   0.308  FAIL
+   schedule: FAIL (593)
+   FAIL  every SRAM read-data load fixed within 30.0 um of its pin (352 loads, 24 beyond)
+   FAIL  east end units inside their region (2669 named cells, 4 outside)
+   views: FAIL (4)
+
+The second repair cut the slew misses at ss by 37% and the worst setup miss by 0.058 ns, and left
+more endpoints just short (55 against 26) and 19 more antenna nets. Neither run's layout has an
+ECO.
+
+Antenna round with locked cells (probe on r10)
+----------------------------------------------
+
+The route stage's antenna round of 158ca81, run by hand on r10's detailed route (208 nets, 3
+threads): 431 diodes went into free sites with every cell locked; the router stopped once with
+DRT-1231 on ``u_detect.root[8]/RESET_B`` and went on after the retry, started from 6,534
+violations (r8's round without locks: 13,559) and reached 0 after 22 rounds::
+
+   antenna violations after the detailed route: 208 nets
+   antenna round 1: 0 routing violations, 13 nets with antenna violations

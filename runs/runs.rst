@@ -311,11 +311,11 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 623,091 before the tree
    * - r12
      - 7675be3 (branch r12 at 9b22196)
-     - ECO and beyond (stages to the tree from r10; a second repair at global route)
+     - sign-off s5 (stages to the tree from r10; a second repair at global route; ``runs/r10_r12_layout.rst``)
      - 56,975
-     - -0.087 at global route after the second repair; -0.430 routed before the ECO
-     - -11.84 (ss, routed, before the ECO)
-     - +0.077 (ff, routed, before the ECO)
+     - -0.087 at global route after the second repair; -0.430 routed (s5)
+     - -11.84 (ss, routed, s5)
+     - +0.077 (ff, routed, s5)
      - 35 at the first route, 49 after repair, 38 after the second, 40 after the antenna stage
      - 0 router violations
      - 623,091 before the tree

@@ -30,7 +30,8 @@ The picture is run r10's final layout, drawn by `scripts/layout_picture.py` from
 Figures come from the runs named in the last column, recorded in `runs/`
 (`runs/runs.rst` has one line a run). Figures of r10 and s4 come from a clean
 build of e1b6140 (RTL of 7675be3); r12 is branch r12 at 9b22196 (e1b6140 and a
-second repair at global route), built on r10's stages up to the clock tree.
+second repair at global route), built on r10's stages up to the clock tree,
+with sign-off run s5.
 Figures of r8 and s3 come from a clean build of b6b5874 brought forward to
 5ea38dc, those of r6 from d1427ff to e277967, those of r5 from a33a0ce to
 888b1b0, those of c23 to c36 from the RTL of 2502560 with the clock scripts
@@ -41,7 +42,7 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.488 ns on 26 endpoints, TNS -2.92 (r10, no ECO applied); -0.654 ns on 78 (r8); -0.430 ns, TNS -11.84, before the ECO (r12) | s4; s3; r12 |
+| `clk_core` setup at ss, routed | no negative slack | -0.430 ns on 55 endpoints, TNS -11.84 (r12); -0.488 ns on 26, TNS -2.92 (r10); -0.654 ns on 78 (r8); no ECO applied in any | s5; s4; s3 |
 | hold at ff and tt, routed | no negative slack | +0.061 ns at ff, +0.162 at tt (r10) | s4 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
 | shift mode setup at ss | within 5% of 40 ns | +8.565 ns routed (r10); +10.064 ns after placement (r3) | s4; r3 |
@@ -54,11 +55,11 @@ are estimates.
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.516 to 2.824 against 2.504 (0.320 off), acc_loop 0.286 off, captures within 0.071, peak_loop passes (r10); ram_clock 0.313 and acc_loop 0.174 off (r8) | r10 (check-schedule); r8 |
 | global route | no overflow | 38 after a second repair (r12); 49 after repair (r10); 32 (r8); 91 (r2) | r12; r10; r8; r2 |
 | routing | no violation | 0 after 28 rounds (r10, r12), 23 (r8); 7,282 after four bounded rounds (r2) | s4; r12; s3; r2 |
-| antennas | none | 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | s4; r12; s1 |
+| antennas | none | 13 nets after one antenna round with locked cells on r10's routed layout (probe, 431 diodes, 0 router violations); 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | s4; r12; s1 |
 | static IR drop per rail | 2% | 1.582% (28.5 mV) (r10); 1.88% (r2) | s4; s1 |
 | power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.4 (estimate) | s4 |
 | clock-pin slew at tt | 150 ps | 237.5 ps on 318 of 8,179 pins (r10); 241.9 ps on 325 (r8); 444 ps on 251 (r2) | s4; s3; s1 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 1,798 pins, worst 2.03 ns, no capacitance miss (r10); 5,103 pins and 3 capacitance misses (r8) | s4; s3 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 1,133 pins, worst 2.413 ns, no capacitance miss (r12); 1,798 pins, worst 2.03 ns (r10); 5,103 pins and 3 capacitance misses (r8) | s5; s4; s3 |
 | hold buffers at ff | under 8% of cell area | 40 cells, 398 um2 of 705,089 um2, 0.06% | r10 (s4) |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
@@ -145,7 +146,10 @@ Open (each miss also stands in `signoff/pending` with its figure):
   0.75 ns slew limit at ss (s3: 5,103), worst 2.03 ns at a wire repeater, and
   no capacitance miss (s3: 3); clock-pin slew 237.5 ps at tt on 318 pins; 208
   antenna nets after the detailed route (5 after the global route's antenna
-  stage); and `rebuilt` (the clone had no committed views).
+  stage); and `rebuilt` (the clone had no committed views). A probe of main's
+  route-stage antenna round on r10's routed layout, with every cell locked
+  while the diodes go in, left 13 nets and 0 router violations after 22
+  rounds; main's next run will show it in the flow.
 - Cause of most slew and antenna misses, read on r8's layout: the router takes
   long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
   more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
@@ -154,7 +158,8 @@ Open (each miss also stands in `signoff/pending` with its figure):
   raised the global route's overflow from 35 to 2,475 and was dropped; a
   second repair on the route after repair (run r12) gave 38 overflows,
   setup -0.087 ns and 2 antenna nets at global route against r10's 49, -0.192
-  and 5, and is in main; r12's routed slack before the ECO was -0.430 ns.
+  and 5, and is in main; r12's sign-off s5 read 1,133 slew pins at ss against
+  r10's 1,798 and setup -0.430 ns on 55 endpoints against -0.488 on 26.
 - ECO: it reads sign-off's own extraction (its slack before repair equals
   s4's). In r10 its setup repair stopped with RSZ-0074 after 5 resizes, its
   reroute reached 0 violations after the DRT-1231 retry, and it was refused
