@@ -81,12 +81,12 @@ $(BUILD)/schedule/targets.rst: doc/skew_schedule.rst
 $(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
 $(eval $(call stage,groute,cts,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
 $(eval $(call stage,antenna,groute,))
-$(eval $(call stage,route,antenna,))
+$(eval $(call stage,route,antenna,flow/wires.tcl))
 
 $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
 
 # ECO: timing repair on the routed database, with the routed layout's extraction from a session of its own
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/wires.tcl $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl; })

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/wires.tcl
 read_db $build_dir/route/$design_name.odb
 
 # Hold is repaired at tt as well, where sign-off found misses that ff did not show.
@@ -97,13 +98,24 @@ foreach inst [$block getInsts] {
 # Setup and hold only. With repair_design as well, run r5's ECO resized 442 cells and added 50
 # buffers for 694 slew misses, 1,596 nets lost their wires, and the reroute stood at 5,400
 # violations after 17 rounds.
-# A repair can stop with RSZ-0074 where a net's global route does not reach all its pins (run r5, net
-# _06049_). Its edits so far are kept and the ECO goes on.
-foreach {side options} {setup {-setup -repair_tns 100} hold {-hold -hold_margin 0.05}} {
+# The setup repair only sizes cells up and swaps pins. On a routed design repair_timing takes its
+# buffer trees from the global route, and on runs r10 and r12 that tree reached fewer pins than the
+# net has wherever a load shares the driver's routing cell (net _15958_, 2 loads, found 1), also after
+# a fresh global route; the repair then stops with RSZ-0074 after its first move (r12: -0.430 ns
+# before, -0.450 after). Holding each such net and repeating did not pass it (net _15975_ stopped it
+# 39 times in a row). Sizing and pin swaps build no tree: on r12's routed layout they took setup at ss
+# from -0.430 to +0.037 ns in the flow's estimate, with 39 cells resized and 17 pins swapped.
+# The margin covers the estimate of the resized cells' nets, which are timed on their global route
+# until sign-off extracts the rerouted layout.
+foreach {side options} {
+  setup {-setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -skip_last_gasp}
+  hold {-hold -hold_margin 0.05}
+} {
   if {[catch {repair_timing {*}$options} message]} {
     puts $report "$side repair stopped: $message"
   }
 }
+report_slack "SLACK AFTER REPAIR (flow's estimate for the nets that the repair changed)"
 
 # Endpoints that the hold repair leaves (RSZ-0064) get a delay cell ahead of their data pin.
 set mended 0
@@ -153,12 +165,15 @@ puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] 
 global_route -end_incremental -allow_congestion
 set violations 0
 if {[dict size $touched] > 0} {
+  set clocks [clock_nets]
+  hold_wires $clocks
   if {[catch reroute message]} {
     puts $report "detailed route of the ECO stopped: $message"
     set violations -1
   } else {
     set violations [drt::detailed_route_num_drvs]
   }
+  release_wires $clocks
 }
 puts $report "detailed route of the ECO: $violations violations"
 flush $report
@@ -190,7 +205,8 @@ write_db $out/${design_name}_timing.odb
 
 # Rerouted long nets can break the antenna rule again. On a routed layout the repair moves cells that
 # still have wires, so it runs only after a clean detailed route, one iteration a round. The SRAM pin
-# nets' dont_touch is lifted for it, as in the antenna stage.
+# nets' dont_touch is lifted for it, as in the antenna stage. Clock nets keep no diode, since their
+# wires stay FIXED through the reroute.
 set held {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
@@ -205,14 +221,20 @@ set found [check_antennas -report_file $out/antenna.rpt]
 puts $report "antenna violations before repair: $found nets"
 for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= $antenna_net_limit} {incr round} {
   set unlocked [lock_cells]
+  set existing [instance_names]
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
     puts $report "antenna repair stopped: $message"
     unlock_cells $unlocked
     break
   }
+  puts $report "antenna round $round: diodes on clock nets removed: [remove_clock_diodes $existing]"
   unlock_cells $unlocked
   global_connect
-  if {[catch reroute message]} {
+  set clocks [clock_nets]
+  hold_wires $clocks
+  set failed [catch reroute message]
+  release_wires $clocks
+  if {$failed} {
     puts $report "detailed route of the antenna round stopped: $message"
     set violations -1
     break

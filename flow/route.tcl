@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/wires.tcl
 read_db $build_dir/antenna/$design_name.odb
 set_thread_count $threads
 set out [stage_dir route]
@@ -33,6 +34,8 @@ flush $report
 # so they are taken off first: the routed clock wires keep their width and spacing, and only wires
 # that the router makes again follow the default rule. Should the repair stop all the same, the
 # layout of the last clean round is kept, since a repair that stops leaves unrouted diodes.
+# Clock nets keep no diode here and their wires stay FIXED through the reroute (flow/wires.tcl), since
+# the reroute left clock_trunk_4_2_net open in a probe on run r10.
 set last_good $out/${design_name}_detailed.odb
 set last_found $found
 set round 0
@@ -58,6 +61,7 @@ while {$found > 0 && $round < 2} {
     }
   }
   set unlocked [lock_cells]
+  set existing [instance_names]
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
     puts $report "antenna repair after detailed route stopped: $message; the layout of $last_good is kept"
     puts $report "final: 0 routing violations, $last_found nets with antenna violations"
@@ -66,10 +70,15 @@ while {$found > 0 && $round < 2} {
     file mtime $out/$design_name.odb [clock seconds]
     exit
   }
+  puts $report "antenna round $round: diodes on clock nets removed: [remove_clock_diodes $existing]"
   foreach net $held { $net setDoNotTouch 1 }
   unlock_cells $unlocked
   global_connect
-  if {[catch reroute message]} {
+  set clocks [clock_nets]
+  hold_wires $clocks
+  set failed [catch reroute message]
+  release_wires $clocks
+  if {$failed} {
     puts $report "detailed route of antenna round $round stopped: $message"
     set violations -1
     break
