@@ -165,15 +165,12 @@ puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] 
 global_route -end_incremental -allow_congestion
 set violations 0
 if {[dict size $touched] > 0} {
-  set clocks [clock_nets]
-  hold_wires $clocks
-  if {[catch reroute message]} {
+  if {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of the ECO stopped: $message"
     set violations -1
   } else {
     set violations [drt::detailed_route_num_drvs]
   }
-  release_wires $clocks
 }
 puts $report "detailed route of the ECO: $violations violations"
 flush $report
@@ -191,8 +188,22 @@ proc accept {violations fallback what} {
   }
   set legal [expr {[llength $added] == 0}]
   if {!$legal} { puts $::report "placement misses added by the $what: [llength $added], first [lrange $added 0 4]" }
-  if {$violations == 0 && $legal} { return 1 }
-  puts $::report "$what not applied: $violations routing violations, placement [expr {$legal ? {legal} : {illegal}}]; $fallback is passed on unchanged"
+  set connected 0
+  if {$violations == 0 && $legal} {
+    # The router does not count an open, so sign-off's routing check reads the edited layout (run r12's
+    # ECO left a clock leaf net open with 0 router violations).
+    file mkdir $::out/candidate
+    write_db $::out/candidate/$::design_name.odb
+    catch {exec signoff run signoff/bsd.toml --only routing -D stage=eco/candidate -j $::threads --out $::out/candidate/signoff 2>@1} output
+    set connected [regexp -line {^PASS\s+routing} $output]
+    if {!$connected} {
+      set lines [lsearch -all -inline -regexp [split $output \n] {fail|FAIL|rror}]
+      puts $::report "sign-off's routing check on the $what: [join [lrange $lines 0 2] { / }]"
+    }
+    file delete $::out/candidate/$::design_name.odb
+    if {$connected} { return 1 }
+  }
+  puts $::report "$what not applied: $violations routing violations, placement [expr {$legal ? {legal} : {illegal}}], routing check [expr {$connected ? {passed} : {failed or not run}}]; $fallback is passed on unchanged"
   close $::report
   file copy -force $fallback $::out/$::design_name.odb
   # The copy keeps its source's date, which is older than the stage's input hash, and make would run
@@ -230,11 +241,7 @@ for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= $an
   puts $report "antenna round $round: diodes on clock nets removed: [remove_clock_diodes $existing]"
   unlock_cells $unlocked
   global_connect
-  set clocks [clock_nets]
-  hold_wires $clocks
-  set failed [catch reroute message]
-  release_wires $clocks
-  if {$failed} {
+  if {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of the antenna round stopped: $message"
     set violations -1
     break

@@ -74,11 +74,7 @@ while {$found > 0 && $round < 2} {
   foreach net $held { $net setDoNotTouch 1 }
   unlock_cells $unlocked
   global_connect
-  set clocks [clock_nets]
-  hold_wires $clocks
-  set failed [catch reroute message]
-  release_wires $clocks
-  if {$failed} {
+  if {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of antenna round $round stopped: $message"
     set violations -1
     break

@@ -116,3 +116,44 @@ proc remove_clock_diodes {existing} {
   foreach inst $diodes { odb::dbInst_destroy $inst }
   return [llength $diodes]
 }
+
+# DETAILED ROUTE AGAIN, with the clock wires held
+# As reroute in config.tcl, but the clock nets stay FIXED, and a retry after DRT-1231 clears only the
+# failing instance's signal nets and the failing pin's own net: with its clock net cleared as well,
+# the ECO on run r12 left clock_leaf_tap_0_channel1_6_net open.
+proc reroute_holding_clocks {} {
+  set block [ord::get_db_block]
+  set clocks [clock_nets]
+  hold_wires $clocks
+  set failed [catch {
+    set routed 0
+    for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
+      utl::teeStringBegin
+      set stopped [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1} message]
+      set output [utl::teeStringEnd]
+      if {!$stopped} {
+        set routed 1
+        continue
+      }
+      if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set failing [string range $pin [expr {[string last / $pin] + 1}] end]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+      if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance $name is not found" }
+      set cleared 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $failing} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      puts $::report "detailed route stopped on $pin without access point; wires of $cleared nets of $name removed"
+      flush $::report
+    }
+    if {!$routed} { error "detailed route still stops on pins without access points after $attempt attempts" }
+  } message]
+  release_wires $clocks
+  if {$failed} { error $message }
+}
