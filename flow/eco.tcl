@@ -35,19 +35,22 @@ proc report_slack {title} {
 # Placement estimates come first, so that a net that the repair changes is estimated from its new
 # placement and not from a global route that the detailed route has left behind.
 estimate_parasitics -placement
-foreach corner [dict keys $corner_libs] {
-  set spef [lindex [glob $out/signoff/parasitics/${corner}_*.spef] 0]
-  set handle [open $spef]
-  set divider ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+proc read_routed_parasitics {folder} {
+  foreach corner [dict keys $::corner_libs] {
+    set spef [lindex [glob $folder/parasitics/${corner}_*.spef] 0]
+    set handle [open $spef]
+    set divider ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $handle
+    if {$divider eq ""} { error "$spef gives no divider" }
+    sta::set_path_divider $divider
+    read_spef -corner $corner $spef
   }
-  close $handle
-  if {$divider eq ""} { error "$spef gives no divider" }
-  sta::set_path_divider $divider
-  read_spef -corner $corner $spef
+  sta::set_path_divider /
 }
-sta::set_path_divider /
+read_routed_parasitics $out/signoff
 report_slack "SLACK BEFORE (routed parasitics)"
 
 # A route that the router left with many violations is passed on unchanged, since an ECO's reroute
@@ -83,97 +86,6 @@ proc placement_misses {} {
 }
 set misses_before [placement_misses]
 puts $report "placement misses in the routed layout: [llength $misses_before]"
-
-# OPEN THE LAYOUT
-global_route -start_incremental -allow_congestion
-
-# Every cell is locked so that only new and resized cells move when legalized.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-
-# REPAIR
-# Setup and hold only. With repair_design as well, run r5's ECO resized 442 cells and added 50
-# buffers for 694 slew misses, 1,596 nets lost their wires, and the reroute stood at 5,400
-# violations after 17 rounds.
-# The setup repair only sizes cells up and swaps pins. On a routed design repair_timing takes its
-# buffer trees from the global route, and on runs r10 and r12 that tree reached fewer pins than the
-# net has wherever a load shares the driver's routing cell (net _15958_, 2 loads, found 1), also after
-# a fresh global route; the repair then stops with RSZ-0074 after its first move (r12: -0.430 ns
-# before, -0.450 after). Holding each such net and repeating did not pass it (net _15975_ stopped it
-# 39 times in a row). Sizing and pin swaps build no tree: on r12's routed layout they took setup at ss
-# from -0.430 to +0.037 ns in the flow's estimate, with 39 cells resized and 17 pins swapped.
-# The margin covers the estimate of the resized cells' nets, which are timed on their global route
-# until sign-off extracts the rerouted layout.
-foreach {side options} {
-  setup {-setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -skip_last_gasp}
-  hold {-hold -hold_margin 0.05}
-} {
-  if {[catch {repair_timing {*}$options} message]} {
-    puts $report "$side repair stopped: $message"
-  }
-}
-report_slack "SLACK AFTER REPAIR (flow's estimate for the nets that the repair changed)"
-
-# Endpoints that the hold repair leaves (RSZ-0064) get a delay cell ahead of their data pin.
-set mended 0
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
-  set pin [get_property $path endpoint]
-  set net [get_full_name [get_nets -of_objects $pin]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $net -load_pins [list [get_full_name $pin]] \
-    -buffer_name eco_hold_$mended -net_name eco_hold_$mended
-  incr mended
-}
-puts $report "\ndelay cells for leftover hold misses: $mended"
-
-# A resized cell keeps its place and grows over its neighbours, so it is set free before the legalizer
-# runs; locked, it stayed where it overlapped (run r6: 2 overlaps and 6 padding misses).
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    incr resized
-  }
-}
-puts $report "resized cells set free for legalization: $resized"
-legalize
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-
-# REROUTE
-# Nets of every new, moved or resized cell lose their wires and are routed again.
-set touched {}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  if {[dict exists $before $name]} { incr moved }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] new, $moved moved or resized, nets rerouted: [dict size $touched]"
-global_route -end_incremental -allow_congestion
-set violations 0
-if {[dict size $touched] > 0} {
-  if {[catch reroute_holding_clocks message]} {
-    puts $report "detailed route of the ECO stopped: $message"
-    set violations -1
-  } else {
-    set violations [drt::detailed_route_num_drvs]
-  }
-}
-puts $report "detailed route of the ECO: $violations violations"
-flush $report
 
 # ACCEPTANCE
 # An edited layout is kept only if its detailed route is clean and its placement legal. Otherwise the
@@ -211,8 +123,125 @@ proc accept {violations fallback what} {
   file mtime $::out/$::design_name.odb [clock seconds]
   exit
 }
-accept $violations $build_dir/route/$design_name.odb "timing repair"
-write_db $out/${design_name}_timing.odb
+# TIMING PASSES
+# Each further pass starts from sign-off's extraction of the last pass's layout, since a pass times
+# the nets that it changes on their global route (r12: +0.114 ns at ss in that estimate after the
+# first pass, -0.107 ns in sign-off's extraction; +0.103 and -0.022 ns after the second).
+set fallback $build_dir/route/$design_name.odb
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$pass > 1} {
+    file mkdir $out/candidate
+    write_db $out/candidate/$design_name.odb
+    catch {exec signoff run signoff/bsd.toml --only slack -D stage=eco/candidate -j $threads --out $out/candidate/signoff 2>@1} output
+    file delete $out/candidate/$design_name.odb
+    if {[catch {read_routed_parasitics $out/candidate/signoff} message]} {
+      puts $report "pass $pass not run: $message"
+      break
+    }
+    report_slack "SLACK BEFORE PASS $pass (sign-off's extraction of pass [expr {$pass - 1}])"
+    if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] >= 0} break
+  }
+
+  # OPEN THE LAYOUT
+  global_route -start_incremental -allow_congestion
+
+  # Every cell is locked so that only new and resized cells move when legalized.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+
+  # REPAIR
+  # Setup and hold only. With repair_design as well, run r5's ECO resized 442 cells and added 50
+  # buffers for 694 slew misses, 1,596 nets lost their wires, and the reroute stood at 5,400
+  # violations after 17 rounds.
+  # The setup repair only sizes cells up and swaps pins. On a routed design repair_timing takes its
+  # buffer trees from the global route, and on runs r10 and r12 that tree reached fewer pins than the
+  # net has wherever a load shares the driver's routing cell (net _15958_, 2 loads, found 1), also after
+  # a fresh global route; the repair then stops with RSZ-0074 after its first move (r12: -0.430 ns
+  # before, -0.450 after). Holding each such net and repeating did not pass it (net _15975_ stopped it
+  # 39 times in a row). Sizing and pin swaps build no tree: on r12's routed layout they took setup at ss
+  # from -0.430 to +0.037 ns in the flow's estimate, with 39 cells resized and 17 pins swapped.
+  # The margin covers the estimate of the resized cells' nets, which are timed on their global route
+  # until sign-off extracts the rerouted layout.
+  foreach {side options} {
+    setup {-setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -skip_last_gasp}
+    hold {-hold -hold_margin 0.05}
+  } {
+    if {[catch {repair_timing {*}$options} message]} {
+      puts $report "$side repair stopped: $message"
+    }
+  }
+  report_slack "SLACK AFTER REPAIR (flow's estimate for the nets that the repair changed)"
+
+  # Endpoints that the hold repair leaves (RSZ-0064) get a delay cell ahead of their data pin.
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net $net -load_pins [list [get_full_name $pin]] \
+      -buffer_name eco_hold_${pass}_$mended -net_name eco_hold_${pass}_$mended
+    incr mended
+  }
+  puts $report "\ndelay cells for leftover hold misses: $mended"
+
+  # A resized cell keeps its place and grows over its neighbours, so it is set free before the legalizer
+  # runs; locked, it stayed where it overlapped (run r6: 2 overlaps and 6 padding misses).
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  puts $report "resized cells set free for legalization: $resized"
+  legalize
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # REROUTE
+  # Nets of every new, moved or resized cell lose their wires and are routed again.
+  set touched {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[dict exists $before $name]} { incr moved }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] new, $moved moved or resized, nets rerouted: [dict size $touched]"
+  global_route -end_incremental -allow_congestion
+  if {[dict size $touched] == 0} {
+    puts $report "pass $pass changed no cell"
+    if {$pass == 1} { write_db $out/${design_name}_timing.odb }
+    break
+  }
+  set violations 0
+  if {[dict size $touched] > 0} {
+    if {[catch reroute_holding_clocks message]} {
+      puts $report "detailed route of the ECO stopped: $message"
+      set violations -1
+    } else {
+      set violations [drt::detailed_route_num_drvs]
+    }
+  }
+  puts $report "detailed route of the ECO: $violations violations"
+  flush $report
+
+  accept $violations $fallback "timing repair, pass $pass"
+  write_db $out/${design_name}_timing.odb
+  set fallback $out/${design_name}_timing.odb
+}
 
 # Rerouted long nets can break the antenna rule again. On a routed layout the repair moves cells that
 # still have wires, so it runs only after a clean detailed route, one iteration a round. The SRAM pin
@@ -230,7 +259,9 @@ foreach net [$block getNets] {
 # Cells are locked while the diodes are placed (lock_cells in config.tcl).
 set found [check_antennas -report_file $out/antenna.rpt]
 puts $report "antenna violations before repair: $found nets"
+set rounds 0
 for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= $antenna_net_limit} {incr round} {
+  incr rounds
   set unlocked [lock_cells]
   set existing [instance_names]
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
@@ -254,7 +285,7 @@ for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= $an
 foreach net $held { $net setDoNotTouch 1 }
 puts $report "after the antenna rounds: $violations routing violations, [check_antennas -report_file $out/antenna.rpt] nets with antenna violations"
 
-accept $violations $out/${design_name}_timing.odb "antenna round"
+if {$rounds > 0} { accept $violations $out/${design_name}_timing.odb "antenna round" }
 puts $report "ECO applied"
 write_db $out/$design_name.odb
 close $report

@@ -319,3 +319,53 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 35 at the first route, 49 after repair, 38 after the second, 40 after the antenna stage
      - 0 router violations
      - 623,091 before the tree
+   * - c44 to c46
+     - 95620ca (r13's placement, main at a1f3107)
+     - clock tree on r13's placement, clock-pin slew at tt; c46 also through the global-route stage (``runs/c44_clock_pin_slew.rst``, branch cts-probe)
+     - 56,958
+     - -0.062 (c44), -0.054 (c46) after the tree; -0.222 (c46) at global route after the second repair
+     - -0.062 (c44), -0.054 (c46) after the tree; -0.430 (c46, global route)
+     - +0.051 (ff, after the tree); +0.075 (c46, ff, global route)
+     - 11 at the first route, 13 after balancing, 9 after the second repair (c46)
+     - not routed
+     - 623,786 before the tree
+   * - e2
+     - 7675be3 (r12's routed layout; ECO of a1f3107 with sizing only)
+     - ECO on r12's routed layout, read by sign-off (``runs/e1_e5_eco_on_routed_layout.rst``)
+     - 56,975
+     - -0.307 routed (hold misses from 11 trunk nets left partly unconnected)
+     - -0.726 (ss, routed)
+     - -0.040 (ff, routed)
+     - as r12
+     - 0 router violations; routing check not run
+     - 623,091 before the tree
+   * - e3
+     - as e2 (ECO of b182f12)
+     - ECO with clock wires held FIXED
+     - 56,975
+     - -0.107 routed
+     - -0.357 (ss, routed)
+     - +0.077 (ff, routed)
+     - as r12
+     - 0 router violations; routing check fails on one clock leaf net
+     - 623,091 before the tree
+   * - e4
+     - as e2 (ECO of 2d78e01)
+     - ECO with the DRT-1231 retry keeping clock nets and sign-off's routing check as its gate
+     - 56,975
+     - -0.107 routed
+     - -0.357 (ss, routed)
+     - +0.077 (ff, routed)
+     - as r12
+     - 0 router violations, routing check passes
+     - 623,091 before the tree
+   * - e5
+     - as e2 (ECO with a second pass)
+     - ECO, two timing passes
+     - 56,975
+     - -0.022 routed
+     - -0.029 (ss, routed)
+     - +0.077 (ff, routed)
+     - as r12
+     - 0 router violations, routing check passes
+     - 623,091 before the tree
