@@ -160,12 +160,20 @@ Open (each miss also stands in `signoff/pending` with its figure):
   setup -0.087 ns and 2 antenna nets at global route against r10's 49, -0.192
   and 5, and is in main; r12's sign-off s5 read 1,133 slew pins at ss against
   r10's 1,798 and setup -0.430 ns on 55 endpoints against -0.488 on 26.
-- ECO: it reads sign-off's own extraction (its slack before repair equals
-  s4's). In r10 its setup repair stopped with RSZ-0074 after 5 resizes, its
-  reroute reached 0 violations after the DRT-1231 retry, and it was refused
-  for 6 tie-cell padding misses that the routed layout already had, so no ECO
-  reached s4. Main now judges it by the misses that it adds (158ca81, not yet
-  run); the RSZ-0074 stop remains.
+- ECO: it reads sign-off's own extraction and now only sizes cells and swaps
+  pins, since every other move built its buffer tree from the global route
+  and stopped with RSZ-0074. Its first applied results showed that the
+  detailed router, rerouting around the resized cells, ripped up parts of the
+  clock trunk and left it open, with 0 violations counted; the route stage's
+  antenna round did the same to one trunk net in a probe on r10. Clock wires
+  are now held FIXED through every such reroute (`flow/wires.tcl`), a retry
+  after DRT-1231 keeps the failing instance's clock net, and an ECO layout is
+  kept only when sign-off's routing check passes on it. On r12's routed
+  layout the ECO then took setup at ss from -0.430 ns on 55 endpoints to
+  -0.022 ns on 2 (TNS -0.029) in two passes, each from sign-off's extraction
+  of the last, with hold +0.077 ns at ff unchanged (runs e1 to e5,
+  `runs/e1_e5_eco_on_routed_layout.rst`). It has not yet run inside a
+  `make signoff`.
 - Own checks on r10: scan shift, four-state and hold-buffer area pass; the
   schedule check fails (`clk_core` sinks at 3.103 to 3.546 ns; ram_clock 0.320
   and acc_loop 0.286 off their targets; 622 misses in all); the floorplan
@@ -185,9 +193,14 @@ Open (each miss also stands in `signoff/pending` with its figure):
 - Insertion delay misses the 3.5 ns limit with all three clock designs
   recorded (c4 to c9, c10 to c22, c23 to c43); the global route adds the delay
   by detouring the trunk out of the congested channel's met3
-  (`runs/g1_clock_global_route.rst`). The clock-pin slew comes from the
-  working banks' port roots on the express line (`clkbuf_8` over 0.6 to
-  1.3 mm), the acc_loop root and the west leaf taps (read on r8's tree).
+  (`runs/g1_clock_global_route.rst`). Of r12's 308 clock pins over 150 ps at
+  tt, 234 sit below the acc_loop group, whose `clkbuf_16` root drives
+  0.48 pF into fifteen leaf inverters, and the rest below five sparse leaves
+  (run c44, `runs/c44_clock_pin_slew.rst`). A fix with a buffer between the
+  group root and each part of its leaves left no pin over 150 ps at the
+  clock stage and 31 at global route on r13's placement, but setup at global
+  route fell from -0.059 to -0.222 ns through the delay-cell balancing; it is
+  kept on branch `cts-probe` for the next full run to decide.
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
   has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
   a pipe cleared while it is already empty) and 106 (derotator, a register
