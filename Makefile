@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute antenna route finish eco check-schedule schedule-table hold-area check-layout signoff
+  gplace cts groute antenna droute route finish eco check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -81,7 +81,9 @@ $(BUILD)/schedule/targets.rst: doc/skew_schedule.rst
 $(eval $(call stage,cts,place,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
 $(eval $(call stage,groute,cts,flow/clock_domains.tcl constraints/func.sdc $(BUILD)/schedule/targets.rst))
 $(eval $(call stage,antenna,groute,))
-$(eval $(call stage,route,antenna,flow/wires.tcl))
+$(eval $(call stage,droute,antenna,))
+$(BUILD)/droute/droute.rpt: $(BUILD)/droute/$(DESIGN_NAME).odb ;
+$(eval $(call stage,route,droute,flow/wires.tcl $(BUILD)/droute/droute.rpt))
 
 $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
 

@@ -1,20 +1,14 @@
 source flow/config.tcl
 source flow/wires.tcl
-read_db $build_dir/antenna/$design_name.odb
+read_db $build_dir/droute/$design_name.odb
 set_thread_count $threads
 set out [stage_dir route]
 set report [open $out/route.rpt w]
 
-# DETAILED ROUTE
-# The router runs until it converges; the database is kept at once, so that a later step can restart
-# from it.
-detailed_route \
-  -output_drc $out/drc.rpt \
-  -save_guide_updates \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
+set handle [open $build_dir/droute/droute.rpt]
+if {![regexp {detailed route: (\d+) violations} [read $handle] -> violations]} { error "droute.rpt gives no violation count" }
+close $handle
 puts $report "detailed route: $violations violations"
-write_db $out/${design_name}_detailed.odb
 set found [check_antennas -report_file $out/antenna_detailed.rpt]
 puts $report "antenna violations after the detailed route: $found nets"
 flush $report
@@ -36,7 +30,7 @@ flush $report
 # layout of the last clean round is kept, since a repair that stops leaves unrouted diodes.
 # Clock nets keep no diode here and their wires stay FIXED through the reroute (flow/wires.tcl), since
 # the reroute left clock_trunk_4_2_net open in a probe on run r10.
-set last_good $out/${design_name}_detailed.odb
+set last_good $build_dir/droute/$design_name.odb
 set last_found $found
 set round 0
 while {$found > 0 && $round < 2} {

@@ -239,7 +239,8 @@ The sign-off command is
     make signoff
 
 which takes a few hours. It builds every stage (`synth`, `scan`, `floorplan`,
-`pdn`, `gplace`, `place`, `cts`, `groute`, `antenna`, `route`, `eco`, `finish`, then the
+`pdn`, `gplace`, `place`, `cts`, `groute`, `antenna`, `droute` for the
+detailed route, `route` for its antenna rounds, `eco`, `finish`, then the
 hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
 signoff/bsd.toml` on the final layout and then `make scan-shift four-state
 hold-area check-schedule check-layout check-views`. `make signoff RECORD=1`
