@@ -17,8 +17,16 @@ sign-off run s4 ended `SIGNOFF OPEN` with 25 checks passed: routing, DRC, LVS,
 `rtl`, IR drop, power, gate-level simulation and the bench pass; setup slack,
 slew, clock-pin slew and antennas miss, and the own schedule, floorplan and
 view checks fail. Every miss stands in `signoff/pending` with its best figure
-and cause. Main has since taken flow fixes and one RTL change that r10 did not
-build (listed under Status).
+and cause.
+
+Run r13, `make signoff RECORD=1` from an empty build folder on main, has
+built every stage through the detailed route (0 violations after 30 rounds,
+227 antenna nets); its route stage's antenna rounds were running when this
+README was written, and its ECO, hand-off views and sign-off are the next
+step (`runs/r13_layout.rst`). The ECO of main, run on r12's routed layout,
+took setup at ss from -0.430 ns on 55 endpoints to -0.022 ns on 2 with hold
+unchanged (runs e1 to e5), after fixes to reroutes that had left clock nets
+open.
 
 ![bsd, run r10 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
@@ -31,7 +39,11 @@ Figures come from the runs named in the last column, recorded in `runs/`
 (`runs/runs.rst` has one line a run). Figures of r10 and s4 come from a clean
 build of e1b6140 (RTL of 7675be3); r12 is branch r12 at 9b22196 (e1b6140 and a
 second repair at global route), built on r10's stages up to the clock tree,
-with sign-off run s5.
+with sign-off run s5. r13 is a clean build of a1f3107 brought forward to
+c4291a4 before its route stage; e1 to e5 are runs of main's ECO at the
+commits named in `runs/e1_e5_eco_on_routed_layout.rst` on r12's routed
+layout, read by `signoff run --only slack,electrical,routing`; c44 to c46 are
+clock-stage probes on r13's placement (branch `cts-probe`).
 Figures of r8 and s3 come from a clean build of b6b5874 brought forward to
 5ea38dc, those of r6 from d1427ff to e277967, those of r5 from a33a0ce to
 888b1b0, those of c23 to c36 from the RTL of 2502560 with the clock scripts
@@ -42,8 +54,8 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.430 ns on 55 endpoints, TNS -11.84 (r12); -0.488 ns on 26, TNS -2.92 (r10); -0.654 ns on 78 (r8); no ECO applied in any | s5; s4; s3 |
-| hold at ff and tt, routed | no negative slack | +0.061 ns at ff, +0.162 at tt (r10) | s4 |
+| `clk_core` setup at ss, routed | no negative slack | -0.022 ns on 2 endpoints, TNS -0.029, after main's ECO on r12's layout (e5); -0.430 ns on 55 endpoints, TNS -11.84 (r12); -0.488 ns on 26, TNS -2.92 (r10); -0.654 ns on 78 (r8); no ECO applied in r8 to r12 | e5; s5; s4; s3 |
+| hold at ff and tt, routed | no negative slack | +0.077 ns at ff after main's ECO on r12's layout (e5, every hold item of sign-off's slack check passing); +0.061 ns at ff, +0.162 at tt (r10) | e5; s4 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
 | shift mode setup at ss | within 5% of 40 ns | +8.565 ns routed (r10); +10.064 ns after placement (r3) | s4; r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (s4) |
@@ -53,12 +65,12 @@ are estimates.
 | insertion delay at every sink | 3.5 ns | 3.103 to 3.546 ns routed and extracted (r10, express line); 3.083 to 3.616 (r8); 3.40 to 4.53 ns routed (r2) | r10 (check-schedule); r8; r2 |
 | skew outside the groups | 0.6 ns | 0.443 ns among `clk_core`'s unscheduled sinks routed (r10); 0.247 ns after the tree (c19) | r10; c19 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.516 to 2.824 against 2.504 (0.320 off), acc_loop 0.286 off, captures within 0.071, peak_loop passes (r10); ram_clock 0.313 and acc_loop 0.174 off (r8) | r10 (check-schedule); r8 |
-| global route | no overflow | 38 after a second repair (r12); 49 after repair (r10); 32 (r8); 91 (r2) | r12; r10; r8; r2 |
-| routing | no violation | 0 after 28 rounds (r10, r12), 23 (r8); 7,282 after four bounded rounds (r2) | s4; r12; s3; r2 |
-| antennas | none | 13 nets after one antenna round with locked cells on r10's routed layout (probe, 431 diodes, 0 router violations); 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | s4; r12; s1 |
+| global route | no overflow | 0 at the first route, 34 after the second repair (r13); 38 after a second repair (r12); 49 after repair (r10); 32 (r8); 91 (r2) | r13; r12; r10; r8; r2 |
+| routing | no violation | 0 after 30 rounds (r13); 0 after 28 rounds (r10, r12), 23 (r8); 7,282 after four bounded rounds (r2) | r13; s4; r12; s3; r2 |
+| antennas | none | 227 nets after the detailed route, 4 after the global route's antenna stage with 7,021 diodes (r13); 13 nets after one antenna round with locked cells on r10's routed layout (probe, 431 diodes, 0 router violations); 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | r13; s4; r12; s1 |
 | static IR drop per rail | 2% | 1.582% (28.5 mV) (r10); 1.88% (r2) | s4; s1 |
 | power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.4 (estimate) | s4 |
-| clock-pin slew at tt | 150 ps | 237.5 ps on 318 of 8,179 pins (r10); 241.9 ps on 325 (r8); 444 ps on 251 (r2) | s4; s3; s1 |
+| clock-pin slew at tt | 150 ps | 237.5 ps on 318 of 8,179 pins (r10); 241.9 ps on 325 (r8); 444 ps on 251 (r2); on r13's placement 0 pins over at the clock stage and 31 at global route with the change on branch cts-probe (c46), against 289 and 336 without it | s4; s3; s1; c44, c46 |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 1,133 pins, worst 2.413 ns, no capacitance miss (r12); 1,798 pins, worst 2.03 ns (r10); 5,103 pins and 3 capacitance misses (r8) | s5; s4; s3 |
 | hold buffers at ff | under 8% of cell area | 40 cells, 398 um2 of 705,089 um2, 0.06% | r10 (s4) |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
@@ -181,12 +193,18 @@ Open (each miss also stands in `signoff/pending` with its figure):
   cell outside its region, all moved by the antenna stage's legalizer; main
   now locks every cell there, and a probe on r10 left 2 diodes); the view check
   fails on `res_last`'s earliest clock-to-output (main now registers it).
-- Not yet built into a layout, so not signed off: the second repair at global
-  route, the antenna stage's and route stage's cell locks (the route stage's
-  antenna round now repairs up to 300 nets), the ECO's acceptance rule and
-  `res_last`'s register. The committed hand-off views (`handoff/`) are r10's,
-  so main's next `make signoff` will write other views, to be committed from
-  that run; release 1.0 waits for it.
+- Not yet through sign-off: main's flow since r10 (the second repair at
+  global route, the cell locks in the antenna and route stages, the clock
+  wires held through every reroute, the detailed route as a stage of its own,
+  the ECO in up to three passes with sign-off's routing check as its gate)
+  and `res_last`'s register. Run r13 builds them; when this README was written
+  it had reached the route stage's antenna rounds. The committed hand-off
+  views (`handoff/`) are r10's, so r13's views will differ and are to be
+  committed from it; release 1.0 waits for it.
+- `reroute` in `flow/config.tcl` is no longer called (the route and ECO stages
+  call `reroute_holding_clocks` in `flow/wires.tcl`); it is left in place so
+  that r13's stages before the detailed route stay valid, and goes with the
+  next change of `flow/config.tcl`.
 - During r10's own checks, `make` ran the ECO stage once more, since its
   passed-on database kept the route's date; the database was dated by hand to
   stop further reruns, and the ECO now dates it itself.
