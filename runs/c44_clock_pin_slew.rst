@@ -239,3 +239,6 @@ Not checked
   were found, not fixed.
 - Hold at ff on the ``acc_loop`` paths and the scan chains through it was read only as each
   stage's worst figure.
+
+The balancing that cost c46 its setup at global route was changed in runs c47 to c52 on the same
+branch (``runs/c47_clock_balancing.rst``).

@@ -217,8 +217,14 @@ Open (each miss also stands in `signoff/pending` with its figure):
   (run c44, `runs/c44_clock_pin_slew.rst`). A fix with a buffer between the
   group root and each part of its leaves left no pin over 150 ps at the
   clock stage and 31 at global route on r13's placement, but setup at global
-  route fell from -0.059 to -0.222 ns through the delay-cell balancing; it is
-  kept on branch `cts-probe` for the next full run to decide.
+  route fell from -0.059 to -0.222 ns through the delay-cell balancing. With
+  the balancing changed as well (c52: overshooting domains trimmed in every
+  round, `clkbuf_2` as the shortest delay cell, groups aimed from the check's
+  reference) the schedule check passes at the clock stage (latest flop
+  3.461 ns) and setup at global route is -0.055 ns, while at global route
+  ram_clock is still 0.160 ns off and the latest flop 3.711 ns
+  (`runs/c47_clock_balancing.rst`). Both changes are on branch `cts-probe`
+  for the next full run from the clock stage to decide.
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
   has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
   a pipe cleared while it is already empty) and 106 (derotator, a register
