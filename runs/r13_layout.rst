@@ -45,6 +45,33 @@ its first antenna round, the clone brought to c4291a4, and the detailed route's 
 (``route/bsd_detailed.odb``) and its count became the ``droute`` stage's output, with the input
 hash that ``make`` computed for it; ``make signoff`` then started again at the route stage at 12:52.
 
-.. r13 antenna rounds: begin
-(running)
-.. r13 antenna rounds: end
+The route stage (its antenna rounds, with the clock wires held FIXED and diodes kept off clock
+nets) ran from 12:52 to 14:00::
+
+   antenna round 1: 227 nets, 459 diodes, diodes on clock nets removed: 4
+                    reroute 6,658 violations to 0 in 17 rounds; 15 nets left
+   antenna round 2: 35 diodes, diodes on clock nets removed: 3
+                    reroute 2,701 violations to 0; 8 nets left
+   final: 0 routing violations, 8 nets with antenna violations (4,066 s)
+
+Sign-off's routing check on that database (``signoff run --only routing -D stage=route``) fails::
+
+   FAIL  routing      4 of 7 items passed, 210 s
+         fail opens: 9 of 65487 signal nets open: clock_ram_clock_u_fft_memory_bank0_port0_net
+              (clock_ram_clock_u_fft_memory_bank0_port0/X on li1 at 2524.470 676.658 um does not
+              reach clock_ram_clock_u_fft_memory_bank0_port0_pin/A), clock_delay_35_net4850, ...
+         fail rules/Metal_Spacing/met1: 3, clock_trunk_4_2_net and net2514 at 3926.445 673.235 um
+         fail rules/Metal_Spacing/met3: 174, _08147_ and clock_trunk_0_1_net at 782.690 675.852 um
+
+Every open and every spacing miss is on a clock net, so holding the clock wires made the route
+stage worse than the probe of its round on r10 without them (one open trunk net, no spacing miss).
+Two causes are likely and neither is confirmed: the repair may cut a clock net's wire where it
+places a diode, so removing that diode and holding the wire leaves a gap (the opens lie where
+diodes on clock nets were removed, near bank 0's port 0 clock root), and the round takes the
+non-default rules off every net first, after which the router keeps only the default spacing to
+the held wide trunk wires. The ECO runs e3 to e5 held the clock wires without an antenna round and
+passed the routing check.
+
+The ECO stage started at 14:00 on this layout. Its routing gate cannot pass while the route has
+opens, so it would pass on the route's database; the session ended during its first pass, and no
+sign-off run was made on r13.

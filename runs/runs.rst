@@ -381,7 +381,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 623,091 before the tree
    * - r13
      - 95620ca (main at a1f3107, brought to c4291a4 before the route stage)
-     - detailed route (0 violations after 30 rounds, 227 antenna nets); route stage's antenna rounds running at the last update (``runs/r13_layout.rst``)
+     - route stage (0 router violations, 8 antenna nets after two antenna rounds; sign-off's routing check fails on 9 open clock nets and 177 spacing misses at held clock wires); ECO stopped by the end of the session (``runs/r13_layout.rst``)
      - 56,958
      - -1.894 at the first global route; -0.059 after the second repair
      - -0.059 (ss, global route after the second repair)

@@ -20,10 +20,12 @@ view checks fail. Every miss stands in `signoff/pending` with its best figure
 and cause.
 
 Run r13, `make signoff RECORD=1` from an empty build folder on main, has
-built every stage through the detailed route (0 violations after 30 rounds,
-227 antenna nets); its route stage's antenna rounds were running when this
-README was written, and its ECO, hand-off views and sign-off are the next
-step (`runs/r13_layout.rst`). The ECO of main, run on r12's routed layout,
+built every stage through the route stage: 0 router violations, and 227
+antenna nets after the detailed route brought to 8 by two antenna rounds.
+Sign-off's routing check fails on that layout, with 9 clock nets open and 177
+spacing misses, all at clock wires that those rounds held fixed, so the route
+stage's antenna rounds are the next fix; no sign-off run was made on r13
+(`runs/r13_layout.rst`). The ECO of main, run on r12's routed layout,
 took setup at ss from -0.430 ns on 55 endpoints to -0.022 ns on 2 with hold
 unchanged (runs e1 to e5), after fixes to reroutes that had left clock nets
 open.
@@ -66,8 +68,8 @@ are estimates.
 | skew outside the groups | 0.6 ns | 0.443 ns among `clk_core`'s unscheduled sinks routed (r10); 0.247 ns after the tree (c19) | r10; c19 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.516 to 2.824 against 2.504 (0.320 off), acc_loop 0.286 off, captures within 0.071, peak_loop passes (r10); ram_clock 0.313 and acc_loop 0.174 off (r8) | r10 (check-schedule); r8 |
 | global route | no overflow | 0 at the first route, 34 after the second repair (r13); 38 after a second repair (r12); 49 after repair (r10); 32 (r8); 91 (r2) | r13; r12; r10; r8; r2 |
-| routing | no violation | 0 after 30 rounds (r13); 0 after 28 rounds (r10, r12), 23 (r8); 7,282 after four bounded rounds (r2) | r13; s4; r12; s3; r2 |
-| antennas | none | 227 nets after the detailed route, 4 after the global route's antenna stage with 7,021 diodes (r13); 13 nets after one antenna round with locked cells on r10's routed layout (probe, 431 diodes, 0 router violations); 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | r13; s4; r12; s1 |
+| routing | no violation | 0 after 30 rounds, but 9 clock nets open and 177 spacing misses in sign-off's routing check after the antenna rounds (r13); 0 after 28 rounds (r10, r12), 23 (r8); 7,282 after four bounded rounds (r2) | r13; s4; r12; s3; r2 |
+| antennas | none | 8 nets after the route stage's two antenna rounds, whose layout fails the routing check; 227 after the detailed route; 4 after the global route's antenna stage with 7,021 diodes (r13); 13 nets after one antenna round with locked cells on r10's routed layout (probe, 431 diodes, 0 router violations); 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | r13; s4; r12; s1 |
 | static IR drop per rail | 2% | 1.582% (28.5 mV) (r10); 1.88% (r2) | s4; s1 |
 | power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.4 (estimate) | s4 |
 | clock-pin slew at tt | 150 ps | 237.5 ps on 318 of 8,179 pins (r10); 241.9 ps on 325 (r8); 444 ps on 251 (r2); on r13's placement 0 pins over at the clock stage and 31 at global route with the change on branch cts-probe (c46), against 289 and 336 without it | s4; s3; s1; c44, c46 |
@@ -197,8 +199,9 @@ Open (each miss also stands in `signoff/pending` with its figure):
   global route, the cell locks in the antenna and route stages, the clock
   wires held through every reroute, the detailed route as a stage of its own,
   the ECO in up to three passes with sign-off's routing check as its gate)
-  and `res_last`'s register. Run r13 builds them; when this README was written
-  it had reached the route stage's antenna rounds. The committed hand-off
+  and `res_last`'s register. Run r13 built them through the route stage,
+  whose layout fails sign-off's routing check (9 clock nets open, 177 spacing
+  misses at held clock wires; `signoff/pending` row `bsd:routing`). The committed hand-off
   views (`handoff/`) are r10's, so r13's views will differ and are to be
   committed from it; release 1.0 waits for it.
 - `reroute` in `flow/config.tcl` is no longer called (the route and ECO stages
