@@ -72,6 +72,14 @@ non-default rules off every net first, after which the router keeps only the def
 the held wide trunk wires. The ECO runs e3 to e5 held the clock wires without an antenna round and
 passed the routing check.
 
-The ECO stage started at 14:00 on this layout. Its routing gate cannot pass while the route has
-opens, so it would pass on the route's database; the session ended during its first pass, and no
+The ECO stage started at 14:00 on this layout. Sign-off's extraction of the route, read by the
+ECO, gave::
+
+   ss  setup worst   -0.805 ns  total    -32.972 ns
+   ff  hold  worst   -0.118 ns  total     -0.252 ns
+   tt  hold  worst   -0.149 ns  total     -0.149 ns
+
+These figures include the open clock nets (their loads see no wire), so they do not measure the
+route itself. The ECO's first pass estimated +0.110 ns with 58 cells resized; its routing gate
+cannot pass while the route has opens, and the run was stopped during that pass at 14:14. No
 sign-off run was made on r13.
