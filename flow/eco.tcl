@@ -104,15 +104,9 @@ proc accept {violations fallback what} {
   if {$violations == 0 && $legal} {
     # The router does not count an open, so sign-off's routing check reads the edited layout (run r12's
     # ECO left a clock leaf net open with 0 router violations).
-    file mkdir $::out/candidate
-    write_db $::out/candidate/$::design_name.odb
-    catch {exec signoff run signoff/bsd.toml --only routing -D stage=eco/candidate -j $::threads --out $::out/candidate/signoff 2>@1} output
-    set connected [regexp -line {^PASS\s+routing} $output]
-    if {!$connected} {
-      set lines [lsearch -all -inline -regexp [split $output \n] {fail|FAIL|rror}]
-      puts $::report "sign-off's routing check on the $what: [join [lrange $lines 0 2] { / }]"
-    }
-    file delete $::out/candidate/$::design_name.odb
+    write_db $::out/${::design_name}_candidate.odb
+    set connected [routing_check_passes $::out/${::design_name}_candidate.odb eco/candidate]
+    file delete $::out/${::design_name}_candidate.odb
     if {$connected} { return 1 }
   }
   puts $::report "$what not applied: $violations routing violations, placement [expr {$legal ? {legal} : {illegal}}], routing check [expr {$connected ? {passed} : {failed or not run}}]; $fallback is passed on unchanged"
@@ -245,8 +239,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 # Rerouted long nets can break the antenna rule again. On a routed layout the repair moves cells that
 # still have wires, so it runs only after a clean detailed route, one iteration a round. The SRAM pin
-# nets' dont_touch is lifted for it, as in the antenna stage. Clock nets keep no diode, since their
-# wires stay FIXED through the reroute.
+# nets' dont_touch is lifted for it, as in the antenna stage. Clock nets keep no diode and their wires
+# as they were (repair_routed_antennas in flow/wires.tcl).
 set held {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
@@ -262,15 +256,11 @@ puts $report "antenna violations before repair: $found nets"
 set rounds 0
 for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= $antenna_net_limit} {incr round} {
   incr rounds
-  set unlocked [lock_cells]
-  set existing [instance_names]
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
+  if {[catch {repair_routed_antennas 30} message]} {
     puts $report "antenna repair stopped: $message"
-    unlock_cells $unlocked
     break
   }
-  puts $report "antenna round $round: diodes on clock nets removed: [remove_clock_diodes $existing]"
-  unlock_cells $unlocked
+  puts $report "antenna round $round: $message"
   global_connect
   if {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of the antenna round stopped: $message"

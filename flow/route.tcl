@@ -11,6 +11,7 @@ close $handle
 puts $report "detailed route: $violations violations"
 set found [check_antennas -report_file $out/antenna_detailed.rpt]
 puts $report "antenna violations after the detailed route: $found nets"
+set found_detailed $found
 flush $report
 
 # ANTENNAS ON THE DETAILED ROUTE
@@ -25,11 +26,11 @@ flush $report
 # stage repairs up to 300 nets (r10 left 208).
 # On run r6's 214 nets the repair's own global route stopped with GRT-0183 (heap underflow); the
 # same message on a clock net went away elsewhere once the tree's non-default rules were taken off,
-# so they are taken off first: the routed clock wires keep their width and spacing, and only wires
-# that the router makes again follow the default rule. Should the repair stop all the same, the
-# layout of the last clean round is kept, since a repair that stops leaves unrouted diodes.
-# Clock nets keep no diode here and their wires stay FIXED through the reroute (flow/wires.tcl), since
-# the reroute left clock_trunk_4_2_net open in a probe on run r10.
+# so they are off during the repair and back on for the reroute. Should the repair stop all the same,
+# the layout of the last clean round is kept, since a repair that stops leaves unrouted diodes.
+# Clock nets keep no diode here and their wires are written back after the repair and stay FIXED
+# through the reroute (repair_routed_antennas and reroute_holding_clocks in flow/wires.tcl), since the
+# reroute left clock_trunk_4_2_net open in a probe on run r10.
 set last_good $build_dir/droute/$design_name.odb
 set last_found $found
 set round 0
@@ -39,14 +40,6 @@ while {$found > 0 && $round < 2} {
     break
   }
   incr round
-  set freed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr freed
-    }
-  }
-  puts $report "antenna round $round: non-default rules taken off $freed nets"
   set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
@@ -54,19 +47,14 @@ while {$found > 0 && $round < 2} {
       $net setDoNotTouch 0
     }
   }
-  set unlocked [lock_cells]
-  set existing [instance_names]
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]} {
-    puts $report "antenna repair after detailed route stopped: $message; the layout of $last_good is kept"
-    puts $report "final: 0 routing violations, $last_found nets with antenna violations"
-    close $report
-    file copy -force $last_good $out/$design_name.odb
-    file mtime $out/$design_name.odb [clock seconds]
-    exit
+  if {[catch {repair_routed_antennas 10} message]} {
+    foreach net $held { $net setDoNotTouch 1 }
+    puts $report "antenna repair after detailed route stopped: $message"
+    set violations "a stopped antenna repair"
+    break
   }
-  puts $report "antenna round $round: diodes on clock nets removed: [remove_clock_diodes $existing]"
+  puts $report "antenna round $round: $message"
   foreach net $held { $net setDoNotTouch 1 }
-  unlock_cells $unlocked
   global_connect
   if {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of antenna round $round stopped: $message"
@@ -83,14 +71,23 @@ while {$found > 0 && $round < 2} {
     write_db $last_good
   }
 }
+# ROUTING CHECK
+# The router counts no open (r13's rounds left 9 clock nets open with 0 violations), so a layout from
+# the rounds is passed on only when sign-off's routing check passes on it; otherwise the detailed
+# route's own layout goes on to the ECO, whose antenna rounds try again under the same check.
+if {[string match *_round* $last_good] && ![routing_check_passes $last_good route/check]} {
+  set violations "misses in sign-off's routing check"
+  set last_good $build_dir/droute/$design_name.odb
+  set last_found $found_detailed
+}
 if {$violations != 0} {
-  puts $report "final: 0 routing violations, $last_found nets with antenna violations (the layout of $last_good, since the last round left $violations routing violations)"
+  puts $report "final: 0 routing violations, $last_found nets with antenna violations (the layout of $last_good, since the last round left $violations)"
   close $report
   file copy -force $last_good $out/$design_name.odb
   file mtime $out/$design_name.odb [clock seconds]
   exit
 }
-check_antennas -report_file $out/antenna.rpt
-puts $report "final: $violations routing violations, [check_antennas] nets with antenna violations"
-write_db $out/$design_name.odb
+puts $report "final: 0 routing violations, $last_found nets with antenna violations"
+file copy -force $last_good $out/$design_name.odb
+file mtime $out/$design_name.odb [clock seconds]
 close $report

@@ -6,8 +6,17 @@
 # eleven trunk nets partly unconnected in sign-off's extraction. The type is set on each path of the
 # wire, since the router reads it from there.
 proc set_wire_type {net type} {
+  set ops [wire_ops $net]
+  if {$ops eq "none"} { return 0 }
+  write_wire $net $ops $type
+  return 1
+}
+
+# The wire's paths as a list of operations; a pin is kept by its instance's and master pin's names, so
+# that a wire can be written again after cells around it have gone. "none" for a net without a wire.
+proc wire_ops {net} {
   set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
+  if {$wire eq "NULL"} { return none }
   # The decoder cannot hand a patch's offsets to Tcl, so they are read from the wire's own data.
   set rects {}
   set count [odb::dbWire_length $wire]
@@ -51,13 +60,25 @@ proc set_wire_type {net type} {
         lappend ops [list rect {*}[lindex $rects 0]]
         set rects [lrange $rects 1 end]
       }
-      9 { lappend ops [list iterm [$decoder getITerm]] }
+      9 {
+        set iterm [$decoder getITerm]
+        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
       10 { lappend ops [list bterm [$decoder getBTerm]] }
       12 break
-      default { error "wire of [$net getName] has opcode $op, which set_wire_type does not copy" }
+      default { error "wire of [$net getName] has opcode $op, which wire_ops does not copy" }
     }
   }
   if {[llength $rects] > 0} { error "wire of [$net getName] has [llength $rects] patches more than its decoder gave" }
+  return $ops
+}
+
+# Writes the operations of wire_ops as the net's wire, each path of the given type (FIXED or ROUTED);
+# a pin whose instance has gone is left out of the wire.
+proc write_wire {net ops type} {
+  set block [ord::get_db_block]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   foreach op $ops {
@@ -69,12 +90,14 @@ proc set_wire_type {net type} {
       via { $encoder addVia {*}$args }
       techvia { $encoder addTechVia {*}$args }
       rect { $encoder addRect {*}$args }
-      iterm { $encoder addITerm {*}$args }
+      iterm {
+        set inst [$block findInst [lindex $args 0]]
+        if {$inst ne "NULL"} { $encoder addITerm [$inst findITerm [lindex $args 1]] }
+      }
       bterm { $encoder addBTerm {*}$args }
     }
   }
   $encoder end
-  return 1
 }
 
 # Clock nets are held FIXED while the router works on the layout around them and set back after.
@@ -94,8 +117,17 @@ proc release_wires {nets} {
   }
 }
 
-# The antenna repair cannot be kept off a net (a dont_touch net stops it with ODB-0373), so the diodes
-# that it places on clock nets are taken out again before the reroute, which leaves clock wires alone.
+# ANTENNA REPAIR ON A ROUTED LAYOUT, clock nets kept as they are
+# The repair cannot be kept off a net (a dont_touch net stops it with ODB-0373), and it takes the wire
+# off each net that it gives a diode. Run r13's route stage removed the diodes on clock nets again and
+# so left 9 clock nets without any wire (open in sign-off's routing check, while the router counted 0
+# violations): each clock net's wire is therefore read before the repair and written back after it
+# wherever it changed, and its diodes are destroyed. Cells are locked meanwhile (lock_cells in
+# config.tcl), so the saved wires still meet their pins.
+# The tree's non-default rules are taken off for the repair, whose own global route stopped with
+# GRT-0183 on run r6, and put back before the reroute: r13's rounds left them off, and the router then
+# placed signal wires at the default spacing beside the wide trunk wires (177 spacing misses in
+# sign-off's routing check).
 proc instance_names {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
@@ -115,6 +147,34 @@ proc remove_clock_diodes {existing} {
   }
   foreach inst $diodes { odb::dbInst_destroy $inst }
   return [llength $diodes]
+}
+proc repair_routed_antennas {ratio_margin} {
+  set block [ord::get_db_block]
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  set saved {}
+  foreach net [clock_nets] { lappend saved $net [wire_ops $net] }
+  set unlocked [lock_cells]
+  set existing [instance_names]
+  set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $ratio_margin} message]
+  set removed [remove_clock_diodes $existing]
+  unlock_cells $unlocked
+  foreach {net rule} $rules { $net setNonDefaultRule $rule }
+  set restored 0
+  foreach {net ops} $saved {
+    if {[wire_ops $net] ne $ops} {
+      write_wire $net $ops ROUTED
+      incr restored
+    }
+  }
+  if {$failed} { error $message }
+  return "[expr {[llength $rules] / 2}] non-default rules taken off and put back, $removed diodes on clock nets removed, $restored clock wires written back"
 }
 
 # DETAILED ROUTE AGAIN, with the clock wires held
@@ -156,4 +216,25 @@ proc reroute_holding_clocks {} {
   } message]
   release_wires $clocks
   if {$failed} { error $message }
+}
+
+# SIGN-OFF'S ROUTING CHECK on a database, which it reads as build/bsd/FOLDER/bsd.odb (the -D stage= of
+# signoff/bsd.toml). A check that does not run, or runs without a PASS line, counts as failed; the
+# first failing lines go into the caller's report.
+proc routing_check_passes {odb folder} {
+  if {$::build_dir ne "build/bsd"} { error "the routing check reads build/bsd, not $::build_dir" }
+  file mkdir $::build_dir/$folder
+  file delete -force $::build_dir/$folder/$::design_name.odb
+  file link -hard $::build_dir/$folder/$::design_name.odb $odb
+  catch {exec signoff run signoff/bsd.toml --only routing -D stage=$folder -j $::threads --out $::build_dir/$folder/signoff 2>@1} output
+  file delete $::build_dir/$folder/$::design_name.odb
+  set passed [regexp -line {^PASS\s+routing} $output]
+  if {$passed} {
+    puts $::report "sign-off's routing check on [file tail $odb]: PASS"
+  } else {
+    set lines [lsearch -all -inline -regexp [split $output \n] {fail|FAIL|rror}]
+    puts $::report "sign-off's routing check on [file tail $odb] not passed: [join [lrange $lines 0 2] { / }]"
+  }
+  flush $::report
+  return $passed
 }
