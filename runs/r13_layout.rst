@@ -83,3 +83,27 @@ These figures include the open clock nets (their loads see no wire), so they do 
 route itself. The ECO's first pass estimated +0.110 ns with 58 cells resized; its routing gate
 cannot pass while the route has opens, and the run was stopped during that pass at 14:14. No
 sign-off run was made on r13.
+
+Cause of the open clock nets (probe t1, next session)
+------------------------------------------------------
+
+The route's database (``route/bsd.odb``) was read against the detailed route's (``droute/bsd.odb``)
+in OpenROAD: the cells at the opens (``clock_trim_265056``, ``clock_delay_354892`` and the others
+near 2,520 um, 672 um) stand where they stood, and the open nets have no wire at all
+(``clock_trim_26_net5014``, ``clock_delay_35_net4850``, ``clock_leaf_tap_4_south_2_net``: wire in
+``droute``, none in ``route``), while ``clock_trunk_0_1_net`` has its wire but no non-default rule.
+
+Probe t1 repeated round 1's repair on r13's detailed route with the changed flow (0d63861: each
+clock net's wire read before ``repair_antennas`` and compared after the clock diodes are removed)::
+
+   RESULT 16 non-default rules taken off and put back, 4 diodes on clock nets removed,
+          3 clock wires written back
+   RESULT clock nets with wire before 868 after 868 in 18 s
+
+So ``repair_antennas`` takes the wire off each net that it gives a diode; with the diode removed
+again, the router had no reason to route the net, and the route stage counted 0 violations with
+those nets empty. The spacing misses follow from the second cause named above: the rules stayed
+off for the reroute. The route and ECO stages now write the saved clock wires back and put the
+rules back on before the reroute (``repair_routed_antennas`` in ``flow/wires.tcl``), and the route
+stage passes its rounds' layout on only when sign-off's routing check passes on it, otherwise the
+detailed route's own layout.
