@@ -107,3 +107,32 @@ off for the reroute. The route and ECO stages now write the saved clock wires ba
 rules back on before the reroute (``repair_routed_antennas`` in ``flow/wires.tcl``), and the route
 stage passes its rounds' layout on only when sign-off's routing check passes on it, otherwise the
 detailed route's own layout.
+
+Route stage again (r13e, 0d63861)
+---------------------------------
+
+``make signoff RECORD=1 THREADS=8`` was started again in r13's clone at 0d63861 (14:32); the stages
+up to the detailed route kept their databases, since their inputs were equal in content, and the
+route stage ran from 14:32 to 15:46 (4,438 s)::
+
+   antenna violations after the detailed route: 227 nets
+   antenna round 1: 16 non-default rules taken off and put back, 4 diodes on clock nets removed,
+                    3 clock wires written back
+   antenna round 1: 0 routing violations, 11 nets with antenna violations
+   antenna round 2: 16 non-default rules taken off and put back, 4 diodes on clock nets removed,
+                    13 clock wires written back
+   antenna round 2: 0 routing violations, 8 nets with antenna violations
+   sign-off's routing check on bsd_round2.odb not passed: fail rules/Metal_Spacing/met3: 2 ...
+      clock_trunk_1_1_net and net2518 at 4093.770 674.485 um, ... at 4093.845 674.485 um
+   final: 0 routing violations, 227 nets with antenna violations (the layout of
+          build/bsd/droute/bsd.odb, since the last round left misses in sign-off's routing check)
+
+No clock net is open any more and 175 of the 177 spacing misses are gone. The two that stay lie at
+one place: in the exported DEF the trunk's via landing is a met3 patch
+``RECT ( -300 -300 530 300 )`` at (4,093.540, 674.900) um, reaching down to 674.600 um, and round
+1's reroute of ``net2518`` ran met3 at 674.220 um (upper edge 674.370 um), 0.23 um from it against
+0.30 um. The router counted no violation, and ``drt::check_drc`` over that box in an OpenROAD
+session on the round's database counted 0 markers as well, while sign-off's check, which reads the
+nets back from the DEF, finds the two. Why the router does not see that patch on the held wire is
+not known. The gate passed the detailed route's own layout on, with its 227 antenna nets, to the
+ECO, whose antenna rounds try again under the same check.
