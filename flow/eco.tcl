@@ -254,7 +254,9 @@ foreach net [$block getNets] {
 set found [check_antennas -report_file $out/antenna.rpt]
 puts $report "antenna violations before repair: $found nets"
 set rounds 0
-for {set round 0} {$round < 2 && $violations == 0 && $found > 0 && $found <= $antenna_net_limit} {incr round} {
+# One round: each round reruns the router over the whole layout (about 30 minutes), and on run r13e's
+# route stage the second round took 35 diodes for 11 nets to 8.
+for {set round 0} {$round < 1 && $violations == 0 && $found > 0 && $found <= $antenna_net_limit} {incr round} {
   incr rounds
   if {[catch {repair_routed_antennas 30} message]} {
     puts $report "antenna repair stopped: $message"
