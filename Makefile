@@ -83,12 +83,12 @@ $(eval $(call stage,groute,cts,flow/clock_domains.tcl constraints/func.sdc $(BUI
 $(eval $(call stage,antenna,groute,))
 $(eval $(call stage,droute,antenna,))
 $(BUILD)/droute/droute.rpt: $(BUILD)/droute/$(DESIGN_NAME).odb ;
-$(eval $(call stage,route,droute,flow/wires.tcl $(BUILD)/droute/droute.rpt))
+$(eval $(call stage,route,droute,flow/wires.tcl scripts/routing_items.py $(BUILD)/droute/droute.rpt))
 
 $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
 
 # ECO: timing repair on the routed database, with the routed layout's extraction from a session of its own
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/wires.tcl $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/wires.tcl scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl; })
