@@ -136,3 +136,20 @@ session on the round's database counted 0 markers as well, while sign-off's chec
 nets back from the DEF, finds the two. Why the router does not see that patch on the held wire is
 not known. The gate passed the detailed route's own layout on, with its 227 antenna nets, to the
 ECO, whose antenna rounds try again under the same check.
+
+The ECO of r13e (15:46 to 16:03) read sign-off's extraction of the detailed route's layout::
+
+   ss  setup worst   -0.411 ns  total     -7.928 ns
+   ff  hold  worst    0.034 ns  total      0.000 ns
+   tt  hold  worst    0.065 ns  total      0.000 ns
+   placement misses in the routed layout: 3
+
+Its first pass resized 33 cells and added one (flow's estimate: setup +0.111 ns at ss), rerouted 79
+nets to 0 router violations, and sign-off's routing check passed all six routing items; the check
+as a whole failed all the same (``fail pending/*: nothing fails under the pending row bsd:routing:
+remove the row``), since the row for r13's opens was still listed, and the gate, which looked for
+the check's PASS line, refused the pass and passed the route's layout on unchanged. Sign-off started
+on that layout at 16:03 and was stopped at 16:19 (gatesim and ir had passed, DRC was running), since
+a sign-off of the unrepaired layout would not have been the run's best. The row was removed, the
+gate now reads the routing items of sign-off's report (``scripts/routing_items.py``, fed765b, not yet
+used in a run), and the ECO makes one antenna round (ac452ea): r13f below.
