@@ -153,3 +153,64 @@ on that layout at 16:03 and was stopped at 16:19 (gatesim and ir had passed, DRC
 a sign-off of the unrepaired layout would not have been the run's best. The row was removed, the
 gate now reads the routing items of sign-off's report (``scripts/routing_items.py``, fed765b, not yet
 used in a run), and the ECO makes one antenna round (ac452ea): r13f below.
+
+ECO and sign-off (r13f, ac452ea; sign-off run s6)
+-------------------------------------------------
+
+``make signoff RECORD=1 THREADS=8`` was started once more at ac452ea (16:21; the bsd:routing row
+removed, the ECO making one antenna round). Only the ECO and later stages ran. The ECO (16:21 to
+about 16:48)::
+
+   SLACK BEFORE (routed parasitics)     ss setup -0.411 ns, TNS -7.928; ff hold +0.034; tt hold +0.065
+   pass 1: 33 cells resized, 1 new, 79 nets rerouted, 0 router violations
+           sign-off's routing check on bsd_candidate.odb: PASS
+   SLACK BEFORE PASS 2 (sign-off's extraction of pass 1)
+                                        ss setup -0.117 ns, TNS -0.117; ff hold +0.056; tt hold +0.156
+   pass 2: 5 cells resized, 16 nets rerouted, 0 router violations
+           routing check: fail opens: 1 of 65488 signal nets open: clock_leaf_tap_0_south1_5_net
+           (u_detect.earlier_magnitude[10]$_DFFE_PP_/CLK ... does not reach
+           u_detect.earlier_magnitude[0]$_DFFE_PP_/CLK)
+   timing repair, pass 2 not applied: ... build/bsd/eco/bsd_timing.odb is passed on unchanged
+
+So a reroute of only 16 nets, with every clock wire held FIXED, still left a clock leaf net open.
+Sign-off's notes on ECOs say the same of the router: it also moves neighbours and clock trunks, and
+a FIXED wire type or dont_touch changes nothing; holding wires takes a scratch session from the DEF
+in which the held nets are special. A refused pass also ends the stage, so the ECO's antenna round
+did not run. Both stay open (bsd-eco).
+
+Sign-off s6 (``signoff run signoff/bsd.toml -j 8 --record``, 1,634 s for its slowest check, DRC)::
+
+   SIGNOFF OPEN bsd (not signed off): 25 passed; open: antenna, slack, clocks, electrical, rebuilt;
+   not applicable: frozen, levels, faults, record
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   OPEN  slack        47 of 48: setup/func/ss_100C_1v60: -0.11708 ns, u_fly0.operand_b[6]$_DFF_P_/Q
+                      to u_fly0.carry_im[10]$_DFF_P_/D; 1 of 16771 endpoints miss
+   OPEN  antenna      226 nets break an antenna rule (worst ratio 1,250.22 against 400)
+   OPEN  electrical   slew at ss 1,152 pins over, worst wire4368/A 1.805 ns; tt 82; ff 3
+   OPEN  clocks       slew at tt 255.23 ps (at most 150), 326 of 8,180 pins over
+   OPEN  rebuilt      the committed views were r10's (committed from r13f since)
+
+Figures of s6: hold +0.056 ns at ff, +0.149 at tt; cell area 709,564 um2, utilization 48.5%,
+71,729 placed cells; power 139.34 mW (SRAMs 83.51, clock 18.30); IR drop 1.583% (28.5 mV); wire
+length 5,425,321 um; mutants 96.7% (control 90%); lines 99.6%, branches 99.0%.
+
+The own checks on the same layout::
+
+   scan shift      PASS (10 chains, 8,160 flops, 0 wrong)
+   four-state      PASS
+   hold-area       pass: 39 hold buffers, 394 um2 of 709,564 um2, 0.06% (budget 8.0%)
+   check-schedule  FAIL (596): clk_core 3.053 to 3.658 ns, spread 0.605; ram_clock 2.407 to 2.845
+                   against 2.473; acc_loop 2.843 to 2.900 against 2.773 (pass); peak_loop 3.101 to
+                   3.108 against 3.273; captures within 0.059 ns of their macro pins (pass)
+   check-layout    FLOORPLAN CHECK PASS (r10: 27 read-data loads not fixed, 1 east-end cell out)
+   check-views     views: pass (r10: res_last 4.879 against 4.675 ns)
+
+Against s5 (r12, no ECO): setup -0.430 ns on 55 endpoints to -0.117 on 1; slew pins at ss 1,133 to
+1,152 (worst 2.413 to 1.805 ns); clock-pin slew 243.8 ps on 308 pins to 255.2 on 326; antenna 227
+to 226; hold +0.077 to +0.056 ns at ff. The views, the schedule and integration tables, the layout
+picture and ``runs/signoff.csv`` were committed from this run.
+
+Not done on r13f: a second ECO pass (refused), any antenna repair on the final layout, the clock
+change of branch cts-probe (run c53).
