@@ -236,3 +236,22 @@ Not checked
   addressed.
 - The figures are from one placement (r13's). The trims depend on the ceiling and on how far the
   legalization moves the cells, which another placement will change.
+
+Run c53: the branch's clock stage in main's flow, from r13's placement
+----------------------------------------------------------------------
+
+Branch cts-probe (a158d98) was merged with main at 85e0c08 into a clone (branch c53), and r13's
+stages up to the placement were copied into its build folder, so that ``make droute THREADS=6``
+started at the clock stage (14:33). Six threads ran beside r13's route and ECO stages. Global route
+(3,493 s)::
+
+   global route: overflow 9 at the first route (r13: 0), 23 after balancing and repair,
+                 14 after the second repair (r13: 34)
+   ss setup -1.753 ns before repair, -0.302 after balancing and repair, -0.055 after the
+   second repair (r13: -0.059); ff hold +0.100 ns (r13: +0.090)
+   slew misses on the route: 108 after repair, 71 after the second repair (r13: 146, 118)
+   antenna stage: overflow 12, 904 nets before repair, 1 after, 6,539 diodes (249 s)
+
+These equal c52's figures at global route, so the probe repeats in the flow. The clock arrivals
+after balancing put ram_clock's sinks at 2.511 to 2.726 ns against a target of 2.652 ns and the
+unscheduled taps at 3.314 to 3.698 ns against 3.562 (three taps past 3.6 ns).

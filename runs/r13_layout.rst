@@ -173,9 +173,10 @@ about 16:48)::
    timing repair, pass 2 not applied: ... build/bsd/eco/bsd_timing.odb is passed on unchanged
 
 So a reroute of only 16 nets, with every clock wire held FIXED, still left a clock leaf net open.
-Sign-off's notes on ECOs say the same of the router: it also moves neighbours and clock trunks, and
-a FIXED wire type or dont_touch changes nothing; holding wires takes a scratch session from the DEF
-in which the held nets are special. A refused pass also ends the stage, so the ECO's antenna round
+The sign-off command's guide (``signoff help closing``, section "ECOs (seen on sky130hd)") says the
+same of the router: it also moves neighbours and clock trunks, and a FIXED wire type or dont_touch
+changes nothing; holding wires takes a scratch session from the DEF in which the held nets are
+special. A refused pass also ends the stage, so the ECO's antenna round
 did not run. Both stay open (bsd-eco).
 
 Sign-off s6 (``signoff run signoff/bsd.toml -j 8 --record``, 1,634 s for its slowest check, DRC)::

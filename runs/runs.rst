@@ -381,7 +381,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 623,091 before the tree
    * - r13
      - 95620ca (main at a1f3107, brought to c4291a4 before the route stage)
-     - route stage (0 router violations, 8 antenna nets after two antenna rounds; sign-off's routing check fails on 9 open clock nets and 177 spacing misses at held clock wires); ECO stopped by the end of the session (``runs/r13_layout.rst``)
+     - route stage (0 router violations, 8 antenna nets after two antenna rounds; sign-off's routing check fails on 9 open clock nets and 177 spacing misses at held clock wires; cause: the repair takes the wire off each net it gives a diode, probe t1); ECO stopped by the end of the session (``runs/r13_layout.rst``)
      - 56,958
      - -1.894 at the first global route; -0.059 after the second repair
      - -0.059 (ss, global route after the second repair)
@@ -389,3 +389,43 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 0 at the first route, 27 after repair, 34 after the second repair, 29 after the antenna stage
      - 0 router violations (30 rounds)
      - 623,786 before the tree
+   * - t1
+     - as r13 (probe of 0d63861's antenna repair on r13's detailed route)
+     - one antenna repair, no reroute: 3 clock wires written back after 4 clock diodes were removed, 868 clock nets with wires before and after (``runs/r13_layout.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as r13
+     - not routed again
+     - as r13
+   * - r13e
+     - as r13 (clone brought to 0d63861 before the route stage)
+     - route stage: two antenna rounds took 227 nets to 8 with no open clock net, but 2 met3 spacing misses at a trunk patch, so the gate passed the detailed route's layout on; the ECO's clean first pass was refused for the open-items row; sign-off stopped by hand (``runs/r13_layout.rst``)
+     - as r13
+     - -0.411 routed (sign-off's extraction of the detailed route)
+     - -7.928 (ss, routed)
+     - +0.034 (ff, routed)
+     - as r13
+     - 0 router violations; routing check: 2 spacing misses after the rounds
+     - as r13
+   * - r13f
+     - as r13 (clone brought to ac452ea before the ECO)
+     - sign-off s6 with the own checks: SIGNOFF OPEN, 25 passed; scan shift, four-state, hold area, floorplan and views pass, schedule fails (``runs/r13_layout.rst``)
+     - 56,950 (sign-off's count)
+     - -0.117 routed after one ECO pass (s6); shift +8.552
+     - -0.117 (ss, routed, s6)
+     - +0.056 (ff, routed, s6)
+     - as r13
+     - 0 router violations, routing, DRC and LVS pass (s6)
+     - 709,564 routed (s6)
+   * - c53
+     - as r13 (branch c53: cts-probe's clock stage merged with main at 85e0c08)
+     - detailed route, from r13's placement, six threads (``runs/c47_clock_balancing.rst``)
+     - as r13
+     - -0.055 at global route after the second repair
+     - -0.055 (ss, global route after the second repair)
+     - +0.100 (ff, global route after the second repair)
+     - 9 at the first route, 23 after repair, 14 after the second repair, 12 after the antenna stage
+     - see its record
+     - as r13
