@@ -10,30 +10,33 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run r10, `make signoff RECORD=1` from an
-empty build folder on e1b6140, ran unattended through every stage, the
-hand-off views, sign-off and the own checks (`runs/r10_r12_layout.rst`). Its
-sign-off run s4 ended `SIGNOFF OPEN` with 25 checks passed: routing, DRC, LVS,
-`rtl`, IR drop, power, gate-level simulation and the bench pass; setup slack,
-slew, clock-pin slew and antennas miss, and the own schedule, floorplan and
-view checks fail. Every miss stands in `signoff/pending` with its best figure
-and cause.
+**The block is not signed off.** Run r13, `make signoff RECORD=1` from an
+empty build folder on a1f3107, its clone brought forward before the route
+stage (0d63861) and before the ECO (ac452ea), ran through every stage, the
+hand-off views, sign-off and the own checks (runs r13, r13e and r13f,
+`runs/r13_layout.rst`). Its sign-off run s6 ended `SIGNOFF OPEN` with 25
+checks passed: routing, DRC, LVS, `rtl`, IR drop, power, gate-level
+simulation and the bench pass on a layout that carries one ECO pass; setup
+slack (-0.117 ns on one endpoint), slew at ss, clock-pin slew and antennas
+(226 nets) miss, and `rebuilt` read the views then committed (r10's; r13f's
+are committed now). Of the own checks, scan shift, four-state, hold-buffer
+area, floorplan and views pass and the schedule check fails. Every miss
+stands in `signoff/pending` with its best figure and cause.
 
-Run r13, `make signoff RECORD=1` from an empty build folder on main, has
-built every stage through the route stage: 0 router violations, and 227
-antenna nets after the detailed route brought to 8 by two antenna rounds.
-Sign-off's routing check fails on that layout, with 9 clock nets open and 177
-spacing misses, all at clock wires that those rounds held fixed, so the route
-stage's antenna rounds are the next fix; no sign-off run was made on r13
-(`runs/r13_layout.rst`). The ECO of main, run on r12's routed layout,
-took setup at ss from -0.430 ns on 55 endpoints to -0.022 ns on 2 with hold
-unchanged (runs e1 to e5), after fixes to reroutes that had left clock nets
-open.
+The figures below come from r13f at ac452ea unless a row names another run.
+Main has since changed only the routing gate (`scripts/routing_items.py`,
+fed765b), which no run has used yet. The route stage's antenna rounds no
+longer leave clock nets open (the repair takes the wire off each net that it
+gives a diode; the clock wires are now written back), but two spacing misses
+at a trunk patch made the gate refuse their layout, so no antenna repair
+reached the final layout; the ECO's second pass was refused for a clock leaf
+net that its reroute left open.
 
-![bsd, run r10 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+![bsd, run r13f routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-The picture is run r10's final layout, drawn by `scripts/layout_picture.py` from
-`build/bsd/final/bsd.def`.
+The picture is run r13f's final layout, drawn by `scripts/layout_picture.py` from
+`build/bsd/final/bsd.def` (the SRAM's LEF given by its absolute path, since
+KLayout reads LEF paths from the DEF's folder).
 
 ## Targets and results
 
@@ -42,7 +45,10 @@ Figures come from the runs named in the last column, recorded in `runs/`
 build of e1b6140 (RTL of 7675be3); r12 is branch r12 at 9b22196 (e1b6140 and a
 second repair at global route), built on r10's stages up to the clock tree,
 with sign-off run s5. r13 is a clean build of a1f3107 brought forward to
-c4291a4 before its route stage; e1 to e5 are runs of main's ECO at the
+c4291a4 before its route stage, r13e the same clone at 0d63861 from the route
+stage and r13f at ac452ea from the ECO, with sign-off run s6; c53 is branch
+c53 (branch `cts-probe` merged with main at 85e0c08) from r13's placement;
+e1 to e5 are runs of main's ECO at the
 commits named in `runs/e1_e5_eco_on_routed_layout.rst` on r12's routed
 layout, read by `signoff run --only slack,electrical,routing`; c44 to c46 are
 clock-stage probes on r13's placement (branch `cts-probe`).
@@ -56,25 +62,25 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.022 ns on 2 endpoints, TNS -0.029, after main's ECO on r12's layout (e5); -0.430 ns on 55 endpoints, TNS -11.84 (r12); -0.488 ns on 26, TNS -2.92 (r10); -0.654 ns on 78 (r8); no ECO applied in r8 to r12 | e5; s5; s4; s3 |
-| hold at ff and tt, routed | no negative slack | +0.077 ns at ff after main's ECO on r12's layout (e5, every hold item of sign-off's slack check passing); +0.061 ns at ff, +0.162 at tt (r10) | e5; s4 |
+| `clk_core` setup at ss, routed | no negative slack | -0.117 ns on 1 endpoint (TNS -0.117) after one ECO pass, from -0.411 on the route (r13f); -0.022 ns on 2 endpoints after two passes on r12's layout (e5); -0.430 ns on 55 (r12, no ECO); -0.488 ns on 26 (r10) | s6; e5; s5; s4 |
+| hold at ff and tt, routed | no negative slack | +0.056 ns at ff, +0.149 at tt (r13f); +0.077 ns at ff (e5); +0.061 at ff, +0.162 at tt (r10) | s6; e5; s4 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
-| shift mode setup at ss | within 5% of 40 ns | +8.565 ns routed (r10); +10.064 ns after placement (r3) | s4; r3 |
+| shift mode setup at ss | within 5% of 40 ns | +8.552 ns routed (r13f); +10.064 ns after placement (r3) | s6; r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (s4) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (s4) |
-| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,967 synthesized with one flop for each RTL register; 71,411 placed cells in sign-off's count; 114,661 instances after placement, with taps, scan and repair buffers | s4; r10 |
-| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.4% routed | r3; r10; s4 |
-| insertion delay at every sink | 3.5 ns | 3.103 to 3.546 ns routed and extracted (r10, express line); 3.083 to 3.616 (r8); 3.40 to 4.53 ns routed (r2) | r10 (check-schedule); r8; r2 |
-| skew outside the groups | 0.6 ns | 0.443 ns among `clk_core`'s unscheduled sinks routed (r10); 0.247 ns after the tree (c19) | r10; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.516 to 2.824 against 2.504 (0.320 off), acc_loop 0.286 off, captures within 0.071, peak_loop passes (r10); ram_clock 0.313 and acc_loop 0.174 off (r8) | r10 (check-schedule); r8 |
-| global route | no overflow | 0 at the first route, 34 after the second repair (r13); 38 after a second repair (r12); 49 after repair (r10); 32 (r8); 91 (r2) | r13; r12; r10; r8; r2 |
-| routing | no violation | 0 after 30 rounds, but 9 clock nets open and 177 spacing misses in sign-off's routing check after the antenna rounds (r13); 0 after 28 rounds (r10, r12), 23 (r8); 7,282 after four bounded rounds (r2) | r13; s4; r12; s3; r2 |
-| antennas | none | 8 nets after the route stage's two antenna rounds, whose layout fails the routing check; 227 after the detailed route; 4 after the global route's antenna stage with 7,021 diodes (r13); 13 nets after one antenna round with locked cells on r10's routed layout (probe, 431 diodes, 0 router violations); 208 nets after the detailed route, 5 after the global route's antenna stage with 6,814 diodes (r10); 2 at global route with 6,468 diodes and 227 after the detailed route (r12); 416 (s1) | r13; s4; r12; s1 |
-| static IR drop per rail | 2% | 1.582% (28.5 mV) (r10); 1.88% (r2) | s4; s1 |
-| power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.4 (estimate) | s4 |
-| clock-pin slew at tt | 150 ps | 237.5 ps on 318 of 8,179 pins (r10); 241.9 ps on 325 (r8); 444 ps on 251 (r2); on r13's placement 0 pins over at the clock stage and 31 at global route with the change on branch cts-probe (c46), against 289 and 336 without it | s4; s3; s1; c44, c46 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 1,133 pins, worst 2.413 ns, no capacitance miss (r12); 1,798 pins, worst 2.03 ns (r10); 5,103 pins and 3 capacitance misses (r8) | s5; s4; s3 |
-| hold buffers at ff | under 8% of cell area | 40 cells, 398 um2 of 705,089 um2, 0.06% | r10 (s4) |
+| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,950 synthesized with one flop for each RTL register; 71,729 placed cells in sign-off's count; 114,716 instances after placement, with taps, scan and repair buffers | s6; r13 |
+| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; s6 |
+| insertion delay at every sink | 3.5 ns | 3.053 to 3.658 ns routed and extracted (r13f); 3.103 to 3.546 (r10, express line); 3.40 to 4.53 ns routed (r2) | r13f (check-schedule); r10; r2 |
+| skew outside the groups | 0.6 ns | 0.605 ns among `clk_core`'s unscheduled sinks routed (r13f); 0.443 (r10); 0.247 ns after the tree (c19) | r13f; r10; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.407 to 2.845 against 2.473 (0.372 off), peak_loop 0.172 off, acc_loop passes (0.127 off; r10: 0.286), captures within 0.059 (r13f); ram_clock 0.320 off (r10) | r13f (check-schedule); r10 |
+| global route | no overflow | 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | r13; c53; r12; r10; r2 |
+| routing | no violation | 0 router violations and sign-off's routing check passing with the ECO applied (r13f); r13's first route stage left 9 clock nets open (cause found and fixed, r13e: none open); 7,282 after four bounded rounds (r2) | s6; r13e; r2 |
+| antennas | none | 226 nets in the final layout, since no antenna round reached it (r13f); 8 after the route stage's two rounds, refused for 2 spacing misses (r13e); 227 after the detailed route, 4 after the global route's antenna stage with 7,021 diodes (r13); 208 (r10); 416 (s1) | s6; r13e; r13; s4; s1 |
+| static IR drop per rail | 2% | 1.583% (28.5 mV) (r13f); 1.88% (r2) | s6; s1 |
+| power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.3 (estimate) | s6 |
+| clock-pin slew at tt | 150 ps | 255.2 ps on 326 of 8,180 pins (r13f); 237.5 ps on 318 (r10); 444 ps on 251 (r2); on r13's placement 0 pins over at the clock stage and 31 at global route with the change on branch cts-probe (c46), against 289 and 336 without it | s6; s4; s1; c44, c46 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 1,152 pins, worst 1.805 ns, no capacitance miss (r13f); 1,133 pins, worst 2.413 ns (r12); 1,798 pins (r10); 5,103 pins and 3 capacitance misses (r8) | s6; s5; s4; s3 |
+| hold buffers at ff | under 8% of cell area | 39 cells, 394 um2 of 709,564 um2, 0.06% | r13f |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
 ## RTL
@@ -154,16 +160,13 @@ Closed:
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- Sign-off s4 on r10's layout ended `SIGNOFF OPEN` with 25 checks passed
-  (`runs/r10_r12_layout.rst`). Open: setup -0.488 ns at ss on 26 endpoints
-  (s3: -0.654 on 78), worst inside the second butterfly; 1,798 pins over the
-  0.75 ns slew limit at ss (s3: 5,103), worst 2.03 ns at a wire repeater, and
-  no capacitance miss (s3: 3); clock-pin slew 237.5 ps at tt on 318 pins; 208
-  antenna nets after the detailed route (5 after the global route's antenna
-  stage); and `rebuilt` (the clone had no committed views). A probe of main's
-  route-stage antenna round on r10's routed layout, with every cell locked
-  while the diodes go in, left 13 nets and 0 router violations after 22
-  rounds; main's next run will show it in the flow.
+- Sign-off s6 on r13f's layout ended `SIGNOFF OPEN` with 25 checks passed
+  (`runs/r13_layout.rst`). Open: setup -0.117 ns at ss on one endpoint
+  (`u_fly0.operand_b[6]` to `u_fly0.carry_im[10]`); 1,152 pins over the
+  0.75 ns slew limit at ss, worst 1.805 ns at a wire repeater, no
+  capacitance miss; clock-pin slew 255.2 ps at tt on 326 pins; 226 antenna
+  nets; and `rebuilt`, since the views committed then were r10's (r13f's
+  are committed now). Release 1.0 follows a `SIGNOFF PASS` and is not made.
 - Cause of most slew and antenna misses, read on r8's layout: the router takes
   long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
   more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
@@ -174,36 +177,41 @@ Open (each miss also stands in `signoff/pending` with its figure):
   setup -0.087 ns and 2 antenna nets at global route against r10's 49, -0.192
   and 5, and is in main; r12's sign-off s5 read 1,133 slew pins at ss against
   r10's 1,798 and setup -0.430 ns on 55 endpoints against -0.488 on 26.
-- ECO: it reads sign-off's own extraction and now only sizes cells and swaps
-  pins, since every other move built its buffer tree from the global route
-  and stopped with RSZ-0074. Its first applied results showed that the
-  detailed router, rerouting around the resized cells, ripped up parts of the
-  clock trunk and left it open, with 0 violations counted; the route stage's
-  antenna round did the same to one trunk net in a probe on r10. Clock wires
-  are now held FIXED through every such reroute (`flow/wires.tcl`), a retry
-  after DRT-1231 keeps the failing instance's clock net, and an ECO layout is
-  kept only when sign-off's routing check passes on it. On r12's routed
-  layout the ECO then took setup at ss from -0.430 ns on 55 endpoints to
-  -0.022 ns on 2 (TNS -0.029) in two passes, each from sign-off's extraction
-  of the last, with hold +0.077 ns at ff unchanged (runs e1 to e5,
-  `runs/e1_e5_eco_on_routed_layout.rst`). It has not yet run inside a
-  `make signoff`.
-- Own checks on r10: scan shift, four-state and hold-buffer area pass; the
-  schedule check fails (`clk_core` sinks at 3.103 to 3.546 ns; ram_clock 0.320
-  and acc_loop 0.286 off their targets; 622 misses in all); the floorplan
-  check fails (27 of 354 read-data loads not fixed within 30 um and 1 east-end
-  cell outside its region, all moved by the antenna stage's legalizer; main
-  now locks every cell there, and a probe on r10 left 2 diodes); the view check
-  fails on `res_last`'s earliest clock-to-output (main now registers it).
-- Not yet through sign-off: main's flow since r10 (the second repair at
-  global route, the cell locks in the antenna and route stages, the clock
-  wires held through every reroute, the detailed route as a stage of its own,
-  the ECO in up to three passes with sign-off's routing check as its gate)
-  and `res_last`'s register. Run r13 built them through the route stage,
-  whose layout fails sign-off's routing check (9 clock nets open, 177 spacing
-  misses at held clock wires; `signoff/pending` row `bsd:routing`). The committed hand-off
-  views (`handoff/`) are r10's, so r13's views will differ and are to be
-  committed from it; release 1.0 waits for it.
+- ECO: it reads sign-off's own extraction, only sizes cells and swaps pins
+  (every other move built its buffer tree from the global route and stopped
+  with RSZ-0074), and keeps a pass only when sign-off's routing check passes
+  on it, since the router counts no open. In r13f its first pass took setup
+  at ss from -0.411 to -0.117 ns; its second pass rerouted 16 nets, left the
+  clock leaf net `clock_leaf_tap_0_south1_5_net` open although every clock
+  wire was held FIXED, and was refused; a refused pass ends the stage, so the
+  ECO's antenna round did not run. The sign-off command's guide (`signoff
+  help closing`, section on ECOs) says that the router moves held wires
+  whatever their type, and holds nets only as special nets in a scratch
+  session from the DEF; that is the next change here. On r12's layout two
+  passes reached -0.022 ns (runs e1 to e5,
+  `runs/e1_e5_eco_on_routed_layout.rst`).
+- Route stage antenna rounds: r13's rounds left 9 clock nets open and 177
+  spacing misses, because the repair takes the wire off each net that it
+  gives a diode (so removing the clock diodes left those nets empty) and the
+  rounds left the non-default rules off for the reroute (probe t1). The
+  clock wires are now written back after the repair and the rules put back
+  before the reroute (`repair_routed_antennas` in `flow/wires.tcl`), and the
+  route stage keeps its rounds' layout only when sign-off's routing check
+  passes on it. In r13e the rounds took 227 nets to 8 with no open, but the
+  router placed `net2518` 0.23 um from a met3 patch of the trunk (0.30 um
+  needed) without counting it, so the gate passed the detailed route's
+  layout on.
+- Own checks on r13f: scan shift, four-state, hold-buffer area (0.06%), the
+  floorplan check and the view check pass (both failed on r10); the schedule
+  check fails: `clk_core` sinks at 3.053 to 3.658 ns with a spread of 0.605,
+  ram_clock 0.372 and peak_loop 0.172 off their targets, 596 misses in all,
+  while acc_loop (0.127) and every macro's capture registers (within 0.059)
+  pass.
+- The routing gate read the sign-off check's verdict, which fails as a whole
+  while `signoff/pending` lists a row for a check that passes; that refused
+  r13e's first ECO pass. It now reads the routing items of the check's report
+  (`scripts/routing_items.py`, seen to fail on a missing report and on r13's
+  and r13e's failing routes); no run has used it yet.
 - `reroute` in `flow/config.tcl` is no longer called (the route and ECO stages
   call `reroute_holding_clocks` in `flow/wires.tcl`); it is left in place so
   that r13's stages before the detailed route stay valid, and goes with the
@@ -211,7 +219,7 @@ Open (each miss also stands in `signoff/pending` with its figure):
 - During r10's own checks, `make` ran the ECO stage once more, since its
   passed-on database kept the route's date; the database was dated by hand to
   stop further reruns, and the ECO now dates it itself.
-- Insertion delay misses the 3.5 ns limit with all three clock designs
+- Insertion delay misses the 3.5 ns limit (r13f: 3.658 ns) with all three clock designs
   recorded (c4 to c9, c10 to c22, c23 to c43); the global route adds the delay
   by detouring the trunk out of the congested channel's met3
   (`runs/g1_clock_global_route.rst`). Of r12's 308 clock pins over 150 ps at
@@ -226,8 +234,10 @@ Open (each miss also stands in `signoff/pending` with its figure):
   reference) the schedule check passes at the clock stage (latest flop
   3.461 ns) and setup at global route is -0.055 ns, while at global route
   ram_clock is still 0.160 ns off and the latest flop 3.711 ns
-  (`runs/c47_clock_balancing.rst`). Both changes are on branch `cts-probe`
-  for the next full run from the clock stage to decide.
+  (`runs/c47_clock_balancing.rst`). Both changes are on branch `cts-probe`;
+  run c53 repeats them in main's flow from r13's placement (global route:
+  setup -0.055 ns, overflow 14 and 71 slew misses after the second repair,
+  against r13's -0.059, 34 and 118) and is not yet through the route.
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
   has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
   a pipe cleared while it is already empty) and 106 (derotator, a register
