@@ -255,3 +255,11 @@ started at the clock stage (14:33). Six threads ran beside r13's route and ECO s
 These equal c52's figures at global route, so the probe repeats in the flow. The clock arrivals
 after balancing put ram_clock's sinks at 2.511 to 2.726 ns against a target of 2.652 ns and the
 unscheduled taps at 3.314 to 3.698 ns against 3.562 (three taps past 3.6 ns).
+
+c53's detailed route (droute stage, six threads) converged in 6,915 s::
+
+   violations by round: 67496 38504 36596 11766 4791 2746 2127 1894 1633 1273 720 442 232 204 203 166 118 121 95 56 48 39 31 15 15 15 13 10 10 2 2 2 0 
+   detailed route: 0 violations
+
+Its route stage (the antenna rounds, with the routing gate of fed765b) started at 17:46 on eight
+threads' worth of machine shared with probe p1.
