@@ -338,9 +338,10 @@ proc segment_for {x y {polarity ""}} {
 }
 
 # DOMAINS
-# Every domain root drives its leaf drivers directly, and every leaf driver a compact cluster of
-# registers: two cell levels below the spine, where the leaf taps of c22 had a root and three levels
-# of the tree builder's buffers (0.37, 0.5 and 0.45 ns at ss, the last two into 0.02 to 0.06 pF).
+# Every domain root but a large group's drives its leaf drivers directly, and every leaf driver a
+# compact cluster of registers: two cell levels below the spine, where the leaf taps of c22 had a
+# root and three levels of the tree builder's buffers (0.37, 0.5 and 0.45 ns at ss, the last two
+# into 0.02 to 0.06 pF).
 # Roots sit on the spine line, so that the spine sees one pin and not a stub, and at the middle of
 # their registers on an end line. On a segment that carries the inverted clock, a tap's root is a
 # clkbuf_16 and its leaves are clkinv_8 for at most 16 registers; on a true one, clkbuf_16 leaves for
@@ -378,22 +379,27 @@ proc pin_center {iterm} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Halving across the longer side of the box until no part holds more than size entries
-proc halve {entries size} {
+# Halving across the longer side of the box until no part holds more than size entries or spans
+# more than span um
+proc halve {entries size {span ""}} {
   set count [llength $entries]
-  if {$count <= $size} { return [list $entries] }
+  if {$count <= $size && ($count < 2 || $span eq "" || [leaf_span $entries] <= $span)} { return [list $entries] }
   set xs [lmap entry $entries { lindex $entry 0 }]
   set ys [lmap entry $entries { lindex $entry 1 }]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $entries]
-  set parts [expr {int(ceil($count / double($size)))}]
+  set parts [expr {max(2, int(ceil($count / double($size))))}]
   set left [expr {int(round($count * ($parts / 2) / double($parts)))}]
-  return [concat [halve [lrange $sorted 0 [expr {$left - 1}]] $size] [halve [lrange $sorted $left end] $size]]
+  return [concat [halve [lrange $sorted 0 [expr {$left - 1}]] $size $span] [halve [lrange $sorted $left end] $size $span]]
 }
+
+# A leaf's registers span at most 300 um. Leaves of 16 to 20 sparse registers in the strips spanned
+# 650 to 790 um and gave up to 0.244 ns of clock-pin slew at tt on run r12's routed layout.
+set leaf_span_limit 300
 
 proc add_leaves {prefix input entries master size} {
   set part 0
-  foreach group [halve $entries $size] {
+  foreach group [halve $entries $size $::leaf_span_limit] {
     set net [add_cell $master ${prefix}_[incr part] $input {*}[centroid $group]]
     foreach entry $group {
       [lindex $entry 2] disconnect
@@ -506,6 +512,20 @@ proc add_port_tree {name drive iterms inverted} {
 
 # Leaf taps: the unscheduled flops of each eighth of the strip in the south strip, the centre channel
 # or the north strip, halved by position into compact parts of six or eight leaves.
+# A part is halved again while its leaves, cut by span as well, outnumber the kind's leaves, since
+# thirteen clkinv_8 leaves on the root of tap 5 in the channel gave it 0.49 ns of slew at tt (run c45).
+proc tap_parts {entries size leaves} {
+  set parts {}
+  foreach part [halve $entries [expr {$size * $leaves}]] {
+    if {[llength $part] > 1 && [llength [halve $part $size $::leaf_span_limit]] > $leaves} {
+      foreach half [halve $part [expr {([llength $part] + 1) / 2}]] { lappend parts {*}[tap_parts $half $size $leaves] }
+    } else {
+      lappend parts $part
+    }
+  }
+  return $parts
+}
+
 set parts {}
 dict for {domain iterms} $domains {
   if {![string match tap:* $domain]} continue
@@ -513,7 +533,7 @@ dict for {domain iterms} $domains {
   set segment [segment_for {*}[centroid $entries]]
   lassign [dict get $leaf_kinds [lindex $segment 3]] leaf_master leaf_size leaves
   dict unset domains $domain
-  set groups [halve $entries [expr {$leaf_size * $leaves}]]
+  set groups [tap_parts $entries $leaf_size $leaves]
   set part 0
   foreach group $groups {
     dict set parts $domain[expr {[llength $groups] > 1 ? $part : ""}] $group
@@ -568,8 +588,21 @@ dict for {domain iterms} $domains {
   } elseif {[string match ram_clock:* $domain]} {
     add_port_tree $name $net $iterms $inverted
   } else {
-    lassign [dict get $leaf_kinds $inverted] leaf_master leaf_size
-    incr leaf_count [add_leaves clock_leaf_[string range $name 6 end] $net [placed $iterms] $leaf_master $leaf_size]
+    # A group larger than a tap's part gets a clkbuf_16 for each part between its root and its
+    # leaves. With all fifteen clkinv_8 leaves on its root, acc_loop's root drove 0.48 pF and every
+    # acc_loop register saw 0.16 to 0.20 ns of slew at tt in run r12.
+    lassign [dict get $leaf_kinds $inverted] leaf_master leaf_size leaves
+    set groups [tap_parts [placed $iterms] $leaf_size $leaves]
+    if {[llength $groups] == 1} {
+      incr leaf_count [add_leaves clock_leaf_[string range $name 6 end] $net [lindex $groups 0] $leaf_master $leaf_size]
+    } else {
+      set part 0
+      foreach group $groups {
+        set suffix [string range $name 6 end]_[incr part]
+        set branch [add_cell $tap_root clock_branch_$suffix $net {*}[centroid $group]]
+        incr leaf_count [add_leaves clock_leaf_$suffix $branch $group $leaf_master $leaf_size]
+      }
+    }
   }
   dict set root_segment $name $segment
   dict set root_masters $name $kinds

@@ -319,3 +319,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 35 at the first route, 49 after repair, 38 after the second, 40 after the antenna stage
      - 0 router violations
      - 623,091 before the tree
+   * - c44 to c46
+     - 95620ca (r13's placement, main at a1f3107)
+     - clock tree on r13's placement, clock-pin slew at tt; c46 also through the global-route stage (``runs/c44_clock_pin_slew.rst``)
+     - 56,958
+     - -0.062 (c44), -0.054 (c46) after the tree; -0.222 (c46) at global route after the second repair
+     - -0.062 (c44), -0.054 (c46) after the tree; -0.430 (c46, global route)
+     - +0.051 (ff, after the tree); +0.075 (c46, ff, global route)
+     - 11 at the first route, 13 after balancing, 9 after the second repair (c46)
+     - not routed
+     - 623,786 before the tree
