@@ -120,35 +120,77 @@ proc report_domains {channel title found goals} {
 # starts from the slow corner's delay into a buffer input and keeps, for each cell and kind of root,
 # the longest that the cell has given, because its delay grows with the root's input and the slew
 # that it is fed: a clkbuf_1 ahead of a clkinv_8 root on a slow end line gave 0.6 ns against 0.13 in
-# the table, and domains came out up to 0.35 ns past their goal (runs c27 and c29). A domain that
-# ends past its goal has its last cell swapped for the next shorter one, or taken out where it made
-# the domain worse.
+# the table, and domains came out up to 0.35 ns past their goal (runs c27 and c29). What a cell gave
+# in one domain is kept for that domain as well and comes first there.
 # A scheduled group takes the cell nearest to its need where that brings it closer, since a group
 # left short by more than the tolerance fails its target (c39: two ring ports 0.19 ns short, where
 # the shortest cell had given 0.24 ns). An unscheduled domain takes no cell that puts its latest
 # sink past the ceiling, the latest flop before latency, since in c39 a clkbuf_1 that gave 0.24 ns
 # against its 0.13 made tap 6 south the latest sink at 3.507 ns.
+# The shortest cell is a clkbuf_2. A clkbuf_1 into a clkbuf_16 root gains about 0.17 ns at ss for
+# 40 um of wire between them, twice a clkbuf_2's, and the legalization after the first balancing
+# moved the clkbuf_1 of gate_5_8 and took the domain from 3.443 to 3.599 ns (c46).
 set delay_cells {
-  sky130_fd_sc_hd__clkbuf_1        0.13
+  sky130_fd_sc_hd__clkbuf_2        0.21
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.31
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.45
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.80
 }
 set delay_given {}
+set domain_given {}
+set cell_given {}
 
-proc cell_delay {cell root_master} {
+proc cell_delay {cell root_master {domain ""}} {
+  if {[dict exists $::domain_given [list $cell $domain]]} { return [dict get $::domain_given [list $cell $domain]] }
   if {[dict exists $::delay_given [list $cell $root_master]]} { return [dict get $::delay_given [list $cell $root_master]] }
   return [dict get $::delay_cells $cell]
 }
 
-# Next shorter cell by the nominal table, since the learned delays are no longer in order
-proc shorter_cell {cell} {
-  set choice ""
+# Cells shorter than cell by the nominal table, since the learned delays are no longer in order
+proc shorter_cells {cell} {
   set own [dict get $::delay_cells $cell]
-  dict for {other delay} $::delay_cells {
-    if {$delay < $own && ($choice eq "" || $delay > [dict get $::delay_cells $choice])} { set choice $other }
+  return [lmap {other delay} $::delay_cells { expr {$delay < $own ? $other : [continue]} }]
+}
+
+# Delay cell right ahead of a root, the last one put in, or empty
+proc delay_cell_of {root} {
+  set inst [[[$root findITerm A] getNet] getFirstDriverInst]
+  if {$inst eq "NULL" || ![dict exists $::delay_cells [[$inst getMaster] getName]]} { return "" }
+  return $inst
+}
+
+# Mean of a domain without its last cell: its present mean less the larger of what the cell gave
+# when it went in and its delay between the two pins (both edges averaged). Both figures are rough,
+# since the other cells of the same round move the whole line and the cell sharpens its root's input
+# edge, so a cell is taken out only where the larger one still shows a gain.
+proc mean_without {inst root now} {
+  set input [get_pins [$inst getName]/A]
+  set output [get_pins [$root getName]/A]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set delay [expr {$delay + ([get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge]) / 2}]
   }
-  return $choice
+  if {[dict exists $::cell_given [$inst getName]]} { set delay [expr {max($delay, [dict get $::cell_given [$inst getName]])}] }
+  return [expr {$now - $delay}]
+}
+
+# Groups are aimed from the mean of the unscheduled sinks, which is where the schedule check measures
+# them from, and not from the latest tap that the other domains are raised to. The two were 0.068 ns
+# apart after the clock stage of c44. The goals given are the unscheduled base plus each offset.
+proc aligned_goals {goals found} {
+  set arrivals {}
+  set base ""
+  dict for {domain values} $found {
+    if {[root_group $domain] ne ""} continue
+    lappend arrivals {*}$values
+    set base [dict get $goals $domain]
+  }
+  if {$base eq ""} { return $goals }
+  set shift [expr {[mean $arrivals] - $base}]
+  dict for {domain goal} $goals {
+    if {[root_group $domain] ne ""} { dict set goals $domain [expr {$goal + $shift}] }
+  }
+  return $goals
 }
 
 # DELAY CELLS
@@ -167,13 +209,74 @@ proc take_out {inst} {
   remove_buffers [list $name]
 }
 
+# Every domain past its goal, or with a sink past the ceiling, that has a delay cell ahead of its root
+# has that cell swapped for the shorter one, or none, that brings it nearest its goal. All domains are
+# checked and not only the ones just given a cell, since a legalization or a later round can carry a
+# domain past its goal: in c46 gate_5_8 ended 0.19 ns past its goal and over the ceiling, and on
+# c46's global route gate_6_5 0.14 ns past it.
+proc trim_domains {roots found goals tolerance prefix ceiling} {
+  set trimmed {}
+  dict for {domain values} $found {
+    set root [dict get $roots $domain]
+    set inst [delay_cell_of $root]
+    if {$inst eq ""} continue
+    set now [mean $values]
+    set goal [dict get $goals $domain]
+    set late [expr {[tcl::mathfunc::max {*}$values] - $now}]
+    set limited [expr {$ceiling ne "" && [root_group $domain] eq ""}]
+    set over [expr {$limited && $now + $late > $ceiling}]
+    if {$now <= $goal + $tolerance && !$over} continue
+    set cell [[$inst getMaster] getName]
+    set root_master [[$root getMaster] getName]
+    set without [mean_without $inst $root $now]
+    if {$now - $without > 0.05} { dict set ::domain_given [list $cell $domain] [expr {$now - $without}] }
+    set choice ""
+    set miss [expr {abs($goal - $without)}]
+    foreach other [shorter_cells $cell] {
+      set ends [expr {$without + [cell_delay $other $root_master $domain]}]
+      if {$limited && $ends + $late > $ceiling} continue
+      if {abs($goal - $ends) < $miss} {
+        set choice $other
+        set miss [expr {abs($goal - $ends)}]
+      }
+    }
+    if {!$over && $miss >= $now - $goal} continue
+    take_out $inst
+    if {$choice ne ""} { add_delay $root $choice ${prefix}_trim }
+    puts $::report [format "trim %-40s %6.3f ns against %6.3f: %s out, %s in" $domain $now $goal \
+      [string range $cell 16 end] [expr {$choice eq "" ? "none" : [string range $choice 16 end]}]]
+    dict set trimmed $domain [list $cell $now $choice $without]
+  }
+  return $trimmed
+}
+
 proc balance_domains {roots sinks goals tolerance refresh prefix {rounds 12} {ceiling ""}} {
   set found [domain_arrivals $sinks]
   set inserted 0
-  for {set round 0} {$round < $rounds} {incr round} {
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set aimed [aligned_goals $goals $found]
+    set trimmed [trim_domains $roots $found $aimed $tolerance $prefix $ceiling]
+    set changed [dict size $trimmed]
+    # What a trim took out is measured and kept for the domain, so that the same cell does not go
+    # back in on an older figure.
+    if {$changed} {
+      uplevel #0 $refresh
+      set found [domain_arrivals $sinks]
+      set aimed [aligned_goals $goals $found]
+      dict for {domain entry} $trimmed {
+        lassign $entry cell old choice without
+        set now [mean [dict get $found $domain]]
+        if {$choice eq ""} {
+          if {$old - $now > 0.05} { dict set ::domain_given [list $cell $domain] [expr {$old - $now}] }
+        } elseif {$now - $without > 0.05} {
+          dict set ::cell_given [[delay_cell_of [dict get $roots $domain]] getName] [expr {$now - $without}]
+        }
+      }
+    }
+    if {$round == $rounds} break
     set before {}
     dict for {domain values} $found {
-      set need [expr {[dict get $goals $domain] - [mean $values]}]
+      set need [expr {[dict get $aimed $domain] - [mean $values]}]
       set root [dict get $roots $domain]
       if {$need < $tolerance} continue
       set root_master [[$root getMaster] getName]
@@ -181,45 +284,33 @@ proc balance_domains {roots sinks goals tolerance refresh prefix {rounds 12} {ce
       set room [expr {$scheduled || $ceiling eq "" ? 1e9 : $ceiling - [tcl::mathfunc::max {*}$values]}]
       set choice ""
       foreach cell [dict keys $::delay_cells] {
-        set delay [cell_delay $cell $root_master]
+        set delay [cell_delay $cell $root_master $domain]
         if {$delay > $room} continue
         if {$scheduled} {
           set miss [expr {abs($need - $delay)}]
-          if {$miss < $need && ($choice eq "" || $miss < abs($need - [cell_delay $choice $root_master]))} { set choice $cell }
-        } elseif {$delay <= $need + $tolerance / 2 && ($choice eq "" || $delay > [cell_delay $choice $root_master])} {
+          if {$miss < $need && ($choice eq "" || $miss < abs($need - [cell_delay $choice $root_master $domain]))} { set choice $cell }
+        } elseif {$delay <= $need + $tolerance / 2 && ($choice eq "" || $delay > [cell_delay $choice $root_master $domain])} {
           set choice $cell
         }
       }
       if {$choice eq ""} continue
       add_delay $root $choice ${prefix}_$inserted
-      dict set before $domain [list $choice [mean $values] [[[$root findITerm A] getNet] getFirstDriverInst] $root_master]
+      dict set before $domain [list $choice [mean $values] $root_master [[delay_cell_of $root] getName]]
       incr inserted
     }
-    if {![dict size $before]} break
+    puts $::report [format "%s round %d: %d cells trimmed, %d put in" $prefix $round $changed [dict size $before]]
+    if {![dict size $before] && !$changed} break
+    if {![dict size $before]} continue
     uplevel #0 $refresh
     set found [domain_arrivals $sinks]
-    set changed 0
     dict for {domain entry} $before {
-      lassign $entry cell old inst root_master
-      set now [mean [dict get $found $domain]]
-      set goal [dict get $goals $domain]
-      set given [expr {$now - $old}]
-      if {$given > 0.05} { dict set ::delay_given [list $cell $root_master] [expr {max([cell_delay $cell $root_master], $given)}] }
-      set over [expr {$ceiling ne "" && [root_group $domain] eq "" && [tcl::mathfunc::max {*}[dict get $found $domain]] > $ceiling}]
-      if {$now <= $goal + $tolerance && !$over} continue
-      if {[set shorter [shorter_cell $cell]] ne ""} {
-        take_out $inst
-        add_delay [dict get $roots $domain] $shorter ${prefix}_$inserted
-        incr inserted
-        incr changed
-      } elseif {$over || $now - $goal > $goal - $old} {
-        take_out $inst
-        incr changed
+      lassign $entry cell old root_master inst
+      set given [expr {[mean [dict get $found $domain]] - $old}]
+      if {$given > 0.05} {
+        dict set ::delay_given [list $cell $root_master] [expr {max([cell_delay $cell $root_master], $given)}]
+        dict set ::domain_given [list $cell $domain] $given
+        dict set ::cell_given $inst $given
       }
-    }
-    if {$changed} {
-      uplevel #0 $refresh
-      set found [domain_arrivals $sinks]
     }
   }
   return $found

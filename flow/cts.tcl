@@ -733,7 +733,8 @@ report_domains $report "ARRIVALS AFTER ATTACHING (ss late, ns)" $found $goals
 
 # LATENCY
 # The tree builder ignores set_clock_latency, so each domain is brought to its goal by delay cells.
-# Legalizing moves the new cells, so the rounds run again after it.
+# Legalizing moves the new cells, so the rounds run again after it, and the domains that it carried
+# past their goal have their last cell trimmed.
 set refresh {
   estimate_parasitics -placement
 }
@@ -749,6 +750,7 @@ puts $report [format "\nlatest flop before latency %.3f ns" $ceiling]
 balance_domains $roots $sinks $goals $tolerance $refresh clock_delay 12 $ceiling
 uplevel #0 $settle
 set found [balance_domains $roots $sinks $goals $tolerance $settle clock_delay 4 $ceiling]
+set goals [aligned_goals $goals $found]
 report_domains $report "ARRIVALS AFTER LATENCY (ss late, ns)" $found $goals
 
 # TIMING REPAIR

@@ -44,6 +44,7 @@ set reroute {
   route_globally
 }
 set found [balance_domains $roots $sinks $goals 0.05 $reroute clock_trim 3]
+set goals [aligned_goals $goals $found]
 report_domains $report "CLOCK ARRIVALS AFTER BALANCING (ss late, ns)" $found $goals
 write_db $out/${design_name}_balanced.odb
 

@@ -234,6 +234,6 @@ Not checked
   routing and extraction.
 - The macro clock pins below the working banks' port roots were measured, not changed.
 - The balancing fault on gate copies and the 0.068 ns between the flow's and the check's base
-  were found, not fixed.
+  were found, not fixed here (``runs/c47_clock_balancing.rst`` follows them up).
 - Hold at ff on the ``acc_loop`` paths and the scan chains through it was read only as each
   stage's worst figure.

@@ -329,3 +329,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 11 at the first route, 13 after balancing, 9 after the second repair (c46)
      - not routed
      - 623,786 before the tree
+   * - c47 to c52
+     - 95620ca (r13's placement, branch cts-probe)
+     - clock tree on r13's placement with the balancing changed; c52 also through the global-route stage (``runs/c47_clock_balancing.rst``)
+     - 56,958
+     - -0.009 (c52) after the tree; -0.055 (c52) at global route after the second repair
+     - -0.037 (c52) after the tree; -0.055 (c52, global route)
+     - +0.051 (ff, after the tree); +0.100 (c52, ff, global route)
+     - 9 at the first route, 8 after balancing, 14 after the second repair (c52)
+     - not routed
+     - 623,786 before the tree

@@ -1,0 +1,237 @@
+Runs c47 to c52: clock balancing
+================================
+
+The trees of c46 took every register clock pin under 150 ps at tt, but two figures got worse, and
+both came from the delay-cell balancing in ``flow/clock_domains.tcl``, not from the trees. We
+changed the balancing and ran ``flow/cts.tcl`` again on r13's placement with four threads, against
+c46 on the same placement. The last version (c52) also went through ``flow/groute.tcl``.
+
+Cause
+-----
+
+The latest ``clk_core`` flop of c46 was 3.620 ns at ss, on the gate copy ``gate_5_8``. Its
+``clkbuf_1`` delay cell put the domain at 3.443 ns after the first balancing, and the legalization
+before the second moved the cell and took the domain to 3.599 ns. A ``clkbuf_1`` into a
+``clkbuf_16`` root is very sensitive to the wire between them. From the ss Liberty tables it gives
+0.26 ns with the cell beside the root and 0.43 ns with 8 fF of wire (about 40 um) in between,
+where a ``clkbuf_2`` gives 0.21 and 0.29 ns. The second balancing then checked only the domains
+that it had just given a cell, so nothing took ``gate_5_8`` back. ``gate_5_0`` of c44 ended over the
+ceiling in the same way.
+
+At global route the same check left ``gate_6_5`` at 3.783 ns, 0.14 ns past its goal, behind one
+``clkbuf_1`` that was chosen on the table's 0.13 ns for a need of 0.125 ns and gave 0.267 ns.
+
+The flow aimed the groups at the latest leaf tap's mean, and the schedule check measures them from
+the mean of all unscheduled flops, which the balancing leaves about 0.06 ns lower. The written
+schedule states the second, so the flow was off by that much on every group.
+
+Change
+------
+
+All in ``flow/clock_domains.tcl``, and the reports of ``flow/cts.tcl`` and ``flow/groute.tcl``
+show the new group goals:
+
+- Each round now starts by checking every domain that has a delay cell ahead of its root, not only
+  the ones given a cell in the last round. A domain more than the tolerance past its goal, or with
+  a sink over the ceiling, has its last cell swapped for the shorter cell, or none, that brings it
+  nearest its goal. The mean without the cell is the present mean less the larger of what the cell
+  was seen to give and its own delay between the two pins.
+- The shortest delay cell is a ``clkbuf_2`` at 0.21 ns in place of the ``clkbuf_1`` at 0.13 ns.
+- What a cell gave in a domain is kept for that domain and used before the table's figure for
+  the kind of root, and what a trim took out is measured and kept as well.
+- The groups are aimed from the mean of the unscheduled sinks plus their offset, recomputed each
+  round, as the check measures them. The report's target column now shows that goal.
+- Each round writes a line to the stage report, and each trim a line of its own.
+
+c48 to c51 also let the unscheduled domains take the nearest cell, as the groups do, in place of
+the longest cell that ends at most half the tolerance past the goal. That raised the flop mean by
+0.027 ns, but several taps and gate copies were then given a cell and trimmed again at the ceiling
+(``tap_7_channel3`` twice), and the latest flop rose from 3.461 to 3.478 ns and the spread from
+0.243 to 0.290 ns. c52 keeps the old rule for unscheduled domains. c47 had the first version of
+the trim, which took the mean from before the cell, and gave the same figures to within 0.03 ns.
+
+The stage report of c52 shows the second balancing correcting what the legalization carried past
+its goal::
+
+   trim clock_tap_4_channel1                      3.501 ns against  3.405: _clkbuf_2 out, none in
+   trim clock_gate_u_fft_control_engine_gate_gate_5_5  3.497 ns against  3.405: _clkbuf_2 out, none in
+   trim clock_tap_2_south                         3.451 ns against  3.405: _clkdlybuf4s50_1 out, _clkdlybuf4s25_1 in
+   trim clock_ram_clock_u_ring_bank0_port0        2.656 ns against  2.544: _clkbuf_2 out, none in
+   trim clock_ram_clock_u_ring_bank0_port1        2.655 ns against  2.544: _clkbuf_2 out, none in
+   trim clock_ram_clock_u_ring_bank2_port0        2.692 ns against  2.544: _clkbuf_2 out, none in
+   clock_delay round 0: 6 cells trimmed, 5 put in
+   clock_delay round 1: 0 cells trimmed, 0 put in
+
+Results at the clock stage
+--------------------------
+
+Read on each stage's database with placement parasitics. Schedule figures are from
+``scripts/check_schedule.tcl`` (ss, 5% OCV), clock-pin slew at tt as in ``runs/c44_clock_pin_slew.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c46 (before)
+     - c51 (nearest cell for all)
+     - c52 (committed)
+   * - ``clk_core`` flops at ss
+     - 3.210 to 3.620 ns (mean 3.342)
+     - 3.189 to 3.478 ns (mean 3.368)
+     - 3.218 to 3.461 ns (mean 3.341)
+   * - flop spread
+     - 0.410 ns
+     - 0.290 ns
+     - 0.243 ns
+   * - schedule check failures (sinks over 3.5 ns)
+     - 114 (FAIL)
+     - 0
+     - 0
+   * - ``ram_clock`` worst from target
+     - 0.142 ns
+     - 0.107 ns
+     - 0.126 ns
+   * - ``acc_loop`` worst from target
+     - 0.083 ns
+     - 0.046 ns
+     - 0.061 ns
+   * - ``peak_loop`` worst from target
+     - 0.013 ns
+     - 0.023 ns
+     - 0.013 ns
+   * - capture registers from their macro pin
+     - 0.039 ns
+     - 0.039 ns
+     - 0.039 ns
+   * - unscheduled domains more than 0.06 ns short / past the goal
+     - 40 / 4
+     - 26 / 4
+     - 37 / 0
+   * - setup at ss / hold at ff after repair
+     - -0.054 / +0.051 ns
+     - -0.010 / +0.051 ns
+     - -0.009 / +0.051 ns
+   * - register clock pins over 150 ps at tt, worst
+     - 0, 0.140 ns
+     - not read
+     - 0, 0.140 ns
+
+The 37 short domains of c52 are short by 0.06 to 0.17 ns. The shortest cell gives 0.2 ns or more
+at ss, so the rule that a cell may end at most 0.03 ns past the goal leaves them alone. Among them
+the seven taps of the north end line in tap 7 sit at 3.24 ns against a base of 3.405 ns, where c46
+had given each a cell.
+
+Global route
+------------
+
+c52's clock stage went on through ``flow/groute.tcl`` (four threads, 80 minutes against c46's
+68). The stage report gives, on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - c46
+     - c52
+   * - setup at ss after the first repair, worst / total
+     - -0.336 / -0.661 ns
+     - -0.302 / -0.424 ns
+   * - setup at ss after the second repair, worst / total
+     - -0.222 / -0.430 ns
+     - -0.055 / -0.055 ns
+   * - hold at ff after the second repair
+     - +0.075 ns
+     - +0.100 ns
+   * - overflow: first route, after balancing, after the first and second repair
+     - 11, 13, 18, 9
+     - 9, 8, 23, 14
+   * - slew misses after the first and the second repair
+     - 76, 74
+     - 108, 71
+
+Read as in ``runs/c44_clock_pin_slew.rst``, in a session of our own that routes the stage's final
+database globally again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route, after the second repair
+     - c46
+     - c52
+   * - ``clk_core`` flops at ss
+     - 3.402 to 3.774 ns (mean 3.574)
+     - 3.317 to 3.711 ns (mean 3.445)
+   * - ``ram_clock`` / ``acc_loop`` / ``peak_loop`` worst from target
+     - 0.217 (fail) / 0.066 / 0.106 ns
+     - 0.160 (fail) / 0.053 / 0.012 ns
+   * - schedule check failures
+     - 5,401
+     - 1,055
+   * - register clock pins over 150 ps at tt, worst
+     - 31, 0.151 ns
+     - 31, 0.151 ns
+
+The ``ram_clock`` miss of c52 is the clock pin of working bank 3, port 1, at 2.485 ns against a
+target of 2.645 ns. Its capture registers follow it to within 0.069 ns.
+
+The clock figures below come from the stage report's tables after the balance (global-route
+parasitics, ss, late rising edge). The group error is taken here against the mean of the
+unscheduled sinks in the same table, as the schedule check takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock at global route, after the balance
+     - c46
+     - c52
+   * - ``clk_core`` flops
+     - 3.428 to 3.790 ns (mean 3.607)
+     - 3.314 to 3.698 ns (mean 3.452)
+   * - unscheduled domains with a sink over 3.5 ns (before the balance)
+     - 76 (39)
+     - 20 (19)
+   * - ``ram_clock`` / ``acc_loop`` / ``peak_loop`` worst from target
+     - 0.181 / 0.063 / 0.055 ns
+     - 0.141 / 0.051 / 0.013 ns
+   * - ``gate_6_5`` before and after the balance
+     - 3.516 to 3.783 ns (``clkbuf_1``)
+     - 3.505 to 3.460 ns (no cell)
+   * - tap 7 in the channel after the balance
+     - 3.523 to 3.577 ns
+     - 3.409 to 3.442 ns
+   * - cells put in, trimmed
+     - not counted
+     - 13, 1
+
+The goal for the unscheduled domains is the latest tap's mean, 3.562 ns in c52 and 3.641 ns in
+c46. Its table let a ``clkbuf_1`` go on any domain more than 0.105 ns short, the flop mean rose by
+0.125 ns, and 37 more domains had a sink over the 3.5 ns insertion limit. With the ``clkbuf_2`` at
+0.21 ns only domains more than 0.185 ns short take a cell in c52, and the mean stays where the
+route put it. The only trim was ``ram_clock`` of ring bank 2, port 1::
+
+   trim clock_ram_clock_u_ring_bank2_port1        2.925 ns against  2.649: _clkbuf_2 out, none in
+   clock_trim round 0: 1 cells trimmed, 5 put in
+
+The worst path of c46 (``u_tw0.phasor[17]`` to ``u_search.sum_plus[15]``) had its launch clock on
+``gate_6_5`` 0.31 ns after its capture clock on tap 7. In c52 the two domains are within 0.05 ns
+of each other after the balance, and on the route after the second repair that path has +0.049 ns
+(to ``sum_plus[16]``). The worst path of c52 ends on the same register from inside the search::
+
+   worst setup ss -0.055
+     -0.055  u_search.bin_before[16]$_DFFE_PP_/Q -> u_search.sum_plus[15]$_DFF_P_/D
+      0.047  u_corr.smaller[3]$_DFF_P_/Q -> u_corr.estimate[32]$_DFF_P_/D
+      0.049  u_tw0.phasor[17]$_DFF_P_/Q -> u_search.sum_plus[16]$_DFF_P_/D
+
+Not checked
+-----------
+
+- Nothing was routed in detail or signed off, so routed and extracted clock arrivals are not known.
+- ``ram_clock`` still fails at global route (0.160 ns on working bank 3, port 1), and the overflow
+  after the second repair is 14 against c46's 9. Neither was traced.
+- Hold at ff was read only as each stage's worst figure, not per path on the short paths out of
+  the groups.
+- The global-route stage balances without a ceiling, and the latest tap itself is past 3.5 ns
+  there, so 20 unscheduled domains have a sink over the insertion limit (c46: 76). That was not
+  addressed.
+- The figures are from one placement (r13's). The trims depend on the ceiling and on how far the
+  legalization moves the cells, which another placement will change.
