@@ -4,7 +4,9 @@ Runs c44 to c46: clock-pin slew at tt
 Sign-off s5 (run r12) failed its clock check on 308 of 8,179 register clock pins over the 150 ps
 limit at tt, worst 243.8 ps on ``u_fft_memory.bank1.write_data0[30]``. We measured the cause on
 r12's routed database with sign-off's own tt extraction, changed the clock stage, and compared the
-two scripts at the clock stage on run r13's placement (main at a1f3107).
+two scripts at the clock stage on run r13's placement (main at a1f3107). The change is kept on
+branch ``cts-probe`` (60d59a3) and is not in main: it costs setup at global route (below), and
+main's next full run from the clock stage decides whether it goes in.
 
 Cause
 -----
@@ -234,6 +236,9 @@ Not checked
   routing and extraction.
 - The macro clock pins below the working banks' port roots were measured, not changed.
 - The balancing fault on gate copies and the 0.068 ns between the flow's and the check's base
-  were found, not fixed here (``runs/c47_clock_balancing.rst`` follows them up).
+  were found, not fixed.
 - Hold at ff on the ``acc_loop`` paths and the scan chains through it was read only as each
   stage's worst figure.
+
+The balancing that cost c46 its setup at global route was changed in runs c47 to c52 on the same
+branch (``runs/c47_clock_balancing.rst``).

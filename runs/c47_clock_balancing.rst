@@ -4,7 +4,8 @@ Runs c47 to c52: clock balancing
 The trees of c46 took every register clock pin under 150 ps at tt, but two figures got worse, and
 both came from the delay-cell balancing in ``flow/clock_domains.tcl``, not from the trees. We
 changed the balancing and ran ``flow/cts.tcl`` again on r13's placement with four threads, against
-c46 on the same placement. The last version (c52) also went through ``flow/groute.tcl``.
+c46 on the same placement. The last version (c52) also went through ``flow/groute.tcl``. The change is on
+branch ``cts-probe`` (a158d98), with c46's, and is not in main.
 
 Cause
 -----

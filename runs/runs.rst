@@ -321,7 +321,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 623,091 before the tree
    * - c44 to c46
      - 95620ca (r13's placement, main at a1f3107)
-     - clock tree on r13's placement, clock-pin slew at tt; c46 also through the global-route stage (``runs/c44_clock_pin_slew.rst``)
+     - clock tree on r13's placement, clock-pin slew at tt; c46 also through the global-route stage (``runs/c44_clock_pin_slew.rst``, branch cts-probe)
      - 56,958
      - -0.062 (c44), -0.054 (c46) after the tree; -0.222 (c46) at global route after the second repair
      - -0.062 (c44), -0.054 (c46) after the tree; -0.430 (c46, global route)
@@ -331,11 +331,61 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 623,786 before the tree
    * - c47 to c52
      - 95620ca (r13's placement, branch cts-probe)
-     - clock tree on r13's placement with the balancing changed; c52 also through the global-route stage (``runs/c47_clock_balancing.rst``)
+     - clock tree on r13's placement with the balancing changed; c52 also through the global-route stage (``runs/c47_clock_balancing.rst``, branch cts-probe)
      - 56,958
      - -0.009 (c52) after the tree; -0.055 (c52) at global route after the second repair
      - -0.037 (c52) after the tree; -0.055 (c52, global route)
      - +0.051 (ff, after the tree); +0.100 (c52, ff, global route)
      - 9 at the first route, 8 after balancing, 14 after the second repair (c52)
      - not routed
+     - 623,786 before the tree
+   * - e2
+     - 7675be3 (r12's routed layout; ECO of a1f3107 with sizing only)
+     - ECO on r12's routed layout, read by sign-off (``runs/e1_e5_eco_on_routed_layout.rst``)
+     - 56,975
+     - -0.307 routed (hold misses from 11 trunk nets left partly unconnected)
+     - -0.726 (ss, routed)
+     - -0.040 (ff, routed)
+     - as r12
+     - 0 router violations; routing check not run
+     - 623,091 before the tree
+   * - e3
+     - as e2 (ECO of b182f12)
+     - ECO with clock wires held FIXED
+     - 56,975
+     - -0.107 routed
+     - -0.357 (ss, routed)
+     - +0.077 (ff, routed)
+     - as r12
+     - 0 router violations; routing check fails on one clock leaf net
+     - 623,091 before the tree
+   * - e4
+     - as e2 (ECO of 2d78e01)
+     - ECO with the DRT-1231 retry keeping clock nets and sign-off's routing check as its gate
+     - 56,975
+     - -0.107 routed
+     - -0.357 (ss, routed)
+     - +0.077 (ff, routed)
+     - as r12
+     - 0 router violations, routing check passes
+     - 623,091 before the tree
+   * - e5
+     - as e2 (ECO with a second pass)
+     - ECO, two timing passes
+     - 56,975
+     - -0.022 routed
+     - -0.029 (ss, routed)
+     - +0.077 (ff, routed)
+     - as r12
+     - 0 router violations, routing check passes
+     - 623,091 before the tree
+   * - r13
+     - 95620ca (main at a1f3107, brought to c4291a4 before the route stage)
+     - route stage (0 router violations, 8 antenna nets after two antenna rounds; sign-off's routing check fails on 9 open clock nets and 177 spacing misses at held clock wires); ECO stopped by the end of the session (``runs/r13_layout.rst``)
+     - 56,958
+     - -1.894 at the first global route; -0.059 after the second repair
+     - -0.059 (ss, global route after the second repair)
+     - +0.090 (ff, global route after the second repair)
+     - 0 at the first route, 27 after repair, 34 after the second repair, 29 after the antenna stage
+     - 0 router violations (30 rounds)
      - 623,786 before the tree
