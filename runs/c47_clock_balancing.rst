@@ -261,5 +261,42 @@ c53's detailed route (droute stage, six threads) converged in 6,915 s::
    violations by round: 67496 38504 36596 11766 4791 2746 2127 1894 1633 1273 720 442 232 204 203 166 118 121 95 56 48 39 31 15 15 15 13 10 10 2 2 2 0 
    detailed route: 0 violations
 
-Its route stage (the antenna rounds, with the routing gate of fed765b) started at 17:46 on eight
-threads' worth of machine shared with probe p1.
+Its route stage (the antenna rounds, with the routing gate of fed765b; six threads beside probe p1)
+ran from 17:46 to 18:36::
+
+   antenna violations after the detailed route: 204 nets (r13: 227)
+   antenna round 1: 16 non-default rules taken off and put back, 6 diodes on clock nets removed,
+                    5 clock wires written back
+   antenna round 1: 11 routing violations, 21 nets with antenna violations
+   no antenna repair on the detailed route: 21 nets, 11 routing violations
+   final: 0 routing violations, 204 nets with antenna violations (the layout of
+          build/bsd/droute/bsd.odb, since the last round left 11)
+
+The round's reroute stopped at its 24-round bound with 11 violations (r13e's rounds reached 0), so
+the stage passed the detailed route's layout on. Sign-off's checks on that layout, before any ECO
+(``signoff run signoff/bsd.toml --only slack,clocks,electrical -D stage=route``), against r13f's
+final layout (s6, one ECO pass)::
+
+                                   c53 route (no ECO)            r13f (s6)
+   setup at ss                     -0.498 ns, 41 endpoints,      -0.117 ns, 1 endpoint
+                                   TNS -6.79                     (route: -0.411, TNS -7.93)
+   hold at ff                      +0.060 ns                     +0.056 ns
+   clock-pin slew at tt            153.9 ps on 33 of 8,180 pins  255.2 ps on 326
+   slew at ss                      593 pins, worst 1.708 ns      1,152 pins, worst 1.805 ns
+   slew at tt / ff                 12 / 2 pins                   82 / 3 pins
+
+``scripts/check_schedule.tcl`` on the same layout (its own extraction)::
+
+   clock      group       sinks     min    mean     max  target  spread  result
+   clk_core   -            7051   2.904   3.147   3.453       -   0.549  pass
+   clk_core   ram_clock     368   2.246   2.434   2.669   2.347   0.322  FAIL
+   clk_core   acc_loop      234   2.748   2.790   2.840   2.647   0.193  FAIL
+   clk_core   peak_loop      33   3.019   3.021   3.023   3.147   0.128  pass
+   schedule: FAIL (204)             (r13f: FAIL (596), clk_core 3.053 to 3.658, spread 0.605)
+
+For the first time every ``clk_core`` sink is under the 3.5 ns insertion limit after routing and
+extraction, and the spread among the unscheduled sinks is within 0.6 ns; ram_clock (0.322 ns off,
+worst u_ring.bank0's port 1 clock pin) and acc_loop (0.193) stay off their targets. Every capture
+register lies within 0.069 ns of its macro pin. The clock change was merged into main (656e16a),
+whose flow then equals c53's, so c53's stages stand for main up to the route stage. Not done on
+c53: the ECO, the final stages, sign-off and the own checks other than the schedule check.

@@ -215,3 +215,22 @@ picture and ``runs/signoff.csv`` were committed from this run.
 
 Not done on r13f: a second ECO pass (refused), any antenna repair on the final layout, the clock
 change of branch cts-probe (run c53).
+
+Probe p1: the route stage's rounds without held clock wires
+-----------------------------------------------------------
+
+To see whether holding the clock wires FIXED hides the trunk's patches from the router (the two
+spacing misses of r13e), r13's stages up to the detailed route were copied into a build of their own
+and the route stage run with the clock wires left ROUTED through the reroute (branch p1, one change
+to ``reroute_holding_clocks``; eight threads, 17:33 to 18:36)::
+
+   antenna round 1: 16 non-default rules taken off and put back, 4 diodes on clock nets removed,
+                    3 clock wires written back
+   detailed route stopped on u_ring.copy_pending[0]$_DFF_PN0_/RESET_B without access point;
+                    wires of 4 nets removed
+   antenna round 1: 2060 routing violations, 16 nets with antenna violations
+   final: 0 routing violations, 227 nets with antenna violations (the detailed route's layout)
+
+Without the hold the reroute stopped on a pin without access point and then ended its 24 rounds at
+2,060 violations, where r13e's held round reached 0; holding stays. The cause of the two spacing
+misses is not found.

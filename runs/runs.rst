@@ -420,12 +420,22 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 0 router violations, routing, DRC and LVS pass (s6)
      - 709,564 routed (s6)
    * - c53
-     - as r13 (branch c53: cts-probe's clock stage merged with main at 85e0c08)
-     - detailed route, from r13's placement, six threads (``runs/c47_clock_balancing.rst``)
+     - as r13 (branch c53: cts-probe's clock stage merged with main; its flow equals main's at 656e16a)
+     - route stage (its antenna round left 11 router violations, so the detailed route's layout with 204 antenna nets went on); sign-off's slack, clocks and electrical checks and the schedule check on it: clk_core 2.904 to 3.453 ns (insertion limit met), 33 clock pins over 150 ps, 593 slew pins at ss (``runs/c47_clock_balancing.rst``)
      - as r13
-     - -0.055 at global route after the second repair
-     - -0.055 (ss, global route after the second repair)
-     - +0.100 (ff, global route after the second repair)
+     - -0.055 at global route after the second repair; -0.498 routed, no ECO
+     - -6.79 (ss, routed, no ECO)
+     - +0.060 (ff, routed, no ECO)
      - 9 at the first route, 23 after repair, 14 after the second repair, 12 after the antenna stage
-     - see its record
+     - 0 router violations after 33 rounds (6,915 s, six threads)
+     - as r13
+   * - p1
+     - as r13 (branch p1: main at 26e214a with the clock wires left ROUTED through the reroute)
+     - route stage on r13's detailed route: the antenna round's reroute ended at 2,060 violations, so the detailed route's layout went on (``runs/r13_layout.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as r13
+     - 2,060 router violations after the round
      - as r13
