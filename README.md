@@ -24,8 +24,13 @@ area, floorplan and views pass and the schedule check fails. Every miss
 stands in `signoff/pending` with its best figure and cause.
 
 The figures below come from r13f at ac452ea unless a row names another run.
-Main has since changed only the routing gate (`scripts/routing_items.py`,
-fed765b), which no run has used yet. The route stage's antenna rounds no
+Main has since changed the routing gate (`scripts/routing_items.py`,
+fed765b) and taken in the clock stage of branch `cts-probe` (656e16a). Run
+c53, whose flow equals main's at 656e16a, built r13's placement through the
+route stage with it: routed and extracted, before any ECO, every `clk_core`
+sink lies under the 3.5 ns insertion limit (2.904 to 3.453 ns), 33 clock
+pins stay over 150 ps at tt (r13f: 326) and 593 pins over the slew limit at
+ss (r13f: 1,152); it has not been through the ECO or sign-off. The route stage's antenna rounds no
 longer leave clock nets open (the repair takes the wire off each net that it
 gives a diode; the clock wires are now written back), but two spacing misses
 at a trunk patch made the gate refuse their layout, so no antenna repair
@@ -70,16 +75,16 @@ are estimates.
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (s4) |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,950 synthesized with one flop for each RTL register; 71,729 placed cells in sign-off's count; 114,716 instances after placement, with taps, scan and repair buffers | s6; r13 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; s6 |
-| insertion delay at every sink | 3.5 ns | 3.053 to 3.658 ns routed and extracted (r13f); 3.103 to 3.546 (r10, express line); 3.40 to 4.53 ns routed (r2) | r13f (check-schedule); r10; r2 |
-| skew outside the groups | 0.6 ns | 0.605 ns among `clk_core`'s unscheduled sinks routed (r13f); 0.443 (r10); 0.247 ns after the tree (c19) | r13f; r10; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 2.407 to 2.845 against 2.473 (0.372 off), peak_loop 0.172 off, acc_loop passes (0.127 off; r10: 0.286), captures within 0.059 (r13f); ram_clock 0.320 off (r10) | r13f (check-schedule); r10 |
+| insertion delay at every sink | 3.5 ns | 2.904 to 3.453 ns routed and extracted, before any ECO, with main's clock stage (c53); 3.053 to 3.658 ns (r13f); 3.40 to 4.53 ns routed (r2) | c53 (check-schedule); r13f; r2 |
+| skew outside the groups | 0.6 ns | 0.549 ns among `clk_core`'s unscheduled sinks routed (c53); 0.605 (r13f); 0.247 ns after the tree (c19) | c53; r13f; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 0.372 off, peak_loop 0.172 off, acc_loop passes (0.127), captures within 0.059 (r13f); ram_clock 0.322 off, acc_loop 0.193 off, peak_loop passes, captures within 0.069 (c53, no ECO) | r13f (check-schedule); c53 |
 | global route | no overflow | 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | r13; c53; r12; r10; r2 |
 | routing | no violation | 0 router violations and sign-off's routing check passing with the ECO applied (r13f); r13's first route stage left 9 clock nets open (cause found and fixed, r13e: none open); 7,282 after four bounded rounds (r2) | s6; r13e; r2 |
 | antennas | none | 226 nets in the final layout, since no antenna round reached it (r13f); 8 after the route stage's two rounds, refused for 2 spacing misses (r13e); 227 after the detailed route, 4 after the global route's antenna stage with 7,021 diodes (r13); 208 (r10); 416 (s1) | s6; r13e; r13; s4; s1 |
 | static IR drop per rail | 2% | 1.583% (28.5 mV) (r13f); 1.88% (r2) | s6; s1 |
 | power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.3 (estimate) | s6 |
-| clock-pin slew at tt | 150 ps | 255.2 ps on 326 of 8,180 pins (r13f); 237.5 ps on 318 (r10); 444 ps on 251 (r2); on r13's placement 0 pins over at the clock stage and 31 at global route with the change on branch cts-probe (c46), against 289 and 336 without it | s6; s4; s1; c44, c46 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 1,152 pins, worst 1.805 ns, no capacitance miss (r13f); 1,133 pins, worst 2.413 ns (r12); 1,798 pins (r10); 5,103 pins and 3 capacitance misses (r8) | s6; s5; s4; s3 |
+| clock-pin slew at tt | 150 ps | 153.9 ps on 33 of 8,180 pins, routed before any ECO, with main's clock stage (c53); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | c53 (`--only clocks`); s6; s1 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 593 pins, worst 1.708 ns, routed before any ECO (c53); 1,152 pins, worst 1.805 ns, no capacitance miss (r13f); 1,133 pins (r12); 5,103 pins and 3 capacitance misses (r8) | c53 (`--only electrical`); s6; s5; s3 |
 | hold buffers at ff | under 8% of cell area | 39 cells, 394 um2 of 709,564 um2, 0.06% | r13f |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
@@ -234,10 +239,14 @@ Open (each miss also stands in `signoff/pending` with its figure):
   reference) the schedule check passes at the clock stage (latest flop
   3.461 ns) and setup at global route is -0.055 ns, while at global route
   ram_clock is still 0.160 ns off and the latest flop 3.711 ns
-  (`runs/c47_clock_balancing.rst`). Both changes are on branch `cts-probe`;
-  run c53 repeats them in main's flow from r13's placement (global route:
-  setup -0.055 ns, overflow 14 and 71 slew misses after the second repair,
-  against r13's -0.059, 34 and 118) and is not yet through the route.
+  (`runs/c47_clock_balancing.rst`). Both changes are in main since 656e16a.
+  Run c53 built them from r13's placement through the route stage: routed
+  and extracted, `clk_core`'s sinks lie at 2.904 to 3.453 ns (within the
+  limit, spread 0.549) and 33 clock pins stay over 150 ps at tt, while
+  ram_clock (0.322 ns) and acc_loop (0.193 ns) stay off their targets; its
+  antenna round stopped at 11 router violations, so its route stage passed
+  the detailed route's layout (204 antenna nets) on. The insertion delay
+  stays listed until a sign-off run carries it.
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
   has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
   a pipe cleared while it is already empty) and 106 (derotator, a register
