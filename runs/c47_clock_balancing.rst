@@ -300,3 +300,29 @@ worst u_ring.bank0's port 1 clock pin) and acc_loop (0.193) stay off their targe
 register lies within 0.069 ns of its macro pin. The clock change was merged into main (656e16a),
 whose flow then equals c53's, so c53's stages stand for main up to the route stage. Not done on
 c53: the ECO, the final stages, sign-off and the own checks other than the schedule check.
+
+c53's ECO (``make signoff RECORD=1 THREADS=6`` in c53's clone at 07b69e0, from 18:43; the stages
+before it kept, their inputs equal in content). Each figure before a pass is sign-off's extraction
+of the last pass, read by the ECO::
+
+   SLACK BEFORE (routed parasitics)   ss setup -0.498 ns, TNS -6.791; ff hold +0.060; tt hold +0.137
+   pass 1: 16 cells resized, 39 nets rerouted, 0 router violations, routing check: every item passes
+   SLACK BEFORE PASS 2                ss setup -0.082 ns, TNS -0.232
+   pass 2: 1 cell resized, 2 nets rerouted, 0 router violations, routing check: every item passes
+   SLACK BEFORE PASS 3                ss setup -0.049 ns, TNS -0.069
+   pass 3: 2 cells resized, 4 nets rerouted, 0 router violations, routing check: every item passes
+
+Sign-off's checks on pass 3's database (``eco/bsd_timing.odb``, read as its own stage;
+``--only slack,clocks,electrical,routing``)::
+
+   setup at ss     -0.105 ns on 9 endpoints, TNS -0.414, u_peak.best_second[1] to
+                   u_detect.product_operand[6]
+   hold at ff      +0.060 ns
+   routing         PASS (6 of 6)
+   clock-pin slew  153.9 ps at tt on 33 of 8,180 pins
+   slew at ss      568 pins, worst wire4148/A 1.708 ns; 12 at tt, 2 at ff
+
+So the third pass made setup worse (-0.049 to -0.105 ns) and was kept all the same: the ECO keeps a
+pass when its routing is clean and legal, and does not compare sign-off's slack before and after.
+That is listed (bsd-eco). The ECO's antenna round on the 204 nets was running when the session had
+to land; c53's sign-off was not reached.
