@@ -67,7 +67,7 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.117 ns on 1 endpoint (TNS -0.117) after one ECO pass, from -0.411 on the route (r13f); -0.022 ns on 2 endpoints after two passes on r12's layout (e5); -0.430 ns on 55 (r12, no ECO); -0.488 ns on 26 (r10) | s6; e5; s5; s4 |
+| `clk_core` setup at ss, routed | no negative slack | -0.117 ns on 1 endpoint (TNS -0.117) after one ECO pass, from -0.411 on the route (r13f); with main's clock stage -0.049 ns (TNS -0.069) after two ECO passes and -0.105 after a third (c53, not signed off); -0.022 ns on 2 endpoints after two passes on r12's layout (e5); -0.430 ns on 55 (r12, no ECO) | s6; c53; e5; s5 |
 | hold at ff and tt, routed | no negative slack | +0.056 ns at ff, +0.149 at tt (r13f); +0.077 ns at ff (e5); +0.061 at ff, +0.162 at tt (r10) | s6; e5; s4 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
 | shift mode setup at ss | within 5% of 40 ns | +8.552 ns routed (r13f); +10.064 ns after placement (r3) | s6; r3 |
@@ -194,7 +194,11 @@ Open (each miss also stands in `signoff/pending` with its figure):
   whatever their type, and holds nets only as special nets in a scratch
   session from the DEF; that is the next change here. On r12's layout two
   passes reached -0.022 ns (runs e1 to e5,
-  `runs/e1_e5_eco_on_routed_layout.rst`).
+  `runs/e1_e5_eco_on_routed_layout.rst`). On c53's layout (main's clock
+  stage) three passes were all kept: -0.498 ns on the route, -0.082, -0.049
+  and then -0.105 ns on 9 endpoints, since the ECO keeps a clean, legal pass
+  without comparing sign-off's slack before and after it (listed in
+  `bsd-eco`).
 - Route stage antenna rounds: r13's rounds left 9 clock nets open and 177
   spacing misses, because the repair takes the wire off each net that it
   gives a diode (so removing the clock diodes left those nets empty) and the
