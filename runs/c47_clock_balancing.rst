@@ -324,5 +324,9 @@ Sign-off's checks on pass 3's database (``eco/bsd_timing.odb``, read as its own 
 
 So the third pass made setup worse (-0.049 to -0.105 ns) and was kept all the same: the ECO keeps a
 pass when its routing is clean and legal, and does not compare sign-off's slack before and after.
-That is listed (bsd-eco). The ECO's antenna round on the 204 nets was running when the session had
-to land; c53's sign-off was not reached.
+That is listed (bsd-eco). The ECO's antenna round then found 401 antenna violations on the 204 nets
+at its ratio margin of 30 and placed 731 diodes (r13e's route-stage round, at a margin of 10: 459);
+its reroute went from 29,172 violations to 6,043 in five rounds (26 minutes on six threads) and was
+stopped by hand at 19:42 so that the session could land, with no sign-off of c53. The databases of
+c53's stages up to the route, and the ECO's pass-3 layout (``eco/bsd_timing.odb``), stay in its
+build folder; the ECO stage itself has no output.
