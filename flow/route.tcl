@@ -31,10 +31,12 @@ flush $report
 # Clock nets keep no diode here and their wires are written back after the repair and stay FIXED
 # through the reroute (repair_routed_antennas and reroute_holding_clocks in flow/wires.tcl), since the
 # reroute left clock_trunk_4_2_net open in a probe on run r10.
+# Up to three rounds, each a reroute of about half an hour: run c53's first round took 204 nets to 21
+# (and left 11 router violations in one spot, now routed again; reroute_holding_clocks).
 set last_good $build_dir/droute/$design_name.odb
 set last_found $found
 set round 0
-while {$found > 0 && $round < 2} {
+while {$found > 0 && $round < 3} {
   if {$found > $antenna_net_limit || $violations > 0} {
     puts $report "no antenna repair on the detailed route: $found nets, $violations routing violations"
     break
@@ -65,20 +67,19 @@ while {$found > 0 && $round < 2} {
   set found [check_antennas -report_file $out/antenna.rpt]
   puts $report "antenna round $round: $violations routing violations, $found nets with antenna violations"
   flush $report
+  # ROUTING CHECK
+  # The router counts no open (r13's rounds left 9 clock nets open with 0 violations), so a round's
+  # layout is passed on only when sign-off's routing check passes on it; otherwise the last layout
+  # that passed goes on to the ECO, whose antenna round tries again under the same check.
   if {$violations == 0} {
+    write_db $out/${design_name}_round$round.odb
+    if {![routing_check_passes $out/${design_name}_round$round.odb route/check]} {
+      set violations "misses in sign-off's routing check"
+      break
+    }
     set last_good $out/${design_name}_round$round.odb
     set last_found $found
-    write_db $last_good
   }
-}
-# ROUTING CHECK
-# The router counts no open (r13's rounds left 9 clock nets open with 0 violations), so a layout from
-# the rounds is passed on only when sign-off's routing check passes on it; otherwise the detailed
-# route's own layout goes on to the ECO, whose antenna rounds try again under the same check.
-if {[string match *_round* $last_good] && ![routing_check_passes $last_good route/check]} {
-  set violations "misses in sign-off's routing check"
-  set last_good $build_dir/droute/$design_name.odb
-  set last_found $found_detailed
 }
 if {$violations != 0} {
   puts $report "final: 0 routing violations, $last_found nets with antenna violations (the layout of $last_good, since the last round left $violations)"

@@ -213,9 +213,48 @@ proc reroute_holding_clocks {} {
       flush $::report
     }
     if {!$routed} { error "detailed route still stops on pins without access points after $attempt attempts" }
+    # A few violations left in one spot are routed again from scratch: run c53's antenna round ended
+    # its 24 rounds with 11 met1 spacing misses and a short, all among eight nets within 40 um, the
+    # count unchanged over its last four rounds.
+    for {set retry 1} {$retry <= 2} {incr retry} {
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations == 0 || $violations > $::violation_retry_limit} break
+      set cleared [clear_violating_nets $::out/drc.rpt]
+      puts $::report "detailed route left $violations violations; wires of $cleared signal nets named in them removed, route again ($retry)"
+      flush $::report
+      if {$cleared == 0} break
+      detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1
+    }
   } message]
   release_wires $clocks
   if {$failed} { error $message }
+}
+
+# The signal nets that the router's violation report names lose their wires. A violation is read from
+# its "srcs:" line; a report without one, or a named net that is not found, stops the stage, since the
+# retry would then route nothing that matters.
+set violation_retry_limit 100
+proc clear_violating_nets {drc_file} {
+  set block [ord::get_db_block]
+  set handle [open $drc_file]
+  set text [read $handle]
+  close $handle
+  set sources [regexp -all -inline {srcs:[^\n]*} $text]
+  if {[llength $sources] == 0} { error "$drc_file names no violation's sources" }
+  set names {}
+  foreach line $sources {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
+  }
+  set cleared 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "$drc_file names net $name, which is not found" }
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  return $cleared
 }
 
 # SIGN-OFF'S ROUTING CHECK on a database, which it reads as build/bsd/FOLDER/bsd.odb (the -D stage= of
