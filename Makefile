@@ -88,10 +88,12 @@ $(eval $(call stage,route,droute,flow/wires.tcl scripts/routing_items.py $(BUILD
 $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
 
 # ECO: timing repair on the routed database, with the routed layout's extraction from a session of its own
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/wires.tcl scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+# Three timing passes, a session each, then the antenna rounds on the best layout (flow/eco.tcl).
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/wires.tcl scripts/routing_items.py scripts/slack_figures.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
-	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && $(OPENROAD) flow/eco.tcl; })
+	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco.tcl \
+	  && ECO_PASS=3 $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_antenna.tcl; })
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 
 # FINISH: fill, final database, DEF, netlists, GDS, SPEF

@@ -6,6 +6,9 @@
 # sign-off run on the final layout. A missing SPEF stops the stage.
 source flow/config.tcl
 set out [stage_dir eco]
+# The ECO's passes hand their state from session to session (flow/eco.tcl); nothing of an earlier run
+# of the stage is left for them to find.
+file delete -force {*}[glob -nocomplain $out/state.tcl $out/pass* $out/antenna_round* $out/$design_name.odb]
 set folder $out/signoff
 catch {exec signoff run signoff/bsd.toml --only slack -D stage=route -j $threads --out $folder >@ stdout 2>@ stderr} message
 puts "sign-off extraction: [lindex [split [string trim $message] \n] end]"
