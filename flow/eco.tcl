@@ -183,9 +183,19 @@ proc compare_slack {} {
 global_route -start_incremental -allow_congestion
 
 # Every cell is locked so that only new and resized cells move when legalized.
+# Each cell's master, place and pin connections are kept, since a pin swap changes only the last: a
+# probe of this pass (p2) swapped pins and found no cell changed by master or place.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
@@ -202,6 +212,23 @@ foreach inst [$block getInsts] {
 # from -0.430 to +0.037 ns in the flow's estimate, with 39 cells resized and 17 pins swapped.
 # The margin covers the estimate of the resized cells' nets, which are timed on their global route
 # until sign-off extracts the rerouted layout.
+# Cells on clock nets (registers, clock buffers, macros) are held dont_touch through the repair, so that
+# no clock net loses its wire: a resized register's clock pin moves, and its leaf net would then be
+# routed again from nothing by a router that does not keep clock wires whole (run r13f's second pass
+# left clock_leaf_tap_0_south1_5_net open).
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_cells $inst
+      $inst setDoNotTouch 1
+      break
+    }
+  }
+}
+puts $report "cells on clock nets held: [llength $clock_cells]"
 foreach {side options} {
   setup {-setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap" -skip_last_gasp}
   hold {-hold -hold_margin 0.05}
@@ -210,6 +237,7 @@ foreach {side options} {
     puts $report "$side repair stopped: $message"
   }
 }
+foreach inst $clock_cells { $inst setDoNotTouch 0 }
 report_slack "SLACK AFTER REPAIR (flow's estimate for the nets that the repair changed)"
 
 # Endpoints that the hold repair leaves (RSZ-0064) get a delay cell ahead of their data pin.
@@ -241,12 +269,13 @@ foreach inst [$block getInsts] {
 }
 
 # REROUTE
-# Nets of every new, moved or resized cell lose their wires and are routed again.
+# Nets of every new, moved or resized cell, and of every cell with swapped pins, lose their wires and
+# are routed again.
 set touched {}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   if {[dict exists $before $name]} { incr moved }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -256,7 +285,7 @@ foreach inst [$block getInsts] {
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] new, $moved moved or resized, nets rerouted: [dict size $touched]"
+puts $report "cells: [expr {[llength [$block getInsts]] - [dict size $before]}] new, $moved moved, resized or with swapped pins, nets rerouted: [dict size $touched]"
 global_route -end_incremental -allow_congestion
 if {[dict size $touched] == 0} { stop_passes "pass $pass changed no cell" }
 if {[catch reroute_holding_clocks message]} {
