@@ -31,12 +31,12 @@ flush $report
 # Clock nets keep no diode here and their wires are written back after the repair and stay FIXED
 # through the reroute (repair_routed_antennas and reroute_holding_clocks in flow/wires.tcl), since the
 # reroute left clock_trunk_4_2_net open in a probe on run r10.
-# Up to three rounds, each a reroute of about half an hour: run c53's first round took 204 nets to 21
+# Up to two rounds, each a reroute of about half an hour: run c53's first round took 204 nets to 21
 # (and left 11 router violations in one spot, now routed again; reroute_holding_clocks).
 set last_good $build_dir/droute/$design_name.odb
 set last_found $found
 set round 0
-while {$found > 0 && $round < 3} {
+while {$found > 0 && $round < 2} {
   if {$found > $antenna_net_limit || $violations > 0} {
     puts $report "no antenna repair on the detailed route: $found nets, $violations routing violations"
     break

@@ -162,6 +162,7 @@ proc repair_routed_antennas {ratio_margin} {
   foreach net [clock_nets] { lappend saved $net [wire_ops $net] }
   set unlocked [lock_cells]
   set existing [instance_names]
+  set ::antenna_existing $existing
   set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin $ratio_margin} message]
   set removed [remove_clock_diodes $existing]
   unlock_cells $unlocked
@@ -213,16 +214,18 @@ proc reroute_holding_clocks {} {
       flush $::report
     }
     if {!$routed} { error "detailed route still stops on pins without access points after $attempt attempts" }
-    # A few violations left in one spot are routed again from scratch: run c53's antenna round ended
-    # its 24 rounds with 11 met1 spacing misses and a short, all among eight nets within 40 um, the
-    # count unchanged over its last four rounds.
+    # A few violations left in one spot are routed again from scratch, without the diodes that the
+    # antenna round gave their nets: run c53's antenna round ended its 24 rounds with 11 met1 spacing
+    # misses and a short, all among eight nets within 40 um in a crowd of a222oi_1 cells and diodes,
+    # the count unchanged over its last four rounds, and the same 11 came back after the nets alone
+    # were routed again (run c54). Those nets may then keep their antenna violations.
     for {set retry 1} {$retry <= 2} {incr retry} {
       set violations [drt::detailed_route_num_drvs]
       if {$violations == 0 || $violations > $::violation_retry_limit} break
-      set cleared [clear_violating_nets $::out/drc.rpt]
-      puts $::report "detailed route left $violations violations; wires of $cleared signal nets named in them removed, route again ($retry)"
+      lassign [clear_violating_nets $::out/drc.rpt] cleared removed
+      puts $::report "detailed route left $violations violations; wires of $cleared signal nets named in them and $removed diodes of this antenna round on them removed, route again ($retry)"
       flush $::report
-      if {$cleared == 0} break
+      if {$cleared == 0 && $removed == 0} break
       detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1
     }
   } message]
@@ -230,9 +233,11 @@ proc reroute_holding_clocks {} {
   if {$failed} { error $message }
 }
 
-# The signal nets that the router's violation report names lose their wires. A violation is read from
-# its "srcs:" line; a report without one, or a named net that is not found, stops the stage, since the
-# retry would then route nothing that matters.
+# The signal nets that the router's violation report names lose their wires, and the diodes that the
+# last antenna repair gave them (cells not in ::antenna_existing) are removed; returns both counts. A
+# violation is read from its "srcs:" line; a report without one, or a named net that is not found,
+# stops the stage, since the retry would then route nothing that matters.
+set antenna_existing {}
 set violation_retry_limit 100
 proc clear_violating_nets {drc_file} {
   set block [ord::get_db_block]
@@ -246,15 +251,26 @@ proc clear_violating_nets {drc_file} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
   }
   set cleared 0
+  set diodes {}
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { error "$drc_file names net $name, which is not found" }
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[dict size $::antenna_existing] > 0} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $::antenna_existing [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+          dict set diodes [$inst getName] $inst
+        }
+      }
+    }
+    if {[$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  return $cleared
+  dict for {name inst} $diodes { odb::dbInst_destroy $inst }
+  return [list $cleared [dict size $diodes]]
 }
 
 # SIGN-OFF'S ROUTING CHECK on a database, which it reads as build/bsd/FOLDER/bsd.odb (the -D stage= of
