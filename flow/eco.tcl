@@ -153,7 +153,7 @@ proc accept {violations} {
 
 # SLACK COMPARISON
 # Sign-off's slack check extracts the accepted layout; the layout becomes the best so far when its
-# worst setup slack is at least 1 ps better, or equal within 1 ps with a better total, and no hold
+# worst setup slack is at least 1 ps better, or equal within 1 ps with a total at least 1 ps better, and no hold
 # slack falls below zero that was not already there.
 proc compare_slack {} {
   set folder eco/pass$::pass
@@ -167,7 +167,7 @@ proc compare_slack {} {
   lassign $::best_figures setup hold total
   lassign $figures new_setup new_hold new_total
   puts $::report "sign-off's slack after pass $::pass (worst setup, worst hold, total setup, ns): $figures; best before: $::best_figures"
-  set better [expr {$new_setup > $setup + 0.001 || (abs($new_setup - $setup) <= 0.001 && $new_total > $total)}]
+  set better [expr {$new_setup > $setup + 0.001 || (abs($new_setup - $setup) <= 0.001 && $new_total > $total + 0.001)}]
   set hold_kept [expr {$new_hold >= 0 || $new_hold >= $hold}]
   if {!$better || !$hold_kept} {
     stop_passes "pass $::pass not kept: sign-off's slack $figures against $::best_figures"
