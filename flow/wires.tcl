@@ -160,6 +160,19 @@ proc repair_routed_antennas {ratio_margin} {
   }
   set saved {}
   foreach net [clock_nets] { lappend saved $net [wire_ops $net] }
+  # The wires of the nets over the rule are kept too, so that a net can be put back as it was
+  # (clear_violating_nets).
+  set ::antenna_saved {}
+  check_antennas -report_file $::out/antenna_round_before.rpt
+  set handle [open $::out/antenna_round_before.rpt]
+  set names [regexp -all -inline -line {^Net: (\S+)} [read $handle]]
+  close $handle
+  foreach {match name} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "check_antennas names net $name, which is not found" }
+    if {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} { dict set ::antenna_saved [$net getName] [wire_ops $net] }
+  }
   set unlocked [lock_cells]
   set existing [instance_names]
   set ::antenna_existing $existing
@@ -214,16 +227,18 @@ proc reroute_holding_clocks {} {
       flush $::report
     }
     if {!$routed} { error "detailed route still stops on pins without access points after $attempt attempts" }
-    # A few violations left in one spot are routed again from scratch, without the diodes that the
-    # antenna round gave their nets: run c53's antenna round ended its 24 rounds with 11 met1 spacing
-    # misses and a short, all among eight nets within 40 um in a crowd of a222oi_1 cells and diodes,
-    # the count unchanged over its last four rounds, and the same 11 came back after the nets alone
-    # were routed again (run c54). Those nets may then keep their antenna violations.
+    # A few violations left in one spot are routed again, without the diodes that the antenna round
+    # placed there (clear_violating_nets): run c53's antenna round ended its 24 rounds with 11 met1
+    # spacing misses and a short, all among eight nets within 40 um in a crowd of a222oi_1 cells and
+    # diodes, the count unchanged over its last four rounds; the same 11 came back after the nets
+    # alone were routed again (run c54), and 197 stood in the fifth round after the two diodes on
+    # those nets were removed as well (run c55, stopped there). The nets put back keep their antenna
+    # violations.
     for {set retry 1} {$retry <= 2} {incr retry} {
       set violations [drt::detailed_route_num_drvs]
       if {$violations == 0 || $violations > $::violation_retry_limit} break
-      lassign [clear_violating_nets $::out/drc.rpt] cleared removed
-      puts $::report "detailed route left $violations violations; wires of $cleared signal nets named in them and $removed diodes of this antenna round on them removed, route again ($retry)"
+      lassign [clear_violating_nets $::out/drc.rpt] cleared removed restored
+      puts $::report "detailed route left $violations violations; $removed diodes of the antenna round near them removed and $restored nets put back as before the round, wires of $cleared other signal nets named in them removed, route again ($retry)"
       flush $::report
       if {$cleared == 0 && $removed == 0} break
       detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1
@@ -233,14 +248,20 @@ proc reroute_holding_clocks {} {
   if {$failed} { error $message }
 }
 
-# The signal nets that the router's violation report names lose their wires, and the diodes that the
-# last antenna repair gave them (cells not in ::antenna_existing) are removed; returns both counts. A
-# violation is read from its "srcs:" line; a report without one, or a named net that is not found,
-# stops the stage, since the retry would then route nothing that matters.
+# A reroute's leftover violations, read from the router's report: each violation's "srcs:" line and
+# its bbox. The diodes that the last antenna repair placed (cells not in ::antenna_existing) within
+# 10 um of a violation or on a net that a violation names are removed, and each net that loses one
+# gets back the wire that it had before the repair (::antenna_saved) with every diode of the repair
+# on it removed, so that it stands as it did in the clean layout before the round and keeps its
+# antenna violation. The other nets named lose their wires and are routed again. Returns the counts
+# of nets cleared, diodes removed and nets put back. A report without sources, or a named net that
+# is not found, stops the stage.
 set antenna_existing {}
+set antenna_saved {}
 set violation_retry_limit 100
 proc clear_violating_nets {drc_file} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set handle [open $drc_file]
   set text [read $handle]
   close $handle
@@ -250,27 +271,57 @@ proc clear_violating_nets {drc_file} {
   foreach line $sources {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
   }
-  set cleared 0
-  set diodes {}
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {($x1 - 10) * $dbu}] [expr {($y1 - 10) * $dbu}] [expr {($x2 + 10) * $dbu}] [expr {($y2 + 10) * $dbu}]]
+  }
+  if {[llength $boxes] != [llength $sources]} { error "$drc_file gives [llength $sources] sources but [llength $boxes] boxes" }
+  set nets {}
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
     if {$net eq "NULL"} { error "$drc_file names net $name, which is not found" }
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    if {[dict size $::antenna_existing] > 0} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![dict exists $::antenna_existing [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-          dict set diodes [$inst getName] $inst
-        }
+    dict set nets [$net getName] $net
+  }
+  # The repair's diodes near the violations or on their nets, and the nets that they serve.
+  set back {}
+  if {[dict size $::antenna_existing] > 0} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $::antenna_existing [$inst getName]] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+      set net [[lindex [$inst getITerms] 0] getNet]
+      if {$net eq "NULL"} continue
+      set near [dict exists $nets [$net getName]]
+      set box [$inst getBBox]
+      foreach b $boxes {
+        lassign $b x1 y1 x2 y2
+        if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} { set near 1 }
+      }
+      if {$near} { dict set back [$net getName] $net }
+    }
+  }
+  set removed 0
+  set restored 0
+  dict for {name net} $back {
+    if {![dict exists $::antenna_saved $name]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $::antenna_existing [$inst getName]] && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy $inst
+        incr removed
       }
     }
+    write_wire $net [dict get $::antenna_saved $name] ROUTED
+    incr restored
+    dict unset nets $name
+  }
+  set cleared 0
+  dict for {name net} $nets {
     if {[$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  dict for {name inst} $diodes { odb::dbInst_destroy $inst }
-  return [list $cleared [dict size $diodes]]
+  return [list $cleared $removed $restored]
 }
 
 # SIGN-OFF'S ROUTING CHECK on a database, which it reads as build/bsd/FOLDER/bsd.odb (the -D stage= of
