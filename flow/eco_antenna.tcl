@@ -17,13 +17,15 @@ set block [ord::get_db_block]
 # wires as they were, and stay held through the reroute (repair_routed_antennas and
 # reroute_holding_clocks in flow/wires.tcl). The ratio margin is the route stage's 10: at 30, run
 # c53's round placed 731 diodes and its reroute still stood at 6,043 violations after five rounds.
-# Each round's layout is kept only when sign-off's routing check passes on it.
+# Each round's layout is kept only when sign-off's routing check passes on it. One round, since the
+# route stage has made two and the timing passes reroute only the nets of the cells that they change;
+# each round reroutes the whole layout (about half an hour on eight threads).
 set found [check_antennas -report_file $out/antenna.rpt]
 puts $report "antenna violations before the rounds: $found nets"
 set last_good $best_odb
 set violations 0
 set round 0
-while {$found > 0 && $found <= $antenna_net_limit && $violations == 0 && $round < 2} {
+while {$found > 0 && $found <= $antenna_net_limit && $violations == 0 && $round < 1} {
   incr round
   set held {}
   foreach net [$block getNets] {
