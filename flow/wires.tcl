@@ -245,6 +245,8 @@ proc reroute_holding_clocks {} {
     }
   } message]
   release_wires $clocks
+  release_wires $::restored_nets
+  set ::restored_nets {}
   if {$failed} { error $message }
 }
 
@@ -258,6 +260,7 @@ proc reroute_holding_clocks {} {
 # is not found, stops the stage.
 set antenna_existing {}
 set antenna_saved {}
+set restored_nets {}
 set violation_retry_limit 100
 proc clear_violating_nets {drc_file} {
   set block [ord::get_db_block]
@@ -302,6 +305,7 @@ proc clear_violating_nets {drc_file} {
   }
   set removed 0
   set restored 0
+  set back_names {}
   dict for {name net} $back {
     if {![dict exists $::antenna_saved $name]} continue
     foreach iterm [$net getITerms] {
@@ -311,16 +315,24 @@ proc clear_violating_nets {drc_file} {
         incr removed
       }
     }
-    write_wire $net [dict get $::antenna_saved $name] ROUTED
+    # FIXED until the reroute ends: written back ROUTED, run c56's retry reached 0 violations and then
+    # stopped with DRT-0206 (net2466: 3 pins not visited), since the router reworks a routed wire
+    # within the net's guides, which the repair had made anew for the diode.
+    write_wire $net [dict get $::antenna_saved $name] FIXED
+    lappend ::restored_nets $net
+    lappend back_names $name
     incr restored
     dict unset nets $name
   }
   set cleared 0
+  set cleared_names {}
   dict for {name net} $nets {
     if {[$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
+    lappend cleared_names $name
     incr cleared
   }
+  puts $::report "nets put back: $back_names; nets routed again: $cleared_names"
   return [list $cleared $removed $restored]
 }
 
