@@ -7,6 +7,28 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_layer_parasitics
 
+# READ-DATA LOADS FIXED
+# Every load of an SRAM read-data net stays where it is from here on. The capture registers are FIRM
+# from the floorplan; the ECO's antenna round placed two diodes on u_ring.bank0's dout0 nets, 19.0 and
+# 10.6 um from their pins, PLACED (run c56), and the floorplan check wants every such load fixed.
+set firm 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set read 0
+    foreach pattern $sram_read_pins { if {[string match $pattern [[$iterm getMTerm] getName]]} { set read 1 } }
+    if {!$read || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set load [$other getInst]
+      if {[$other isInputSignal] && [$load getPlacementStatus] eq "PLACED"} {
+        $load setPlacementStatus FIRM
+        incr firm
+      }
+    }
+  }
+}
+puts "read-data loads set FIRM: $firm"
+
 # FILL
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
