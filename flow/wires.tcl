@@ -315,9 +315,10 @@ proc clear_violating_nets {drc_file} {
         incr removed
       }
     }
-    # FIXED until the reroute ends: written back ROUTED, run c56's retry reached 0 violations and then
-    # stopped with DRT-0206 (net2466: 3 pins not visited), since the router reworks a routed wire
-    # within the net's guides, which the repair had made anew for the diode.
+    # FIXED until the reroute ends. Neither type served on run c53's detailed route: the retry's
+    # reroute stopped with DRT-0206 on the net put back (net2466: 3 pins not visited) in its ninth
+    # round written ROUTED (run c56) and FIXED (c57), and in its fourth with the net's guides put back
+    # as well (c58, not in this flow); the wire put back equals the one before the round.
     write_wire $net [dict get $::antenna_saved $name] FIXED
     lappend ::restored_nets $net
     lappend back_names $name

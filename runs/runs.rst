@@ -439,3 +439,73 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as r13
      - 2,060 router violations after the round
      - as r13
+   * - c54
+     - as r13 (branch c53 at bd1195a, on c53's detailed route)
+     - route stage: the antenna round's reroute ended at c53's 11 violations; routing the eight nets that they name again brought the same 11 back; stopped by hand (``runs/c56_route_eco.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - 11 router violations after the round and after the retry
+     - as r13
+   * - c55
+     - as r13 (branch c53 at 1bec69d)
+     - route stage: as c54, the retry also removing the round's 2 diodes on the named nets; 197 violations in the retry's fifth round when stopped by hand (``runs/c56_route_eco.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - 197 router violations when stopped
+     - as r13
+   * - c56
+     - as r13 (branch c53 at a8c732a for the route stage, 0fdef83 from the ECO)
+     - make signoff RECORD=1 from c53's detailed route: the route stage's retry stopped with DRT-0206, so the detailed route's layout went on; ECO passes 1 and 2 kept, 3 refused by slack; the ECO's antenna round took 204 nets to 21 with the routing check passing; sign-off s7 (``runs/c56_route_eco.rst``)
+     - as r13
+     - -0.498 routed, -0.047 and -0.027 after ECO passes 1 and 2 (sign-off's slack check)
+     - -0.027 after the ECO's second pass
+     - +0.060 (ff)
+     - as c53
+     - 0 router violations after the ECO's antenna round, routing check passing
+     - as r13
+   * - c57
+     - as r13 (branch c53 at 0fdef83, a copy of c53's build)
+     - route stage: the retry (nets put back held FIXED) stopped with DRT-0206 on net2466 in its ninth round, as c56 (``runs/c56_route_eco.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - stopped by the router's connectivity check
+     - as r13
+   * - p2
+     - as r13 (branch c53 at 29298a1 and 94c5be5, by hand on c53's ECO pass-3 layout)
+     - ECO passes a session each, kept by sign-off's slack: pin swaps first went unrerouted (fixed); pass 1 -0.105 to -0.086 ns kept, pass 2 -0.105 refused (``runs/c56_route_eco.rst``)
+     - as r13
+     - -0.086 after its first pass
+     - -0.260
+     - +0.060 (ff)
+     - as c53
+     - 0 router violations in each pass, routing check passing
+     - as r13
+   * - p3
+     - as r13 (branch c53 at 94c5be5 with the probe's changes, on p2's pass-1 layout)
+     - one ECO pass with a setup margin of 0.3 ns (-0.086 to -0.081, 227 nets rerouted), and one with repair_design (stopped with RSZ-3006 after 3 resizes; slew at ss 551 pins) (``runs/c56_route_eco.rst``)
+     - as r13
+     - -0.081
+     - -0.163
+     - +0.060 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - c58
+     - as r13 (branch c57 at 2940ac7, in c57's build)
+     - route stage: the retry with the nets put back together with their guides stopped with DRT-0206 on net2466 in its fourth round, as c56 and c57; the change stays off main (``runs/c56_route_eco.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - stopped by the router's connectivity check
+     - as r13

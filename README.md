@@ -10,43 +10,48 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run r13, `make signoff RECORD=1` from an
-empty build folder on a1f3107, its clone brought forward before the route
-stage (0d63861) and before the ECO (ac452ea), ran through every stage, the
-hand-off views, sign-off and the own checks (runs r13, r13e and r13f,
-`runs/r13_layout.rst`). Its sign-off run s6 ended `SIGNOFF OPEN` with 25
-checks passed: routing, DRC, LVS, `rtl`, IR drop, power, gate-level
-simulation and the bench pass on a layout that carries one ECO pass; setup
-slack (-0.117 ns on one endpoint), slew at ss, clock-pin slew and antennas
-(226 nets) miss, and `rebuilt` read the views then committed (r10's; r13f's
-are committed now). Of the own checks, scan shift, four-state, hold-buffer
-area, floorplan and views pass and the schedule check fails. Every miss
+**The block is not signed off.** Run c56 took r13's placement (a clean
+build of a1f3107 through placement) with main's clock stage (656e16a, run
+c53) through the detailed route, and from there `make signoff RECORD=1` in
+its clone ran the route stage's antenna rounds, the ECO, the final stage,
+the hand-off views, sign-off and the own checks (`runs/c56_route_eco.rst`).
+Its sign-off run s7 ended `SIGNOFF FAIL` with 25 checks passed: routing,
+DRC, LVS, `rtl`, IR drop, power, gate-level simulation and the bench pass;
+setup slack (-0.031 ns on one endpoint), slew at ss (637 pins), clock-pin
+slew (153.5 ps on 33 pins) and antennas (21 nets) stay open, and `rebuilt`
+failed because the views then committed were r13f's (c56's are committed
+now). Of the own checks, scan shift, four-state, hold-buffer area and views
+pass; the schedule check fails on two groups (every `clk_core` sink is now
+within the 3.5 ns insertion limit), and the floorplan check failed on two
+antenna diodes left PLACED beside read-data pins. The final stage now sets
+every read-data load FIRM (2d04606); run s8, the final stage, views,
+sign-off and own checks again on c56's ECO database with it, gave the same
+sign-off figures (25 passed; the same four open; `rebuilt` against r13f's
+views) and a passing floorplan check, so of the own checks only the
+schedule check fails. With c56's views committed, `signoff run --only
+rebuilt` passes (3 of 3). Every miss
 stands in `signoff/pending` with its best figure and cause.
 
-The figures below come from r13f at ac452ea unless a row names another run.
-Main has since changed the routing gate (`scripts/routing_items.py`,
-fed765b) and taken in the clock stage of branch `cts-probe` (656e16a). Run
-c53, whose flow equals main's at 656e16a, built r13's placement through the
-route stage with it: routed and extracted, before any ECO, every `clk_core`
-sink lies under the 3.5 ns insertion limit (2.904 to 3.453 ns), 33 clock
-pins stay over 150 ps at tt (r13f: 326) and 593 pins over the slew limit at
-ss (r13f: 1,152); it has not been through the ECO or sign-off. The route stage's antenna rounds no
-longer leave clock nets open (the repair takes the wire off each net that it
-gives a diode; the clock wires are now written back), but two spacing misses
-at a trunk patch made the gate refuse their layout, so no antenna repair
-reached the final layout; the ECO's second pass was refused for a clock leaf
-net that its reroute left open.
+The figures below come from c56 (branch c53 at 0fdef83 for the ECO, the
+route stage at a8c732a, the final stage of s8 at 2d04606) unless a row
+names another run. Main's flow equals s8's but for comments in
+`flow/wires.tcl`; `make` would redo c56's route stage, whose input hash was
+rewritten by hand when its clone was brought from a8c732a to 0fdef83 (the
+record says how).
 
-![bsd, run r13f routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+![bsd, run c56 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-The picture is run r13f's final layout, drawn by `scripts/layout_picture.py` from
+The picture is run c56's final layout, drawn by `scripts/layout_picture.py` from
 `build/bsd/final/bsd.def` (the SRAM's LEF given by its absolute path, since
 KLayout reads LEF paths from the DEF's folder).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.rst` has one line a run). Figures of r10 and s4 come from a clean
+(`runs/runs.rst` has one line a run). c56 is c53's build from its detailed
+route with branch c53's route stage (a8c732a) and ECO (0fdef83), with
+sign-off run s7 (and s8 on the same ECO database with 2d04606's final stage);
+p2 and p3 are ECO probes on c53's ECO layouts. Figures of r10 and s4 come from a clean
 build of e1b6140 (RTL of 7675be3); r12 is branch r12 at 9b22196 (e1b6140 and a
 second repair at global route), built on r10's stages up to the clock tree,
 with sign-off run s5. r13 is a clean build of a1f3107 brought forward to
@@ -67,25 +72,25 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.117 ns on 1 endpoint (TNS -0.117) after one ECO pass, from -0.411 on the route (r13f); with main's clock stage -0.049 ns (TNS -0.069) after two ECO passes and -0.105 after a third (c53, not signed off); -0.022 ns on 2 endpoints after two passes on r12's layout (e5); -0.430 ns on 55 (r12, no ECO) | s6; c53; e5; s5 |
-| hold at ff and tt, routed | no negative slack | +0.056 ns at ff, +0.149 at tt (r13f); +0.077 ns at ff (e5); +0.061 at ff, +0.162 at tt (r10) | s6; e5; s4 |
+| `clk_core` setup at ss, routed | no negative slack | -0.031 ns on 1 endpoint (TNS -0.031): -0.498 on the route, -0.047 and -0.027 after ECO passes 1 and 2 (a third, -0.053, not kept), -0.031 after the antenna round (c56); -0.117 ns on 1 endpoint after one ECO pass (r13f); -0.022 ns on 2 endpoints after two passes on r12's layout (e5) | s7; s6; e5 |
+| hold at ff and tt, routed | no negative slack | +0.060 ns at ff, +0.138 at tt (c56); +0.056 ns at ff, +0.149 at tt (r13f) | s7; s6 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
-| shift mode setup at ss | within 5% of 40 ns | +8.552 ns routed (r13f); +10.064 ns after placement (r3) | s6; r3 |
+| shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c56); +10.064 ns after placement (r3) | s7; r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (s4) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (s4) |
-| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,950 synthesized with one flop for each RTL register; 71,729 placed cells in sign-off's count; 114,716 instances after placement, with taps, scan and repair buffers | s6; r13 |
-| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; s6 |
-| insertion delay at every sink | 3.5 ns | 2.904 to 3.453 ns routed and extracted, before any ECO, with main's clock stage (c53); 3.053 to 3.658 ns (r13f); 3.40 to 4.53 ns routed (r2) | c53 (check-schedule); r13f; r2 |
-| skew outside the groups | 0.6 ns | 0.549 ns among `clk_core`'s unscheduled sinks routed (c53); 0.605 (r13f); 0.247 ns after the tree (c19) | c53; r13f; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | routed: ram_clock 0.372 off, peak_loop 0.172 off, acc_loop passes (0.127), captures within 0.059 (r13f); ram_clock 0.322 off, acc_loop 0.193 off, peak_loop passes, captures within 0.069 (c53, no ECO) | r13f (check-schedule); c53 |
+| size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,950 synthesized with one flop for each RTL register; 71,740 placed cells in sign-off's count; 114,716 instances after placement, with taps, scan and repair buffers | s7; r13 |
+| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; s7 |
+| insertion delay at every sink | 3.5 ns | 2.908 to 3.457 ns on the final layout (c56); 3.053 to 3.658 ns (r13f); 3.40 to 4.53 ns routed (r2) | c56 (check-schedule); r13f; r2 |
+| skew outside the groups | 0.6 ns | 0.549 ns among `clk_core`'s unscheduled sinks on the final layout (c56); 0.605 (r13f); 0.247 ns after the tree (c19) | c56; r13f; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | final layout: ram_clock 0.310 off, acc_loop 0.195 off, peak_loop passes (0.127), captures within 0.069 (c56); ram_clock 0.372 off, peak_loop 0.172 off (r13f) | c56 (check-schedule); r13f |
 | global route | no overflow | 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | r13; c53; r12; r10; r2 |
-| routing | no violation | 0 router violations and sign-off's routing check passing with the ECO applied (r13f); r13's first route stage left 9 clock nets open (cause found and fixed, r13e: none open); 7,282 after four bounded rounds (r2) | s6; r13e; r2 |
-| antennas | none | 226 nets in the final layout, since no antenna round reached it (r13f); 8 after the route stage's two rounds, refused for 2 spacing misses (r13e); 227 after the detailed route, 4 after the global route's antenna stage with 7,021 diodes (r13); 208 (r10); 416 (s1) | s6; r13e; r13; s4; s1 |
-| static IR drop per rail | 2% | 1.583% (28.5 mV) (r13f); 1.88% (r2) | s6; s1 |
-| power on the workload | plan: about 73 mW | 139.3 mW, of which the SRAMs 83.5 and the clock 18.3 (estimate) | s6 |
-| clock-pin slew at tt | 150 ps | 153.9 ps on 33 of 8,180 pins, routed before any ECO, with main's clock stage (c53); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | c53 (`--only clocks`); s6; s1 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 593 pins, worst 1.708 ns, routed before any ECO (c53); 1,152 pins, worst 1.805 ns, no capacitance miss (r13f); 1,133 pins (r12); 5,103 pins and 3 capacitance misses (r8) | c53 (`--only electrical`); s6; s5; s3 |
-| hold buffers at ff | under 8% of cell area | 39 cells, 394 um2 of 709,564 um2, 0.06% | r13f |
+| routing | no violation | 0 router violations and sign-off's routing check passing after the ECO's passes and antenna round (c56); the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s7; c53 to c58; r2 |
+| antennas | none | 21 nets after the ECO's antenna round on its second pass's layout (204 before it) (c56); 226 nets, no antenna round applied (r13f); 416 (s1) | s7; s6; s1 |
+| static IR drop per rail | 2% | 1.590% (28.6 mV) (c56); 1.583% (r13f); 1.88% (r2) | s7; s6; s1 |
+| power on the workload | plan: about 73 mW | 139.95 mW, of which the SRAMs 83.5 and the clock 18.8 (estimate) | s7 |
+| clock-pin slew at tt | 150 ps | 153.5 ps on 33 of 8,180 pins, worst `u_fly1.digits_im_negated[16]` (c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s7; s6; s1 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 637 pins, worst wire4148/A 1.707 ns, no capacitance miss (c56; 593 on the route before the ECO, the antenna round's diodes added pins); 1,152 pins, worst 1.805 ns (r13f); 5,103 pins and 3 capacitance misses (r8) | s7; c53; s6; s3 |
+| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 711,644 um2, 0.04% | c56 |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
 ## RTL
@@ -165,13 +170,17 @@ Closed:
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- Sign-off s6 on r13f's layout ended `SIGNOFF OPEN` with 25 checks passed
-  (`runs/r13_layout.rst`). Open: setup -0.117 ns at ss on one endpoint
-  (`u_fly0.operand_b[6]` to `u_fly0.carry_im[10]`); 1,152 pins over the
-  0.75 ns slew limit at ss, worst 1.805 ns at a wire repeater, no
-  capacitance miss; clock-pin slew 255.2 ps at tt on 326 pins; 226 antenna
-  nets; and `rebuilt`, since the views committed then were r10's (r13f's
-  are committed now). Release 1.0 follows a `SIGNOFF PASS` and is not made.
+- Sign-off s7 on c56's layout ended `SIGNOFF FAIL` with 25 checks passed
+  (`runs/c56_route_eco.rst`). Open: setup -0.031 ns at ss on one endpoint
+  (`u_peak.best_second[1]` to `u_detect.product_operand[6]`, east to west
+  through three `buf_16` wire repeaters, with its launch clock 0.24 ns after
+  its capture clock); 637 pins over the 0.75 ns slew limit at ss, worst
+  1.707 ns at a wire repeater, no capacitance miss; clock-pin slew 153.5 ps
+  at tt on 33 pins; 21 antenna nets; `rebuilt` failed since the views then
+  committed were r13f's (c56's are committed now; `signoff run --only
+  rebuilt` passes on them). Run s8 repeated the final stage and sign-off
+  with read-data loads fixed: the same figures. Release 1.0
+  follows a `SIGNOFF PASS` and is not made.
 - Cause of most slew and antenna misses, read on r8's layout: the router takes
   long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
   more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
@@ -184,43 +193,48 @@ Open (each miss also stands in `signoff/pending` with its figure):
   r10's 1,798 and setup -0.430 ns on 55 endpoints against -0.488 on 26.
 - ECO: it reads sign-off's own extraction, only sizes cells and swaps pins
   (every other move built its buffer tree from the global route and stopped
-  with RSZ-0074), and keeps a pass only when sign-off's routing check passes
-  on it, since the router counts no open. In r13f its first pass took setup
-  at ss from -0.411 to -0.117 ns; its second pass rerouted 16 nets, left the
-  clock leaf net `clock_leaf_tap_0_south1_5_net` open although every clock
-  wire was held FIXED, and was refused; a refused pass ends the stage, so the
-  ECO's antenna round did not run. The sign-off command's guide (`signoff
-  help closing`, section on ECOs) says that the router moves held wires
-  whatever their type, and holds nets only as special nets in a scratch
-  session from the DEF; that is the next change here. On r12's layout two
-  passes reached -0.022 ns (runs e1 to e5,
-  `runs/e1_e5_eco_on_routed_layout.rst`). On c53's layout (main's clock
-  stage) three passes were all kept: -0.498 ns on the route, -0.082, -0.049
-  and then -0.105 ns on 9 endpoints, since the ECO keeps a clean, legal pass
-  without comparing sign-off's slack before and after it (listed in
-  `bsd-eco`).
-- Route stage antenna rounds: r13's rounds left 9 clock nets open and 177
-  spacing misses, because the repair takes the wire off each net that it
-  gives a diode (so removing the clock diodes left those nets empty) and the
-  rounds left the non-default rules off for the reroute (probe t1). The
-  clock wires are now written back after the repair and the rules put back
-  before the reroute (`repair_routed_antennas` in `flow/wires.tcl`), and the
-  route stage keeps its rounds' layout only when sign-off's routing check
-  passes on it. In r13e the rounds took 227 nets to 8 with no open, but the
-  router placed `net2518` 0.23 um from a met3 patch of the trunk (0.30 um
-  needed) without counting it, so the gate passed the detailed route's
-  layout on.
-- Own checks on r13f: scan shift, four-state, hold-buffer area (0.06%), the
-  floorplan check and the view check pass (both failed on r10); the schedule
-  check fails: `clk_core` sinks at 3.053 to 3.658 ns with a spread of 0.605,
-  ram_clock 0.372 and peak_loop 0.172 off their targets, 596 misses in all,
-  while acc_loop (0.127) and every macro's capture registers (within 0.059)
-  pass.
-- The routing gate read the sign-off check's verdict, which fails as a whole
-  while `signoff/pending` lists a row for a check that passes; that refused
-  r13e's first ECO pass. It now reads the routing items of the check's report
-  (`scripts/routing_items.py`, seen to fail on a missing report and on r13's
-  and r13e's failing routes); no run has used it yet.
+  with RSZ-0074), and makes each of its three timing passes in a session of
+  its own, keeping a pass only when sign-off's routing check passes on it
+  and sign-off's slack check reads better slack (`scripts/slack_figures.py`,
+  seen to fail on a missing report, a report without the figures and an
+  unparsable total). Cells on clock nets are held dont_touch through the
+  repair, a cell with swapped pins counts as changed (probe p2 found swaps
+  left unrouted before), and the antenna round runs in a session of its own
+  on the best layout. In c56: -0.498 ns on the route, -0.047 and -0.027 ns
+  after passes 1 and 2, the third pass (-0.053 ns) not kept, and the
+  antenna round took 204 nets to 21 with 0 router violations and the
+  routing check passing. Its estimate of a changed net reads 0.19 to
+  0.33 ns above sign-off's figure (probes p2 and p3), so a pass gains
+  little, and a larger margin (0.3 ns, p3) moved more cells for 5 ps;
+  `repair_design` on the routed layout stopped with RSZ-3006 (p3b). Clock
+  nets are held FIXED through reroutes, which the router does not honour in
+  every case, and not yet as special nets in a scratch session as the
+  sign-off guide describes (listed in `bsd-eco`).
+- Route stage antenna rounds: r13's rounds left clock nets open (fixed:
+  clock wires written back, rules restored, r13e) and every round's layout
+  is kept only when sign-off's routing check passes on it. On c53's
+  detailed route the round (204 nets) stops at 11 router violations among
+  eight nets in a crowd of a222oi_1 cells, unchanged over its last rounds.
+  A retry for up to 100 leftover violations now takes the round's diodes
+  near them out, puts the nets that lose one back as they were before the
+  round and routes the other named nets again (`clear_violating_nets` in
+  `flow/wires.tcl`); routing the nets again alone (c54) or without their
+  new diodes (c55) brought the violations back, and with nets put back the
+  router stopped with DRT-0206 on one of them (`net2466`: c56 written
+  ROUTED, c57 FIXED, c58 with its guides put back too, branch c57 only), so
+  the route stage passed the detailed route's layout on in c56 and the
+  ECO's round did the repair. Next: hold the spot's nets as special nets,
+  or leave them without diodes.
+- Own checks on c56: scan shift, four-state, hold-buffer area (0.04%) and
+  the view check pass; the schedule check fails on ram_clock (0.310 ns off)
+  and acc_loop (0.195 ns off), 209 misses, while every `clk_core` sink lies
+  within the insertion limit (2.908 to 3.457 ns, spread 0.549); the
+  floorplan check failed on two diodes of the ECO's antenna round left
+  PLACED on `u_ring.bank0`'s `dout0` nets, which the final stage now fixes
+  (2d04606): in s8 the floorplan check passes (354 loads, 0 beyond).
+- The routing gate reads the routing items of sign-off's report
+  (`scripts/routing_items.py`), so a pending row for a passing check no
+  longer refuses a clean layout; c56's ECO used it on each pass and round.
 - `reroute` in `flow/config.tcl` is no longer called (the route and ECO stages
   call `reroute_holding_clocks` in `flow/wires.tcl`); it is left in place so
   that r13's stages before the detailed route stay valid, and goes with the
@@ -228,29 +242,16 @@ Open (each miss also stands in `signoff/pending` with its figure):
 - During r10's own checks, `make` ran the ECO stage once more, since its
   passed-on database kept the route's date; the database was dated by hand to
   stop further reruns, and the ECO now dates it itself.
-- Insertion delay misses the 3.5 ns limit (r13f: 3.658 ns) with all three clock designs
-  recorded (c4 to c9, c10 to c22, c23 to c43); the global route adds the delay
-  by detouring the trunk out of the congested channel's met3
-  (`runs/g1_clock_global_route.rst`). Of r12's 308 clock pins over 150 ps at
-  tt, 234 sit below the acc_loop group, whose `clkbuf_16` root drives
-  0.48 pF into fifteen leaf inverters, and the rest below five sparse leaves
-  (run c44, `runs/c44_clock_pin_slew.rst`). A fix with a buffer between the
-  group root and each part of its leaves left no pin over 150 ps at the
-  clock stage and 31 at global route on r13's placement, but setup at global
-  route fell from -0.059 to -0.222 ns through the delay-cell balancing. With
-  the balancing changed as well (c52: overshooting domains trimmed in every
-  round, `clkbuf_2` as the shortest delay cell, groups aimed from the check's
-  reference) the schedule check passes at the clock stage (latest flop
-  3.461 ns) and setup at global route is -0.055 ns, while at global route
-  ram_clock is still 0.160 ns off and the latest flop 3.711 ns
-  (`runs/c47_clock_balancing.rst`). Both changes are in main since 656e16a.
-  Run c53 built them from r13's placement through the route stage: routed
-  and extracted, `clk_core`'s sinks lie at 2.904 to 3.453 ns (within the
-  limit, spread 0.549) and 33 clock pins stay over 150 ps at tt, while
-  ram_clock (0.322 ns) and acc_loop (0.193 ns) stay off their targets; its
-  antenna round stopped at 11 router violations, so its route stage passed
-  the detailed route's layout (204 antenna nets) on. The insertion delay
-  stays listed until a sign-off run carries it.
+- Insertion delay: every `clk_core` sink of c56's final layout lies within
+  the 3.5 ns limit (2.908 to 3.457 ns at ss with 5% OCV), with main's clock
+  stage (656e16a): a buffer between a large group's root and each part of
+  its leaves, leaves bounded to 300 um, and the balancing of run c52
+  (`runs/c47_clock_balancing.rst`). Still open from the clock stage: 33
+  clock pins over 150 ps at tt (worst `u_fly1.digits_im_negated[16]`,
+  153.5 ps) and the groups ram_clock (0.310 ns off, worst `u_ring.bank0`'s
+  port 1 clock pin in c53) and acc_loop (0.195 ns off). The three earlier
+  designs (c4 to c9, c10 to c22, c23 to c43) and the global route's detour
+  of the trunk (`runs/g1_clock_global_route.rst`) are recorded.
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
   has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
   a pipe cleared while it is already empty) and 106 (derotator, a register
@@ -260,7 +261,7 @@ Open (each miss also stands in `signoff/pending` with its figure):
   while `res_valid` was low. No test was added for them.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
-- Power on the workload is 139.3 mW against the plan's 73 mW: the SRAMs take
+- Power on the workload is 139.95 mW (s7) against the plan's 73 mW: the SRAMs take
   83.5 mW, of which 48 mW is the limits' own addition (`runs/w1_power_breakdown.rst`).
 
 ## Building and testing
