@@ -461,7 +461,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as r13
    * - c56
      - as r13 (branch c53 at a8c732a for the route stage, 0fdef83 from the ECO)
-     - make signoff RECORD=1 from c53's detailed route: the route stage's retry stopped with DRT-0206, so the detailed route's layout went on; ECO passes 1 and 2 kept, 3 refused by slack; the ECO's antenna round took 204 nets to 21 with the routing check passing; sign-off s7 (``runs/c56_route_eco.rst``)
+     - make signoff RECORD=1 from c53's detailed route: the route stage's retry stopped with DRT-0206, so the detailed route's layout went on; ECO passes 1 and 2 kept, 3 refused by slack; the ECO's antenna round took 204 nets to 21 with the routing check passing; sign-off s7, then s8 with the final stage of 2d04606: SIGNOFF FAIL, 25 passed, rebuilt failed on r13f's views (now renewed), antenna, slack, clocks and electrical open; own checks pass but the schedule check (``runs/c56_route_eco.rst``)
      - as r13
      - -0.498 routed, -0.047 and -0.027 after ECO passes 1 and 2 (sign-off's slack check)
      - -0.027 after the ECO's second pass
