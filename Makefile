@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute antenna droute route finish eco check-schedule schedule-table hold-area check-layout signoff
+  gplace cts groute antenna droute route finish eco slew check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -96,8 +96,16 @@ $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	  && ECO_PASS=3 $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_antenna.tcl; })
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 
+# SLEW REPAIR: the pins that sign-off finds over the slew limits on the ECO's layout, repaired at their
+# drivers and kept only when sign-off's figures improve; then one antenna round (flow/slew.tcl).
+$(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+	@scripts/stage_hash $@ $(filter-out FORCE,$^)
+$(BUILD)/slew/$(DESIGN_NAME).odb: $(BUILD)/slew/inputs.sha
+	$(call run_stage,slew,{ $(OPENROAD) flow/slew.tcl && $(OPENROAD) flow/slew_antenna.tcl; })
+slew: $(BUILD)/slew/$(DESIGN_NAME).odb
+
 # FINISH: fill, final database, DEF, netlists, GDS, SPEF
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)

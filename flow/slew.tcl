@@ -1,0 +1,423 @@
+# SLEW REPAIR ON THE ROUTED LAYOUT, after the ECO (flow/eco.tcl, flow/eco_antenna.tcl)
+# Sign-off judges the ECO's layout; the pins that it finds over the 0.75 ns slew limit at ss, and the
+# register clock pins over 150 ps at tt, are repaired at their drivers in one edit, the changed nets
+# are routed again, and sign-off judges the result. The edit is kept only when sign-off's slack is no
+# worse, no hold miss appears, and neither count of pins over rises while one falls; otherwise the
+# ECO's layout goes on (as slew/kept.odb). One antenna round follows in a session of its own
+# (flow/slew_antenna.tcl).
+# On run c56 (sign-off s7) 637 pins at ss lay on 122 nets: 80 long wires driven by buf_12 and buf_16
+# repeaters (690 to 1,330 um from driver to load, up to 1.71 ns), routed round the crowded east
+# channel; gates that drive long nets; and a222oi_1 read multiplexers whose 1.15 ns edge comes from
+# their three-high p-stack loaded by a nand2_8. The 33 clock pins lay on two leaves: a clkbuf_16
+# spread over 163 um (up to 153.5 ps) and a clkinv_8 behind a 0.31 ns branch edge (150.8 ps).
+# The resizer's repair_design on a routed layout stopped with RSZ-3006 after three resizes (probe p3b),
+# so the edit is made here cell by cell.
+source flow/config.tcl
+source flow/wires.tcl
+set out [stage_dir slew]
+file delete -force {*}[glob -nocomplain $out/before $out/edit $out/antenna_round1 $out/*.odb $out/*.rpt]
+set report [open $out/slew.rpt w]
+set eco_odb $build_dir/eco/$design_name.odb
+
+# FIGURES
+# Sign-off's slack, electrical and clocks checks on a layout: worst setup, worst hold and total setup
+# slack (ns), pins over the slew limit at ss, tt and ff, clock pins over the limit at tt.
+proc judge {odb folder} {
+  if {$::build_dir ne "build/bsd"} { error "sign-off reads build/bsd, not $::build_dir" }
+  file mkdir $::build_dir/$folder
+  file delete -force $::build_dir/$folder/$::design_name.odb
+  file link -hard $::build_dir/$folder/$::design_name.odb $odb
+  file delete -force $::build_dir/$folder/signoff/report.json
+  catch {exec signoff run signoff/bsd.toml --only slack,electrical,clocks -D stage=$folder -j $::threads --out $::build_dir/$folder/signoff 2>@1}
+  file delete $::build_dir/$folder/$::design_name.odb
+  if {[catch {exec python3 scripts/slew_figures.py $::build_dir/$folder/signoff/report.json} line]} { error $line }
+  puts $::report "sign-off on [file tail $odb] (setup, hold, total setup ns; slew pins over at ss, tt, ff; clock pins over): $line"
+  flush $::report
+  return $line
+}
+set before [judge $eco_odb slew/before]
+set kept $eco_odb
+
+# An instance by the name that sign-off's reports print, without the escapes that the database keeps.
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+
+# Pins over the slew limit in sign-off's report at ss, by net: net name -> worst slew. Each line of the
+# second list (the first gives only the worst pin) names a pin, its limit, slew and slack; a line that
+# names no pin of the layout stops the stage.
+proc slew_nets {file} {
+  set handle [open $file]
+  set lists 0
+  set nets {}
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq "max slew"} { incr lists; continue }
+    if {$lists < 2 || ![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} continue
+    # The SRAM's address and mask pins keep the Liberty's 0.04 ns, which sign-off sets aside (signoff/bsd.toml).
+    if {$limit < 0.5} continue
+    set split [string last / $pin]
+    set inst [find_instance [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "$file names $pin, which the layout does not have" }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$file names $pin, which is on no net" }
+    set net [[$iterm getNet] getName]
+    if {![dict exists $nets $net] || [dict get $nets $net] < $slew} { dict set nets $net $slew }
+  }
+  close $handle
+  return $nets
+}
+
+# A master of the same function with the next drive strength up that is at least twice as strong, or
+# the strongest above it; "" where none is (a222oi_1, buf_16).
+proc stronger_master {name} {
+  if {![regexp {^(.+)_(\d+)$} $name -> family size]} { return "" }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" [$master getName] -> other] && $other > $size} {
+        set banned 0
+        foreach pattern $::dont_use { if {[string match $pattern [$master getName]]} { set banned 1 } }
+        if {!$banned} { lappend sizes $other }
+      }
+    }
+  }
+  if {[llength $sizes] == 0} { return "" }
+  set sizes [lsort -integer $sizes]
+  foreach other $sizes {
+    if {$other >= 2 * $size} { return ${family}_$other }
+  }
+  return ${family}_[lindex $sizes end]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# The timer's pin of a database pin, found by its exact name (a pattern would read the escapes).
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} { error "the timer has no pin $name" }
+  return $pin
+}
+
+if {[lrange $before 3 6] eq {0 0 0 0}} {
+  puts $report "no pin over a slew limit: the ECO's layout goes on to the antenna round"
+} else {
+  read_db $eco_odb
+  dict set corner_libs tt $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+  read_timing_libraries
+  set_dont_use $dont_use
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_layer_parasitics
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_thread_count $threads
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Sign-off's extraction of the ECO's layout at each corner, as the ECO reads it.
+  estimate_parasitics -placement
+  foreach corner [dict keys $corner_libs] {
+    set spef [lindex [glob $build_dir/slew/before/signoff/parasitics/${corner}_*.spef] 0]
+    set handle [open $spef]
+    set divider ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $handle
+    if {$divider eq ""} { error "$spef gives no divider" }
+    sta::set_path_divider $divider
+    read_spef -corner $corner $spef
+  }
+  sta::set_path_divider /
+
+  # The misses that check_placement lists, as check:instance, with the tie cells' padding; the edit is
+  # judged by the misses that it adds, as in the ECO (run r10's routed layout already had 6 padding
+  # misses at tie cells, which sign-off's placement check passes).
+  proc placement_misses {} {
+    global tie_cell tie_padding
+    set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+    utl::teeStringBegin
+    catch {check_placement -verbose}
+    set output [utl::teeStringEnd]
+    set misses {}
+    set check ""
+    foreach line [split $output \n] {
+      if {[regexp {DPL-\d+\] (.+) check failed} $line -> check]} continue
+      if {$check ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} { lappend misses "$check:$name" }
+    }
+    return [lsort -unique $misses]
+  }
+  set misses_before [placement_misses]
+  puts $report "placement misses in the ECO's layout: [llength $misses_before]"
+
+  set before_cells {}
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set touched {}
+  proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
+  }
+  set counts [dict create split 0 sized 0 isolated 0 left 0 leaves_sized 0 leaves_split 0]
+  set edit 0
+
+  # SIGNAL NETS
+  # A long net (a load more than 200 um from its driver) driven by a buffer gets a repeater of the
+  # driver's master (at least buf_8) at the middle between the driver and its far loads, which it
+  # then drives: half the wire's length gives about a quarter of its RC. Another driver is sized up
+  # where a stronger master exists, or else given such a repeater on a long net. A short net whose
+  # driver has no stronger master (a222oi_1) gets a buf_4 beside its loads, when the path through it
+  # has 0.3 ns of setup slack at ss; its own edge then meets a buffer's small input.
+  set nets [slew_nets $build_dir/slew/before/signoff/timing/func/ss_100C_1v60/max_slew.rpt]
+  puts $report "\nnets with pins over the slew limit at ss: [dict size $nets]"
+  dict for {name slew} $nets {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0
+        || [[[$driver getInst] getMaster] isBlock] || [[$driver getInst] isDoNotTouch]} {
+      dict incr counts left
+      puts $report "  $name ($slew ns): left (clock, port, macro or held net)"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set origin [pin_xy $driver]
+    set far 0
+    foreach load $loads { set far [expr {max($far, [distance $origin [pin_xy $load]])}] }
+    set buffer [regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} $master]
+    # A register is not resized: its clock pin would move and its leaf net be routed again.
+    set stronger [stronger_master $master]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set stronger "" }
+    }
+    if {$far > 200 * $dbu && ($buffer || $stronger eq "")} {
+      set far_loads {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        set xy [pin_xy $load]
+        if {[distance $origin $xy] > $far / 2} {
+          lappend far_loads [sta_pin $load]
+          set sum_x [expr {$sum_x + [lindex $xy 0]}]
+          set sum_y [expr {$sum_y + [lindex $xy 1]}]
+        }
+      }
+      set count [llength $far_loads]
+      set x [expr {([lindex $origin 0] + $sum_x / double($count)) / 2.0 / $dbu}]
+      set y [expr {([lindex $origin 1] + $sum_y / double($count)) / 2.0 / $dbu}]
+      set repeater $master
+      if {!$buffer || [regexp {_(1|2|4|6)$} $master]} { set repeater sky130_fd_sc_hd__buf_8 }
+      touch $net
+      insert_buffer -buffer_cell $repeater -net $name -load_pins $far_loads -location [list $x $y] \
+        -buffer_name slew_repeater_$edit -net_name slew_net_$edit
+      touch [$block findNet slew_net_$edit]
+      incr edit
+      dict incr counts split
+      puts $report [format "  %s (%.3f ns): %s at %.0f um, %d of %d loads beyond half: repeater %s at (%.1f, %.1f)" \
+        $name $slew $master [expr {$far / double($dbu)}] $count [llength $loads] $repeater $x $y]
+    } elseif {$stronger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+      dict incr counts sized
+      puts $report [format "  %s (%.3f ns): %s sized up to %s" $name $slew $master $stronger]
+    } else {
+      set slack [get_property [sta_pin $driver] slack_max]
+      if {$slack < 0.3} {
+        dict incr counts left
+        puts $report [format "  %s (%.3f ns): %s, no stronger master, setup slack %.3f ns: left" $name $slew $master $slack]
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $loads {
+        set xy [pin_xy $load]
+        set sum_x [expr {$sum_x + [lindex $xy 0]}]
+        set sum_y [expr {$sum_y + [lindex $xy 1]}]
+        lappend pins [sta_pin $load]
+      }
+      set x [expr {$sum_x / double([llength $loads]) / $dbu}]
+      set y [expr {$sum_y / double([llength $loads]) / $dbu}]
+      touch $net
+      if {[llength $pins] == 1} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pins -location [list $x $y] \
+          -buffer_name slew_repeater_$edit -net_name slew_net_$edit
+      } else {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $name -load_pins $pins -location [list $x $y] \
+          -buffer_name slew_repeater_$edit -net_name slew_net_$edit
+      }
+      touch [$block findNet slew_net_$edit]
+      incr edit
+      dict incr counts isolated
+      puts $report [format "  %s (%.3f ns): %s, no stronger master, setup slack %.3f ns: buf_4 beside its %d loads" \
+        $name $slew $master $slack [llength $loads]]
+    }
+  }
+
+  # CLOCK LEAVES
+  # A leaf with a register clock pin over 145 ps at tt (5 ps under the limit, for the reroute) has its
+  # driver sized up (clkinv_8 to clkinv_16); a clkbuf_16 leaf, the strongest, is split: a second
+  # clkbuf_16 on the same input net drives the half of its registers farthest from it, from their
+  # middle. The new leaf net takes the old one's non-default rule.
+  # A pin's slew at tt alone (a pin's slew property is the worst over every corner loaded).
+  proc tt_slew {pin} {
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    set slews {}
+    foreach edge {rise fall} {
+      lappend slews [string trim [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene tt]] max 0 4]]
+    }
+    return [tcl::mathfunc::max {*}$slews]
+  }
+  set leaves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [tt_slew $pin]
+    if {$slew <= 0.145} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match *lclkp* [get_property $cell ref_name]]} continue
+    set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    dict lappend leaves $net $slew
+  }
+  puts $report "\nclock nets with register clock pins over 145 ps at tt: [dict size $leaves]"
+  dict for {name slews} $leaves {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    set worst [tcl::mathfunc::max {*}$slews]
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      puts $report "  $name: [llength $slews] pins, worst [format %.4f $worst] ns, not driven by a cell: left"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set stronger [stronger_master $master]
+    $inst setDoNotTouch 0
+    if {$stronger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+      dict incr counts leaves_sized
+      puts $report "  $name: [llength $slews] pins, worst [format %.4f $worst] ns: $master sized up to $stronger"
+      continue
+    }
+    set origin [pin_xy $driver]
+    set ranked {}
+    foreach load $loads { lappend ranked [list [distance $origin [pin_xy $load]] $load] }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set moved [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      set xy [pin_xy [lindex $entry 1]]
+      set sum_x [expr {$sum_x + [lindex $xy 0]}]
+      set sum_y [expr {$sum_y + [lindex $xy 1]}]
+    }
+    set x [expr {round($sum_x / double([llength $moved]))}]
+    set y [expr {round($sum_y / double([llength $moved]))}]
+    set input [[$inst findITerm A] getNet]
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input
+    set twin_net [odb::dbNet_create $block ${name}_split]
+    $twin_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $twin_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$twin findITerm X] connect $twin_net
+    foreach entry $moved {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $twin_net
+    }
+    touch $net
+    touch $input
+    touch $twin_net
+    dict incr counts leaves_split
+    puts $report "  $name: [llength $slews] pins, worst [format %.4f $worst] ns: $master split, [llength $moved] of [llength $loads] registers to [$twin getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
+  global_connect
+  puts $report "\nedit: $counts"
+
+  # PLACE AND ROUTE THE EDIT
+  # Every other cell is locked, so that only new and resized cells move when legalized; the nets of
+  # each cell that moved or changed lose their wires and are routed again.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set misplaced [catch legalize message]
+  if {$misplaced} { puts $report "legalization stopped: $message" }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+  set added {}
+  foreach miss [placement_misses] {
+    if {$miss ni $misses_before} { lappend added $miss }
+  }
+  if {[llength $added] > 0} {
+    set misplaced 1
+    puts $report "placement misses added by the edit: [llength $added], first [lrange $added 0 4]"
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts $report "nets routed again: [dict size $touched]"
+  flush $report
+  global_route -start_incremental -allow_congestion
+  global_route -end_incremental -allow_congestion
+  if {$misplaced} {
+    puts $report "the edit's placement is not legal: the ECO's layout goes on"
+  } elseif {[catch reroute_holding_clocks message]} {
+    puts $report "detailed route of the edit stopped: $message"
+  } else {
+    set violations [drt::detailed_route_num_drvs]
+    puts $report "detailed route of the edit: $violations violations"
+    if {$violations == 0} {
+      write_db $out/edit.odb
+      if {[routing_check_passes $out/edit.odb slew/edit]} {
+        set after [judge $out/edit.odb slew/edit]
+        lassign $before setup hold total ss tt ff clocks
+        lassign $after new_setup new_hold new_total new_ss new_tt new_ff new_clocks
+        set slack_kept [expr {$new_setup >= $setup - 0.001 && ($new_hold >= 0 || $new_hold >= $hold)}]
+        set fewer [expr {$new_ss + $new_tt + $new_ff < $ss + $tt + $ff || $new_clocks < $clocks}]
+        set none_more [expr {$new_ss <= $ss && $new_tt <= $tt && $new_ff <= $ff && $new_clocks <= $clocks}]
+        if {$slack_kept && $fewer && $none_more} {
+          set kept $out/edit.odb
+          puts $report "the edit is kept"
+        } else {
+          puts $report "the edit is not kept (slack [expr {$slack_kept ? {kept} : {worse}}], [expr {$fewer && $none_more ? {fewer pins over} : {no fewer pins over, or more on one count}}])"
+        }
+      }
+    }
+  }
+  flush $report
+}
+
+puts $report "slew edit's layout: [file tail $kept]"
+close $report
+file copy -force $kept $out/kept.odb
