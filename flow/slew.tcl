@@ -7,8 +7,8 @@
 # (flow/slew_antenna.tcl).
 # On run c56 (sign-off s7) 637 pins at ss lay on 122 nets: 80 long wires driven by buf_12 and buf_16
 # repeaters (690 to 1,330 um from driver to load, up to 1.71 ns), routed round the crowded east
-# channel; gates that drive long nets; and a222oi_1 read multiplexers whose 1.15 ns edge comes from
-# their three-high p-stack loaded by a nand2_8. The 33 clock pins lay on two leaves: a clkbuf_16
+# channel, which this stage leaves (see SIGNAL NETS); gates that drive long nets; and a222oi_1 read
+# multiplexers whose 1.15 ns edge comes from their three-high p-stack loaded by a nand2_8. The 33 clock pins lay on two leaves: a clkbuf_16
 # spread over 163 um (up to 153.5 ps) and a clkinv_8 behind a 0.31 ns branch edge (150.8 ps).
 # The resizer's repair_design on a routed layout stopped with RSZ-3006 after three resizes (probe p3b),
 # so the edit is made here cell by cell.
@@ -175,12 +175,18 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   set edit 0
 
   # SIGNAL NETS
-  # A long net (a load more than 200 um from its driver) driven by a buffer gets a repeater of the
-  # driver's master (at least buf_8) at the middle between the driver and its far loads, which it
-  # then drives: half the wire's length gives about a quarter of its RC. Another driver is sized up
-  # where a stronger master exists, or else given such a repeater on a long net. A short net whose
-  # driver has no stronger master (a222oi_1) gets a buf_4 beside its loads, when the path through it
-  # has 0.3 ns of setup slack at ss; its own edge then meets a buffer's small input.
+  # A driver is sized up where a stronger master exists. A short net whose driver has none (a222oi_1)
+  # gets a buf_4 beside its loads when the path through it has 0.3 ns of setup slack at ss; its own
+  # edge then meets a buffer's small input. With split_long_nets set, a long net (a load more than
+  # 200 um from its driver) driven by a buffer, or by a cell without a stronger master, gets a repeater
+  # of the driver's master (at least buf_8) at the middle between the driver and its far loads, which
+  # it then drives: half the wire's length gives about a quarter of its RC.
+  # Long nets are not split. Their cause is a detour, not the repeaters' spacing: c56's net4107 runs
+  # 2,218 um between pins 757 um apart, 1,085 um of it on met1, down to the south strip and back.
+  # Splitting the 90 such nets (probe p4) put some 45 buf_12 repeaters into one stretch of the east
+  # channel (x 3,770 to 3,820 um), and the reroute of the edit then stood at 2,234 violations after
+  # eleven rounds (7,969 at the first).
+  set split_long_nets 0
   set nets [slew_nets $build_dir/slew/before/signoff/timing/func/ss_100C_1v60/max_slew.rpt]
   puts $report "\nnets with pins over the slew limit at ss: [dict size $nets]"
   dict for {name slew} $nets {
@@ -206,6 +212,11 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     set stronger [stronger_master $master]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set stronger "" }
+    }
+    if {$far > 200 * $dbu && ($buffer || $stronger eq "") && !$split_long_nets} {
+      dict incr counts left
+      puts $report [format "  %s (%.3f ns): %s at %.0f um: left (long net, not split)" $name $slew $master [expr {$far / double($dbu)}]]
+      continue
     }
     if {$far > 200 * $dbu && ($buffer || $stronger eq "")} {
       set far_loads {}
