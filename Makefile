@@ -98,7 +98,7 @@ eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 
 # SLEW REPAIR: the pins that sign-off finds over the slew limits on the ECO's layout, repaired at their
 # drivers and kept only when sign-off's figures improve; then one antenna round (flow/slew.tcl).
-$(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/slew/$(DESIGN_NAME).odb: $(BUILD)/slew/inputs.sha
 	$(call run_stage,slew,{ $(OPENROAD) flow/slew.tcl && $(OPENROAD) flow/slew_antenna.tcl; })
@@ -114,8 +114,16 @@ finish: $(BUILD)/final/$(DESIGN_NAME).odb
 include flow/handoff.mk
 
 # CHECKS (exit 1 on a miss)
+# The schedule is judged on sign-off's own extraction of the final layout at ss (written by its run),
+# not on an extraction with the platform's rules: on c56's layout those read the latest clk_core sink
+# at 3.457 ns and ram_clock 0.310 ns off its target, sign-off's extraction 3.575 and 0.213. The check
+# fails when that extraction is missing or older than the final layout.
+SCHEDULE_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+signoff_extraction = test -s $(SCHEDULE_SPEF) -a $(SCHEDULE_SPEF) -nt $(BUILD)/final/$(DESIGN_NAME).odb || \
+	  { echo "$@: no sign-off extraction of the final layout at $(SCHEDULE_SPEF) (make signoff writes it)"; exit 1; }
 check-schedule: $(BUILD)/final/$(DESIGN_NAME).odb
-	SCHEDULE_DB=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/final/schedule.log 2>&1; status=$$?; \
+	@$(signoff_extraction)
+	SCHEDULE_DB=$(BUILD)/final/$(DESIGN_NAME).odb SCHEDULE_SPEF=$(SCHEDULE_SPEF) $(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/final/schedule.log 2>&1; status=$$?; \
 	  sed -n '/clock arrivals/,$$p' $(BUILD)/final/schedule.log; exit $$status
 hold-area: $(BUILD)/final/$(DESIGN_NAME).odb
 	$(OPENROAD) scripts/hold_area.tcl > $(BUILD)/final/hold_area.log 2>&1; status=$$?; \
@@ -127,7 +135,8 @@ RUN ?=
 schedule-table: $(BUILD)/final/$(DESIGN_NAME).odb
 	@test -n "$(RUN)" || { echo "schedule-table: name the layout's run, for example RUN=r3"; exit 1; }
 	rm -f $(BUILD)/final/schedule_table.rst
-	SCHEDULE_DB=$(BUILD)/final/$(DESIGN_NAME).odb SCHEDULE_TABLE=$(BUILD)/final/schedule_table.rst SCHEDULE_RUN=$(RUN) \
+	@$(signoff_extraction)
+	SCHEDULE_DB=$(BUILD)/final/$(DESIGN_NAME).odb SCHEDULE_SPEF=$(SCHEDULE_SPEF) SCHEDULE_TABLE=$(BUILD)/final/schedule_table.rst SCHEDULE_RUN=$(RUN) \
 	  $(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/final/schedule.log 2>&1; tail -1 $(BUILD)/final/schedule.log
 	python3 scripts/splice_table.py doc/skew_schedule.rst "routed arrivals" $(BUILD)/final/schedule_table.rst
 

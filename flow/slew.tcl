@@ -14,6 +14,7 @@
 # so the edit is made here cell by cell.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/clock_domains.tcl
 set out [stage_dir slew]
 file delete -force {*}[glob -nocomplain $out/before $out/edit $out/antenna_round1 $out/*.odb $out/*.rpt]
 set report [open $out/slew.rpt w]
@@ -171,8 +172,76 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   proc touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
   }
-  set counts [dict create split 0 sized 0 isolated 0 left 0 leaves_sized 0 leaves_split 0]
+  set counts [dict create split 0 sized 0 isolated 0 left 0 leaves_sized 0 leaves_split 0 delays_shortened 0]
   set edit 0
+
+  # CLOCK SCHEDULE
+  # The schedule check (scripts/check_schedule.tcl) read on sign-off's extraction of c56's layout finds
+  # u_ring.bank0's port 1 domain (macro pin and capture registers, 2.682 to 2.698 ns at ss) 0.21 ns
+  # after the ram_clock target (2.484: the mean of the unscheduled clk_core flops, 3.284, plus the
+  # schedule's -0.800), and the 20 port-0 registers of u_fft_memory.bank0 at up to 3.575 ns, over the
+  # 3.5 ns insertion limit (the check's own extraction had read 2.645 and 3.457). The clock stage
+  # balanced with estimated wires; on the routed layout the long wire from a port root on the express
+  # line down to its macro (0.57 ns edge) adds more. A domain whose latest sink lies more than 0.12 ns
+  # after its target, or within 0.02 ns of the insertion limit, has the longest delay cell of the chain
+  # right ahead of its root swapped for the next shorter one (clkdlybuf4s15_1 to clkbuf_2 took bank0's
+  # port 1 to 2.499 to 2.515 ns in probe p5), provided its earliest sink keeps 0.2 ns of room above
+  # its target's lower bound. Shorter delay cells are no wider, so no cell moves. The swaps are made
+# after the other edits, since a swap of master ahead of insert_buffer stops the resizer with EST-0104
+# (flow/clock_domains.tcl).
+  set targets [read_schedule $build_dir/schedule/targets.rst]
+  set roots [domain_roots]
+  set domains [domain_sinks $roots]
+  set flops {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[lmap clock [get_property $pin clocks] { get_full_name $clock }] ne "clk_core"} continue
+    if {[group_of [$inst getName]] eq ""} { lappend flops [get_property $pin arrival_max_rise] }
+  }
+  if {![llength $flops]} { error "no unscheduled clk_core flop found" }
+  set base [mean $flops]
+  set shortened {}
+  puts $report [format "\nclock domains: %d; unscheduled clk_core flops: %d, mean %.3f ns at ss" [dict size $domains] [llength $flops] $base]
+  dict for {root pins} $domains {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set group [root_group $root]
+    set late 0
+    set room 1
+    if {$group ne ""} {
+      set target [expr {$base + [dict get $targets $group]}]
+      set late [expr {$latest - $target > 0.12}]
+      set room [expr {$earliest - 0.2 >= $target - 0.15}]
+    }
+    set over [expr {$latest > 3.48}]
+    if {!($late || $over) || !$room} continue
+    # The chain of delay cells right ahead of the root, and the longest of them.
+    set chain {}
+    set inst [[[[dict get $roots $root] findITerm A] getNet] getFirstDriverInst]
+    while {$inst ne "NULL" && [dict exists $delay_cells [[$inst getMaster] getName]]} {
+      lappend chain $inst
+      set inst [[[$inst findITerm A] getNet] getFirstDriverInst]
+    }
+    set longest ""
+    foreach cell $chain {
+      if {$longest eq "" || [dict get $delay_cells [[$cell getMaster] getName]] > [dict get $delay_cells [[$longest getMaster] getName]]} {
+        set longest $cell
+      }
+    }
+    set shorter [expr {$longest eq "" ? {} : [shorter_cells [[$longest getMaster] getName]]}]
+    if {![llength $shorter]} {
+      puts $report [format "  %s: sinks %.3f to %.3f ns%s: no delay cell to shorten" $root $earliest $latest \
+        [expr {$group eq "" ? "" : [format ", target %.3f" $target]}]]
+      continue
+    }
+    set next [lindex $shorter end]
+    lappend shortened $longest $next
+    puts $report [format "  %s: sinks %.3f to %.3f ns%s: %s %s to %s" $root $earliest $latest \
+      [expr {$group eq "" ? "" : [format ", target %.3f" $target]}] [$longest getName] [[$longest getMaster] getName] $next]
+  }
 
   # SIGNAL NETS
   # A driver is sized up where a stronger master exists. A short net whose driver has none (a222oi_1)
@@ -362,6 +431,13 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     touch $twin_net
     dict incr counts leaves_split
     puts $report "  $name: [llength $slews] pins, worst [format %.4f $worst] ns: $master split, [llength $moved] of [llength $loads] registers to [$twin getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
+
+  foreach {cell next} $shortened {
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $next]
+    foreach iterm [$cell getITerms] { touch [$iterm getNet] }
+    dict incr counts delays_shortened
   }
   global_connect
   puts $report "\nedit: $counts"
