@@ -97,11 +97,15 @@ $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 
 # SLEW REPAIR: the pins that sign-off finds over the slew limits on the ECO's layout, repaired at their
-# drivers and kept only when sign-off's figures improve; then one antenna round (flow/slew.tcl).
+# drivers and kept only when sign-off's figures improve; then one antenna round (flow/slew.tcl). The
+# round's repair_antennas crashed (SIGSEGV in setDiodeLoc) on the ECO's layout in runs c61 and p6; a
+# crash of that session is written into slew.rpt and the edit's layout goes on.
 $(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/slew/$(DESIGN_NAME).odb: $(BUILD)/slew/inputs.sha
-	$(call run_stage,slew,{ $(OPENROAD) flow/slew.tcl && $(OPENROAD) flow/slew_antenna.tcl; })
+	$(call run_stage,slew,{ $(OPENROAD) flow/slew.tcl && { $(OPENROAD) flow/slew_antenna.tcl || { \
+	  echo "antenna round stopped (exit $$?, see slew.log): the edit's layout goes on without it" >> $(BUILD)/slew/slew.rpt; \
+	  cp $(BUILD)/slew/kept.odb $(BUILD)/slew/$(DESIGN_NAME).odb; }; }; })
 slew: $(BUILD)/slew/$(DESIGN_NAME).odb
 
 # FINISH: fill, final database, DEF, netlists, GDS, SPEF

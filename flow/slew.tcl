@@ -164,6 +164,11 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   set misses_before [placement_misses]
   puts $report "placement misses in the ECO's layout: [llength $misses_before]"
 
+  # The global router follows the edit from here, so that the new nets get guides: opened only after
+  # the edit (runs c61 and p6), it gave none to the 15 new nets, the detailed router left them unrouted
+  # while it counted 0 violations, and sign-off's routing check found them open.
+  global_route -start_incremental -allow_congestion
+
   set before_cells {}
   foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -475,7 +480,6 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   }
   puts $report "nets routed again: [dict size $touched]"
   flush $report
-  global_route -start_incremental -allow_congestion
   global_route -end_incremental -allow_congestion
   if {$misplaced} {
     puts $report "the edit's placement is not legal: the ECO's layout goes on"
