@@ -177,7 +177,7 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   proc touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
   }
-  set counts [dict create split 0 sized 0 isolated 0 left 0 leaves_sized 0 leaves_split 0 delays_shortened 0]
+  set counts [dict create split 0 sized 0 isolated 0 left 0 clock_sized 0 clock_split 0 delays_shortened 0]
   set edit 0
 
   # CLOCK SCHEDULE
@@ -318,6 +318,20 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
       puts $report [format "  %s (%.3f ns): %s at %.0f um, %d of %d loads beyond half: repeater %s at (%.1f, %.1f)" \
         $name $slew $master [expr {$far / double($dbu)}] $count [llength $loads] $repeater $x $y]
     } elseif {$stronger ne ""} {
+      # A stronger master has about twice the input load; a cell whose inputs already see an edge over
+      # 0.5 ns at ss is left, since in run c62 nand2_4 _66859_ sized up to nand2_8 took its own
+      # driver's edge over the limit at tt.
+      set fed 0.0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          set fed [expr {max($fed, [get_property [sta_pin $iterm] slew_max])}]
+        }
+      }
+      if {$fed > 0.5} {
+        dict incr counts left
+        puts $report [format "  %s (%.3f ns): %s fed an edge of %.3f ns: left" $name $slew $master $fed]
+        continue
+      }
       $inst swapMaster [[ord::get_db] findMaster $stronger]
       foreach iterm [$inst getITerms] { touch [$iterm getNet] }
       dict incr counts sized
@@ -357,10 +371,14 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   }
 
   # CLOCK LEAVES
-  # A leaf with a register clock pin over 145 ps at tt (5 ps under the limit, for the reroute) has its
-  # driver sized up (clkinv_8 to clkinv_16); a clkbuf_16 leaf, the strongest, is split: a second
-  # clkbuf_16 on the same input net drives the half of its registers farthest from it, from their
-  # middle. The new leaf net takes the old one's non-default rule.
+  # A leaf with a register clock pin over 145 ps at tt (5 ps under the limit, for the reroute) is
+  # mended where its edge comes from. A leaf fed an edge over 0.25 ns at tt has the driver of that
+  # edge mended, once for all its leaves: in run c62 two clkinv_8 leaves of acc_loop's branch were
+  # sized up to clkinv_16 and the branch's edge grew from 0.31 to 0.37 ns, so that two sibling leaves
+  # went over (to 156.1 ps). Otherwise the leaf itself is mended. A driver is sized up where a
+  # stronger master exists (clkinv_8 to clkinv_16); a clkbuf_16, the strongest, is split: a second
+  # one on the same input net drives the half of its loads farthest from it, from their middle, and
+  # its net takes the old one's non-default rule.
   # A pin's slew at tt alone (a pin's slew property is the worst over every corner loaded).
   proc tt_slew {pin} {
     set vertex [lindex [sta::Pin_vertices $pin] 0]
@@ -370,38 +388,22 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     }
     return [tcl::mathfunc::max {*}$slews]
   }
-  set leaves {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [tt_slew $pin]
-    if {$slew <= 0.145} continue
-    set cell [get_cells -of_objects $pin]
-    if {[string match *lclkp* [get_property $cell ref_name]]} continue
-    set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
-    dict lappend leaves $net $slew
-  }
-  puts $report "\nclock nets with register clock pins over 145 ps at tt: [dict size $leaves]"
-  dict for {name slews} $leaves {
-    set net [$block findNet $name]
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-    }
-    set worst [tcl::mathfunc::max {*}$slews]
-    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
-      puts $report "  $name: [llength $slews] pins, worst [format %.4f $worst] ns, not driven by a cell: left"
-      continue
-    }
-    set inst [$driver getInst]
+  proc mend_clock_driver {inst} {
+    global block dbu counts
     set master [[$inst getMaster] getName]
     set stronger [stronger_master $master]
     $inst setDoNotTouch 0
     if {$stronger ne ""} {
       $inst swapMaster [[ord::get_db] findMaster $stronger]
       foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-      dict incr counts leaves_sized
-      puts $report "  $name: [llength $slews] pins, worst [format %.4f $worst] ns: $master sized up to $stronger"
-      continue
+      dict incr counts clock_sized
+      return "$master sized up to $stronger"
+    }
+    set driver [output_of $inst]
+    set net [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} { lappend loads $iterm }
     }
     set origin [pin_xy $driver]
     set ranked {}
@@ -418,14 +420,14 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     set x [expr {round($sum_x / double([llength $moved]))}]
     set y [expr {round($sum_y / double([llength $moved]))}]
     set input [[$inst findITerm A] getNet]
-    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED
     [$twin findITerm A] connect $input
-    set twin_net [odb::dbNet_create $block ${name}_split]
+    set twin_net [odb::dbNet_create $block [$net getName]_split]
     $twin_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} { $twin_net setNonDefaultRule [$net getNonDefaultRule] }
-    [$twin findITerm X] connect $twin_net
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
     foreach entry $moved {
       set load [lindex $entry 1]
       $load disconnect
@@ -434,8 +436,42 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     touch $net
     touch $input
     touch $twin_net
-    dict incr counts leaves_split
-    puts $report "  $name: [llength $slews] pins, worst [format %.4f $worst] ns: $master split, [llength $moved] of [llength $loads] registers to [$twin getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    dict incr counts clock_split
+    return "$master split, [llength $moved] of [llength $loads] loads to [$twin getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
+  set leaves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [tt_slew $pin]
+    if {$slew <= 0.145} continue
+    set cell [get_cells -of_objects $pin]
+    if {[string match *lclkp* [get_property $cell ref_name]]} continue
+    set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    dict lappend leaves $net $slew
+  }
+  puts $report "\nclock nets with register clock pins over 145 ps at tt: [dict size $leaves]"
+  set mended {}
+  dict for {name slews} $leaves {
+    set net [$block findNet $name]
+    set inst [$net getFirstDriverInst]
+    set worst [format %.4f [tcl::mathfunc::max {*}$slews]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm A] eq "NULL"} {
+      puts $report "  $name: [llength $slews] pins, worst $worst ns, not driven by a buffer or inverter: left"
+      continue
+    }
+    set edge [tt_slew [sta_pin [$inst findITerm A]]]
+    set feeder [[[$inst findITerm A] getNet] getFirstDriverInst]
+    if {$edge > 0.25 && $feeder ne "NULL" && [$feeder findITerm A] ne "NULL" && ![[$feeder getMaster] isBlock]} {
+      if {[dict exists $mended [$feeder getName]]} {
+        puts $report "  $name: [llength $slews] pins, worst $worst ns, input edge [format %.3f $edge] ns: its feeder [$feeder getName] is mended already"
+        continue
+      }
+      dict set mended [$feeder getName] 1
+      puts $report "  $name: [llength $slews] pins, worst $worst ns, input edge [format %.3f $edge] ns: feeder [$feeder getName] [mend_clock_driver $feeder]"
+      continue
+    }
+    if {[dict exists $mended [$inst getName]]} continue
+    dict set mended [$inst getName] 1
+    puts $report "  $name: [llength $slews] pins, worst $worst ns: [mend_clock_driver $inst]"
   }
 
   foreach {cell next} $shortened {
