@@ -449,8 +449,18 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     dict lappend leaves $net $slew
   }
   puts $report "\nclock nets with register clock pins over 145 ps at tt: [dict size $leaves]"
+  # The leaves are only reported. Mending them changed timing beyond what the edit can judge ahead:
+  # in run c63 the split of clock_leaf_gate_u_fft_control_engine_gate_gate_5_0_3, the same as in run
+  # c62, was routed to 389 fF (at ff) where c62's had been short, its registers' clock came 0.29 ns
+  # late, and setup fell to -0.798 ns and hold to -0.396 ns in u_fly1; splitting acc_loop's branch and
+  # clock_tap_5_channel0 (fed by a clkbuf_2 delay cell) came in the same edit.
+  set mend_clock_leaves 0
   set mended {}
   dict for {name slews} $leaves {
+    if {!$mend_clock_leaves} {
+      puts $report "  $name: [llength $slews] pins, worst [format %.4f [tcl::mathfunc::max {*}$slews]] ns: left"
+      continue
+    }
     set net [$block findNet $name]
     set inst [$net getFirstDriverInst]
     set worst [format %.4f [tcl::mathfunc::max {*}$slews]]
