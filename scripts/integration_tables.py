@@ -361,7 +361,8 @@ def read_schedule(path):
     found = re.fullmatch(r"clock arrivals at ss, 5% OCV, late rising edge \((\S+), (.+)\)", lines[start])
     if not found:
         raise InputError(f"{path}:{start + 1}: unreadable title: {lines[start]}")
-    if found.group(2) != "extracted":
+    # make check-schedule reads sign-off's own extraction at ss; older logs name the check's extraction.
+    if found.group(2) != "extracted" and not re.fullmatch(r"SPEF \S*/parasitics/ss_\w+\.spef", found.group(2)):
         raise InputError(f"{path}: arrivals from {found.group(2)}, not from an extraction of the routed layout")
     header = ["clock", "group", "sinks", "min", "mean", "max", "target", "spread", "result"]
     if start + 1 >= len(lines) or lines[start + 1].split() != header:
