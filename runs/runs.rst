@@ -509,3 +509,93 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c53
      - stopped by the router's connectivity check
      - as r13
+   * - p4
+     - as r13 (5e149f4, the slew stage's edit alone on c56's ECO layout)
+     - slew stage: 90 long buffered nets split by repeaters, some 45 of them in one stretch of the east channel; the edit's reroute went from 7,969 to 2,234 violations in twelve rounds, stopped by hand (``runs/c63_slew_stage.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - 2,234 router violations when stopped
+     - as r13
+   * - c60
+     - as r13 (5e149f4 from c56's ECO database, six threads)
+     - make signoff: the slew stage's reroute as p4's, 3,035 violations after nine rounds, stopped by hand (``runs/c63_slew_stage.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - 3,035 router violations when stopped
+     - as r13
+   * - c61
+     - as r13 (b72a07e from c56's ECO database)
+     - make signoff: long nets no longer split; the edit routed to 0 violations, sign-off's routing check found its 15 new nets open (no global-route guides), edit not kept; the antenna round crashed in repair_antennas and the stage failed (``runs/c63_slew_stage.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - 15 open nets in the edit
+     - as r13
+   * - p5
+     - as r13 (c56's final layout, timer only)
+     - the schedule check on sign-off's extraction: clk_core sinks to 3.575 ns (3.457 on the platform's rules), ram_clock 0.213 ns off (0.310), acc_loop 0.129 (0.195); four delay cells swapped by hand: ram_clock 0.141 (``runs/c63_slew_stage.rst``)
+     - as r13
+     - as c56
+     - as c56
+     - as c56
+     - as c53
+     - as c56
+     - as r13
+   * - p6
+     - as r13 (a235649's slew stage, built by a make check-schedule in the working clone)
+     - as c61 with two delay cells shortened: 15 new nets open, antenna round crashed (``runs/c63_slew_stage.rst``)
+     - as r13
+     - not timed
+     - not timed
+     - not timed
+     - as c53
+     - 15 open nets in the edit
+     - as r13
+   * - p7
+     - as r13 (repair_antennas alone on c56's ECO layout, four threads)
+     - crashed (SIGSEGV in setDiodeLoc) as loaded, with non-default rules off and with every cell locked (``runs/c63_slew_stage.rst``)
+     - as r13
+     - as c56
+     - as c56
+     - as c56
+     - as c53
+     - as c56
+     - as r13
+   * - c62
+     - as r13 (74aeb5d from c56's ECO database)
+     - make signoff, stopped after the slew stage: the edit routed clean with the routing check passing, sign-off on it: setup -0.032 ns, slew pins at ss 637 to 536, at tt 12 to 14, clock pins 33 to 15; not kept (tt rose: a nand2_4 sized up loaded its driver; two acc_loop leaves sized up slowed their siblings) (``runs/c63_slew_stage.rst``)
+     - as r13
+     - -0.032 on the refused edit
+     - -0.032
+     - +0.061 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - c63
+     - as r13 (5c974f1 from c56's ECO database)
+     - make signoff, stopped after the slew stage: feeders of two clock leaves split; the edit routed clean, sign-off on it: setup -0.798 ns, hold -0.396 ns in u_fly1 behind a leaf split routed to 389 fF; not kept (``runs/c63_slew_stage.rst``)
+     - as r13
+     - -0.798 on the refused edit
+     - -1.946
+     - -0.396 (ss), -0.185 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - c64
+     - as r13 (fe5a31d from c56's ECO database)
+     - make signoff RECORD=1: the slew stage's edit (9 sizes, 14 buf_4, 2 delay cells shortened) kept, 637 to 552 slew pins at ss, the antenna round crashed; sign-off s9: SIGNOFF FAIL, 25 passed, rebuilt failed on c56's views (now renewed), antenna, slack, clocks and electrical open; own checks pass but the schedule check (insertion 3.576 ns in the engine gate's domain; ram_clock now on target) (``runs/c63_slew_stage.rst``)
+     - as r13
+     - -0.032 (sign-off s9)
+     - -0.032
+     - +0.061 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13

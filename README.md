@@ -10,45 +10,44 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run c56 took r13's placement (a clean
-build of a1f3107 through placement) with main's clock stage (656e16a, run
-c53) through the detailed route, and from there `make signoff RECORD=1` in
-its clone ran the route stage's antenna rounds, the ECO, the final stage,
-the hand-off views, sign-off and the own checks (`runs/c56_route_eco.rst`).
-Its sign-off run s7 ended `SIGNOFF FAIL` with 25 checks passed: routing,
-DRC, LVS, `rtl`, IR drop, power, gate-level simulation and the bench pass;
-setup slack (-0.031 ns on one endpoint), slew at ss (637 pins), clock-pin
-slew (153.5 ps on 33 pins) and antennas (21 nets) stay open, and `rebuilt`
-failed because the views then committed were r13f's (c56's are committed
-now). Of the own checks, scan shift, four-state, hold-buffer area and views
-pass; the schedule check fails on two groups (every `clk_core` sink is now
-within the 3.5 ns insertion limit), and the floorplan check failed on two
-antenna diodes left PLACED beside read-data pins. The final stage now sets
-every read-data load FIRM (2d04606); run s8, the final stage, views,
-sign-off and own checks again on c56's ECO database with it, gave the same
-sign-off figures (25 passed; the same four open; `rebuilt` against r13f's
-views) and a passing floorplan check, so of the own checks only the
-schedule check fails. With c56's views committed, `signoff run --only
-rebuilt` passes (3 of 3). Every miss
-stands in `signoff/pending` with its best figure and cause.
+**The block is not signed off.** Run c64 took c56's ECO database (r13's
+placement, main's clock stage, c53's detailed route, the ECO of 0fdef83)
+through the new slew stage, the final stage, the hand-off views, sign-off and
+the own checks with `make signoff RECORD=1` at fe5a31d
+(`runs/c63_slew_stage.rst`). The slew stage's edit (9 drivers sized up, 14
+`a222oi_1` outputs buffered, two clock delay cells shortened) was kept by
+sign-off's figures: slew pins at ss 637 to 552, setup -0.031 to -0.032 ns
+within its 1 ps allowance. Its sign-off run s9 ended `SIGNOFF FAIL` with 25
+checks passed: routing, DRC, LVS, `rtl`, IR drop, power, gate-level
+simulation and the bench pass; setup slack (-0.032 ns on one endpoint), slew
+at ss (552 pins), clock-pin slew (153.5 ps on 33 pins) and antennas (21 nets)
+stay open, and `rebuilt` failed because the views then committed were c56's
+(c64's are committed now, and `signoff run --only rebuilt` passes on them, 3
+of 3). Of the own checks, scan shift, four-state, hold-buffer area,
+floorplan and views pass; the schedule check, which now reads sign-off's own
+extraction, passes every group and capture and fails on the insertion limit
+(59 sinks below one clock gate's domain at up to 3.576 ns). Every miss stands
+in `signoff/pending` with its best figure and cause.
 
-The figures below come from c56 (branch c53 at 0fdef83 for the ECO, the
-route stage at a8c732a, the final stage of s8 at 2d04606) unless a row
-names another run. Main's flow equals s8's but for comments in
-`flow/wires.tcl`; `make` would redo c56's route stage, whose input hash was
-rewritten by hand when its clone was brought from a8c732a to 0fdef83 (the
-record says how).
+The figures below come from c64 and s9 (commit fe5a31d for the flow; the
+hand-off files at f7a66ab) unless a row names another run. `make` would redo
+the route stage and the ECO, whose input hashes were rewritten by hand when
+c56's build was brought forward: c56's route stage ran at a8c732a and its ECO
+at 0fdef83, and main's `flow/wires.tcl` differs from 0fdef83's only by
+comments (the records say how).
 
-![bsd, run c56 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+![bsd, run c64 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-The picture is run c56's final layout, drawn by `scripts/layout_picture.py` from
+The picture is run c64's final layout, drawn by `scripts/layout_picture.py` from
 `build/bsd/final/bsd.def` (the SRAM's LEF given by its absolute path, since
 KLayout reads LEF paths from the DEF's folder).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.rst` has one line a run). c56 is c53's build from its detailed
+(`runs/runs.rst` has one line a run). c64 is c56's ECO database through the
+slew stage of fe5a31d, with sign-off run s9; c60 to c63 and p4 to p7 are the
+runs and probes of that stage before it (`runs/c63_slew_stage.rst`). c56 is c53's build from its detailed
 route with branch c53's route stage (a8c732a) and ECO (0fdef83), with
 sign-off run s7 (and s8 on the same ECO database with 2d04606's final stage);
 p2 and p3 are ECO probes on c53's ECO layouts. Figures of r10 and s4 come from a clean
@@ -72,25 +71,25 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.031 ns on 1 endpoint (TNS -0.031): -0.498 on the route, -0.047 and -0.027 after ECO passes 1 and 2 (a third, -0.053, not kept), -0.031 after the antenna round (c56); -0.117 ns on 1 endpoint after one ECO pass (r13f); -0.022 ns on 2 endpoints after two passes on r12's layout (e5) | s7; s6; e5 |
-| hold at ff and tt, routed | no negative slack | +0.060 ns at ff, +0.138 at tt (c56); +0.056 ns at ff, +0.149 at tt (r13f) | s7; s6 |
+| `clk_core` setup at ss, routed | no negative slack | -0.032 ns on 1 endpoint (TNS -0.032) after the slew stage (c64); -0.031 ns on 1 endpoint: -0.498 on the route, -0.047 and -0.027 after ECO passes 1 and 2 (a third, -0.053, not kept), -0.031 after the antenna round (c56); -0.117 ns on 1 endpoint after one ECO pass (r13f); -0.022 ns on 2 endpoints after two passes on r12's layout (e5) | s9; s7; s6; e5 |
+| hold at ff and tt, routed | no negative slack | +0.061 ns at ff, +0.139 at tt (c64); +0.060 ns at ff, +0.138 at tt (c56); +0.056 ns at ff, +0.149 at tt (r13f) | s9; s7; s6 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
-| shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c56); +10.064 ns after placement (r3) | s7; r3 |
+| shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c64); +10.064 ns after placement (r3) | s9; r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (s4) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (s4) |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,950 synthesized with one flop for each RTL register; 71,740 placed cells in sign-off's count; 114,716 instances after placement, with taps, scan and repair buffers | s7; r13 |
-| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; s7 |
-| insertion delay at every sink | 3.5 ns | 2.908 to 3.457 ns on the final layout (c56); 3.053 to 3.658 ns (r13f); 3.40 to 4.53 ns routed (r2) | c56 (check-schedule); r13f; r2 |
-| skew outside the groups | 0.6 ns | 0.549 ns among `clk_core`'s unscheduled sinks on the final layout (c56); 0.605 (r13f); 0.247 ns after the tree (c19) | c56; r13f; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | final layout: ram_clock 0.310 off, acc_loop 0.195 off, peak_loop passes (0.127), captures within 0.069 (c56); ram_clock 0.372 off, peak_loop 0.172 off (r13f) | c56 (check-schedule); r13f |
+| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; s9 |
+| insertion delay at every sink | 3.5 ns | on sign-off's extraction: 3.123 to 3.576 ns, 59 sinks over, all below the engine gate's domain (c64); 3.122 to 3.575 ns (c56, probe p5); on the platform's extraction rules 2.908 to 3.457 ns (c56); 3.053 to 3.658 ns (r13f); 3.40 to 4.53 ns routed (r2) | c64 (check-schedule); p5; c56; r13f; r2 |
+| skew outside the groups | 0.6 ns | 0.453 ns among `clk_core`'s unscheduled sinks on sign-off's extraction (c64); 0.549 on the platform's rules (c56); 0.605 (r13f); 0.247 ns after the tree (c19) | c64; c56; r13f; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | on sign-off's extraction: ram_clock 0.142, acc_loop 0.129, peak_loop 0.042, captures within 0.072, all pass (c64); ram_clock 0.213 off (c56, p5); on the platform's rules ram_clock 0.310 off, acc_loop 0.195 off (c56) | c64 (check-schedule); p5; c56 |
 | global route | no overflow | 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | r13; c53; r12; r10; r2 |
-| routing | no violation | 0 router violations and sign-off's routing check passing after the ECO's passes and antenna round (c56); the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s7; c53 to c58; r2 |
-| antennas | none | 21 nets after the ECO's antenna round on its second pass's layout (204 before it) (c56); 226 nets, no antenna round applied (r13f); 416 (s1) | s7; s6; s1 |
-| static IR drop per rail | 2% | 1.590% (28.6 mV) (c56); 1.583% (r13f); 1.88% (r2) | s7; s6; s1 |
-| power on the workload | plan: about 73 mW | 139.95 mW, of which the SRAMs 83.5 and the clock 18.8 (estimate) | s7 |
-| clock-pin slew at tt | 150 ps | 153.5 ps on 33 of 8,180 pins, worst `u_fly1.digits_im_negated[16]` (c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s7; s6; s1 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 637 pins, worst wire4148/A 1.707 ns, no capacitance miss (c56; 593 on the route before the ECO, the antenna round's diodes added pins); 1,152 pins, worst 1.805 ns (r13f); 5,103 pins and 3 capacitance misses (r8) | s7; c53; s6; s3 |
-| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 711,644 um2, 0.04% | c56 |
+| routing | no violation | 0 router violations and sign-off's routing check passing after the slew stage's edit (c64), and after the ECO's passes and antenna round (c56); the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s9; s7; c53 to c58; r2 |
+| antennas | none | 21 nets after the ECO's antenna round on its second pass's layout (204 before it) (c56, unchanged in c64: the slew stage's round crashes in `repair_antennas`); 226 nets, no antenna round applied (r13f); 416 (s1) | s9; s7; s6; s1 |
+| static IR drop per rail | 2% | 1.590% (28.6 mV) (c64, as c56); 1.583% (r13f); 1.88% (r2) | s9; s7; s6; s1 |
+| power on the workload | plan: about 73 mW | 139.96 mW (c64); 139.95 mW, of which the SRAMs 83.5 and the clock 18.8 (estimate) (c56) | s9; s7 |
+| clock-pin slew at tt | 150 ps | 153.5 ps on 33 of 8,180 pins, worst `u_fly1.digits_im_negated[16]` (c64, as c56; mending the leaves was refused in c62 and c63); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s9; s7; s6; s1 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 552 pins, worst wire4148/A 1.707 ns, no capacitance miss, after the slew stage (c64); 637 pins (c56; 593 on the route before the ECO); 1,152 pins, worst 1.805 ns (r13f); 5,103 pins and 3 capacitance misses (r8) | s9; s7; c53; s6; s3 |
+| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 711,755 um2, 0.04% | c64 |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
 ## RTL
@@ -170,17 +169,16 @@ Closed:
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- Sign-off s7 on c56's layout ended `SIGNOFF FAIL` with 25 checks passed
-  (`runs/c56_route_eco.rst`). Open: setup -0.031 ns at ss on one endpoint
+- Sign-off s9 on c64's layout ended `SIGNOFF FAIL` with 25 checks passed
+  (`runs/c63_slew_stage.rst`). Open: setup -0.032 ns at ss on one endpoint
   (`u_peak.best_second[1]` to `u_detect.product_operand[6]`, east to west
   through three `buf_16` wire repeaters, with its launch clock 0.24 ns after
-  its capture clock); 637 pins over the 0.75 ns slew limit at ss, worst
-  1.707 ns at a wire repeater, no capacitance miss; clock-pin slew 153.5 ps
-  at tt on 33 pins; 21 antenna nets; `rebuilt` failed since the views then
-  committed were r13f's (c56's are committed now; `signoff run --only
-  rebuilt` passes on them). Run s8 repeated the final stage and sign-off
-  with read-data loads fixed: the same figures. Release 1.0
-  follows a `SIGNOFF PASS` and is not made.
+  its capture clock); 552 pins over the 0.75 ns slew limit at ss (637 in
+  s7), worst 1.707 ns at a wire repeater, no capacitance miss; clock-pin
+  slew 153.5 ps at tt on 33 pins; 21 antenna nets; `rebuilt` failed since
+  the views then committed were c56's (c64's are committed now; `signoff run
+  --only rebuilt` passes on them). Release 1.0 follows a `SIGNOFF PASS` and
+  is not made.
 - Cause of most slew and antenna misses, read on r8's layout: the router takes
   long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
   more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
@@ -225,13 +223,38 @@ Open (each miss also stands in `signoff/pending` with its figure):
   the route stage passed the detailed route's layout on in c56 and the
   ECO's round did the repair. Next: hold the spot's nets as special nets,
   or leave them without diodes.
-- Own checks on c56: scan shift, four-state, hold-buffer area (0.04%) and
-  the view check pass; the schedule check fails on ram_clock (0.310 ns off)
-  and acc_loop (0.195 ns off), 209 misses, while every `clk_core` sink lies
-  within the insertion limit (2.908 to 3.457 ns, spread 0.549); the
-  floorplan check failed on two diodes of the ECO's antenna round left
-  PLACED on `u_ring.bank0`'s `dout0` nets, which the final stage now fixes
-  (2d04606): in s8 the floorplan check passes (354 loads, 0 beyond).
+- Own checks on c64: scan shift, four-state, hold-buffer area (0.04%),
+  floorplan and the view check pass. The schedule check now reads sign-off's
+  extraction of the final layout at ss (probe p5: on c56's layout the
+  platform's extraction rules had read the latest `clk_core` sink at 3.457 ns
+  and ram_clock 0.310 ns off, sign-off's extraction 3.575 and 0.213). On
+  c64 every group and capture passes (ram_clock 0.142 after the slew stage
+  shortened `u_ring.bank0` port 1's delay cell, acc_loop 0.129, peak_loop
+  0.042, captures within 0.072), and 59 sinks below the engine gate's domain
+  miss the 3.5 ns insertion limit (up to 3.576 ns; its root has no delay
+  cell to shorten), so the check fails (row `bsd-insertion-delay`, reopened).
+- Slew stage (`flow/slew.tcl`, `runs/c63_slew_stage.rst`): it mends the pins
+  that sign-off finds over the slew limits on the ECO's layout and keeps its
+  edit only when sign-off's figures improve (`scripts/slew_figures.py`, seen
+  to fail on a report without the electrical check and on a count it cannot
+  read); in c64 it sized 9 drivers, buffered 14 `a222oi_1` outputs and
+  shortened two clock delay cells (637 to 552 pins at ss, ram_clock on
+  target). Of the 637 pins on 122 nets, 80 nets are long buffered wires
+  detoured through the crowded east channel (`net4107`: 2,218 um routed for
+  pins 757 um apart, 1,085 um of it on met1); the stage leaves them, since
+  splitting them put some 45 repeaters into one stretch of that channel and
+  the reroute stood at 2,234 violations after twelve rounds (p4, c60).
+  Register clock leaves over 150 ps are reported and not mended: sizing
+  leaves up slowed their siblings (c62) and a leaf split was routed to
+  389 fF, with setup at -0.798 ns and hold at -0.396 ns (c63); both edits
+  were refused by the stage's own judgement. The stage's antenna round
+  crashes in OpenROAD's `repair_antennas` (SIGSEGV in `setDiodeLoc`) on the
+  ECO's layout (c61 to c64, p6, p7: also with rules off and cells locked);
+  the crash is written into `slew.rpt` and the edit's layout goes on.
+  `flow/slew.tcl` and `flow/slew_antenna.tcl` repeat three short pieces of
+  `flow/eco.tcl`, `flow/eco_antenna.tcl` and `flow/wires.tcl` (placement
+  misses, the antenna round, the sign-off call), to be shared with the next
+  change of the ECO, whose inputs those files are.
 - The routing gate reads the routing items of sign-off's report
   (`scripts/routing_items.py`), so a pending row for a passing check no
   longer refuses a clean layout; c56's ECO used it on each pass and round.
@@ -242,16 +265,16 @@ Open (each miss also stands in `signoff/pending` with its figure):
 - During r10's own checks, `make` ran the ECO stage once more, since its
   passed-on database kept the route's date; the database was dated by hand to
   stop further reruns, and the ECO now dates it itself.
-- Insertion delay: every `clk_core` sink of c56's final layout lies within
-  the 3.5 ns limit (2.908 to 3.457 ns at ss with 5% OCV), with main's clock
-  stage (656e16a): a buffer between a large group's root and each part of
-  its leaves, leaves bounded to 300 um, and the balancing of run c52
-  (`runs/c47_clock_balancing.rst`). Still open from the clock stage: 33
-  clock pins over 150 ps at tt (worst `u_fly1.digits_im_negated[16]`,
-  153.5 ps) and the groups ram_clock (0.310 ns off, worst `u_ring.bank0`'s
-  port 1 clock pin in c53) and acc_loop (0.195 ns off). The three earlier
-  designs (c4 to c9, c10 to c22, c23 to c43) and the global route's detour
-  of the trunk (`runs/g1_clock_global_route.rst`) are recorded.
+- Clock stage (656e16a: a buffer between a large group's root and each part
+  of its leaves, leaves bounded to 300 um, the balancing of run c52,
+  `runs/c47_clock_balancing.rst`): on the platform's extraction rules every
+  `clk_core` sink of c56's final layout lay within 3.5 ns (2.908 to 3.457
+  ns); on sign-off's extraction the engine gate's domain reaches 3.576 ns
+  (c64). Still open from the clock stage: that domain, and 33 clock pins over
+  150 ps at tt (worst `u_fly1.digits_im_negated[16]`, 153.5 ps) on four
+  leaves. The three earlier designs (c4 to c9, c10 to c22, c23 to c43) and
+  the global route's detour of the trunk (`runs/g1_clock_global_route.rst`)
+  are recorded.
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
   has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
   a pipe cleared while it is already empty) and 106 (derotator, a register
@@ -261,7 +284,7 @@ Open (each miss also stands in `signoff/pending` with its figure):
   while `res_valid` was low. No test was added for them.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
-- Power on the workload is 139.95 mW (s7) against the plan's 73 mW: the SRAMs take
+- Power on the workload is 139.96 mW (s9) against the plan's 73 mW: the SRAMs take
   83.5 mW, of which 48 mW is the limits' own addition (`runs/w1_power_breakdown.rst`).
 
 ## Building and testing
@@ -291,10 +314,13 @@ The sign-off command is
 
 which takes a few hours. It builds every stage (`synth`, `scan`, `floorplan`,
 `pdn`, `gplace`, `place`, `cts`, `groute`, `antenna`, `droute` for the
-detailed route, `route` for its antenna rounds, `eco`, `finish`, then the
-hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
+detailed route, `route` for its antenna rounds, `eco`, `slew` for the pins
+that sign-off finds over the slew limits on the ECO's layout, `finish`, then
+the hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
 signoff/bsd.toml` on the final layout and then `make scan-shift four-state
-hold-area check-schedule check-layout check-views`. `make signoff RECORD=1`
+hold-area check-schedule check-layout check-views`. `make check-schedule`
+reads sign-off's extraction of the final layout at ss
+(`build/signoff/bsd/parasitics/`, or `SCHEDULE_SPEF`) and fails without it. `make signoff RECORD=1`
 also renews `runs/signoff.csv`. `make handoff-views` copies the abstract and
 Liberty views into `handoff/`, `make schedule-table RUN=NAME` writes the
 routed arrivals into `doc/skew_schedule.rst`, and `make integration-tables
