@@ -61,8 +61,8 @@ In both, the antenna round on the ECO's layout (21 nets) crashed: SIGSEGV in ``r
 Probe p7 repeated ``repair_antennas -iterations 1 -ratio_margin 10`` on that layout alone, on four
 threads, three ways (as loaded; with the non-default rules off; with every cell locked): all three
 crashed the same way after "Found 27 antenna violations". The same call had run on the ECO's pass-2
-layout in c56. OpenROAD's issue tracker holds an open report of a segfault in antenna repair on a
-sky130hd design (The-OpenROAD-Project/OpenROAD issue 7641); whether it is the same fault was not
+layout in c56. A public bug report of OpenROAD (The-OpenROAD-Project/OpenROAD, report 7641, open)
+describes a segfault in antenna repair on a sky130hd design; whether it is the same fault was not
 checked. The stage now writes the crash into ``slew.rpt`` and passes the edit's layout on
 (74aeb5d).
 
