@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute antenna droute route finish eco slew leaves check-schedule schedule-table hold-area check-layout signoff
+  gplace cts groute antenna droute route finish eco slew longnets leaves check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -109,9 +109,18 @@ $(BUILD)/slew/$(DESIGN_NAME).odb: $(BUILD)/slew/inputs.sha
 	  cp $(BUILD)/slew/kept.odb $(BUILD)/slew/$(DESIGN_NAME).odb; }; }; })
 slew: $(BUILD)/slew/$(DESIGN_NAME).odb
 
+# LONG NETS: gates over the antenna rule on signal nets get a receiver buffer (or, short of setup
+# slack, a diode joined on li1 and met1), and buffers that drive pins over the slew limit at ss one
+# size up, as an edit of its own that sign-off judges (flow/long_nets.tcl).
+$(BUILD)/longnets/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/long_nets.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+	@scripts/stage_hash $@ $(filter-out FORCE,$^)
+$(BUILD)/longnets/$(DESIGN_NAME).odb: $(BUILD)/longnets/inputs.sha
+	$(call run_stage,longnets,$(OPENROAD) flow/long_nets.tcl)
+longnets: $(BUILD)/longnets/$(DESIGN_NAME).odb
+
 # CLOCK LEAVES: a leaf with register clock pins over the clock-pin slew limit hands its slowest sinks to
 # a sibling leaf, as an edit of its own that sign-off judges (flow/leaves.tcl).
-$(BUILD)/leaves/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/leaves.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/leaves/inputs.sha: $(BUILD)/longnets/$(DESIGN_NAME).odb flow/leaves.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/leaves/$(DESIGN_NAME).odb: $(BUILD)/leaves/inputs.sha
 	$(call run_stage,leaves,$(OPENROAD) flow/leaves.tcl)

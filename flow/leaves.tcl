@@ -1,4 +1,4 @@
-# CLOCK LEAVES, on the slew stage's layout (slew/bsd.odb), as an edit judged on its own
+# CLOCK LEAVES, on the long-nets stage's layout (longnets/bsd.odb), as an edit judged on its own
 # Sign-off's clocks check reads register clock pins over 150 ps at tt on a few leaves: in c64, 33 pins
 # up to 153.5 ps on four leaves, two of them clkinv_8 behind a 0.31 ns edge from their branch. Sizing
 # those leaves up slowed the branch and its other leaves (run c62), and splitting a leaf routed the
@@ -9,19 +9,19 @@
 # router violations, routing check passed, sign-off's clock pins over 33 to 0, setup and hold as
 # before (-0.0319 and +0.0609 ns), slew pins as before. The edit is kept only when sign-off's clock
 # pins over fall, setup is no worse (1 ps), no hold miss appears and no slew count rises; otherwise
-# the slew stage's layout goes on.
+# the long-nets stage's layout goes on.
 source flow/config.tcl
 source flow/wires.tcl
 set out [stage_dir leaves]
 file delete -force {*}[glob -nocomplain $out/before $out/edit $out/*.odb $out/*.rpt]
 set report [open $out/leaves.rpt w]
-set input $build_dir/slew/$design_name.odb
+set input $build_dir/longnets/$design_name.odb
 set kept $input
 
 set before [signoff_figures $input leaves/before]
 
 if {[lindex $before 6] == 0} {
-  puts $report "no clock pin over the limit: the slew stage's layout goes on"
+  puts $report "no clock pin over the limit: the long-nets stage's layout goes on"
 } else {
   read_db $input
   read_liberty $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib

@@ -1,0 +1,424 @@
+# LONG NETS, on the slew stage's layout (slew/bsd.odb), as an edit judged on its own
+# Sign-off s10 on run c67 found 73 nets over the antenna rule and 315 pins over the 0.75 ns slew limit
+# at ss. Both lie mostly on the long repeater nets that the slew stage moved up to met3 and met4, and
+# a diode cannot mend them. The rule bounds the side area of each layer's metal joined to a gate,
+# divided by that gate's area; met3 and met4 are 0.8 um thick against met1's and met2's 0.35, so a
+# moved run has 2.3 times the side area. net3806, from the buf_12 wire3848 round bank 1 to a mux2_1's
+# A1 (0.126 um2), carries 753 um of met4: ratio 9,613 where the buf_12's own diffusion allows 3,669,
+# and each diode_2 adds about 174 (probe p22: four diodes a gate left 53 of 73 nets). The edit here:
+# - A receiver buffer: a gate over the rule on a signal net gets a buffer beside it, of the smallest
+#   size whose input (buf_8: 0.7425 um2) brings the ratio under half of what the net's driver alone
+#   allows (the rule's limit without diodes, when the report shows the driver in the metal's piece),
+#   or of 400. The long wire then ends at the buffer's input and the gate sits on a short net. Only
+#   where the gate has 0.3 ns of setup slack at ss; probe p23 on c67's final layout read 3.9 to 10.7
+#   ns at every such gate but one (u_fly0.carry_im[10]'s D, 0.110 ns), which gets a diode instead
+#   when one is enough (under 70% of 2,774), as does a gate that is itself a buffer's input.
+# - Stronger drivers: the buffer (buf_12, clkbuf_8, buf_6) that drives a net with a pin over the slew
+#   limit at ss takes the next size that is at least half again as strong (buf_12 to buf_16); in a
+#   timing probe on c65's edit (p21), 20 such drivers one size up left 74 of 297 input pins over.
+# - Clock nets over the rule are left (5 in c67): the diode rounds that let the router join a diode
+#   to a clock net left clock nets open (c67's antenna round).
+# The new and changed cells are legalized with every other cell locked; their nets lose their wires,
+# the global router routes them again, their long met1 and met2 runs are moved up as in the slew stage
+# (raise_guides), and the detailed router routes them with the clock wires held. The edit is kept
+# only when sign-off's routing check passes, the antenna nets fall, no slew or clock-pin count rises,
+# no hold miss appears and setup stays above zero or no worse than before (1 ps); otherwise the slew
+# stage's layout goes on.
+source flow/config.tcl
+source flow/wires.tcl
+set out [stage_dir longnets]
+file delete -force {*}[glob -nocomplain $out/before $out/edit $out/*.odb $out/*.rpt]
+set report [open $out/longnets.rpt w]
+set input $build_dir/slew/$design_name.odb
+set kept $input
+
+# Sign-off's slack, electrical, clocks and antenna checks on a layout, which it reads as
+# build/bsd/FOLDER/bsd.odb: the line of scripts/slew_figures.py and the antenna nets over.
+proc judge {odb folder} {
+  if {$::build_dir ne "build/bsd"} { error "sign-off reads build/bsd, not $::build_dir" }
+  file mkdir $::build_dir/$folder
+  file delete -force $::build_dir/$folder/$::design_name.odb $::build_dir/$folder/signoff/report.json
+  file link -hard $::build_dir/$folder/$::design_name.odb $odb
+  catch {exec signoff run signoff/bsd.toml --only slack,electrical,clocks,antenna -D stage=$folder -j $::threads --out $::build_dir/$folder/signoff 2>@1}
+  file delete $::build_dir/$folder/$::design_name.odb
+  if {[catch {exec python3 scripts/slew_figures.py $::build_dir/$folder/signoff/report.json} line]} { error $line }
+  if {[catch {exec python3 scripts/antenna_figures.py $::build_dir/$folder/signoff/report.json} antenna]} { error $antenna }
+  puts $::report "sign-off on [file tail $odb] (setup, hold, total setup ns; slew pins over at ss, tt, ff; clock pins over; antenna nets): $line $antenna"
+  flush $::report
+  return [concat $line $antenna]
+}
+set before [judge $input longnets/before]
+
+# The kit's side-area rule for met1 to met4, a ratio limit over the diffusion area (um2) joined to the
+# gate (ANTENNADIFFSIDEAREARATIO in the kit's technology LEF), read from the LEF itself.
+proc read_side_rule {} {
+  set handle [open $::tech_lef]
+  set text [read $handle]
+  close $handle
+  if {![regexp {LAYER met1\s.*?ANTENNADIFFSIDEAREARATIO PWL \(\s*((?:\(\s*[\d.]+\s+[\d.]+\s*\)\s*)+)\)} $text -> points]} {
+    error "$::tech_lef gives no side-area rule for met1"
+  }
+  set rule {}
+  foreach {match x y} [regexp -all -inline {\(\s*([\d.]+)\s+([\d.]+)\s*\)} $points] { lappend rule $x $y }
+  return $rule
+}
+proc side_limit {rule diffusion} {
+  set last_x ""
+  foreach {x y} $rule {
+    if {$diffusion <= $x} {
+      if {$last_x eq ""} { return $y }
+      return [expr {$last_y + ($diffusion - $last_x) * ($y - $last_y) / ($x - $last_x)}]
+    }
+    set last_x $x
+    set last_y $y
+  }
+  return $last_y
+}
+# Gate and diffusion areas of each master's pins, from the cell LEF: master/pin -> um2.
+proc read_pin_areas {} {
+  set handle [open $::cell_lef]
+  set gates {}
+  set diffusions {}
+  set macro ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} continue
+    if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s+ANTENNAGATEAREA\s+([\d.]+)} $line -> area]} { dict set gates $macro/$pin $area }
+    if {[regexp {^\s+ANTENNADIFFAREA\s+([\d.]+)} $line -> area]} { dict set diffusions $macro/$pin $area }
+  }
+  close $handle
+  if {[dict size $gates] == 0} { error "$::cell_lef gives no gate areas" }
+  return [list $gates $diffusions]
+}
+
+# Sign-off's antenna report: each gate pin over the rule with its net, the worst ratio over its limit,
+# the ratio and the limit. A violation before any pin, or a line of a pin's figures that does not
+# parse, stops the stage.
+proc antenna_gates {file} {
+  set handle [open $file]
+  set gates {}
+  set net ""
+  set pin ""
+  set ratio ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} { set pin ""; continue }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s+Layer: (\S+)} $line -> layer]} continue
+    if {[regexp {(Partial|Cumulative) area ratio:\s+([\d.]+)} $line -> kind ratio]} continue
+    if {[regexp {Required ratio:\s+([\d.]+) \(.*\)\s*\(VIOLATED\)} $line -> limit]} {
+      if {$pin eq "" || $ratio eq ""} { error "$file: a violation without its pin or ratio" }
+      set over [expr {$ratio / $limit}]
+      if {![dict exists $gates $pin] || [lindex [dict get $gates $pin] 1] < $over} {
+        dict set gates $pin [list $net $over $ratio $limit $layer]
+      }
+      continue
+    }
+    if {[regexp {Required ratio} $line]} continue
+    if {[string trim $line] ne "" && ![regexp {^\s*$} $line]} { error "$file: a line that does not parse: $line" }
+  }
+  close $handle
+  return $gates
+}
+
+# Pins over the slew limit at ss in sign-off's report, by net (as the slew stage reads them).
+proc find_instance {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+  return $inst
+}
+proc find_pin {name} {
+  set split [string last / $name]
+  set inst [find_instance [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} { return NULL }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
+}
+proc slew_nets {file} {
+  set handle [open $file]
+  set lists 0
+  set nets {}
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq "max slew"} { incr lists; continue }
+    if {$lists < 2 || ![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} continue
+    # The SRAM's address and mask pins keep the Liberty's 0.04 ns, which sign-off sets aside (signoff/bsd.toml).
+    if {$limit < 0.5} continue
+    set iterm [find_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$file names $pin, which is on no net of the layout" }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $handle
+  return $nets
+}
+
+set after_line ""
+if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
+  puts $report "no antenna net and no slew pin over at ss: the slew stage's layout goes on"
+} else {
+  read_db $input
+  read_timing_libraries
+  set_dont_use $dont_use
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_layer_parasitics
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_thread_count $threads
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  foreach corner [dict keys $corner_libs] {
+    set spef [lindex [glob $build_dir/longnets/before/signoff/parasitics/${corner}_*.spef] 0]
+    set handle [open $spef]
+    set divider ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $handle
+    if {$divider eq ""} { error "$spef gives no divider" }
+    sta::set_path_divider $divider
+    read_spef -corner $corner $spef
+  }
+  sta::set_path_divider /
+
+  set rule [read_side_rule]
+  lassign [read_pin_areas] gate_areas diffusion_areas
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diode_limit [side_limit $rule [dict get $diffusion_areas sky130_fd_sc_hd__diode_2/DIODE]]
+  set receivers {}
+  foreach size {4 6 8 12 16} {
+    set name sky130_fd_sc_hd__buf_$size
+    lappend receivers $name [dict get $gate_areas $name/A]
+  }
+  puts $report [format "side-area rule: %s; one diode_2 allows %.0f" $rule $diode_limit]
+
+  proc sta_pin {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "the timer has no pin $name" }
+    return $pin
+  }
+  proc output_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+  }
+
+  set before_cells {}
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set touched {}
+  proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
+  }
+  set misses_before {}
+  proc placement_misses {} {
+    global tie_cell tie_padding
+    set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
+    utl::teeStringBegin
+    catch {check_placement -verbose}
+    set output [utl::teeStringEnd]
+    set misses {}
+    set check ""
+    foreach line [split $output \n] {
+      if {[regexp {DPL-\d+\] (.+) check failed} $line -> check]} continue
+      if {$check ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} { lappend misses "$check:$name" }
+    }
+    return [lsort -unique $misses]
+  }
+  set misses_before [placement_misses]
+  global_route -start_incremental -allow_congestion
+  set counts [dict create receivers 0 diodes 0 drivers 0 clock_left 0 left 0]
+
+  # The nets with pins over the slew limit, read before the receivers take some of their pins.
+  set slow [slew_nets $build_dir/longnets/before/signoff/timing/func/ss_100C_1v60/max_slew.rpt]
+
+  # RECEIVER BUFFERS AND DIODES
+  set gates [antenna_gates $build_dir/longnets/before/signoff/antenna/antenna.rpt]
+  puts $report "\ngate pins over the antenna rule: [dict size $gates]"
+  set diodes {}
+  set index 0
+  dict for {pin_name entry} $gates {
+    lassign $entry net_name over ratio limit layer
+    set iterm [find_pin $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "the antenna report names $pin_name, which is not a connected pin" }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      dict incr counts clock_left
+      puts $report [format "  %s on %s (%s, ratio %.0f over %.0f): clock net, left" $pin_name $net_name $layer $ratio $limit]
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    set key $master/[[$iterm getMTerm] getName]
+    if {![dict exists $gate_areas $key]} { error "the cell LEF gives no gate area for $key" }
+    set gate [dict get $gate_areas $key]
+    # The limit without diodes: the driver's own diffusion where the report shows the driver in the piece.
+    set own 400.0
+    if {$limit > 400.5} {
+      set driver [output_of $net]
+      if {$driver ne "NULL"} {
+        set driver_key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+        if {[dict exists $diffusion_areas $driver_key]} { set own [side_limit $rule [dict get $diffusion_areas $driver_key]] }
+      }
+    }
+    set slack [get_property [sta_pin $iterm] slack_max]
+    set choice ""
+    foreach {buffer area} $receivers {
+      if {$ratio * $gate / $area <= 0.5 * $own} { set choice $buffer; break }
+    }
+    # A gate that is itself a buffer's input (wire3340's buf_12 on net3299) gains little from another
+    # buffer; it takes a diode where one is enough.
+    set buffer_gate [expr {$gate >= 0.5 * [dict get $receivers sky130_fd_sc_hd__buf_16]}]
+    if {$slack >= 0.3 && !($buffer_gate && $own < 400.5 && $ratio <= 0.7 * $diode_limit)} {
+      if {$choice eq ""} { set choice sky130_fd_sc_hd__buf_16 }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      touch $net
+      insert_buffer -buffer_cell $choice -load_pins [list [sta_pin $iterm]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name antenna_receiver_$index -net_name antenna_receiver_net_$index
+      touch [$block findNet antenna_receiver_net_$index]
+      incr index
+      dict incr counts receivers
+      puts $report [format "  %s on %s (%s, ratio %.0f over %.0f; gate %.4f um2, slack %.3f ns): %s, ratio about %.0f against %.0f" \
+        $pin_name $net_name $layer $ratio $limit $gate $slack [regsub {sky130_fd_sc_hd__} $choice {}] \
+        [expr {$ratio * $gate / [dict get $receivers $choice]}] $own]
+    } elseif {$ratio <= 0.7 * $diode_limit} {
+      lappend diodes $iterm
+      dict incr counts diodes
+      puts $report [format "  %s on %s (%s, ratio %.0f over %.0f; slack %.3f ns): a diode" $pin_name $net_name $layer $ratio $limit $slack]
+    } else {
+      dict incr counts left
+      puts $report [format "  %s on %s (%s, ratio %.0f over %.0f; slack %.3f ns): left" $pin_name $net_name $layer $ratio $limit $slack]
+    }
+  }
+  # STRONGER DRIVERS
+  # After the buffers are inserted: a swap of master ahead of insert_buffer stops the resizer with
+  # EST-0104 (as in the slew stage).
+  puts $report "\nnets with pins over the slew limit at ss: [dict size $slow]"
+  set stronger {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+                sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  dict for {name net} $slow {
+    set driver [output_of $net]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![dict exists $stronger $master]} continue
+    set next [dict get $stronger $master]
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+    dict incr counts drivers
+    puts $report "  $name: driver [$inst getName] $master to $next"
+  }
+
+  global_connect
+  puts $report "\nedit: $counts"
+
+  # PLACE AND ROUTE THE EDIT
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set misplaced [catch legalize message]
+  if {$misplaced} { puts $report "legalization stopped: $message" }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  # The long runs of the nets routed again go up to met3 and met4 as in the slew stage; the global
+  # router would otherwise put the long nets back on met1 and met2 (c65's antenna round: setup from
+  # +0.100 to -0.208 ns).
+  set raised 0
+  set moved {0 0}
+  dict for {name net} $touched {
+    set low 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] in {met1 met2}} { set low [expr {$low + [[$guide getBox] maxDXDY]}] }
+    }
+    if {$low <= 100 * $dbu} continue
+    lassign [raise_guides $net] met1 met2
+    set moved [list [expr {[lindex $moved 0] + $met1}] [expr {[lindex $moved 1] + $met2}]]
+    incr raised
+  }
+  puts $report "nets routed again: [dict size $touched]; long runs moved up on $raised of them: [lindex $moved 0] um of met1, [lindex $moved 1] um of met2"
+  # A diode beside its gate, joined on li1 and met1 only, so that it is part of the gate's piece from
+  # met1 up: probe p22's diodes, joined through met2, did not serve the met1 pieces over the rule.
+  if {[llength $diodes]} {
+    set unlocked [lock_cells]
+    set created {}
+    set number 0
+    foreach iterm $diodes {
+      while {[$block findInst antenna_diode_$number] ne "NULL"} { incr number }
+      set gate_inst [$iterm getInst]
+      set cell [odb::dbInst_create $block $diode_master antenna_diode_$number]
+      [$cell findITerm DIODE] connect [$iterm getNet]
+      $cell setOrient [$gate_inst getOrient]
+      $cell setLocation {*}[$gate_inst getLocation]
+      $cell setPlacementStatus PLACED
+      lappend created $cell $iterm
+    }
+    set misplaced [expr {$misplaced || [catch legalize message]}]
+    unlock_cells $unlocked
+    foreach {cell iterm} $created {
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      lassign [$cell getLocation] dx dy
+      set x0 [expr {(min($x, $dx) / $gcell - 1) * $gcell}]
+      set y0 [expr {(min($y, $dy) / $gcell - 1) * $gcell}]
+      set x1 [expr {(max($x, $dx) / $gcell + 2) * $gcell}]
+      set y1 [expr {(max($y, $dy) / $gcell + 2) * $gcell}]
+      foreach layer {li1 met1} { add_guide $net $layer $x0 $y0 $x1 $y1 }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts $report "  [$cell getName] on [$net getName] at ([expr {$dx / double($dbu)}], [expr {$dy / double($dbu)}])"
+    }
+    global_connect
+  }
+  set added {}
+  foreach miss [placement_misses] {
+    if {$miss ni $misses_before} { lappend added $miss }
+  }
+  if {[llength $added] > 0} {
+    set misplaced 1
+    puts $report "placement misses added by the edit: [llength $added], first [lrange $added 0 4]"
+  }
+  flush $report
+  if {$misplaced} {
+    puts $report "the edit's placement is not legal: the slew stage's layout goes on"
+  } elseif {[catch reroute_holding_clocks message]} {
+    puts $report "detailed route of the edit stopped: $message"
+  } else {
+    set violations [drt::detailed_route_num_drvs]
+    puts $report "detailed route of the edit: $violations violations"
+    if {$violations == 0} {
+      write_db $out/edit.odb
+      if {[routing_check_mended $out/edit.odb longnets/edit]} {
+        set after [judge $out/edit.odb longnets/edit]
+        lassign $before setup hold total ss tt ff clocks antenna
+        lassign $after new_setup new_hold new_total new_ss new_tt new_ff new_clocks new_antenna
+        set slack_kept [expr {($new_setup >= $setup - 0.001 || $new_setup >= 0.0) && ($new_hold >= 0 || $new_hold >= $hold)}]
+        set none_more [expr {$new_ss <= $ss && $new_tt <= $tt && $new_ff <= $ff && $new_clocks <= $clocks}]
+        if {$slack_kept && $none_more && $new_antenna < $antenna} {
+          set kept $out/edit.odb
+          puts $report "the edit is kept"
+        } else {
+          puts $report "the edit is not kept (slack [expr {$slack_kept ? {kept} : {worse}}], [expr {$none_more ? {no count of pins over rose} : {a count of pins over rose}}], antenna nets $antenna to $new_antenna)"
+        }
+      }
+    }
+  }
+  flush $report
+}
+
+puts $report "long-nets stage's layout: [file tail $kept]"
+close $report
+file copy -force $kept $out/$design_name.odb
