@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute antenna droute route finish eco slew longnets leaves check-schedule schedule-table hold-area check-layout signoff
+  gplace cts groute antenna droute route finish eco slew longnets leaves insertion check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -126,8 +126,17 @@ $(BUILD)/leaves/$(DESIGN_NAME).odb: $(BUILD)/leaves/inputs.sha
 	$(call run_stage,leaves,$(OPENROAD) flow/leaves.tcl)
 leaves: $(BUILD)/leaves/$(DESIGN_NAME).odb
 
+# CLOCK INSERTION: a trunk net that an earlier edit routed again is routed within its pins' box, then
+# delay cells and roots of domains over the insertion limit or off their group's target are swapped,
+# each phase an edit of its own that sign-off and the schedule's arithmetic judge (flow/insertion.tcl).
+$(BUILD)/insertion/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/insertion.tcl flow/wires.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+	@scripts/stage_hash $@ $(filter-out FORCE,$^)
+$(BUILD)/insertion/$(DESIGN_NAME).odb: $(BUILD)/insertion/inputs.sha
+	$(call run_stage,insertion,{ INSERTION_PHASE=1 $(OPENROAD) flow/insertion.tcl && INSERTION_PHASE=2 $(OPENROAD) flow/insertion.tcl; })
+insertion: $(BUILD)/insertion/$(DESIGN_NAME).odb
+
 # FINISH: fill, final database, DEF, netlists, GDS, SPEF
-$(BUILD)/final/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/insertion/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
