@@ -21,8 +21,10 @@
 # sink stays within the bounds (an unscheduled sink no earlier than 0.55 ns before the insertion
 # limit, for the 0.6 ns skew limit). A domain whose chain gives nothing has its root, where the trunk
 # feeds it, timed as a larger clock buffer in its own place, so that the trunk's wire still meets the
-# input pin and only the output net is routed again (only where the larger cell overlaps no other and
-# the trunk's wire ends within the new input pin); failing that, a port's cell beside its macro pin is
+# input pin and only the output net is routed again (only where the trunk's wire ends within the new
+# input pin, and where the cells in the way can be pushed along the row: u_fft_memory.bank1's port-0
+# root, a clkbuf_8 with 0.9 um free beside it, timed 2.663 to 2.419 ns as a clkbuf_16, probe p26);
+# failing that, a port's cell beside its macro pin is
 # timed larger in its family. Unscheduled domains go first, and the groups' targets are then read
 # again. The changed clock nets are routed within their pins' box on met3 and met4.
 # Arrivals are read as the check reads them: late rising edges at ss on sign-off's extraction, the
@@ -228,17 +230,40 @@ if {$phase == 1} {
     lassign $access x y
     set fits [expr {$x >= [$box xMin] + 85 && $x <= [$box xMax] - 85 && $y >= [$box yMin] + 85 && $y <= [$box yMax] - 85}]
     set cell [$inst getBBox]
+    # Cells in the way on the side where the cell grew are pushed along the row, each to the end of
+    # the one before, up to four cells and 10 um; a tap, fill or decap cell, a fixed cell or a cell on
+    # a clock net stops the push.
+    set moved {}
     if {$fits} {
+      set row {}
       foreach other [[ord::get_db_block] getInsts] {
         if {$other eq $inst} continue
         set b [$other getBBox]
-        if {[$b xMin] < [$cell xMax] && [$b xMax] > [$cell xMin] && [$b yMin] < [$cell yMax] && [$b yMax] > [$cell yMin]} {
-          set fits 0
-          break
+        if {[$b yMin] < [$cell yMax] && [$b yMax] > [$cell yMin] && [$b xMax] > [$cell xMin] && [$b xMin] < [$cell xMax] + 20000} {
+          lappend row [list [$b xMin] $other]
         }
+      }
+      set cursor [$cell xMax]
+      foreach entry [lsort -integer -index 0 $row] {
+        lassign $entry x other
+        set b [$other getBBox]
+        if {[$b xMax] > [$cell xMin] && [$b xMin] < [$cell xMin]} { set fits 0; break }
+        if {$x >= $cursor} break
+        set master [[$other getMaster] getName]
+        set movable [expr {[$other getPlacementStatus] eq "PLACED" && ![$other isDoNotTouch] && ![[$other getMaster] isBlock]
+          && ![regexp {tap|fill|decap|diode} $master] && [llength $moved] < 8 && $cursor - $x <= 10000}]
+        foreach iterm [$other getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set movable 0 }
+        }
+        if {!$movable} { set fits 0; break }
+        lassign [$other getLocation] ox oy
+        lappend moved $other $ox $oy
+        $other setLocation [expr {$ox + $cursor - $x}] $oy
+        set cursor [expr {$cursor + [$b xMax] - [$b xMin]}]
       }
     }
     if {!$fits} {
+      foreach {other ox oy} $moved { $other setLocation $ox $oy }
       $inst swapMaster $own
       $inst setLocation $origin_x $origin_y
     }
@@ -316,6 +341,10 @@ if {$phase == 1} {
           lassign [span $pins] new_early new_late
           $inst swapMaster [[ord::get_db] findMaster $own]
           $inst setLocation {*}[lindex [dict get $before_cells [$inst getName]] 1]
+          foreach other [$block getInsts] {
+            set was [lindex [dict get $before_cells [$other getName]] 1]
+            if {[$other getLocation] ne $was} { $other setLocation {*}$was }
+          }
           if {$new_early >= $low && $new_late < $latest - 0.01 && ($best eq "" || $new_late < [lindex $best 2])} {
             set best [list $candidate $new_early $new_late]
           }
@@ -418,6 +447,8 @@ if {$phase == 1} {
     }
   }
   file copy -force $kept $out/$design_name.odb
+  # A copy keeps its source's date; make must see the stage's output newer than its inputs.
+  file mtime $out/$design_name.odb [clock seconds]
 }
 puts $report "phase $phase's layout: [file tail $kept]"
 close $report

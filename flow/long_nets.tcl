@@ -151,90 +151,6 @@ proc slew_nets {file} {
   return $nets
 }
 
-# The routing check, and up to two retries that keep every clock wire held: a signal net that the
-# check finds too close to or shorting a clock net's wire loses its guide on that layer in the gcell of
-# the miss (unless a pin of its own lies there), gets the other routing layers there instead, and is
-# routed again. In c68 the check found net641 0.23 um from clock_trunk_0_4_net's wide met3 wire and
-# net618 shorting clock_leaf_tap_6_south_1_net on met1 while the router counted 0 violations, and
-# routing_check_mended (flow/wires.tcl), which routes such nets again with those clock nets not held,
-# left both clock nets open.
-proc subtract_box {box hole} {
-  lassign $box x0 y0 x1 y1
-  lassign $hole hx0 hy0 hx1 hy1
-  if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} { return [list $box] }
-  set pieces {}
-  if {$hx0 > $x0} { lappend pieces [list $x0 $y0 $hx0 $y1] }
-  if {$hx1 < $x1} { lappend pieces [list $hx1 $y0 $x1 $y1] }
-  set mx0 [expr {max($x0, $hx0)}]
-  set mx1 [expr {min($x1, $hx1)}]
-  if {$hy0 > $y0} { lappend pieces [list $mx0 $y0 $mx1 $hy0] }
-  if {$hy1 < $y1} { lappend pieces [list $mx0 $hy1 $mx1 $y1] }
-  return $pieces
-}
-proc mend_near_clocks {odb folder} {
-  global gcell
-  if {[routing_check_passes $odb $folder]} { return 1 }
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  for {set retry 1} {$retry <= 2} {incr retry} {
-    set checked $folder
-    if {$retry > 1} { set checked $folder/again[expr {$retry - 1}] }
-    set file $::build_dir/$checked/signoff/routing/violations.txt
-    if {![file exists $file]} { return 0 }
-    set handle [open $file]
-    set nets {}
-    while {[gets $handle line] >= 0} {
-      if {![regexp {^[^/]+/(\S+): (\S+) and (\S+) at ([\d.]+) ([\d.]+) um} $line -> layer first second x y]} continue
-      set pair {}
-      foreach name [list $first $second] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-        if {$net ne "NULL"} { lappend pair $net }
-      }
-      if {[llength $pair] != 2} continue
-      set clocks [lmap net $pair { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
-      if {[llength $clocks] != 1} continue
-      set signal [lindex [lmap net $pair { expr {[$net getSigType] ne "CLOCK" ? $net : [continue]} }] 0]
-      set gx [expr {int($x * $dbu) / $gcell * $gcell}]
-      set gy [expr {int($y * $dbu) / $gcell * $gcell}]
-      set hole [list $gx $gy [expr {$gx + $gcell}] [expr {$gy + $gcell}]]
-      set own_pin 0
-      foreach iterm [$signal getITerms] {
-        lassign [$iterm getAvgXY] found px py
-        if {$found && $px >= $gx && $px < $gx + $gcell && $py >= $gy && $py < $gy + $gcell} { set own_pin 1 }
-      }
-      if {$own_pin} continue
-      foreach guide [$signal getGuides] {
-        if {[[$guide getLayer] getName] ne $layer} continue
-        set box [$guide getBox]
-        set pieces [subtract_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $hole]
-        if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
-        odb::dbGuide_destroy $guide
-        foreach piece $pieces { add_guide $signal $layer {*}$piece }
-      }
-      foreach other {met1 met2 met3 met4} {
-        if {$other ne $layer} { add_guide $signal $other {*}$hole }
-      }
-      dict set nets [$signal getName] $signal
-    }
-    close $handle
-    if {[dict size $nets] == 0} { return 0 }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts $::report "signal nets too close to clock wires, routed again with the clock wires held and a layer taken from their guides at the miss ($retry): [dict keys $nets]"
-    flush $::report
-    if {[catch reroute_holding_clocks message]} {
-      puts $::report "detailed route stopped: $message"
-      return 0
-    }
-    if {[drt::detailed_route_num_drvs] != 0} { return 0 }
-    write_db $odb
-    if {[routing_check_passes $odb $folder/again$retry]} { return 1 }
-  }
-  return 0
-}
-
 set after_line ""
 if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   puts $report "no antenna net and no slew pin over at ss: the slew stage's layout goes on"
@@ -485,7 +401,7 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     puts $report "detailed route of the edit: $violations violations"
     if {$violations == 0} {
       write_db $out/edit.odb
-      if {[mend_near_clocks $out/edit.odb longnets/edit]} {
+      if {[routing_check_mended $out/edit.odb longnets/edit]} {
         set after [judge $out/edit.odb longnets/edit]
         lassign $before setup hold total ss tt ff clocks antenna
         lassign $after new_setup new_hold new_total new_ss new_tt new_ff new_clocks new_antenna
