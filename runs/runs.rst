@@ -729,3 +729,73 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c53
      - 0 router violations
      - as r13
+   * - p23
+     - as r13 (timing read on c67's final layout, s10's ss extraction)
+     - setup slack at every gate over the antenna rule 3.8 to 10.7 ns but one (0.110 ns); far ends of the long nets over the slew limit 3.5 to 6.5 ns (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - as c67
+     - as c67
+     - as c67
+     - as c53
+     - not routed again
+     - as r13
+   * - c68
+     - as r13 (c42bbe7 on c67's build from the slew stage)
+     - long-nets stage: 73 receiver buffers, 3 diodes, 18 larger drivers, 167 nets routed again to 0 violations; routing check: two signal nets at clock wires; the retry with those clock nets not held left both open, edit refused; leaves as c67; stopped in sign-off on c67's layout (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - as c67
+     - as c67
+     - as c67
+     - as c53
+     - edit refused by the routing check
+     - as r13
+   * - p24, p25
+     - as r13 (c67's final and leaves layouts)
+     - p24: the latest sinks hang from clock_trunk_3_1_net, routed again by the slew stage from 661 to 1,127 um (0.120 to 0.173 pF); p25: that net routed within its pins' box, schedule misses 663 to 1, hold +0.061 ns (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - +0.100 (p25)
+     - 0
+     - +0.061 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - p26 to p28
+     - as r13 (p25's layout)
+     - port root and pin cell of u_fft_memory.bank1's port 0 timed in place; p27: pin cell clkinv_8 and its net in a box, refused (2.703 ns); p27b: root clkbuf_16 in its place with four cells pushed, schedule misses 1 to 0, slew pins at ss 315 to 300 (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - +0.095 (p27b)
+     - 0
+     - +0.060 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - c69
+     - as r13 (cae99d4 on c68's build from the insertion stage)
+     - insertion phase 1 kept (misses 663 to 1), phase 2 (first version) refused; make signoff RECORD=1, sign-off s11: SIGNOFF FAIL, 27 passed, rebuilt failed (views of c67), antenna (73) and electrical (315 pins at ss) open; schedule check FAIL (1: u_fft_memory.bank1's clk0 0.177 ns off), other own checks pass (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - +0.100 (sign-off s11)
+     - 0
+     - +0.061 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - c70
+     - as r13 (long-nets stage of b11cf3d on c68's slew layout)
+     - the held retry cut the guides of net641 at the miss and the router stopped with DRT-0229; edit refused (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - not judged
+     - not judged
+     - not judged
+     - as c53
+     - DRT-0229
+     - as r13
+   * - c71
+     - as r13 (2430036 in a copy of c68's build, from the insertion stage)
+     - insertion phase 1 (trunk branch in its box) and phase 2 (port root grown in place, a trim swapped) kept; make signoff RECORD=1, sign-off s12: SIGNOFF FAIL, 27 passed, rebuilt failed on c67's views (now renewed), antenna (73) and electrical (300 pins at ss) open; every own check passes, the schedule check among them (sinks 3.156 to 3.491 ns) (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - +0.095 (sign-off s12)
+     - 0
+     - +0.060 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13

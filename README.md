@@ -10,50 +10,55 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run c67 took c56's ECO database (r13's
-placement, main's clock stage, c53's detailed route, the ECO of 0fdef83)
-through the slew stage, the new leaves stage, the final stage, the hand-off
-views, sign-off and the own checks (`runs/c65_long_nets_up.rst`). The slew
-stage's edit now also routes long nets again on met3 and met4 where the
-global route had put them on met1 and met2 (122 nets), and swaps the delay
-cell ahead of a late clock domain's root for a faster buffer; sign-off read
-setup +0.100 ns (from -0.031), slew pins at ss, tt and ff 315, 0, 0 (from
-637, 12, 2). The leaves stage moved ten register clock pins to sibling
-leaves: clock pins over 150 ps at tt 33 to 0. The moved-up nets broke the
-antenna rule on 52 more nets, and the stage's antenna round, now placing
-diodes itself since `repair_antennas` crashes on this layout, was refused
-(clock nets left open), so 73 antenna nets stay open. Its sign-off run s10
-ended `SIGNOFF FAIL` with 27 checks passed: slack, clocks, routing,
-DRC, LVS, `rtl`, IR drop, power, gate-level simulation and the bench pass;
-slew at ss (315 pins) and antennas (73 nets) stay open, and `rebuilt`
-failed because the views then committed were c64's (c67's are committed
-now, and `signoff run --only rebuilt` passes on them). Of the own checks,
-scan shift, four-state, hold-buffer area, floorplan and views pass; the
-schedule check fails: `clk_core` sinks up to 3.599 ns against 3.5 and
-ram_clock 0.158 ns off against 0.15, after the moved nets took the clock
-trunk's layers. Every miss stands in `signoff/pending` with its best
-figure and cause.
+**The block is not signed off.** Run c71 took the layout of run c67 (c56's
+ECO database through the slew and leaves stages; `runs/c65_long_nets_up.rst`)
+through the new clock insertion stage, the final stage, the hand-off views,
+sign-off and the own checks (`runs/c68_long_nets_insertion.rst`). The slew
+stage's swap of a trunk-fed delay cell had routed the trunk branch
+`clock_trunk_3_1_net` again, from 661 to 1,127 um, and made every domain
+below it later; the insertion stage routes that branch again within its
+pins' box (schedule misses 663 to 1), then grows the root of
+`u_fft_memory.bank1`'s port 0 in its place and swaps a delay cell (1 to 0).
+Sign-off s12 ended `SIGNOFF FAIL` with 27 checks passed: slack (setup
++0.095 ns), clocks, routing, DRC, LVS, `rtl`, IR drop, power, gate-level
+simulation and the bench pass; slew at ss (300 pins) and antennas (73 nets)
+stay open, and `rebuilt` failed because the views then committed were c67's
+(c71's are committed now, and `signoff run --only rebuilt` passes on them).
+Every own check passes, the schedule check among them for the first time on
+sign-off's extraction: `clk_core` sinks 3.156 to 3.491 ns, each group within
+0.108 ns of its target. The new long-nets stage (receiver buffers in front of the
+gates over the antenna rule, larger drivers for the nets over the slew
+limit) routed its edit clean but left two signal nets at clock wires, and
+its retry opened two clock nets (c68) or stopped the router (c70), so its
+edit was refused and 73 antenna nets stay open. Every miss stands in
+`signoff/pending` with its best figure and cause.
 
-The figures below come from c67 and s10 unless a row names another run. c67's
-flow is 76599ca (16bbc9d changes only the pending list and a record), with
-the slew stage's edit made by c65 at 2ee3fda, whose `flow/slew.tcl` is
-unchanged since, and its antenna session run by hand at 76599ca; the hand-off
-files, tables and picture come from c67 and are committed with its record. `make` would redo the route stage, the ECO and
-the slew stage, whose input hashes were rewritten by hand: c56's route stage
-ran at a8c732a and its ECO at 0fdef83, and main's `flow/wires.tcl` differs
-from 0fdef83's by new procedures and by a list of clock nets not to hold,
-empty outside the slew stage's antenna rounds (the records say how).
+The figures below come from c71 and s12 unless a row names another run.
+c71 ran `make signoff RECORD=1` at 2430036 in a copy of c68's build, whose
+stages up to the leaves stage were c67's (c68 ran the long-nets stage of
+c42bbe7, refused, and the leaves stage, as c67's); the hand-off files,
+tables and picture come from c71 and are committed with its record. c67's
+flow is 76599ca with the slew stage's edit made by c65 at 2ee3fda. `make`
+would redo the route stage, the ECO and the slew stage, whose input hashes
+were rewritten by hand: c56's route stage ran at a8c732a and its ECO at
+0fdef83, and main's `flow/wires.tcl` differs from 0fdef83's by new
+procedures and by a list of clock nets not to hold, empty outside the slew
+stage's antenna rounds (the records say how).
 
-![bsd, run c67 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+![bsd, run c71 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-The picture is run c67's final layout, drawn by `scripts/layout_picture.py` from
+The picture is run c71's final layout, drawn by `scripts/layout_picture.py` from
 `build/bsd/final/bsd.def` (the SRAM's LEF given by its absolute path, since
 KLayout reads LEF paths from the DEF's folder).
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.rst` has one line a run). c67 is c56's ECO database through c65's
+(`runs/runs.rst` has one line a run). c71 is c67's layout through the clock
+insertion stage of 2430036, with sign-off run s12; c69 is the same at
+cae99d4 (the insertion stage's first version) with sign-off run s11; c68
+and c70 ran the long-nets stage, whose edit was refused, and p23 to p28 are
+the probes on c67's layouts (`runs/c68_long_nets_insertion.rst`). c67 is c56's ECO database through c65's
 slew stage edit, the antenna session and leaves stage of 76599ca, with
 sign-off run s10; c65 and c66 are the runs before it, p8 to p21 the
 probes on c64's and c65's layouts and p22 one on c67's (`runs/c65_long_nets_up.rst`). c64 is c56's ECO
@@ -83,25 +88,25 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | +0.100 ns (c67, slack check passing); -0.032 ns on 1 endpoint after c64's slew stage; -0.031 ns on 1 endpoint: -0.498 on the route, -0.047 and -0.027 after ECO passes 1 and 2, -0.031 after the antenna round (c56); -0.117 ns after one ECO pass (r13f) | s10; s9; s7; s6 |
-| hold at ff and tt, routed | no negative slack | +0.055 ns at ff, +0.113 at tt (c67); +0.061 ns at ff, +0.139 at tt (c64); +0.060 ns at ff, +0.138 at tt (c56) | s10; s9; s7 |
+| `clk_core` setup at ss, routed | no negative slack | +0.095 ns (c71, slack check passing); +0.100 ns (c67); -0.032 ns on 1 endpoint after c64's slew stage; -0.031 ns on 1 endpoint: -0.498 on the route, -0.047 and -0.027 after ECO passes 1 and 2, -0.031 after the antenna round (c56); -0.117 ns after one ECO pass (r13f) | s12; s10; s9; s7; s6 |
+| hold at ff and tt, routed | no negative slack | +0.060 ns at ff, +0.138 at tt (c71); +0.055 ns at ff, +0.113 at tt (c67); +0.061 ns at ff, +0.139 at tt (c64); +0.060 ns at ff, +0.138 at tt (c56) | s12; s10; s9; s7 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
-| shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c67, as c64); +10.064 ns after placement (r3) | s10; r3 |
+| shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c71, as c67 and c64); +10.064 ns after placement (r3) | s12; r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (s4) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (s4) |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,950 synthesized with one flop for each RTL register; 71,740 placed cells in sign-off's count; 114,716 instances after placement, with taps, scan and repair buffers | s7; r13 |
-| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; c67 (check-layout) |
-| insertion delay at every sink | 3.5 ns | on sign-off's extraction: 3.123 to 3.599 ns, `u_derot`'s partial registers among those over (c67, after the long nets moved up to the trunk's layers); 3.123 to 3.576 ns, 59 sinks over, all below the engine gate's domain (c64); on the platform's extraction rules 2.908 to 3.457 ns (c56); 3.40 to 4.53 ns routed (r2) | c67 (check-schedule); c64; c56; r2 |
-| skew outside the groups | 0.6 ns | 0.476 ns among `clk_core`'s unscheduled sinks on sign-off's extraction (c67); 0.453 (c64); 0.549 on the platform's rules (c56); 0.247 ns after the tree (c19) | c67; c64; c56; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | on sign-off's extraction: ram_clock 0.158 off (fails), acc_loop 0.114, peak_loop 0.063, captures within 0.071 (c67); all pass with ram_clock 0.142 (c64); ram_clock 0.213 off (c56, p5) | c67 (check-schedule); c64; p5 |
+| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; c71 (check-layout) |
+| insertion delay at every sink | 3.5 ns | on sign-off's extraction: 3.156 to 3.491 ns (c71, after the insertion stage routed the trunk branch that the slew stage had routed again); 3.123 to 3.599 ns, `u_derot`'s partial registers among those over (c67, after the long nets moved up to the trunk's layers); 3.123 to 3.576 ns, 59 sinks over, all below the engine gate's domain (c64); on the platform's extraction rules 2.908 to 3.457 ns (c56); 3.40 to 4.53 ns routed (r2) | c71 (check-schedule); c67; c64; c56; r2 |
+| skew outside the groups | 0.6 ns | 0.335 ns (c71); 0.476 ns among `clk_core`'s unscheduled sinks on sign-off's extraction (c67); 0.453 (c64); 0.549 on the platform's rules (c56); 0.247 ns after the tree (c19) | c71; c67; c64; c56; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | on sign-off's extraction: ram_clock 0.108, acc_loop 0.107, peak_loop 0.016, captures within 0.072, check passing (c71); ram_clock 0.158 off (fails), acc_loop 0.114, peak_loop 0.063, captures within 0.071 (c67); all pass with ram_clock 0.142 (c64); ram_clock 0.213 off (c56, p5) | c71 (check-schedule); c67; c64; p5 |
 | global route | no overflow | 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | r13; c53; r12; r10; r2 |
-| routing | no violation | 0 router violations and sign-off's routing check passing after the slew stage's edit, which routed 182 nets again, and the leaves stage (c67); after c64's slew edit and c56's ECO; the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s10; s9; s7; c53 to c58; r2 |
-| antennas | none | 73 nets (c67: the long nets moved up to met3 and met4 broke the rule on 52 more, and the slew stage's diode round was refused); 21 nets after the ECO's antenna round (c56, c64); 226 nets, no antenna round applied (r13f); 416 (s1) | s10; s9; s7; s6; s1 |
-| static IR drop per rail | 2% | 1.591% (28.6 mV) (c67); 1.590% (c64, c56); 1.583% (r13f); 1.88% (r2) | s10; s9; s7; s6; s1 |
-| power on the workload | plan: about 73 mW | 140 mW (c67); 139.96 mW (c64); 139.95 mW, of which the SRAMs 83.5 and the clock 18.8 (estimate) (c56) | s10; s9; s7 |
-| clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c67, after the leaves stage moved ten sinks); 153.5 ps on 33 pins (c64, c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s10; s9; s7; s6; s1 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 315 pins, none at tt or ff, worst wire4148/A 1.075 ns, no capacitance miss (c67); 552 pins, 12 at tt, 2 at ff, worst 1.707 ns (c64); 637 pins (c56); 1,152 pins (r13f); 5,103 pins and 3 capacitance misses (r8) | s10; s9; s7; s6; s3 |
-| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 711,770 um2, 0.04% | c67 |
+| routing | no violation | 0 router violations and sign-off's routing check passing after the insertion stage's two edits (c71); after the slew stage's edit, which routed 182 nets again, and the leaves stage (c67); after c64's slew edit and c56's ECO; the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s12; s10; s9; s7; c53 to c58; r2 |
+| antennas | none | 73 nets (c71, as c67; the long-nets stage's receiver buffers were refused with their reroute, c68 and c70); 73 nets (c67: the long nets moved up to met3 and met4 broke the rule on 52 more, and the slew stage's diode round was refused); 21 nets after the ECO's antenna round (c56, c64); 226 nets, no antenna round applied (r13f); 416 (s1) | s12; s10; s9; s7; s6; s1 |
+| static IR drop per rail | 2% | 1.590% (28.6 mV) (c71); 1.591% (c67); 1.590% (c64, c56); 1.583% (r13f); 1.88% (r2) | s12; s10; s9; s7; s6; s1 |
+| power on the workload | plan: about 73 mW | 140.0 mW (c71); 140 mW (c67); 139.96 mW (c64); 139.95 mW, of which the SRAMs 83.5 and the clock 18.8 (estimate) (c56) | s12; s10; s9; s7 |
+| clock-pin slew at tt | 150 ps | 143.4 ps, 0 pins over (c71, as c67); 143.4 ps, 0 of 8,180 pins over (c67, after the leaves stage moved ten sinks); 153.5 ps on 33 pins (c64, c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s12; s10; s9; s7; s6; s1 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 300 pins, none at tt or ff, worst wire4148/A 1.075 ns (c71: a larger root took a port clock net's 15 pins under); 315 pins, none at tt or ff, worst wire4148/A 1.075 ns, no capacitance miss (c67); 552 pins, 12 at tt, 2 at ff, worst 1.707 ns (c64); 637 pins (c56); 1,152 pins (r13f); 5,103 pins and 3 capacitance misses (r8) | s12; s10; s9; s7; s6; s3 |
+| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 711,788 um2, 0.04% | c71 |
 | CI | about 20 minutes | 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2d46603 and 01172f7 |
 
 ## RTL
@@ -180,20 +185,49 @@ Closed:
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 - Setup and hold at every corner and mode, and clock-pin slew at tt: sign-off's
-  slack and clocks checks pass on c67 (s10: setup +0.100 ns at ss, hold
-  +0.055 ns at ff, worst register clock pin 143.4 ps).
+  slack and clocks checks pass on c71 (s12: setup +0.095 ns at ss, hold
+  +0.060 ns at ff, worst register clock pin 143.4 ps).
+- Insertion delay and the skew schedule on sign-off's extraction: the schedule
+  check passes on c71 (`clk_core` sinks 3.156 to 3.491 ns, skew 0.335 ns,
+  ram_clock, acc_loop and peak_loop within 0.108, 0.107 and 0.016 ns of their
+  targets, capture registers within 0.072 ns of their macro pin). The clock
+  insertion stage (`flow/insertion.tcl`, `runs/c68_long_nets_insertion.rst`)
+  found the cause of c67's 663 misses: the slew stage's swap of a trunk-fed
+  delay cell had the trunk branch `clock_trunk_3_1_net` routed again by the
+  global router's guides, 661 to 1,127 um and 0.120 to 0.173 pF (probe p24).
+  Its phase 1 routes such a branch within its pins' box (663 to 1 miss, p25);
+  phase 2 times delay cells, a trunk-fed root grown in its own place (the
+  trunk's wire kept, the cells in the way pushed along the row) and a port's
+  pin cell, and keeps what sign-off and the schedule's arithmetic accept
+  (u_fft_memory.bank1's port-0 root to a `clkbuf_16`: 1 to 0, p27b). Each
+  phase is kept only when the routing check passes and sign-off's figures
+  keep. All own checks pass on c71.
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- Sign-off s10 on c67's layout ended `SIGNOFF FAIL` with 27 checks passed
-  (`runs/c65_long_nets_up.rst`). Open: 315 pins over the 0.75 ns slew limit
-  at ss (none at tt or ff), worst 1.075 ns at a wire repeater of a long net
-  still detoured by the south strip, no capacitance miss; 73 antenna nets,
-  most of them long met3 and met4 runs of the nets that the slew stage moved
-  up, which need two or more diodes at a gate; `rebuilt` failed since the
-  views then committed were c64's (c67's are committed now; `signoff run
+- Sign-off s12 on c71's layout ended `SIGNOFF FAIL` with 27 checks passed
+  (`runs/c68_long_nets_insertion.rst`). Open: 300 pins over the 0.75 ns slew
+  limit at ss (none at tt or ff), worst 1.075 ns at a wire repeater of a long
+  net that runs round `u_fft_memory.bank1` by the south strip, no
+  capacitance miss; 73 antenna nets, 42 of them long met3 and met4 runs whose
+  ratio over a small gate passes what the driver's own diffusion allows, so
+  that diodes cannot mend them, and 4 clock nets; `rebuilt` failed since the
+  views then committed were c67's (c71's are committed now; `signoff run
   --only rebuilt` passes on them). Release 1.0 follows a `SIGNOFF PASS` and
   is not made.
+- Long-nets stage (`flow/long_nets.tcl`, between the slew and leaves
+  stages): each gate over the antenna rule on a signal net gets a receiver
+  buffer sized from the rule (its input's gate area brings the ratio under
+  half the limit; a diode where setup slack is short), and buffers driving
+  nets over the slew limit go one size up; its antenna count comes from
+  `scripts/antenna_figures.py` (seen to fail on a report without the antenna
+  check, on an unreadable count and on a missing file). In c68 it made 73
+  buffers, 3 diodes and 18 larger drivers and routed them to 0 violations,
+  but sign-off's routing check found two rerouted signal nets at clock
+  wires; the retry with those clock nets not held left them open (c68), and
+  a retry with the clock wires held and the guides cut at the miss (b11cf3d,
+  reverted) stopped the router with DRT-0229 (c70). Its edit was refused
+  both times, so no layout with receiver buffers has been signed off.
 - Cause of most slew and antenna misses, read on r8's layout: the router takes
   long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
   more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
@@ -238,19 +272,11 @@ Open (each miss also stands in `signoff/pending` with its figure):
   the route stage passed the detailed route's layout on in c56 and the
   ECO's round did the repair. Next: hold the spot's nets as special nets,
   or leave them without diodes.
-- Own checks on c67: scan shift, four-state, hold-buffer area (0.04%),
-  floorplan and the view check pass. The schedule check reads sign-off's
-  extraction of the final layout at ss (probe p5: on c56's layout the
-  platform's extraction rules had read the latest `clk_core` sink at 3.457
-  ns, sign-off's extraction 3.575). On c67 it fails (663): `clk_core` sinks
-  read 3.123 to 3.599 ns (mean 3.305; c64 3.123 to 3.576, mean 3.284), with
-  `u_derot`'s partial registers among those over 3.5 ns, and ram_clock's
-  latest sink is 0.158 ns after its target (c64: 0.142); acc_loop (0.114),
-  peak_loop (0.063) and every capture register (within 0.071 ns) pass. The
-  slew stage had taken the engine gate's domain from 3.575 to 3.477 ns, timed
-  in place, before it moved 122 long nets up to met3 and met4, the trunk's
-  layers; whether their coupling to the trunk makes the tree about 0.02 ns
-  later was not read (row `bsd-insertion-delay`).
+- The slew stage still routes a trunk net again when it swaps a trunk-fed
+  delay cell (c65's `clock_delay_1154973`); the insertion stage mends that
+  after the leaves stage. The schedule check reads sign-off's extraction of
+  the final layout at ss (probe p5: on c56's layout the platform's rules
+  had read the latest `clk_core` sink at 3.457 ns, sign-off's 3.575).
 - Slew stage (`flow/slew.tcl`, `runs/c63_slew_stage.rst`,
   `runs/c65_long_nets_up.rst`): it mends the pins that sign-off finds over
   the slew limits on the ECO's layout and keeps its edit only when sign-off's
@@ -289,6 +315,11 @@ Open (each miss also stands in `signoff/pending` with its figure):
   pins' box; sign-off judges the edit on its own. In c67 ten sinks moved
   among nine leaves: clock pins over 150 ps at tt 33 to 0 (worst 143.4 ps),
   setup and slew unchanged, hold +0.0547 to +0.0548 ns.
+- `flow/long_nets.tcl` repeats the slew stage's pin lookup, slew-report
+  reading and placement-miss count, and it and `flow/insertion.tcl` read
+  sign-off's SPEF with its divider as `flow/slew.tcl`, `flow/eco.tcl` and
+  `flow/leaves.tcl` do; `flow/insertion.tcl`'s sink list repeats
+  `scripts/check_schedule.tcl`'s (the `duplicates` tool lists these).
 - `flow/slew.tcl` and `flow/slew_antenna.tcl` repeat three short pieces of
   `flow/eco.tcl`, `flow/eco_antenna.tcl` and `flow/wires.tcl` (placement
   misses, the antenna round, the sign-off call), `flow/slew.tcl`'s `judge`
@@ -313,8 +344,8 @@ Open (each miss also stands in `signoff/pending` with its figure):
   ns); on sign-off's extraction the engine gate's domain reached 3.576 ns
   (c64), which the slew stage now shortens, and the 33 clock pins over
   150 ps at tt on four leaves (c64) are now mended by the leaves stage (0 in
-  c67). Still open: the insertion limit and ram_clock's target on c67's
-  layout (above). The three earlier designs (c4 to c9, c10 to c22, c23 to c43) and
+  c67). The insertion limit and ram_clock's target, missed on c67's layout
+  after the slew stage routed a trunk branch again, are met on c71's. The three earlier designs (c4 to c9, c10 to c22, c23 to c43) and
   the global route's detour of the trunk (`runs/g1_clock_global_route.rst`)
   are recorded.
 - Mutants: survivors 12 (result port, a FIFO slot written after the last word
@@ -357,8 +388,11 @@ The sign-off command is
 which takes a few hours. It builds every stage (`synth`, `scan`, `floorplan`,
 `pdn`, `gplace`, `place`, `cts`, `groute`, `antenna`, `droute` for the
 detailed route, `route` for its antenna rounds, `eco`, `slew` for the pins
-that sign-off finds over the slew limits on the ECO's layout, `leaves` for
-register clock pins over the clock-pin slew limit, `finish`, then
+that sign-off finds over the slew limits on the ECO's layout, `longnets`
+for gates over the antenna rule and drivers of nets over the slew limit,
+`leaves` for register clock pins over the clock-pin slew limit,
+`insertion` for clock domains over the insertion limit or off their
+group's target, `finish`, then
 the hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
 signoff/bsd.toml` on the final layout and then `make scan-shift four-state
 hold-area check-schedule check-layout check-views`. `make check-schedule`
