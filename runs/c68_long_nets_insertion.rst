@@ -1,5 +1,5 @@
-Runs c68 to c71 and probes p23 to p28: receiver buffers on long nets, the trunk branch routed again
-===================================================================================================
+Runs c68 to c72 and probes p23 to p28: receiver buffers on long nets, the trunk branch routed again
+====================================================================================================
 
 Sign-off s10 on c67's layout left two classes open, antenna (73 nets) and electrical (315 pins over
 the 0.75 ns slew limit at ss), and the schedule check failed on 663 sinks. This session read the
@@ -185,6 +185,18 @@ the retry routed ``net641`` again (``net618``'s short lies in the gcell of its o
 retry leaves) and the detailed router stopped with DRT-0229 (``genGuides_split split_indices is
 empty on met4``) on the guides so cut. The edit was refused. The stage went back to c42bbe7's
 retry (2430036); no layout with the receiver buffers has reached sign-off.
+
+Run c72: the long-nets stage without the two nets
+------------------------------------------------
+
+Run c72 took c42bbe7's long-nets stage on the same input with ``net641`` and ``net618`` left out
+(its judge of the input taken from c68): 72 receivers' worth of edit, 163 nets routed again to 0
+violations, and sign-off's routing check found ``net616`` shorting the same clock leaf,
+``clock_leaf_tap_6_south_1_net``, on met1 at (3,966.1, 85.9) um, two um from where ``net618`` had.
+The retry with that leaf not held left it open, and the edit was refused. The leaf's met1 wire runs
+where the legalizer put the receiver buffers of ``u_fft_memory.bank1``'s write-data registers in the
+south strip; whichever of those nets takes the spot meets it. The receivers need placing clear of the
+clock wires' met1 before they are legalized, or the nets whose receivers land on one left out.
 
 What was not done
 -----------------

@@ -799,3 +799,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c53
      - 0 router violations, routing check passing
      - as r13
+   * - c72
+     - as r13 (long-nets stage of c42bbe7 without net641 and net618, on c71's slew layout)
+     - 163 nets routed again to 0 violations; routing check: net616 shorts clock_leaf_tap_6_south_1_net on met1 where net618 had; the retry with the leaf not held left it open; edit refused (``runs/c68_long_nets_insertion.rst``)
+     - as r13
+     - not judged
+     - not judged
+     - not judged
+     - as c53
+     - edit refused by the routing check
+     - as r13

@@ -56,8 +56,8 @@ KLayout reads LEF paths from the DEF's folder).
 Figures come from the runs named in the last column, recorded in `runs/`
 (`runs/runs.rst` has one line a run). c71 is c67's layout through the clock
 insertion stage of 2430036, with sign-off run s12; c69 is the same at
-cae99d4 (the insertion stage's first version) with sign-off run s11; c68
-and c70 ran the long-nets stage, whose edit was refused, and p23 to p28 are
+cae99d4 (the insertion stage's first version) with sign-off run s11; c68,
+c70 and c72 ran the long-nets stage, whose edit was refused, and p23 to p28 are
 the probes on c67's layouts (`runs/c68_long_nets_insertion.rst`). c67 is c56's ECO database through c65's
 slew stage edit, the antenna session and leaves stage of 76599ca, with
 sign-off run s10; c65 and c66 are the runs before it, p8 to p21 the
@@ -226,8 +226,12 @@ Open (each miss also stands in `signoff/pending` with its figure):
   but sign-off's routing check found two rerouted signal nets at clock
   wires; the retry with those clock nets not held left them open (c68), and
   a retry with the clock wires held and the guides cut at the miss (b11cf3d,
-  reverted) stopped the router with DRT-0229 (c70). Its edit was refused
-  both times, so no layout with receiver buffers has been signed off.
+  reverted) stopped the router with DRT-0229 (c70); with those two nets
+  left out, a third shorted the same clock leaf's met1 wire at the same spot
+  in the south strip, where the receivers of `u_fft_memory.bank1`'s
+  write-data registers are legalized (c72). Its edit was refused each time,
+  so no layout with receiver buffers has been signed off; the receivers need
+  placing clear of the clock wires.
 - Cause of most slew and antenna misses, read on r8's layout: the router takes
   long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
   more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
