@@ -190,7 +190,7 @@ Run c72: the long-nets stage without the two nets
 ------------------------------------------------
 
 Run c72 took c42bbe7's long-nets stage on the same input with ``net641`` and ``net618`` left out
-(its judge of the input taken from c68): 72 receivers' worth of edit, 163 nets routed again to 0
+(its judge of the input taken from c68): 71 receivers, 3 diodes and 18 larger drivers, 163 nets routed again to 0
 violations, and sign-off's routing check found ``net616`` shorting the same clock leaf,
 ``clock_leaf_tap_6_south_1_net``, on met1 at (3,966.1, 85.9) um, two um from where ``net618`` had.
 The retry with that leaf not held left it open, and the edit was refused. The leaf's met1 wire runs
