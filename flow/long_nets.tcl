@@ -18,9 +18,13 @@
 #   timing probe on c65's edit (p21), 20 such drivers one size up left 74 of 297 input pins over.
 # - Clock nets over the rule are left (5 in c67): the diode rounds that let the router join a diode
 #   to a clock net left clock nets open (c67's antenna round).
-# The new and changed cells are legalized with every other cell locked; their nets lose their wires,
+# The new and changed cells are legalized with every other cell locked, and each that lies under a
+# clock net's li1 or met1 shape is moved to the nearest free run clear of them (clear_of_clock_wires;
+# runs c68 and c72 shorted a clock leaf at such a receiver's pin). Their nets lose their wires,
 # the global router routes them again, their long met1 and met2 runs are moved up as in the slew stage
-# (raise_guides), and the detailed router routes them with the clock wires held. The edit is kept
+# (raise_guides), and the detailed router routes them with the clock wires held; a net that the
+# routing check then finds too close to a clock wire is routed again alone on the global router's
+# guides, the clock wires still held (routing_check_held). The edit is kept
 # only when sign-off's routing check passes, the antenna nets fall, no slew or clock-pin count rises,
 # no hold miss appears and setup stays above zero or no worse than before (1 ps); otherwise the slew
 # stage's layout goes on.
@@ -149,6 +153,203 @@ proc slew_nets {file} {
   }
   close $handle
   return $nets
+}
+
+# CELLS CLEAR OF CLOCK WIRES
+# A cell that the edit places under a clock net's met1 wire has its pins' access on that wire's track:
+# in runs c68 and c72 the receiver buffers legalized in the south strip under the met1 wire of
+# clock_leaf_tap_6_south_1_net (y = 85.85 um) were joined by vias whose met1 pads shorted that wire,
+# while the router counted 0 violations. Each new or changed cell whose outline, within its rails,
+# meets a clock net's li1 or met1 shape (or comes within the met1 spacing of one) goes to the nearest
+# free run of sites in a row within 40 rows and 150 um that no such shape crosses. Returns the moves.
+proc clock_low_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set itr [odb::dbWirePathItr]
+    $itr begin [$net getWire]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          if {[[$via getBottomLayer] getName] in {li1 met1}} { lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+        } elseif {[[$shape getTechLayer] getName] in {li1 met1}} {
+          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+proc clear_of_clock_wires {insts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [expr {round(0.14 * $dbu)}]
+  set rail [expr {round(0.24 * $dbu)}]
+  # Rows by their lower edge; each row's clock shapes and occupied runs as x intervals.
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] $row
+  }
+  set row_ys [lsort -integer [dict keys $rows]]
+  set height [expr {[lindex $row_ys 1] - [lindex $row_ys 0]}]
+  set bottom [lindex $row_ys 0]
+  set blocked {}
+  foreach shape [clock_low_shapes] {
+    lassign $shape x0 y0 x1 y1
+    set first [expr {max(0, ($y0 - $spacing - $bottom) / $height)}]
+    set last [expr {($y1 + $spacing - $bottom) / $height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set low [expr {$bottom + $index * $height + $rail}]
+      set high [expr {$bottom + ($index + 1) * $height - $rail}]
+      if {$y1 + $spacing <= $low || $y0 - $spacing >= $high} continue
+      dict lappend blocked $index [list [expr {$x0 - $spacing}] [expr {$x1 + $spacing}]]
+    }
+  }
+  set taken {}
+  set tie_site [expr {round($::tie_padding * 0.46 * $dbu)}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set grow [expr {[[$inst getMaster] getName] eq $::tie_cell ? $tie_site : 0}]
+    set first [expr {max(0, ([$box yMin] - $bottom) / $height)}]
+    set last [expr {([$box yMax] - $bottom - 1) / $height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend taken $index [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}] [$inst getName]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set first [expr {max(0, ([$box yMin] - $bottom) / $height)}]
+    set last [expr {([$box yMax] - $bottom - 1) / $height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend taken $index [list [$box xMin] [$box xMax] blockage]
+    }
+  }
+  set moves {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set index [expr {([$box yMin] - $bottom) / $height}]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set width [expr {$x1 - $x0}]
+    set crossed 0
+    if {[dict exists $blocked $index]} {
+      foreach span [dict get $blocked $index] {
+        if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} { set crossed 1; break }
+      }
+    }
+    if {!$crossed} continue
+    # The nearest free run that no clock shape crosses: rows by distance, then x by distance.
+    set best ""
+    set best_cost ""
+    for {set step 0} {$step <= 40} {incr step} {
+      if {$best ne "" && $step * $height >= $best_cost} break
+      foreach candidate [lsort -unique [list [expr {$index - $step}] [expr {$index + $step}]]] {
+        set y [expr {$bottom + $candidate * $height}]
+        if {![dict exists $rows $y]} continue
+        set spans [concat [expr {[dict exists $taken $candidate] ? [dict get $taken $candidate] : {}}] \
+                          [expr {[dict exists $blocked $candidate] ? [dict get $blocked $candidate] : {}}]]
+        foreach row [dict get $rows $y] {
+          set row_box [$row getBBox]
+          set site [$row getSpacing]
+          set origin [$row_box xMin]
+          set limit [expr {round(150 * $dbu)}]
+          set start [expr {max($origin, $x0 - $limit)}]
+          set start [expr {$origin + (($start - $origin + $site - 1) / $site) * $site}]
+          set end [expr {min([$row_box xMax] - $width, $x0 + $limit)}]
+          set gaps {}
+          set edge $origin
+          foreach span [lsort -integer -index 0 $spans] {
+            if {[lindex $span 2] eq [$inst getName]} continue
+            lassign $span a b
+            if {$a > $edge} { lappend gaps [list $edge $a] }
+            if {$b > $edge} { set edge $b }
+          }
+          if {[$row_box xMax] > $edge} { lappend gaps [list $edge [$row_box xMax]] }
+          foreach gap $gaps {
+            lassign $gap a b
+            set low [expr {$origin + (($a - $origin + $site - 1) / $site) * $site}]
+            set high [expr {$origin + (($b - $width - $origin) / $site) * $site}]
+            set low [expr {max($low, $start)}]
+            set high [expr {min($high, $end)}]
+            if {$low > $high} continue
+            set x [expr {$origin + round(($x0 - $origin) / double($site)) * $site}]
+            set x [expr {min(max($x, $low), $high)}]
+            set cost [expr {abs($x - $x0) + $step * $height}]
+            if {$best ne "" && $cost >= $best_cost} continue
+            set best [list $x $y [$row getOrient] $candidate]
+            set best_cost $cost
+          }
+        }
+      }
+    }
+    if {$best eq ""} { error "no free run clear of clock wires within 40 rows and 150 um of [$inst getName]" }
+    lassign $best x y orient candidate
+    # The old run is freed and the new one taken, so that the next cell sees it.
+    set kept {}
+    foreach span [dict get $taken $index] { if {[lindex $span 2] ne [$inst getName]} { lappend kept $span } }
+    dict set taken $index $kept
+    dict lappend taken $candidate [list $x [expr {$x + $width}] [$inst getName]]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend moves [list [$inst getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  return $moves
+}
+
+# The routing check with one retry that keeps every clock wire held: a signal net that sign-off's
+# routing check finds too close to a clock wire loses its wire and, where its long runs were moved up,
+# gets the global router's own guides back (the moved run lay beside a trunk's met3 wire in run c68),
+# and is routed again alone. The flow's retry (routing_check_mended) routes such nets with the clock
+# nets not held, which left the clock nets open in runs c68 and c72.
+proc routing_check_held {odb folder global_guides} {
+  if {[routing_check_passes $odb $folder]} { return 1 }
+  set file $::build_dir/$folder/signoff/routing/violations.txt
+  if {![file exists $file]} { return 0 }
+  set block [ord::get_db_block]
+  set handle [open $file]
+  set nets {}
+  set other 0
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^[^:]+: (\S+) and (\S+) at } $line -> first second]} { incr other; continue }
+    set pair {}
+    foreach name [list $first $second] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+      if {$net ne "NULL"} { lappend pair $net }
+    }
+    set clocks [lmap net $pair { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+    if {[llength $pair] != 2 || [llength $clocks] != 1} { incr other; continue }
+    foreach net $pair { if {[$net getSigType] ne "CLOCK"} { dict set nets [$net getName] $net } }
+  }
+  close $handle
+  if {[dict size $nets] == 0 || $other > 0} { return 0 }
+  set restored {}
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[dict exists $global_guides $name]} {
+      foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+      foreach guide [dict get $global_guides $name] { add_guide $net {*}$guide }
+      lappend restored $name
+    }
+  }
+  puts $::report "signal nets too close to clock wires, routed again alone with every clock wire held: [dict keys $nets]; the global router's guides back on: $restored"
+  flush $::report
+  if {[catch reroute_holding_clocks message]} {
+    puts $::report "detailed route stopped: $message"
+    return 0
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts $::report "detailed route of the retry: $violations violations"
+  if {$violations != 0} { return 0 }
+  write_db $odb
+  return [routing_check_passes $odb $folder/again]
 }
 
 set after_line ""
@@ -326,6 +527,20 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   set misplaced [catch legalize message]
   if {$misplaced} { puts $report "legalization stopped: $message" }
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    lappend changed $inst
+  }
+  if {!$misplaced && [catch {clear_of_clock_wires $changed} moves]} {
+    set misplaced 1
+    puts $report "cells clear of clock wires: $moves"
+  } elseif {!$misplaced} {
+    puts $report "new or changed cells: [llength $changed]; moved clear of clock wires' li1 and met1: [llength $moves]"
+    foreach move $moves { puts $report [format "  %s from (%.2f, %.2f) to (%.2f, %.2f)" {*}$move] }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
@@ -340,12 +555,19 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   # +0.100 to -0.208 ns).
   set raised 0
   set moved {0 0}
+  set global_guides {}
   dict for {name net} $touched {
     set low 0
     foreach guide [$net getGuides] {
       if {[[$guide getLayer] getName] in {met1 met2}} { set low [expr {$low + [[$guide getBox] maxDXDY]}] }
     }
     if {$low <= 100 * $dbu} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set global_guides $name $guides
     lassign [raise_guides $net] met1 met2
     set moved [list [expr {[lindex $moved 0] + $met1}] [expr {[lindex $moved 1] + $met2}]]
     incr raised
@@ -369,6 +591,14 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     }
     set misplaced [expr {$misplaced || [catch legalize message]}]
     unlock_cells $unlocked
+    set cells {}
+    foreach {cell iterm} $created { lappend cells $cell }
+    if {!$misplaced && [catch {clear_of_clock_wires $cells} moves]} {
+      set misplaced 1
+      puts $report "diodes clear of clock wires: $moves"
+    } elseif {!$misplaced} {
+      foreach move $moves { puts $report [format "  diode %s from (%.2f, %.2f) to (%.2f, %.2f), clear of clock wires" {*}$move] }
+    }
     foreach {cell iterm} $created {
       set net [$iterm getNet]
       lassign [$iterm getAvgXY] found x y
@@ -401,7 +631,7 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     puts $report "detailed route of the edit: $violations violations"
     if {$violations == 0} {
       write_db $out/edit.odb
-      if {[routing_check_mended $out/edit.odb longnets/edit]} {
+      if {[routing_check_held $out/edit.odb longnets/edit $global_guides]} {
         set after [judge $out/edit.odb longnets/edit]
         lassign $before setup hold total ss tt ff clocks antenna
         lassign $after new_setup new_hold new_total new_ss new_tt new_ff new_clocks new_antenna
