@@ -11,8 +11,12 @@
 #   allows (the rule's limit without diodes, when the report shows the driver in the metal's piece),
 #   or of 400. The long wire then ends at the buffer's input and the gate sits on a short net. Only
 #   where the gate has 0.3 ns of setup slack at ss; probe p23 on c67's final layout read 3.9 to 10.7
-#   ns at every such gate but one (u_fly0.carry_im[10]'s D, 0.110 ns), which gets a diode instead
-#   when one is enough (under 70% of 2,774), as does a gate that is itself a buffer's input.
+#   ns at every such gate but one (u_fly0.carry_im[10]'s D, 0.110 ns). A gate that is itself a
+#   buffer's input gets a diode instead when one is enough (under 70% of 2,774); a gate with less
+#   slack is left (run c73's diode on u_fly0.carry_im[10]'s net took setup from +0.100 to -0.004 ns).
+# - Slow nets with diodes: a net with pins over the slew limit at ss that carries diodes (the ECO's
+#   antenna round gave net4181 39) loses them, and each of its gates that would be over half the rule
+#   without them gets a receiver buffer as above (check_antennas -verbose gives the ratios).
 # - Stronger drivers: the buffer (buf_12, clkbuf_8, buf_6) that drives a net with a pin over the slew
 #   limit at ss takes the next size that is at least half again as strong (buf_12 to buf_16); in a
 #   timing probe on c65's edit (p21), 20 such drivers one size up left 74 of 297 input pins over.
@@ -21,13 +25,14 @@
 # The new and changed cells are legalized with every other cell locked, and each that lies under a
 # clock net's li1 or met1 shape is moved to the nearest free run clear of them (clear_of_clock_wires;
 # runs c68 and c72 shorted a clock leaf at such a receiver's pin). Their nets lose their wires,
-# the global router routes them again, their long met1 and met2 runs are moved up as in the slew stage
-# (raise_guides), and the detailed router routes them with the clock wires held; a net that the
+# the global router routes them again, their long met1 runs are moved up to met3 as in the slew stage
+# (raise_met1_guides), and the detailed router routes them with the clock wires held; a net that the
 # routing check then finds too close to a clock wire is routed again alone on the global router's
 # guides, the clock wires still held (routing_check_held). The edit is kept
-# only when sign-off's routing check passes, the antenna nets fall, no slew or clock-pin count rises,
-# no hold miss appears and setup stays above zero or no worse than before (1 ps); otherwise the slew
-# stage's layout goes on.
+# only when sign-off's routing check passes, the antenna nets fall, no count of signal pins over the
+# slew limit rises, no hold miss appears and setup stays above zero or no worse than before (1 ps);
+# otherwise the slew stage's layout goes on. Clock pins over at tt are reported, and the leaves stage
+# that follows judges them.
 source flow/config.tcl
 source flow/wires.tcl
 set out [stage_dir longnets]
@@ -123,6 +128,58 @@ proc antenna_gates {file} {
   }
   close $handle
   return $gates
+}
+
+# check_antennas -verbose for one net: each gate pin's side-area ratio and required ratio on each
+# layer, as pin -> list of {layer ratio required}. A line that does not parse stops the stage.
+proc antenna_side_ratios {file} {
+  set handle [open $file]
+  set pins {}
+  set pin ""
+  set layer ""
+  set partial ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line]} { set pin ""; continue }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[regexp {^\s+Layer: (\S+)} $line -> layer]} continue
+    if {[regexp {Partial area ratio:\s+([\d.]+)} $line -> partial]} continue
+    if {[regexp {Required ratio:\s+([\d.]+) \(Side area\)} $line -> required]} {
+      if {$pin eq "" || $partial eq ""} { error "$file: a side-area ratio without its pin" }
+      dict lappend pins $pin [list $layer $partial $required]
+      continue
+    }
+    if {[regexp {Cumulative area ratio|Required ratio} $line]} continue
+    if {[string trim $line] ne ""} { error "$file: a line that does not parse: $line" }
+  }
+  close $handle
+  return $pins
+}
+
+# A net's met1 guides longer than three gcells moved up to met3, a gcell wider on either side, with
+# met1 and met2 left at their two end gcells for the vias down (raise_guides in flow/wires.tcl, for
+# met1 only). Returns the length moved in um.
+proc raise_met1_guides {net} {
+  global gcell
+  set new {}
+  set moved 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "met1"} continue
+    set box [$guide getBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    if {$x1 - $x0 <= 3 * $gcell} continue
+    lappend new [list met3 $x0 [expr {$y0 - $gcell}] $x1 [expr {$y1 + $gcell}]]
+    foreach x [list $x0 [expr {$x1 - $gcell}]] {
+      lappend new [list met1 $x $y0 [expr {$x + $gcell}] $y1] [list met2 $x $y0 [expr {$x + $gcell}] $y1]
+    }
+    incr moved [expr {($x1 - $x0) / 1000}]
+    odb::dbGuide_destroy $guide
+  }
+  foreach box $new { add_guide $net {*}$box }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  return $moved
 }
 
 # Pins over the slew limit at ss in sign-off's report, by net (as the slew stage reads them).
@@ -433,6 +490,28 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   # The nets with pins over the slew limit, read before the receivers take some of their pins.
   set slow [slew_nets $build_dir/longnets/before/signoff/timing/func/ss_100C_1v60/max_slew.rpt]
 
+  # SLOW NETS WITH DIODES, read before the edit
+  # Of the 300 pins over the slew limit at ss in sign-off s12, 250 are diodes, most on a few long
+  # repeater nets (net4181: 39 diodes, net4111: 38, net4246: 35) that end at one gate. Such a net
+  # loses its diodes, and each of its gates that would be over half the rule without them gets a
+  # receiver buffer sized as below; the net then carries one input pin instead of some forty.
+  # check_antennas -verbose gives each gate's side-area ratio on each layer (probe p31 on the slew
+  # stage's layout of c71: net4181's met4 piece 6,624 against 9,381 with its diodes; a check made with
+  # the diodes disconnected read every such net within the rule, which is false, and is not used).
+  set slow_diodes {}
+  dict for {name net} $slow {
+    if {[$net getSigType] eq "CLOCK"} continue
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { lappend cells [$iterm getInst] }
+    }
+    if {[llength $cells] == 0} continue
+    set file $out/antenna_[dict size $slow_diodes].rpt
+    check_antennas -net $name -verbose -report_file $file
+    if {![file exists $file]} { error "check_antennas wrote no report for $name" }
+    dict set slow_diodes $name [list $net $cells [antenna_side_ratios $file]]
+  }
+
   # RECEIVER BUFFERS AND DIODES
   set gates [antenna_gates $build_dir/longnets/before/signoff/antenna/antenna.rpt]
   puts $report "\ngate pins over the antenna rule: [dict size $gates]"
@@ -483,7 +562,7 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
       puts $report [format "  %s on %s (%s, ratio %.0f over %.0f; gate %.4f um2, slack %.3f ns): %s, ratio about %.0f against %.0f" \
         $pin_name $net_name $layer $ratio $limit $gate $slack [regsub {sky130_fd_sc_hd__} $choice {}] \
         [expr {$ratio * $gate / [dict get $receivers $choice]}] $own]
-    } elseif {$ratio <= 0.7 * $diode_limit} {
+    } elseif {$ratio <= 0.7 * $diode_limit && $slack >= 0.3} {
       lappend diodes $iterm
       dict incr counts diodes
       puts $report [format "  %s on %s (%s, ratio %.0f over %.0f; slack %.3f ns): a diode" $pin_name $net_name $layer $ratio $limit $slack]
@@ -492,10 +571,71 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
       puts $report [format "  %s on %s (%s, ratio %.0f over %.0f; slack %.3f ns): left" $pin_name $net_name $layer $ratio $limit $slack]
     }
   }
+  # RECEIVERS ON THE SLOW NETS WITH DIODES
+  puts $report "\nnets with pins over the slew limit at ss that carry diodes: [dict size $slow_diodes]"
+  set diodes_off {}
+  dict for {name entry} $slow_diodes {
+    lassign $entry net cells ratios
+    set own 400.0
+    set driver [output_of $net]
+    if {$driver ne "NULL"} {
+      set driver_key [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
+      if {[dict exists $diffusion_areas $driver_key]} { set own [side_limit $rule [dict get $diffusion_areas $driver_key]] }
+    }
+    set plan {}
+    set feasible 1
+    dict for {pin_name layers} $ratios {
+      set iterm [find_pin $pin_name]
+      if {$iterm eq "NULL"} { error "check_antennas names $pin_name, which is not a pin" }
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
+      # A gate that the receivers above already took off this net needs nothing more.
+      if {[$iterm getNet] ne $net} continue
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {![dict exists $gate_areas $key]} { error "the cell LEF gives no gate area for $key" }
+      set gate [dict get $gate_areas $key]
+      # The area a receiver's input needs so that each layer's ratio stays under half of what that
+      # layer's piece allows without diodes (the driver's diffusion where diffusion is in the piece).
+      set need 0.0
+      foreach item $layers {
+        lassign $item layer ratio required
+        set limit [expr {$required > 400.5 ? $own : 400.0}]
+        set need [expr {max($need, $ratio * $gate / (0.5 * $limit))}]
+      }
+      if {$need <= $gate} continue
+      set choice ""
+      foreach {buffer area} $receivers {
+        if {$area >= $need} { set choice $buffer; break }
+      }
+      set slack [get_property [sta_pin $iterm] slack_max]
+      if {$choice eq "" || $slack < 0.3} { set feasible 0; break }
+      lappend plan $iterm $choice $need $slack
+    }
+    if {!$feasible} {
+      puts $report "  $name: [llength $cells] diodes kept (a gate needs a receiver that does not fit or has under 0.3 ns of slack)"
+      continue
+    }
+    foreach {iterm choice need slack} $plan {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell $choice -load_pins [list [sta_pin $iterm]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name antenna_receiver_$index -net_name antenna_receiver_net_$index
+      touch [$block findNet antenna_receiver_net_$index]
+      incr index
+      dict incr counts receivers
+      puts $report [format "  %s on %s: %s (input area needed %.3f um2, slack %.3f ns)" $pin_name $name \
+        [regsub {sky130_fd_sc_hd__} $choice {}] $need $slack]
+    }
+    touch $net
+    dict set diodes_off $name $cells
+    puts $report "  $name: [llength $cells] diodes to be taken off, [expr {[llength $plan] / 4}] receivers"
+  }
+
   # STRONGER DRIVERS
   # After the buffers are inserted: a swap of master ahead of insert_buffer stops the resizer with
   # EST-0104 (as in the slew stage).
-  puts $report "\nnets with pins over the slew limit at ss: [dict size $slow]"
+  puts $report "\nstronger drivers, on nets with pins over the slew limit at ss: [dict size $slow]"
   set stronger {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
                 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   dict for {name net} $slow {
@@ -511,6 +651,16 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     puts $report "  $name: driver [$inst getName] $master to $next"
   }
 
+  # The diodes go after the buffers and the swaps, since an edit of the database ahead of
+  # insert_buffer stops the resizer with EST-0104 (inconsistent parasitics state).
+  set removed 0
+  dict for {name cells} $diodes_off {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    foreach cell $cells { odb::dbInst_destroy $cell }
+    incr removed [llength $cells]
+  }
+  dict set counts diodes_off $removed
   global_connect
   puts $report "\nedit: $counts"
 
@@ -550,16 +700,18 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental -allow_congestion
-  # The long runs of the nets routed again go up to met3 and met4 as in the slew stage; the global
-  # router would otherwise put the long nets back on met1 and met2 (c65's antenna round: setup from
-  # +0.100 to -0.208 ns).
+  # The long met1 runs of the nets routed again go up to met3 as in the slew stage; the global router
+  # would otherwise put the long nets back on met1 (c65's antenna round: setup from +0.100 to -0.208
+  # ns). Their long met2 runs stay: moved up to met4 beside u_fft_memory.bank1, where the grid's met4
+  # straps leave few tracks, the write-data nets of that bank were routed 3,500 um for 900 (run c73:
+  # net616, 606 um of met2 to 2,025 of met4 and 1,353 of met3), and their slew at tt went over.
   set raised 0
-  set moved {0 0}
+  set moved 0
   set global_guides {}
   dict for {name net} $touched {
     set low 0
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] in {met1 met2}} { set low [expr {$low + [[$guide getBox] maxDXDY]}] }
+      if {[[$guide getLayer] getName] eq "met1"} { set low [expr {$low + [[$guide getBox] maxDXDY]}] }
     }
     if {$low <= 100 * $dbu} continue
     set guides {}
@@ -568,11 +720,10 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
       lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     dict set global_guides $name $guides
-    lassign [raise_guides $net] met1 met2
-    set moved [list [expr {[lindex $moved 0] + $met1}] [expr {[lindex $moved 1] + $met2}]]
+    incr moved [raise_met1_guides $net]
     incr raised
   }
-  puts $report "nets routed again: [dict size $touched]; long runs moved up on $raised of them: [lindex $moved 0] um of met1, [lindex $moved 1] um of met2"
+  puts $report "nets routed again: [dict size $touched]; long met1 runs moved up on $raised of them: $moved um"
   # A diode beside its gate, joined on li1 and met1 only, so that it is part of the gate's piece from
   # met1 up: probe p22's diodes, joined through met2, did not serve the met1 pieces over the rule.
   if {[llength $diodes]} {
@@ -636,7 +787,10 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
         lassign $before setup hold total ss tt ff clocks antenna
         lassign $after new_setup new_hold new_total new_ss new_tt new_ff new_clocks new_antenna
         set slack_kept [expr {($new_setup >= $setup - 0.001 || $new_setup >= 0.0) && ($new_hold >= 0 || $new_hold >= $hold)}]
-        set none_more [expr {$new_ss <= $ss && $new_tt <= $tt && $new_ff <= $ff && $new_clocks <= $clocks}]
+        # Clock pins over the slew limit at tt are the leaves stage's, which comes next and judges them
+        # (run c73's edit: 33 to 34, the worst unchanged at 153.5 ps); they are reported here only.
+        set none_more [expr {$new_ss <= $ss && $new_tt <= $tt && $new_ff <= $ff}]
+        puts $report "clock pins over the slew limit at tt: $clocks before, $new_clocks after (judged in the leaves stage)"
         if {$slack_kept && $none_more && $new_antenna < $antenna} {
           set kept $out/edit.odb
           puts $report "the edit is kept"
