@@ -362,19 +362,27 @@ proc clear_of_clock_wires {insts} {
 
 # The routing check with one retry that keeps every clock wire held: a signal net that sign-off's
 # routing check finds too close to a clock wire loses its wire and, where its long runs were moved up,
-# gets the global router's own guides back (the moved run lay beside a trunk's met3 wire in run c68),
-# and is routed again alone. The flow's retry (routing_check_mended) routes such nets with the clock
-# nets not held, which left the clock nets open in runs c68 and c72.
+# gets the global router's own guides back, and is routed again alone, with the clock net's shapes on
+# that layer near the miss covered by obstructions of their own extent. The router keeps a routed
+# wire at the layer's spacing from the obstruction, but not from a held wire of the trunk's rule,
+# which it reads at the layer's default width: in run c74, net641 ran 0.23 um below
+# clock_trunk_0_4_net's 0.6 um met3 wire, 0.38 um from where a 0.3 um wire on its centre line would
+# end, and net628 likewise beside clock_trunk_4_2_net; the retry on the global router's guides alone
+# put net641 at the same place. The obstructions are taken off before the layout is written. The
+# flow's retry (routing_check_mended) routes such nets with the clock nets not held, which left the
+# clock nets open in runs c68 and c72.
 proc routing_check_held {odb folder global_guides} {
   if {[routing_check_passes $odb $folder]} { return 1 }
   set file $::build_dir/$folder/signoff/routing/violations.txt
   if {![file exists $file]} { return 0 }
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set handle [open $file]
   set nets {}
+  set misses {}
   set other 0
   while {[gets $handle line] >= 0} {
-    if {![regexp {^[^:]+: (\S+) and (\S+) at } $line -> first second]} { incr other; continue }
+    if {![regexp {^[^/:]+/(\S+): (\S+) and (\S+) at ([\d.]+) ([\d.]+) um} $line -> layer first second x y]} { incr other; continue }
     set pair {}
     foreach name [list $first $second] {
       set net [$block findNet $name]
@@ -384,6 +392,7 @@ proc routing_check_held {odb folder global_guides} {
     set clocks [lmap net $pair { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
     if {[llength $pair] != 2 || [llength $clocks] != 1} { incr other; continue }
     foreach net $pair { if {[$net getSigType] ne "CLOCK"} { dict set nets [$net getName] $net } }
+    lappend misses [list [lindex $clocks 0] $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
   }
   close $handle
   if {[dict size $nets] == 0 || $other > 0} { return 0 }
@@ -396,9 +405,35 @@ proc routing_check_held {odb folder global_guides} {
       lappend restored $name
     }
   }
-  puts $::report "signal nets too close to clock wires, routed again alone with every clock wire held: [dict keys $nets]; the global router's guides back on: $restored"
+  # The clock net's shapes on the miss's layer within 10 um of it, as obstructions of their extent.
+  set reach [expr {10 * $dbu}]
+  set boxes {}
+  foreach miss $misses {
+    lassign $miss clock layer x y
+    set itr [odb::dbWirePathItr]
+    $itr begin [$clock getWire]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} continue
+        if {[$shape xMax] < $x - $reach || [$shape xMin] > $x + $reach || [$shape yMax] < $y - $reach || [$shape yMin] > $y + $reach} continue
+        dict set boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] 1
+      }
+    }
+  }
+  set obstructions {}
+  set tech [[ord::get_db] getTech]
+  foreach box [dict keys $boxes] {
+    lassign $box layer x0 y0 x1 y1
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+  }
+  puts $::report "signal nets too close to clock wires, routed again alone with every clock wire held and [llength $obstructions] obstructions over the clock wires there: [dict keys $nets]; the global router's guides back on: $restored"
   flush $::report
-  if {[catch reroute_holding_clocks message]} {
+  set failed [catch reroute_holding_clocks message]
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+  if {$failed} {
     puts $::report "detailed route stopped: $message"
     return 0
   }
