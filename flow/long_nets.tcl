@@ -24,8 +24,9 @@
 #   to a clock net left clock nets open (c67's antenna round).
 # The new and changed cells are legalized with every other cell locked, and each that lies under a
 # clock net's li1 or met1 shape is moved to the nearest free run clear of them (clear_of_clock_wires;
-# runs c68 and c72 shorted a clock leaf at such a receiver's pin). Their nets lose their wires,
-# the global router routes them again, their long met1 runs are moved up to met3 as in the slew stage
+# runs c68 and c72 shorted a clock leaf at such a receiver's pin). Their nets lose their wires:
+# a net that had a wire is routed again in that wire's gcells (with a box from each pin to them), a
+# new net as the global router routes it, its long met1 runs moved up to met3 as in the slew stage
 # (raise_met1_guides), and the detailed router routes them with the clock wires held; a net that the
 # routing check then finds too close to a clock wire is routed again alone on the global router's
 # guides, the clock wires still held (routing_check_held). The edit is kept
@@ -180,6 +181,61 @@ proc raise_met1_guides {net} {
   foreach box $new { add_guide $net {*}$box }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   return $moved
+}
+
+# A routed net's wire as gcell-aligned guide boxes, {layer x0 y0 x1 y1} each: a segment's gcells on
+# its layer, a via's gcell on both of its layers.
+proc wire_boxes {net} {
+  global gcell
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      set x0 [expr {([$shape xMin] / $gcell) * $gcell}]
+      set y0 [expr {([$shape yMin] / $gcell) * $gcell}]
+      set x1 [expr {(([$shape xMax] + $gcell - 1) / $gcell) * $gcell}]
+      set y1 [expr {(([$shape yMax] + $gcell - 1) / $gcell) * $gcell}]
+      foreach layer $layers {
+        if {$layer in {li1 met1 met2 met3 met4 met5}} { dict set boxes [list $layer $x0 $y0 $x1 $y1] 1 }
+      }
+    }
+  }
+  return [dict keys $boxes]
+}
+# Boxes that join a pin at (x, y) to the nearest of a net's old guide boxes: li1 to met2 over the
+# gcells between the pin and that box, and met1 to met4 at the gcell where they meet it.
+proc bridge_boxes {boxes x y} {
+  global gcell
+  set best ""
+  foreach box $boxes {
+    lassign $box layer x0 y0 x1 y1
+    set qx [expr {min(max($x, $x0), $x1 - 1)}]
+    set qy [expr {min(max($y, $y0), $y1 - 1)}]
+    set distance [expr {abs($qx - $x) + abs($qy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $qx $qy] }
+  }
+  lassign $best distance qx qy
+  set gx0 [expr {(min($x, $qx) / $gcell) * $gcell}]
+  set gy0 [expr {(min($y, $qy) / $gcell) * $gcell}]
+  set gx1 [expr {(max($x, $qx) / $gcell + 1) * $gcell}]
+  set gy1 [expr {(max($y, $qy) / $gcell + 1) * $gcell}]
+  set result {}
+  foreach layer {li1 met1 met2} { lappend result [list $layer $gx0 $gy0 $gx1 $gy1] }
+  set cx [expr {($qx / $gcell) * $gcell}]
+  set cy [expr {($qy / $gcell) * $gcell}]
+  foreach layer {met1 met2 met3 met4} { lappend result [list $layer $cx $cy [expr {$cx + $gcell}] [expr {$cy + $gcell}]] }
+  return $result
 }
 
 # Pins over the slew limit at ss in sign-off's report, by net (as the slew stage reads them).
@@ -500,8 +556,14 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set touched {}
+  set old_boxes {}
+  set corridor_guides {}
   proc touch {net} {
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
+    if {$net eq "NULL" || [$net isSpecial]} return
+    if {![dict exists $::touched [$net getName]] && [$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0} {
+      dict set ::old_boxes [$net getName] [wire_boxes $net]
+    }
+    dict set ::touched [$net getName] $net
   }
   set misses_before {}
   proc placement_misses {} {
@@ -735,6 +797,30 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental -allow_congestion
+  # A net that had a wire keeps that wire's gcells as its guides, with a box from each of its pins to
+  # the nearest of them: the global router, run incrementally on the routed layout, reads the channels
+  # that those wires themselves filled as full and took u_fft_memory.bank1's write-data nets round the
+  # macro (runs c73 and c74: net616 routed 3,700 um where its wire had been 900, and its receiver's
+  # input at 2.2 ns of slew at tt), and lengthened the repeater nets of u_fly0's carry path (c74:
+  # setup -0.034 ns). Only the new nets keep the global router's guides.
+  set kept_corridor 0
+  dict for {name net} $touched {
+    if {![dict exists $old_boxes $name]} continue
+    set boxes [dict get $old_boxes $name]
+    if {[llength $boxes] == 0} continue
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    set guides $boxes
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+      lappend guides {*}[bridge_boxes $boxes $x $y]
+    }
+    foreach guide [lsort -unique $guides] { add_guide $net {*}$guide }
+    dict set corridor_guides $name [lsort -unique $guides]
+    incr kept_corridor
+  }
+  puts $report "nets routed again in their old wires' gcells: $kept_corridor"
   # The long met1 runs of the nets routed again go up to met3 as in the slew stage; the global router
   # would otherwise put the long nets back on met1 (c65's antenna round: setup from +0.100 to -0.208
   # ns). Their long met2 runs stay: moved up to met4 beside u_fft_memory.bank1, where the grid's met4
@@ -744,6 +830,10 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   set moved 0
   set global_guides {}
   dict for {name net} $touched {
+    if {[dict exists $corridor_guides $name]} {
+      dict set global_guides $name [dict get $corridor_guides $name]
+      continue
+    }
     set low 0
     foreach guide [$net getGuides] {
       if {[[$guide getLayer] getName] eq "met1"} { set low [expr {$low + [[$guide getBox] maxDXDY]}] }
