@@ -28,8 +28,9 @@
 # a net that had a wire is routed again in that wire's gcells (with a box from each pin to them), a
 # new net as the global router routes it, its long met1 runs moved up to met3 as in the slew stage
 # (raise_met1_guides), and the detailed router routes them with the clock wires held; a net that the
-# routing check then finds too close to a clock wire is routed again alone on the global router's
-# guides, the clock wires still held (routing_check_held). The edit is kept
+# routing check then finds too close to a clock wire is routed again alone, the clock wires still
+# held and covered by obstructions of their own extent near the miss (routing_check_held). The edit
+# is kept
 # only when sign-off's routing check passes, the antenna nets fall, no count of signal pins over the
 # slew limit rises, no hold miss appears and setup stays above zero or no worse than before (1 ps);
 # otherwise the slew stage's layout goes on. Clock pins over at tt are reported, and the leaves stage
@@ -417,8 +418,8 @@ proc clear_of_clock_wires {insts} {
 }
 
 # The routing check with one retry that keeps every clock wire held: a signal net that sign-off's
-# routing check finds too close to a clock wire loses its wire and, where its long runs were moved up,
-# gets the global router's own guides back, and is routed again alone, with the clock net's shapes on
+# routing check finds too close to a clock wire loses its wire and gets its guides from before the
+# long runs were moved up back, and is routed again alone, with the clock net's shapes on
 # that layer near the miss covered by obstructions of their own extent. The router keeps a routed
 # wire at the layer's spacing from the obstruction, but not from a held wire of the trunk's rule,
 # which it reads at the layer's default width: in run c74, net641 ran 0.23 um below
