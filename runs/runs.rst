@@ -809,3 +809,43 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c53
      - edit refused by the routing check
      - as r13
+   * - c73
+     - as r13 (long-nets stage of ce0f033 on c71's slew layout)
+     - receivers moved clear of clock wires (7 cells), 167 nets routed again to 0 violations, routing check passing; sign-off on the edit: setup -0.004 ns, slew pins 384, 101, 11 at ss, tt, ff, antenna 73 to 22; edit refused (bank 1's write-data nets routed 3,500 um for 900, a diode on a short-slack gate) (``runs/c73_long_nets_corridors.rst``)
+     - as r13
+     - -0.004 (long-nets edit)
+     - -0.004
+     - +0.056 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - c74
+     - as r13 (long-nets stage of 371dac0 on c71's slew layout)
+     - 82 receivers, 250 diodes off slow nets, 182 nets routed again to 0 violations; routing check: net641 and net628 0.23 um from trunk met3 wires; retry on the global router's guides the same; edit refused (``runs/c73_long_nets_corridors.rst``)
+     - as r13
+     - not judged
+     - not judged
+     - not judged
+     - as c53
+     - edit refused by the routing check
+     - as r13
+   * - c75
+     - as r13 (long-nets stage of 5c0d5ca on c71's slew layout)
+     - stopped during the edit's route, since probe p33 on c74's edit with the same retry read setup -0.034 ns and slew pins at tt 54 (``runs/c73_long_nets_corridors.rst``)
+     - as r13
+     - not judged
+     - not judged
+     - not judged
+     - as c53
+     - stopped
+     - as r13
+   * - c76
+     - as r13 (8f303fe in a build holding c71's stages up to the slew stage, from the long-nets stage)
+     - long-nets edit kept (82 receivers, 250 diodes off, 182 nets routed again, 100 of them in their old wires' gcells: slew pins at ss 315 to 75, antenna 73 to 9), leaves and insertion stages kept; make signoff RECORD=1, sign-off s13: SIGNOFF FAIL, 27 passed, rebuilt failed on c71's views (now renewed), antenna (9) and electrical (59 pins at ss) open; every own check passes (``runs/c73_long_nets_corridors.rst``)
+     - as r13
+     - +0.093 (sign-off s13)
+     - 0
+     - +0.060 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
