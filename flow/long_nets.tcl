@@ -20,6 +20,8 @@
 # - Stronger drivers: the buffer (buf_12, clkbuf_8, buf_6) that drives a net with a pin over the slew
 #   limit at ss takes the next size that is at least half again as strong (buf_12 to buf_16); in a
 #   timing probe on c65's edit (p21), 20 such drivers one size up left 74 of 297 input pins over.
+# - Repeaters: a slow net with one load whose driver has no larger size here (a buf_16 or a logic
+#   gate) gets a buf_12 at the middle of its own route, where the gate has 0.2 ns of setup slack.
 # - Clock nets over the rule are left (5 in c67): the diode rounds that let the router join a diode
 #   to a clock net left clock nets open (c67's antenna round).
 # The new and changed cells are legalized with every other cell locked, and each that lies under a
@@ -30,18 +32,25 @@
 # (raise_met1_guides), and the detailed router routes them with the clock wires held; a net that the
 # routing check then finds too close to a clock wire is routed again alone, the clock wires still
 # held and covered by obstructions of their own extent near the miss (routing_check_held). The edit
-# is kept
-# only when sign-off's routing check passes, the antenna nets fall, no count of signal pins over the
-# slew limit rises, no hold miss appears and setup stays above zero or no worse than before (1 ps);
-# otherwise the slew stage's layout goes on. Clock pins over at tt are reported, and the leaves stage
-# that follows judges them.
+# is kept only when sign-off's routing check passes, the antenna nets or a count of signal pins over
+# the slew limit fall while neither rises, no hold miss appears and setup stays above zero or no
+# worse than before (1 ps); otherwise the round's input goes on. Clock pins over at tt are reported,
+# and the leaves stage that follows judges them.
+# The stage runs in two rounds (LONGNETS_ROUND 1 and 2), each an edit judged on its own: the second
+# takes the first's layout and the sign-off figures on it, and mends what the first left or made
+# (probe p34, a second round on c76's layout: antenna nets 9 to 7, slew pins at ss 75 to 40). When the
+# first round's edit is not kept, the second would make the same edit and is not run.
 source flow/config.tcl
 source flow/wires.tcl
+if {![info exists env(LONGNETS_ROUND)] || $env(LONGNETS_ROUND) ni {1 2}} { error "LONGNETS_ROUND must be 1 or 2" }
+set round $env(LONGNETS_ROUND)
 set out [stage_dir longnets]
-file delete -force {*}[glob -nocomplain $out/before $out/edit $out/*.odb $out/*.rpt]
-set report [open $out/longnets.rpt w]
-set input $build_dir/slew/$design_name.odb
-set kept $input
+if {$round == 1} {
+  file delete -force {*}[glob -nocomplain $out/before $out/edit* $out/round* $out/*.odb $out/*.rpt]
+} else {
+  file delete -force {*}[glob -nocomplain $out/edit2 $out/edit2.odb $out/round2_*.rpt $out/round2.rpt $out/$design_name.odb]
+}
+set report [open $out/round$round.rpt w]
 
 # Sign-off's slack, electrical, clocks and antenna checks on a layout, which it reads as
 # build/bsd/FOLDER/bsd.odb: the line of scripts/slew_figures.py and the antenna nets over.
@@ -58,7 +67,22 @@ proc judge {odb folder} {
   flush $::report
   return [concat $line $antenna]
 }
-set before [judge $input longnets/before]
+# Round 1 judges the slew stage's layout; round 2 takes round 1's layout with the folder of sign-off's
+# figures on it and the figures themselves (round1.figures).
+if {$round == 1} {
+  set input $build_dir/slew/$design_name.odb
+  set before_folder longnets/before
+  set before [judge $input $before_folder]
+} else {
+  set input $out/round1.odb
+  set handle [open $out/round1.figures]
+  lassign [split [string trim [read $handle]] \n] kept_by_round1 before_folder before
+  close $handle
+  puts $report "round 1's layout, with sign-off's figures from $before_folder: $before"
+}
+set kept $input
+set kept_folder $before_folder
+set kept_figures $before
 
 # The kit's side-area rule for met1 to met4, a ratio limit over the diffusion area (um2) joined to the
 # gate (ANTENNADIFFSIDEAREARATIO in the kit's technology LEF), read from the LEF itself.
@@ -213,6 +237,56 @@ proc wire_boxes {net} {
     }
   }
   return [dict keys $boxes]
+}
+# The point of a routed net's wire where the Manhattan distances to the driver and the load are most
+# nearly equal, sampled every 5 um along the centre line of each segment, outside the macros and
+# inside the core: {x y} in database units, or "" when no sample qualifies.
+proc route_middle {net driver load macros core} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {5 * $dbu}]
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} { lassign [[$driver getInst] getLocation] dx dy }
+  lassign [$load getAvgXY] found lx ly
+  if {!$found} { lassign [[$load getInst] getLocation] lx ly }
+  set best ""
+  set best_cost ""
+  set itr [odb::dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} continue
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      set points {}
+      if {$x1 - $x0 >= $y1 - $y0} {
+        set y [expr {($y0 + $y1) / 2}]
+        for {set x $x0} {$x <= $x1} {incr x $step} { lappend points $x $y }
+      } else {
+        set x [expr {($x0 + $x1) / 2}]
+        for {set y $y0} {$y <= $y1} {incr y $step} { lappend points $x $y }
+      }
+      foreach {x y} $points {
+        if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} continue
+        set inside 0
+        foreach box $macros {
+          lassign $box mx0 my0 mx1 my1
+          if {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1} { set inside 1; break }
+        }
+        if {$inside} continue
+        set cost [expr {abs((abs($x - $dx) + abs($y - $dy)) - (abs($x - $lx) + abs($y - $ly)))}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $x $y]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  return $best
 }
 # Boxes that join a pin at (x, y) to the nearest of a net's old guide boxes: li1 to met2 over the
 # gcells between the pin and that box, and met1 to met4 at the gcell where they meet it.
@@ -501,9 +575,10 @@ proc routing_check_held {odb folder global_guides} {
   return [routing_check_passes $odb $folder/again]
 }
 
-set after_line ""
-if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
-  puts $report "no antenna net and no slew pin over at ss: the slew stage's layout goes on"
+if {$round == 2 && !$kept_by_round1} {
+  puts $report "round 1's edit was not kept, and this round would make the same edit: round 1's input goes on"
+} elseif {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
+  puts $report "no antenna net and no slew pin over at ss: the input goes on"
 } else {
   read_db $input
   read_timing_libraries
@@ -517,7 +592,7 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
   foreach corner [dict keys $corner_libs] {
-    set spef [lindex [glob $build_dir/longnets/before/signoff/parasitics/${corner}_*.spef] 0]
+    set spef [lindex [glob $build_dir/$before_folder/signoff/parasitics/${corner}_*.spef] 0]
     set handle [open $spef]
     set divider ""
     while {[gets $handle line] >= 0} {
@@ -586,7 +661,7 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   set counts [dict create receivers 0 diodes 0 drivers 0 clock_left 0 left 0]
 
   # The nets with pins over the slew limit, read before the receivers take some of their pins.
-  set slow [slew_nets $build_dir/longnets/before/signoff/timing/func/ss_100C_1v60/max_slew.rpt]
+  set slow [slew_nets $build_dir/$before_folder/signoff/timing/func/ss_100C_1v60/max_slew.rpt]
 
   # SLOW NETS WITH DIODES, read before the edit
   # Of the 300 pins over the slew limit at ss in sign-off s12, 250 are diodes, most on a few long
@@ -604,14 +679,14 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
       if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { lappend cells [$iterm getInst] }
     }
     if {[llength $cells] == 0} continue
-    set file $out/antenna_[dict size $slow_diodes].rpt
+    set file $out/round${round}_antenna_[dict size $slow_diodes].rpt
     check_antennas -net $name -verbose -report_file $file
     if {![file exists $file]} { error "check_antennas wrote no report for $name" }
     dict set slow_diodes $name [list $net $cells [antenna_side_ratios $file]]
   }
 
   # RECEIVER BUFFERS AND DIODES
-  set gates [antenna_gates $build_dir/longnets/before/signoff/antenna/antenna.rpt]
+  set gates [antenna_gates $build_dir/$before_folder/signoff/antenna/antenna.rpt]
   puts $report "\ngate pins over the antenna rule: [dict size $gates]"
   set diodes {}
   set index 0
@@ -643,10 +718,11 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     foreach {buffer area} $receivers {
       if {$ratio * $gate / $area <= 0.5 * $own} { set choice $buffer; break }
     }
-    # A gate that is itself a buffer's input (wire3340's buf_12 on net3299) gains little from another
-    # buffer; it takes a diode where one is enough.
-    set buffer_gate [expr {$gate >= 0.5 * [dict get $receivers sky130_fd_sc_hd__buf_16]}]
-    if {$slack >= 0.3 && !($buffer_gate && $own < 400.5 && $ratio <= 0.7 * $diode_limit)} {
+    # A gate that is itself a buffer's input (wire3340's buf_12 on net3299, or a receiver of an earlier
+    # round) gains little from another buffer; it takes a diode where one is enough. Probe p34's second
+    # round put a buf_16 in front of net4181's buf_6 receiver (1,711 against 400), which left 570.
+    set buffer_gate [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $master]
+    if {$slack >= 0.3 && !($buffer_gate && $ratio <= 0.7 * $diode_limit)} {
       if {$choice eq ""} { set choice sky130_fd_sc_hd__buf_16 }
       lassign [$iterm getAvgXY] found x y
       if {!$found} { lassign [[$iterm getInst] getLocation] x y }
@@ -654,7 +730,7 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
       insert_buffer -buffer_cell $choice -load_pins [list [sta_pin $iterm]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name antenna_receiver_$index -net_name antenna_receiver_net_$index
-      touch [$block findNet antenna_receiver_net_$index]
+      touch [$iterm getNet]
       incr index
       dict incr counts receivers
       puts $report [format "  %s on %s (%s, ratio %.0f over %.0f; gate %.4f um2, slack %.3f ns): %s, ratio about %.0f against %.0f" \
@@ -719,7 +795,7 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
       insert_buffer -buffer_cell $choice -load_pins [list [sta_pin $iterm]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name antenna_receiver_$index -net_name antenna_receiver_net_$index
-      touch [$block findNet antenna_receiver_net_$index]
+      touch [$iterm getNet]
       incr index
       dict incr counts receivers
       puts $report [format "  %s on %s: %s (input area needed %.3f um2, slack %.3f ns)" $pin_name $name \
@@ -730,12 +806,62 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
     puts $report "  $name: [llength $cells] diodes to be taken off, [expr {[llength $plan] / 4}] receivers"
   }
 
+  # The next size of a driver on a slow net, at least half again as strong.
+  set stronger {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+                sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+  # REPEATERS
+  # A slow net with one load whose driver has no larger size here (a buf_16, or a logic gate such as
+  # u_fft_memory.write_word[4]'s nand2_4) gets a buf_12 at the middle of its own route: sign-off s13
+  # on c76 left 25 such pins over the slew limit at ss (wire4148/A at 0.947 ns, behind a buf_16 and
+  # 1.7 mm of wire). The two halves are routed again in the old wire's gcells. A net that an earlier
+  # part of this edit changed, or whose load has under 0.2 ns of setup slack, is left.
+  puts $report "\nrepeaters, on nets with one load and pins over the slew limit at ss whose driver has no larger size here"
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set repeaters 0
+  dict for {name net} $slow {
+    if {[$net getSigType] eq "CLOCK" || [dict exists $touched $name] || [dict exists $slow_diodes $name]} continue
+    set driver [output_of $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2 || [$net getWire] eq "NULL"} continue
+    if {[dict exists $stronger [[[$driver getInst] getMaster] getName]]} continue
+    set load [lindex [lmap iterm [$net getITerms] { expr {$iterm eq $driver ? [continue] : $iterm} }] 0]
+    set slack [get_property [sta_pin $load] slack_max]
+    set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+    if {$slack < 0.2} {
+      puts $report [format "  %s to %s: left (slack %.3f ns)" $name $load_name $slack]
+      continue
+    }
+    set middle [route_middle $net $driver $load $macros $core]
+    if {$middle eq ""} {
+      puts $report "  $name to $load_name: left (no point of its route outside the macros)"
+      continue
+    }
+    lassign $middle x y
+    touch $net
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [list [sta_pin $load]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name long_net_repeater_$index -net_name long_net_repeater_net_$index
+    set half [$load getNet]
+    if {[dict exists $old_boxes $name]} { dict set old_boxes [$half getName] [dict get $old_boxes $name] }
+    touch $half
+    incr index
+    incr repeaters
+    puts $report [format "  %s to %s (slack %.3f ns): buf_12 at (%.1f, %.1f)" $name $load_name $slack \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  dict set counts repeaters $repeaters
+
   # STRONGER DRIVERS
   # After the buffers are inserted: a swap of master ahead of insert_buffer stops the resizer with
   # EST-0104 (as in the slew stage).
   puts $report "\nstronger drivers, on nets with pins over the slew limit at ss: [dict size $slow]"
-  set stronger {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
-                sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   dict for {name net} $slow {
     set driver [output_of $net]
     if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
@@ -900,16 +1026,16 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   }
   flush $report
   if {$misplaced} {
-    puts $report "the edit's placement is not legal: the slew stage's layout goes on"
+    puts $report "the edit's placement is not legal: the input goes on"
   } elseif {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of the edit stopped: $message"
   } else {
     set violations [drt::detailed_route_num_drvs]
     puts $report "detailed route of the edit: $violations violations"
     if {$violations == 0} {
-      write_db $out/edit.odb
-      if {[routing_check_held $out/edit.odb longnets/edit $global_guides]} {
-        set after [judge $out/edit.odb longnets/edit]
+      write_db $out/edit$round.odb
+      if {[routing_check_held $out/edit$round.odb longnets/edit$round $global_guides]} {
+        set after [judge $out/edit$round.odb longnets/edit$round]
         lassign $before setup hold total ss tt ff clocks antenna
         lassign $after new_setup new_hold new_total new_ss new_tt new_ff new_clocks new_antenna
         set slack_kept [expr {($new_setup >= $setup - 0.001 || $new_setup >= 0.0) && ($new_hold >= 0 || $new_hold >= $hold)}]
@@ -917,11 +1043,15 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
         # (run c73's edit: 33 to 34, the worst unchanged at 153.5 ps); they are reported here only.
         set none_more [expr {$new_ss <= $ss && $new_tt <= $tt && $new_ff <= $ff}]
         puts $report "clock pins over the slew limit at tt: $clocks before, $new_clocks after (judged in the leaves stage)"
-        if {$slack_kept && $none_more && $new_antenna < $antenna} {
-          set kept $out/edit.odb
+        # The edit gains when the antenna nets or a count of signal pins over the slew limit fall.
+        set gained [expr {$new_antenna < $antenna || $new_ss < $ss || $new_tt < $tt || $new_ff < $ff}]
+        if {$slack_kept && $none_more && $new_antenna <= $antenna && $gained} {
+          set kept $out/edit$round.odb
+          set kept_folder longnets/edit$round
+          set kept_figures $after
           puts $report "the edit is kept"
         } else {
-          puts $report "the edit is not kept (slack [expr {$slack_kept ? {kept} : {worse}}], [expr {$none_more ? {no count of pins over rose} : {a count of pins over rose}}], antenna nets $antenna to $new_antenna)"
+          puts $report "the edit is not kept (slack [expr {$slack_kept ? {kept} : {worse}}], [expr {$none_more ? {no count of pins over rose} : {a count of pins over rose}}], antenna nets $antenna to $new_antenna, slew pins at ss $ss to $new_ss)"
         }
       }
     }
@@ -929,6 +1059,17 @@ if {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   flush $report
 }
 
-puts $report "long-nets stage's layout: [file tail $kept]"
+puts $report "round $round's layout: [file tail $kept]"
 close $report
-file copy -force $kept $out/$design_name.odb
+if {$round == 1} {
+  # Round 2 runs only on a kept edit; otherwise it would make the same edit again.
+  file copy -force $kept $out/round1.odb
+  set handle [open $out/round1.figures w]
+  puts $handle [expr {$kept ne $input}]
+  puts $handle $kept_folder
+  puts $handle $kept_figures
+  close $handle
+  if {$kept eq $input} { file copy -force $kept $out/$design_name.odb }
+} else {
+  file copy -force $kept $out/$design_name.odb
+}
