@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
-  gplace cts groute antenna droute route finish eco slew longnets leaves insertion check-schedule schedule-table hold-area check-layout signoff
+  gplace cts groute antenna droute route finish eco slew longnets leaves insertion gatediodes check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -137,8 +137,16 @@ $(BUILD)/insertion/$(DESIGN_NAME).odb: $(BUILD)/insertion/inputs.sha
 	$(call run_stage,insertion,{ INSERTION_PHASE=1 $(OPENROAD) flow/insertion.tcl && INSERTION_PHASE=2 $(OPENROAD) flow/insertion.tcl; })
 insertion: $(BUILD)/insertion/$(DESIGN_NAME).odb
 
+# GATE DIODES: a gate pin over the antenna rule gets a diode beside it, joined by a met1 wire drawn
+# clear of every other shape, as an edit of its own that sign-off judges (flow/gate_diodes.tcl).
+$(BUILD)/gatediodes/inputs.sha: $(BUILD)/insertion/$(DESIGN_NAME).odb flow/gate_diodes.tcl flow/wires.tcl scripts/slew_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+	@scripts/stage_hash $@ $(filter-out FORCE,$^)
+$(BUILD)/gatediodes/$(DESIGN_NAME).odb: $(BUILD)/gatediodes/inputs.sha
+	$(call run_stage,gatediodes,$(OPENROAD) flow/gate_diodes.tcl)
+gatediodes: $(BUILD)/gatediodes/$(DESIGN_NAME).odb
+
 # FINISH: fill, final database, DEF, netlists, GDS, SPEF
-$(BUILD)/final/inputs.sha: $(BUILD)/insertion/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/gatediodes/$(DESIGN_NAME).odb flow/finish.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)

@@ -1,7 +1,7 @@
 source flow/config.tcl
 set out [stage_dir final]
 
-read_db $build_dir/insertion/$design_name.odb
+read_db $build_dir/gatediodes/$design_name.odb
 read_timing_libraries
 set ::clock_tree_built 1
 read_flow_constraints
