@@ -112,12 +112,12 @@ slew: $(BUILD)/slew/$(DESIGN_NAME).odb
 # LONG NETS: gates over the antenna rule on signal nets get a receiver buffer (or, at a buffer's
 # input, a diode joined on li1 and met1), buffers that drive pins over the slew limit at ss one size
 # up, and slow nets with one load a repeater at the middle of their route, as an edit of its own that
-# sign-off judges, in two rounds (flow/long_nets.tcl). The stage copies its input when it keeps no
+# sign-off judges, in three rounds (flow/long_nets.tcl). The stage copies its input when it keeps no
 # edit, and a copy keeps its source's date, so the output is dated afresh.
 $(BUILD)/longnets/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/long_nets.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/longnets/$(DESIGN_NAME).odb: $(BUILD)/longnets/inputs.sha
-	$(call run_stage,longnets,{ LONGNETS_ROUND=1 $(OPENROAD) flow/long_nets.tcl && LONGNETS_ROUND=2 $(OPENROAD) flow/long_nets.tcl && touch $(BUILD)/longnets/$(DESIGN_NAME).odb; })
+	$(call run_stage,longnets,{ LONGNETS_ROUND=1 $(OPENROAD) flow/long_nets.tcl && LONGNETS_ROUND=2 $(OPENROAD) flow/long_nets.tcl && LONGNETS_ROUND=3 $(OPENROAD) flow/long_nets.tcl && touch $(BUILD)/longnets/$(DESIGN_NAME).odb; })
 longnets: $(BUILD)/longnets/$(DESIGN_NAME).odb
 
 # CLOCK LEAVES: a leaf with register clock pins over the clock-pin slew limit hands its slowest sinks to

@@ -19,9 +19,11 @@
 #   without them gets a receiver buffer as above (check_antennas -verbose gives the ratios).
 # - Stronger drivers: the buffer (buf_12, clkbuf_8, buf_6) that drives a net with a pin over the slew
 #   limit at ss takes the next size that is at least half again as strong (buf_12 to buf_16); in a
-#   timing probe on c65's edit (p21), 20 such drivers one size up left 74 of 297 input pins over.
-# - Repeaters: a slow net with one load whose driver has no larger size here (a buf_16 or a logic
-#   gate) gets a buf_12 at the middle of its own route, where the gate has 0.2 ns of setup slack.
+#   timing probe on c65's edit (p21), 20 such drivers one size up left 74 of 297 input pins over. A
+#   logic gate takes the same function at least twice as strong.
+# - Repeaters: a slow net with one load whose driver has no larger size here (a buf_16, a flop or a
+#   logic gate at its largest size) gets a buf_12 at the middle of its own route, where the load has
+#   0.2 ns of setup slack.
 # - Clock nets over the rule are left (5 in c67): the diode rounds that let the router join a diode
 #   to a clock net left clock nets open (c67's antenna round).
 # The new and changed cells are legalized with every other cell locked, and each that lies under a
@@ -36,19 +38,22 @@
 # the slew limit fall while neither rises, no hold miss appears and setup stays above zero or no
 # worse than before (1 ps); otherwise the round's input goes on. Clock pins over at tt are reported,
 # and the leaves stage that follows judges them.
-# The stage runs in two rounds (LONGNETS_ROUND 1 and 2), each an edit judged on its own: the second
-# takes the first's layout and the sign-off figures on it, and mends what the first left or made
-# (probe p34, a second round on c76's layout: antenna nets 9 to 7, slew pins at ss 75 to 40). When the
-# first round's edit is not kept, the second would make the same edit and is not run.
+# The stage runs in three rounds (LONGNETS_ROUND 1 to 3), each an edit judged on its own: each later
+# round takes the one before's layout and the sign-off figures on it, and mends what that round left
+# or made (probe p34, a second round on c76's layout: antenna nets 9 to 7, slew pins at ss 75 to 40;
+# p35, a second round with repeaters: slew pins at ss 75 to 36, the repeaters' inputs over the antenna
+# rule and two weak gates still slow on half their wire). When a round's edit is not kept, the next
+# would make the same edit and is not run.
 source flow/config.tcl
 source flow/wires.tcl
-if {![info exists env(LONGNETS_ROUND)] || $env(LONGNETS_ROUND) ni {1 2}} { error "LONGNETS_ROUND must be 1 or 2" }
+if {![info exists env(LONGNETS_ROUND)] || $env(LONGNETS_ROUND) ni {1 2 3}} { error "LONGNETS_ROUND must be 1, 2 or 3" }
 set round $env(LONGNETS_ROUND)
+set previous [expr {$round - 1}]
 set out [stage_dir longnets]
 if {$round == 1} {
   file delete -force {*}[glob -nocomplain $out/before $out/edit* $out/round* $out/*.odb $out/*.rpt]
 } else {
-  file delete -force {*}[glob -nocomplain $out/edit2 $out/edit2.odb $out/round2_*.rpt $out/round2.rpt $out/$design_name.odb]
+  file delete -force {*}[glob -nocomplain $out/edit$round $out/edit$round.odb $out/round${round}_*.rpt $out/round$round.* $out/$design_name.odb]
 }
 set report [open $out/round$round.rpt w]
 
@@ -67,18 +72,18 @@ proc judge {odb folder} {
   flush $::report
   return [concat $line $antenna]
 }
-# Round 1 judges the slew stage's layout; round 2 takes round 1's layout with the folder of sign-off's
-# figures on it and the figures themselves (round1.figures).
+# Round 1 judges the slew stage's layout; a later round takes the round before's layout with the
+# folder of sign-off's figures on it and the figures themselves (roundN.figures).
 if {$round == 1} {
   set input $build_dir/slew/$design_name.odb
   set before_folder longnets/before
   set before [judge $input $before_folder]
 } else {
-  set input $out/round1.odb
-  set handle [open $out/round1.figures]
-  lassign [split [string trim [read $handle]] \n] kept_by_round1 before_folder before
+  set input $out/round$previous.odb
+  set handle [open $out/round$previous.figures]
+  lassign [split [string trim [read $handle]] \n] kept_by_previous before_folder before
   close $handle
-  puts $report "round 1's layout, with sign-off's figures from $before_folder: $before"
+  puts $report "round $previous's layout, with sign-off's figures from $before_folder: $before"
 }
 set kept $input
 set kept_folder $before_folder
@@ -575,8 +580,8 @@ proc routing_check_held {odb folder global_guides} {
   return [routing_check_passes $odb $folder/again]
 }
 
-if {$round == 2 && !$kept_by_round1} {
-  puts $report "round 1's edit was not kept, and this round would make the same edit: round 1's input goes on"
+if {$round > 1 && !$kept_by_previous} {
+  puts $report "round $previous's edit was not kept, and this round would make the same edit: its input goes on"
 } elseif {[lindex $before 7] == 0 && [lindex $before 3] == 0} {
   puts $report "no antenna net and no slew pin over at ss: the input goes on"
 } else {
@@ -810,9 +815,34 @@ if {$round == 2 && !$kept_by_round1} {
   set stronger {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
                 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
+  # The next size of a logic gate that drives a slow net: the same function at least twice as strong
+  # (u_fft_memory.write_word[4]'s nand2_4 to nand2_8; probe p35 left an o21ai_0 and an a22oi_1 over the
+  # limit on half their wire behind a repeater). Sequential cells, buffers, inverters and the flow's
+  # unused cells are not sized here.
+  set larger_logic {}
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $name -> base size]} continue
+      if {[$master isSequential] || [regexp {__(buf|clkbuf|inv|clkinv|dly|clkdly|diode|fill|tap|decap|conb|probe)} $name]} continue
+      set unused 0
+      foreach pattern $dont_use { if {[string match $pattern $name]} { set unused 1 } }
+      if {!$unused} { dict lappend sizes $base $size }
+    }
+  }
+  dict for {base list} $sizes {
+    set list [lsort -integer -unique $list]
+    foreach size $list {
+      foreach bigger $list {
+        if {$bigger >= 2 * max($size, 0.5)} { dict set larger_logic ${base}_$size ${base}_$bigger; break }
+      }
+    }
+  }
+
   # REPEATERS
-  # A slow net with one load whose driver has no larger size here (a buf_16, or a logic gate such as
-  # u_fft_memory.write_word[4]'s nand2_4) gets a buf_12 at the middle of its own route: sign-off s13
+  # A slow net with one load whose driver has no larger size here (a buf_16, or a logic gate at its
+  # largest size) gets a buf_12 at the middle of its own route: sign-off s13
   # on c76 left 25 such pins over the slew limit at ss (wire4148/A at 0.947 ns, behind a buf_16 and
   # 1.7 mm of wire). The two halves are routed again in the old wire's gcells. A net that an earlier
   # part of this edit changed, or whose load has under 0.2 ns of setup slack, is left.
@@ -830,7 +860,8 @@ if {$round == 2 && !$kept_by_round1} {
     if {[$net getSigType] eq "CLOCK" || [dict exists $touched $name] || [dict exists $slow_diodes $name]} continue
     set driver [output_of $net]
     if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2 || [$net getWire] eq "NULL"} continue
-    if {[dict exists $stronger [[[$driver getInst] getMaster] getName]]} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[dict exists $stronger $driver_master] || [dict exists $larger_logic $driver_master]} continue
     set load [lindex [lmap iterm [$net getITerms] { expr {$iterm eq $driver ? [continue] : $iterm} }] 0]
     set slack [get_property [sta_pin $load] slack_max]
     set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
@@ -867,8 +898,12 @@ if {$round == 2 && !$kept_by_round1} {
     if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || ![dict exists $stronger $master]} continue
-    set next [dict get $stronger $master]
+    if {[$inst isDoNotTouch]} continue
+    if {[dict exists $stronger $master]} {
+      set next [dict get $stronger $master]
+    } elseif {[dict exists $larger_logic $master]} {
+      set next [dict get $larger_logic $master]
+    } else { continue }
     $inst swapMaster [[ord::get_db] findMaster $next]
     foreach iterm [$inst getITerms] { touch [$iterm getNet] }
     dict incr counts drivers
@@ -1061,15 +1096,12 @@ if {$round == 2 && !$kept_by_round1} {
 
 puts $report "round $round's layout: [file tail $kept]"
 close $report
-if {$round == 1} {
-  # Round 2 runs only on a kept edit; otherwise it would make the same edit again.
-  file copy -force $kept $out/round1.odb
-  set handle [open $out/round1.figures w]
-  puts $handle [expr {$kept ne $input}]
-  puts $handle $kept_folder
-  puts $handle $kept_figures
-  close $handle
-  if {$kept eq $input} { file copy -force $kept $out/$design_name.odb }
-} else {
-  file copy -force $kept $out/$design_name.odb
-}
+# Each round leaves its layout, whether it kept an edit, and sign-off's figures on it for the next; the
+# stage's output is the latest round's layout.
+file copy -force $kept $out/round$round.odb
+set handle [open $out/round$round.figures w]
+puts $handle [expr {$kept ne $input}]
+puts $handle $kept_folder
+puts $handle $kept_figures
+close $handle
+file copy -force $kept $out/$design_name.odb
