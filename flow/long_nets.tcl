@@ -20,7 +20,7 @@
 # - Stronger drivers: the buffer (buf_12, clkbuf_8, buf_6) that drives a net with a pin over the slew
 #   limit at ss takes the next size that is at least half again as strong (buf_12 to buf_16); in a
 #   timing probe on c65's edit (p21), 20 such drivers one size up left 74 of 297 input pins over. A
-#   logic gate takes the same function at least twice as strong.
+#   logic gate of size 2 at most takes the same function at least twice as strong.
 # - Repeaters: a slow net with one load whose driver has no larger size here (a buf_16, a flop or a
 #   logic gate at its largest size) gets a buf_12 at the middle of its own route, where the load has
 #   0.2 ns of setup slack.
@@ -815,10 +815,11 @@ if {$round > 1 && !$kept_by_previous} {
   set stronger {sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
                 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-  # The next size of a logic gate that drives a slow net: the same function at least twice as strong
-  # (u_fft_memory.write_word[4]'s nand2_4 to nand2_8; probe p35 left an o21ai_0 and an a22oi_1 over the
-  # limit on half their wire behind a repeater). Sequential cells, buffers, inverters and the flow's
-  # unused cells are not sized here.
+  # The next size of a small logic gate (size 2 at most) that drives a slow net: the same function at
+  # least twice as strong (probe p35 left an o21ai_0 and an a22oi_1 over the limit on half their wire
+  # behind a repeater). A larger gate gets a repeater instead: in probe p37, u_fft_memory.write_word's
+  # nand2_4 gates sized to nand2_8 put their own inputs over the limit (_66858_/Y 1.26 ns at ss and
+  # 0.77 at tt). Sequential cells, buffers, inverters and the flow's unused cells are not sized here.
   set larger_logic {}
   set sizes {}
   foreach lib [[ord::get_db] getLibs] {
@@ -834,6 +835,7 @@ if {$round > 1 && !$kept_by_previous} {
   dict for {base list} $sizes {
     set list [lsort -integer -unique $list]
     foreach size $list {
+      if {$size > 2} continue
       foreach bigger $list {
         if {$bigger >= 2 * max($size, 0.5)} { dict set larger_logic ${base}_$size ${base}_$bigger; break }
       }
