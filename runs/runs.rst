@@ -849,3 +849,53 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c53
      - 0 router violations, routing check passing
      - as r13
+   * - p35
+     - as r13 (long-nets stage of 44ae824 as round 2 on c76's long-nets layout)
+     - 2 receivers, 4 diodes, 14 repeaters, 3 drivers, 62 diodes off, 36 nets routed again; slew pins at ss 75 to 36, antenna 9 to 9; kept (``runs/c77_gate_diodes.rst``)
+     - as r13
+     - +0.100
+     - 0
+     - +0.055 (ff)
+     - as c53
+     - 0 router violations, routing check passing
+     - as r13
+   * - p36
+     - as r13 (gate-diode stage on c76's insertion layout)
+     - 12 of 12 gate pins joined to diodes by hand after two versions failed the routing check on new cuts; antenna 9 to 0 (``runs/c77_gate_diodes.rst``)
+     - as r13
+     - not judged
+     - not judged
+     - not judged
+     - as c53
+     - routing check passing
+     - as r13
+   * - p37
+     - as r13 (long-nets stage of 4e3fffa as round 2 on c76's long-nets layout)
+     - 12 larger drivers (nand2_4 to nand2_8 among them), 5 repeaters; slew pins at ss 75 to 38 but 2 at tt (0.766 ns); refused (``runs/c77_gate_diodes.rst``)
+     - as r13
+     - +0.100
+     - 0
+     - not judged
+     - as c53
+     - routing check passing
+     - as r13
+   * - c77
+     - as r13 (44ae824, then 9f6d397 from the gate-diode stage, in a build holding c71's stages up to the slew stage)
+     - long-nets rounds 1 and 2 kept (slew pins at ss 315 to 58 to 34, antenna 73 to 9), leaves and insertion kept, gate-diode stage kept (12 diodes, antenna 0); make signoff RECORD=1, sign-off s14: SIGNOFF OPEN, 29 passed, electrical (19 pins at ss) open; every own check passes (``runs/c77_gate_diodes.rst``)
+     - as r13
+     - +0.078 (sign-off s14)
+     - 0
+     - +0.060 (ff)
+     - as c53
+     - 0 router violations, routing check passing, DRC passing
+     - as r13
+   * - c78
+     - as r13 (b9df33a in a build holding c71's stages up to the slew stage)
+     - long-nets rounds 1 to 3 kept (slew pins at ss 315 to 50, 16, 15; antenna 73 to 11, 8, 5), leaves and insertion kept (slew pins 0), gate-diode stage kept (8 diodes, antenna 0); make signoff RECORD=1, sign-off s15: 25 checks passed and none failed when last read, ran to its end, verdict and own checks lost with the machine (``runs/c77_gate_diodes.rst``)
+     - as r13
+     - +0.076 (s15's record)
+     - 0
+     - +0.060 (ff)
+     - as c53
+     - routing check passing
+     - as r13

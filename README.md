@@ -10,33 +10,32 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run c76 took c71's slew-stage layout (c56's
-ECO database through the slew stage; `runs/c65_long_nets_up.rst`) through
-the long-nets stage of 8f303fe, the leaves and clock insertion stages, the
-final stage, the hand-off views, sign-off and the own checks
-(`runs/c73_long_nets_corridors.rst`). The long-nets stage puts a receiver
-buffer sized from the antenna rule in front of each gate over it, takes the
-ECO's diodes off slow nets behind such buffers (250 diodes), sizes up the
-drivers of slow nets, moves every new cell clear of the clock wires' li1 and
-met1, and routes each changed net again in its old wire's gcells; its edit
-passed sign-off's routing check for the first time and took the antenna nets
-from 73 to 9 and the slew pins at ss from 315 to 75 with setup unchanged.
-Sign-off s13 ended `SIGNOFF FAIL` with 27 checks passed: slack (setup
-+0.093 ns), clocks, routing, DRC, LVS, `rtl`, IR drop, power, gate-level
-simulation and the bench pass; slew at ss (59 pins, from 300) and antennas (9
-nets, from 73) stay open, and `rebuilt` failed because the views then
-committed were c71's (c76's are committed now, and `signoff run --only
-rebuilt` passes on them). Every own check passes: scan shift, four-state,
-hold area, floorplan and views, and the schedule on sign-off's extraction
-(`clk_core` sinks 3.156 to 3.497 ns, each group within 0.108 ns of its
-target). Every miss stands in `signoff/pending` with its best figure and
-cause.
+**The block is not signed off.** Run c78 took c71's slew-stage layout
+(c56's ECO database through the slew stage; `runs/c65_long_nets_up.rst`)
+through the long-nets stage of b9df33a in three rounds, the leaves,
+insertion and gate-diode stages, the final stage and the hand-off views
+(`runs/c77_gate_diodes.rst`). Its stages' own sign-off runs read no antenna
+net, no pin over the slew limit at any corner, no register clock pin over
+150 ps and setup +0.0764 ns at ss. Its sign-off run s15 had passed 25
+checks and failed none, with `rtl`, LVS, mutants and DRC still running,
+when the machine was shut down; s15 ran to its end (its record,
+`runs/signoff.csv`, was written), but its report and verdict and the own
+checks that follow it were lost with the build folder. The last sign-off
+known in full, s14 on run c77 (two long-nets rounds of 44ae824 and the
+gate-diode stage of 9f6d397), ended `SIGNOFF OPEN` with 29 checks passed
+and only electrical open (19 pins over the slew limit at ss, worst 0.832
+ns); c78's third round and logic sizing took those to 0. Every own check
+passed on c77. A `make signoff RECORD=1` from a clean checkout of b9df33a
+(run c79) needs about ten hours at eight threads, longer than a session; it
+was started in a session that landed before it could end (see Open).
 
-The figures below come from c76 and s13 unless a row names another run.
-c76 ran `make signoff RECORD=1 THREADS=8` at 8f303fe in a build folder that
-held c71's stages up to the slew stage (their inputs equal in content to
-8f303fe's), from the long-nets stage on; the hand-off files, tables and
-picture come from c76 and are committed with its record. c71's slew stage is
+The figures below come from c77 with s14 and c78 with s15 unless a row
+names another run. c77 and c78 ran `make signoff RECORD=1` in build folders
+that held c71's stages up to the slew stage (their inputs equal in content
+to those commits'), from the long-nets stage on. The Liberty views in
+`handoff/` are c78's (s15's `rebuilt` check passed on them); the skew
+schedule's and integration notes' tables and the layout picture are c76's,
+since c78's own-check logs and final DEF were lost. c71's slew stage is
 c67's: c67's flow is 76599ca with the slew stage's edit made by c65 at
 2ee3fda. `make` would redo the route stage, the ECO and the slew stage, whose
 input hashes were rewritten by hand: c56's route stage ran at a8c732a and its
@@ -53,7 +52,10 @@ KLayout reads LEF paths from the DEF's folder).
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`
-(`runs/runs.rst` has one line a run). c76 is c71's slew layout through the
+(`runs/runs.rst` has one line a run). c77 and c78 are c71's slew layout
+through the long-nets stage (two rounds of 44ae824, three of b9df33a), the
+leaves, insertion and gate-diode stages, with sign-off runs s14 and s15;
+p35 to p37 are the probes before them (`runs/c77_gate_diodes.rst`). c76 is c71's slew layout through the
 long-nets stage of 8f303fe and the leaves and insertion stages, with sign-off
 run s13; c73 to c75 are the long-nets runs before it and p29 to p34 the
 probes (`runs/c73_long_nets_corridors.rst`). c71 is c67's layout through the clock
@@ -90,25 +92,25 @@ are estimates.
 
 | target | limit | best measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | +0.093 ns (c76, slack check passing); +0.095 ns (c71); +0.100 ns (c67); -0.032 ns on 1 endpoint after c64's slew stage; -0.031 ns on 1 endpoint: -0.498 on the route, -0.047 and -0.027 after ECO passes 1 and 2, -0.031 after the antenna round (c56); -0.117 ns after one ECO pass (r13f) | s13; s12; s10; s9; s7; s6 |
-| hold at ff and tt, routed | no negative slack | +0.060 ns at ff, +0.138 at tt (c76, as c71); +0.055 ns at ff, +0.113 at tt (c67); +0.061 ns at ff, +0.139 at tt (c64); +0.060 ns at ff, +0.138 at tt (c56) | s13; s12; s10; s9; s7 |
+| `clk_core` setup at ss, routed | no negative slack | +0.0764 ns (c78, slack check passing in s15); +0.0777 ns (c77, passing in s14); +0.093 ns (c76, slack check passing); +0.095 ns (c71); +0.100 ns (c67); -0.032 ns on 1 endpoint after c64's slew stage; -0.031 ns on 1 endpoint: -0.498 on the route, -0.047 and -0.027 after ECO passes 1 and 2, -0.031 after the antenna round (c56); -0.117 ns after one ECO pass (r13f) | s15; s14; s13; s12; s10; s9; s7; s6 |
+| hold at ff and tt, routed | no negative slack | +0.0601 ns at ff (c78, s15's record); +0.060 ns at ff, +0.138 at tt (c77, as c76); +0.060 ns at ff, +0.138 at tt (c76, as c71); +0.055 ns at ff, +0.113 at tt (c67); +0.061 ns at ff, +0.139 at tt (c64); +0.060 ns at ff, +0.138 at tt (c56) | s15; s14; s13; s12; s10; s9; s7 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | -0.107 ns | r3 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c76, as c71, c67 and c64); +10.064 ns after placement (r3) | s13; r3 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` (s4) |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` (s4) |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 56,950 synthesized with one flop for each RTL register; 71,740 placed cells in sign-off's count; 114,716 instances after placement, with taps, scan and repair buffers | s7; r13 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.1% placed, 48.5% routed | r3; r13; c76 (check-layout) |
-| insertion delay at every sink | 3.5 ns | on sign-off's extraction: 3.156 to 3.497 ns (c76); 3.156 to 3.491 ns (c71, after the insertion stage routed the trunk branch that the slew stage had routed again); 3.123 to 3.599 ns, `u_derot`'s partial registers among those over (c67, after the long nets moved up to the trunk's layers); 3.123 to 3.576 ns, 59 sinks over, all below the engine gate's domain (c64); on the platform's extraction rules 2.908 to 3.457 ns (c56); 3.40 to 4.53 ns routed (r2) | c76, c71 (check-schedule); c67; c64; c56; r2 |
-| skew outside the groups | 0.6 ns | 0.341 ns (c76); 0.335 ns (c71); 0.476 ns among `clk_core`'s unscheduled sinks on sign-off's extraction (c67); 0.453 (c64); 0.549 on the platform's rules (c56); 0.247 ns after the tree (c19) | c76; c71; c67; c64; c56; c19 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | on sign-off's extraction: ram_clock 0.108, acc_loop 0.107, peak_loop 0.017, captures within 0.071, check passing (c76); ram_clock 0.108, acc_loop 0.107, peak_loop 0.016, captures within 0.072 (c71); ram_clock 0.158 off (fails), acc_loop 0.114, peak_loop 0.063, captures within 0.071 (c67); all pass with ram_clock 0.142 (c64); ram_clock 0.213 off (c56, p5) | c76, c71 (check-schedule); c67; c64; p5 |
+| insertion delay at every sink | 3.5 ns | on sign-off's extraction: 3.156 to 3.498 ns (c77); on sign-off's extraction: 3.156 to 3.497 ns (c76); 3.156 to 3.491 ns (c71, after the insertion stage routed the trunk branch that the slew stage had routed again); 3.123 to 3.599 ns, `u_derot`'s partial registers among those over (c67, after the long nets moved up to the trunk's layers); 3.123 to 3.576 ns, 59 sinks over, all below the engine gate's domain (c64); on the platform's extraction rules 2.908 to 3.457 ns (c56); 3.40 to 4.53 ns routed (r2) | c77 (check-schedule); c76, c71 (check-schedule); c67; c64; c56; r2 |
+| skew outside the groups | 0.6 ns | 0.341 ns (c77); 0.341 ns (c76); 0.335 ns (c71); 0.476 ns among `clk_core`'s unscheduled sinks on sign-off's extraction (c67); 0.453 (c64); 0.549 on the platform's rules (c56); 0.247 ns after the tree (c19) | c77; c76; c71; c67; c64; c56; c19 |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | on sign-off's extraction: ram_clock 0.109, acc_loop 0.102, peak_loop 0.009, captures within 0.071, check passing (c77); on sign-off's extraction: ram_clock 0.108, acc_loop 0.107, peak_loop 0.017, captures within 0.071, check passing (c76); ram_clock 0.108, acc_loop 0.107, peak_loop 0.016, captures within 0.072 (c71); ram_clock 0.158 off (fails), acc_loop 0.114, peak_loop 0.063, captures within 0.071 (c67); all pass with ram_clock 0.142 (c64); ram_clock 0.213 off (c56, p5) | c77 (check-schedule); c76, c71 (check-schedule); c67; c64; p5 |
 | global route | no overflow | 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | r13; c53; r12; r10; r2 |
-| routing | no violation | 0 router violations and sign-off's routing check passing after the long-nets stage's edit (182 nets routed again, its first to pass the routing check), the leaves stage and the insertion stage (c76); after the insertion stage's two edits (c71); after the slew stage's edit, which routed 182 nets again, and the leaves stage (c67); after c64's slew edit and c56's ECO; the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s12; s10; s9; s7; c53 to c58; r2 |
-| antennas | none | 9 nets (c76: the long-nets stage's receiver buffers kept; 4 clock nets, a gate with 0.109 ns of slack, two receivers still over, two buffer inputs; a second round took 9 to 7 in probe p34); 73 nets (c71, as c67; the long-nets stage's receiver buffers were refused with their reroute, c68 to c74); 73 nets (c67: the long nets moved up to met3 and met4 broke the rule on 52 more, and the slew stage's diode round was refused); 21 nets after the ECO's antenna round (c56, c64); 226 nets, no antenna round applied (r13f); 416 (s1) | s13; s12; s10; s9; s7; s6; s1 |
-| static IR drop per rail | 2% | 1.591% (28.6 mV) (c76); 1.590% (c71); 1.591% (c67); 1.590% (c64, c56); 1.583% (r13f); 1.88% (r2) | s13; s12; s10; s9; s7; s6; s1 |
-| power on the workload | plan: about 73 mW | 140.0 mW (c76, as c71); 140 mW (c67); 139.96 mW (c64); 139.95 mW, of which the SRAMs 83.5 and the clock 18.8 (estimate) (c56) | s13; s12; s10; s9; s7 |
-| clock-pin slew at tt | 150 ps | 143.4 ps, 0 pins over (c76, as c71 and c67); 143.4 ps, 0 of 8,180 pins over (c67, after the leaves stage moved ten sinks); 153.5 ps on 33 pins (c64, c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s13; s12; s10; s9; s7; s6; s1 |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 59 pins, none at tt or ff, worst wire4148/A 0.947 ns, no capacitance miss (c76: the long-nets stage took 250 diodes off slow nets behind receiver buffers and sized 18 drivers up; a second round took its 75 to 40 in probe p34); 300 pins, none at tt or ff, worst 1.075 ns (c71: a larger root took a port clock net's 15 pins under); 315 pins, none at tt or ff, worst wire4148/A 1.075 ns, no capacitance miss (c67); 552 pins, 12 at tt, 2 at ff, worst 1.707 ns (c64); 637 pins (c56); 1,152 pins (r13f); 5,103 pins and 3 capacitance misses (r8) | s13; s12; s10; s9; s7; s6; s3 |
-| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,590 um2, 0.04% | c76 |
+| routing | no violation | 0 router violations and sign-off's routing check passing after the three long-nets rounds, the insertion stage and the gate-diode stage (c78, s15) and after two rounds (c77, s14); 0 router violations and sign-off's routing check passing after the long-nets stage's edit (182 nets routed again, its first to pass the routing check), the leaves stage and the insertion stage (c76); after the insertion stage's two edits (c71); after the slew stage's edit, which routed 182 nets again, and the leaves stage (c67); after c64's slew edit and c56's ECO; the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s15; s14; s12; s10; s9; s7; c53 to c58; r2 |
+| antennas | none | 0 nets (c78: the long-nets stage in three rounds and the gate-diode stage; antenna check passing in s15); 0 nets (c77, s14: the gate-diode stage joined 12 diodes by hand); 9 nets (c76: the long-nets stage's receiver buffers kept; 4 clock nets, a gate with 0.109 ns of slack, two receivers still over, two buffer inputs; a second round took 9 to 7 in probe p34); 73 nets (c71, as c67; the long-nets stage's receiver buffers were refused with their reroute, c68 to c74); 73 nets (c67: the long nets moved up to met3 and met4 broke the rule on 52 more, and the slew stage's diode round was refused); 21 nets after the ECO's antenna round (c56, c64); 226 nets, no antenna round applied (r13f); 416 (s1) | s15; s14; s13; s12; s10; s9; s7; s6; s1 |
+| static IR drop per rail | 2% | 1.591% (c77); 1.591% (28.6 mV) (c76); 1.590% (c71); 1.591% (c67); 1.590% (c64, c56); 1.583% (r13f); 1.88% (r2) | s14; s13; s12; s10; s9; s7; s6; s1 |
+| power on the workload | plan: about 73 mW | 139.99 mW (c78, s15's record); 140.0 mW (c77); 140.0 mW (c76, as c71); 140 mW (c67); 139.96 mW (c64); 139.95 mW, of which the SRAMs 83.5 and the clock 18.8 (estimate) (c56) | s15; s14; s13; s12; s10; s9; s7 |
+| clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c77; clocks check passing in s15 on c78); 143.4 ps, 0 pins over (c76, as c71 and c67); 143.4 ps, 0 of 8,180 pins over (c67, after the leaves stage moved ten sinks); 153.5 ps on 33 pins (c64, c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s14; s15; s13; s12; s10; s9; s7; s6; s1 |
+| slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins (c78: electrical check passing in s15, after the long-nets stage's third round and its logic sizing); 19 pins at ss, none at tt or ff, worst _92437_/A2 0.832 ns (c77); 59 pins, none at tt or ff, worst wire4148/A 0.947 ns, no capacitance miss (c76: the long-nets stage took 250 diodes off slow nets behind receiver buffers and sized 18 drivers up; a second round took its 75 to 40 in probe p34); 300 pins, none at tt or ff, worst 1.075 ns (c71: a larger root took a port clock net's 15 pins under); 315 pins, none at tt or ff, worst wire4148/A 1.075 ns, no capacitance miss (c67); 552 pins, 12 at tt, 2 at ff, worst 1.707 ns (c64); 637 pins (c56); 1,152 pins (r13f); 5,103 pins and 3 capacitance misses (r8) | s15; s14; s13; s12; s10; s9; s7; s6; s3 |
+| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% (c77); 31 cells, 314 um2 of 712,590 um2 (c76) | c77; c76 |
 | CI | about 20 minutes | 7 min 6 s on an idle machine (fcf609c); 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of fcf609c, 2d46603 and 01172f7 |
 
 ## RTL
@@ -187,12 +189,18 @@ Closed:
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 - Setup and hold at every corner and mode, and clock-pin slew at tt: sign-off's
-  slack and clocks checks pass on c76 (s13: setup +0.093 ns at ss, hold
-  +0.060 ns at ff, worst register clock pin 143.4 ps), as on c71 (s12).
+  slack and clocks checks pass on c78 (s15: setup +0.0764 ns at ss, hold
+  +0.0601 ns at ff) and on c77 (s14: setup +0.0777 ns, hold +0.0601 ns at
+  ff and +0.1377 at tt, worst register clock pin 143.4 ps), as on c76 and
+  c71.
+- Antennas and slew: sign-off's antenna check passes on c77 (s14) and c78
+  (s15), and its electrical check on c78 (s15: no pin over the slew limit at
+  any corner, no capacitance miss).
 - Insertion delay and the skew schedule on sign-off's extraction: the schedule
-  check passes on c76 (`clk_core` sinks 3.156 to 3.497 ns, skew 0.341 ns,
-  ram_clock, acc_loop and peak_loop within 0.108, 0.107 and 0.017 ns of their
-  targets, capture registers within 0.071 ns of their macro pin) and on c71.
+  check passes on c77 (`clk_core` sinks 3.156 to 3.498 ns, skew 0.341 ns,
+  ram_clock, acc_loop and peak_loop within 0.109, 0.102 and 0.009 ns of their
+  targets, capture registers within 0.071 ns of their macro pin), on c76 and
+  on c71; it did not run on c78.
   The clock insertion stage (`flow/insertion.tcl`,
   `runs/c68_long_nets_insertion.rst`) found the cause of c67's 663 misses:
   the slew stage's swap of a trunk-fed delay cell had the trunk branch
@@ -206,50 +214,68 @@ Closed:
   c76). Each phase is kept only when the routing check passes and sign-off's
   figures keep. All own checks pass on c76.
 - Long-nets stage (`flow/long_nets.tcl`, between the slew and leaves
-  stages, `runs/c73_long_nets_corridors.rst`): each gate over the antenna
-  rule on a signal net with 0.3 ns of setup slack gets a receiver buffer
-  sized from the rule (its input's gate area brings the ratio under half the
-  limit); a gate that is itself a buffer's input gets a diode; a slow net
-  that carries diodes loses them, each of its gates that would be over half
-  the rule without them taking a receiver sized from `check_antennas
-  -verbose`; buffers driving nets over the slew limit go one size up. New
-  and changed cells move clear of the clock wires' li1 and met1 after
-  legalization (c68 and c72 had shorted a clock leaf at a receiver's pin); a
-  changed net that had a wire is routed again in that wire's gcells, since
-  the incremental global route took bank 1's write-data nets round the macro
-  (900 to 3,700 um, c73 and c74); a signal net that the routing check finds
-  too close to a clock wire is routed again with every clock wire held and
-  the clock's shapes at the miss covered by obstructions of their own
-  extent, since the router reads a held wire of the trunk's rule at the
-  layer's default width (c74, p33). Its antenna count comes from
-  `scripts/antenna_figures.py` (seen to fail on a report without the antenna
-  check, on an unreadable count and on a missing file). In c76 its edit (82
-  receivers, 250 diodes off, 18 drivers, 182 nets routed again) passed the
-  routing check at once and was kept: antenna nets 73 to 9, slew pins at
-  ss 315 to 75, setup +0.100 ns unchanged.
+  stages, `runs/c73_long_nets_corridors.rst`, `runs/c77_gate_diodes.rst`),
+  in three rounds, each an edit judged by sign-off on the round before's
+  layout: each gate over the antenna rule on a signal net with 0.3 ns of
+  setup slack gets a receiver buffer sized from the rule (its input's gate
+  area brings the ratio under half the limit); a gate that is itself a
+  buffer's input gets a diode where one covers it; a slow net that carries
+  diodes loses them, each of its gates that would be over half the rule
+  without them taking a receiver sized from `check_antennas -verbose`;
+  buffers driving nets over the slew limit go one size up, logic gates of
+  size 2 at most to the same function twice as strong, and a slow net with
+  one load whose driver has no larger size gets a `buf_12` at the middle of
+  its own route. New and changed cells move clear of the clock wires' li1
+  and met1 after legalization (c68 and c72 had shorted a clock leaf at a
+  receiver's pin); a changed net that had a wire is routed again in that
+  wire's gcells, since the incremental global route took bank 1's
+  write-data nets round the macro (900 to 3,700 um, c73 and c74); a signal
+  net that the routing check finds too close to a clock wire is routed again
+  with every clock wire held and the clock's shapes at the miss covered by
+  obstructions of their own extent, since the router reads a held wire of
+  the trunk's rule at the layer's default width (c74, p33). Its antenna
+  count comes from `scripts/antenna_figures.py` (seen to fail on a report
+  without the antenna check, on an unreadable count and on a missing file).
+  In c77 (two rounds) its rounds took the slew pins at ss from 315 to 58 and
+  34 and the antenna nets from 73 to 9 with setup at +0.100 ns; in c78
+  (three rounds, logic gates sized up) from 315 to 50, 16 and 15, and the
+  antenna nets from 73 to 11, 8 and 5; the insertion stage then took the
+  last 15 (one ram_clock net) to 0.
+- Gate-diode stage (`flow/gate_diodes.tcl`, after the insertion stage,
+  `runs/c77_gate_diodes.rst`): each gate pin over the antenna rule whose
+  ratio one diode covers gets a `diode_2` on the nearest free pair of sites,
+  joined by hand with a met1 wire from the net's own met1 (or a new
+  met1-to-met2 via on its met2) to an li1-to-met1 via on the diode's pin,
+  drawn only where every metal and cut of other nets, cells and the supply
+  grid keeps the layer's spacing, and appended to the net's wire; the router
+  does not join a new pin to a held clock net (p30), and a signal net routed
+  again can take a slower path (c73). In c77 it joined 12 diodes (seven on
+  four clock nets), the routing check passed at once, and sign-off s14 read
+  0 antenna nets with routing, DRC and LVS passing; in c78 it joined 8
+  (seven on clock nets) and s15's antenna and routing checks passed.
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- Sign-off s13 on c76's layout ended `SIGNOFF FAIL` with 27 checks passed
-  (`runs/c73_long_nets_corridors.rst`). Open: 59 pins over the 0.75 ns slew
-  limit at ss (none at tt or ff), worst 0.947 ns at a wire repeater of a long
-  net that runs round `u_fft_memory.bank1` by the south strip, no
-  capacitance miss; 9 antenna nets: 4 clock nets, `u_fly0.carry_im[10]`'s
-  net (its gate has 0.109 ns of slack), two receivers still over (one sized
-  for diffusion that the removed diodes had given its piece, one already the
-  largest buffer) and two buffer inputs; `rebuilt` failed since the views
-  then committed were c71's (c76's are committed now; `signoff run --only
-  rebuilt` passes on them). Release 1.0 follows a `SIGNOFF PASS` and is not
-  made.
-- The long-nets stage runs one round; a second on c76's long-nets layout
-  (probe p34) took the antenna nets from 9 to 7 and the slew pins at ss from
-  75 to 40 with setup unchanged. The four clock nets over the antenna rule
-  have no repair: the router does not join a diode to a held clock net (p30),
-  and routed again not held on guides from their own wires they kept no open
-  but left met1 spacing and met3 and met4 minimum-area misses, and three of
-  the four still over the rule (p32). `check_antennas` on a net whose diodes
-  are disconnected while its wire still reaches them reads no violation where
-  there is one (p31); the stage reads the intact net's `-verbose` report.
+- No sign-off verdict on a layout built from committed files alone. c77
+  and c78 were built on c71's stages up to the slew stage, whose route, ECO
+  and slew stages' input hashes were rewritten by hand (see above). c78's
+  sign-off s15 ran to its end, but its verdict, its `rtl`, LVS, mutants and
+  DRC results and the own checks were lost with the machine
+  (`runs/c77_gate_diodes.rst`). A `make signoff RECORD=1` from a clean
+  checkout takes about ten hours at eight threads (r13's stage times up to
+  the route stage, c76 to c78's after it), longer than a session; run c79,
+  a clean build of b9df33a, was started and is recorded in
+  `runs/c77_gate_diodes.rst` with the stage that it reached. Release 1.0
+  follows a `SIGNOFF PASS` from such a build and is not made.
+- The antenna rule's clock nets are mended only by the gate-diode stage's
+  hand-drawn wires: the router does not join a diode to a held clock net
+  (p30), and routed again not held on guides from their own wires they kept
+  no open but left met1 spacing and met3 and met4 minimum-area misses, and
+  three of the four still over the rule (p32). `check_antennas` on a net
+  whose diodes are disconnected while its wire still reaches them reads no
+  violation where there is one (p31); the long-nets stage reads the intact
+  net's `-verbose` report. The gate-diode stage leaves a gate pin that one
+  diode does not cover (none in c77 or c78).
 - Cause of most slew and antenna misses, read on r8's layout: the router takes
   long nets round the crowded east channel (812 of 3,786 nets over 300 um ran
   more than 1.5 times their half-perimeter; net3711, 799 um apart, ran
