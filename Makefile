@@ -18,7 +18,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
-.PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci clean FORCE \
+.PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci test-edits clean FORCE \
   gplace cts groute antenna droute route finish eco slew longnets leaves insertion gatediodes check-schedule schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
@@ -89,7 +89,7 @@ $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
 
 # ECO: timing repair on the routed database, with the routed layout's extraction from a session of its own
 # Three timing passes, a session each, then the antenna rounds on the best layout (flow/eco.tcl).
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/wires.tcl scripts/routing_items.py scripts/slack_figures.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/wires.tcl flow/edits.tcl scripts/routing_items.py scripts/slack_figures.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco.tcl \
@@ -101,7 +101,7 @@ eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 # (flow/slew.tcl); then up to two antenna rounds with diodes that the flow places itself
 # (flow/slew_antenna.tcl), since repair_antennas crashed on the ECO's layout (runs c61 to c64). A crash
 # of that session is written into slew.rpt and the edit's layout goes on.
-$(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/slew/$(DESIGN_NAME).odb: $(BUILD)/slew/inputs.sha
 	$(call run_stage,slew,{ $(OPENROAD) flow/slew.tcl && { $(OPENROAD) flow/slew_antenna.tcl || { \
@@ -114,7 +114,7 @@ slew: $(BUILD)/slew/$(DESIGN_NAME).odb
 # up, and slow nets with one load a repeater at the middle of their route, as an edit of its own that
 # sign-off judges, in three rounds (flow/long_nets.tcl). The stage copies its input when it keeps no
 # edit, and a copy keeps its source's date, so the output is dated afresh.
-$(BUILD)/longnets/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/long_nets.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/longnets/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/long_nets.tcl flow/wires.tcl flow/edits.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/longnets/$(DESIGN_NAME).odb: $(BUILD)/longnets/inputs.sha
 	$(call run_stage,longnets,{ LONGNETS_ROUND=1 $(OPENROAD) flow/long_nets.tcl && LONGNETS_ROUND=2 $(OPENROAD) flow/long_nets.tcl && LONGNETS_ROUND=3 $(OPENROAD) flow/long_nets.tcl && touch $(BUILD)/longnets/$(DESIGN_NAME).odb; })
@@ -122,7 +122,7 @@ longnets: $(BUILD)/longnets/$(DESIGN_NAME).odb
 
 # CLOCK LEAVES: a leaf with register clock pins over the clock-pin slew limit hands its slowest sinks to
 # a sibling leaf, as an edit of its own that sign-off judges (flow/leaves.tcl).
-$(BUILD)/leaves/inputs.sha: $(BUILD)/longnets/$(DESIGN_NAME).odb flow/leaves.tcl flow/wires.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/leaves/inputs.sha: $(BUILD)/longnets/$(DESIGN_NAME).odb flow/leaves.tcl flow/wires.tcl flow/edits.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/leaves/$(DESIGN_NAME).odb: $(BUILD)/leaves/inputs.sha
 	$(call run_stage,leaves,$(OPENROAD) flow/leaves.tcl)
@@ -131,7 +131,7 @@ leaves: $(BUILD)/leaves/$(DESIGN_NAME).odb
 # CLOCK INSERTION: a trunk net that an earlier edit routed again is routed within its pins' box, then
 # delay cells and roots of domains over the insertion limit or off their group's target are swapped,
 # each phase an edit of its own that sign-off and the schedule's arithmetic judge (flow/insertion.tcl).
-$(BUILD)/insertion/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/insertion.tcl flow/wires.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/insertion/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/insertion.tcl flow/wires.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/insertion/$(DESIGN_NAME).odb: $(BUILD)/insertion/inputs.sha
 	$(call run_stage,insertion,{ INSERTION_PHASE=1 $(OPENROAD) flow/insertion.tcl && INSERTION_PHASE=2 $(OPENROAD) flow/insertion.tcl; })
@@ -139,7 +139,7 @@ insertion: $(BUILD)/insertion/$(DESIGN_NAME).odb
 
 # GATE DIODES: a gate pin over the antenna rule gets a diode beside it, joined by a met1 wire drawn
 # clear of every other shape, as an edit of its own that sign-off judges (flow/gate_diodes.tcl).
-$(BUILD)/gatediodes/inputs.sha: $(BUILD)/insertion/$(DESIGN_NAME).odb flow/gate_diodes.tcl flow/wires.tcl scripts/slew_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/gatediodes/inputs.sha: $(BUILD)/insertion/$(DESIGN_NAME).odb flow/gate_diodes.tcl flow/wires.tcl flow/edits.tcl scripts/slew_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/gatediodes/$(DESIGN_NAME).odb: $(BUILD)/gatediodes/inputs.sha
 	$(call run_stage,gatediodes,$(OPENROAD) flow/gate_diodes.tcl)
@@ -248,6 +248,12 @@ check-floorplan: $(BUILD)/$(FLOORPLAN_DB)/$(DESIGN_NAME).odb
 	CHECK_DB=$< CHECK_GLOBAL=$(if $(filter gplace,$(FLOORPLAN_DB)),1,0) $(OPENROAD) scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
+# flow/edits.tcl's SPEF reader on a one-inverter case (scripts/test_edits.tcl, seen to fail when each
+# corner's SPEF is read without -corner).
+test-edits:
+	EDITS_TEST=single $(OPENROAD) scripts/test_edits.tcl
+	EDITS_TEST=corners $(OPENROAD) scripts/test_edits.tcl
+
 ci:
 	@passed=0; failed=0; \
 	step() { name=$$1; shift; echo "== $$name: $$*"; \
@@ -256,6 +262,7 @@ ci:
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/bsd.toml --early $(BUILD)/gplace/$(DESIGN_NAME).odb --out build/signoff/ci-early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=gplace; \
+	step edits $(MAKE) --no-print-directory test-edits; \
 	if ls model/test_*.py > /dev/null 2>&1; then step model python3 -m pytest -q model; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -6,6 +6,7 @@
 # why the passes stopped, if they did).
 source flow/config.tcl
 source flow/wires.tcl
+source flow/edits.tcl
 set out [stage_dir eco]
 if {![info exists ::env(ECO_PASS)] || $::env(ECO_PASS) ni {1 2 3}} { error "ECO_PASS must be 1, 2 or 3" }
 set pass $::env(ECO_PASS)
@@ -89,43 +90,10 @@ proc report_slack {title} {
 # Placement estimates come first, so that a net that the repair changes is estimated from its new
 # placement and not from a global route that the detailed route has left behind.
 estimate_parasitics -placement
-proc read_routed_parasitics {folder} {
-  foreach corner [dict keys $::corner_libs] {
-    set spef [lindex [glob $folder/parasitics/${corner}_*.spef] 0]
-    set handle [open $spef]
-    set divider ""
-    while {[gets $handle line] >= 0} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $handle
-    if {$divider eq ""} { error "$spef gives no divider" }
-    sta::set_path_divider $divider
-    read_spef -corner $corner $spef
-  }
-  sta::set_path_divider /
-}
-read_routed_parasitics $best_extraction
+read_signoff_spef $best_extraction/parasitics [dict keys $corner_libs]
 report_slack "SLACK BEFORE PASS $pass (sign-off's extraction of [file tail $best_odb])"
 
-# PLACEMENT CHECK
-# The misses that check_placement lists, as check:instance, with the tie cells' padding that the
-# legalizer keeps (legalize in config.tcl). Run r10's routed layout already had 6 padding misses at
-# tie cells beside the mask registers' twins, which sign-off's placement check passes, so the ECO is
-# judged by the misses that it adds.
-proc placement_misses {} {
-  global tie_cell tie_padding
-  set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-  utl::teeStringBegin
-  catch {check_placement -verbose}
-  set output [utl::teeStringEnd]
-  set misses {}
-  set check ""
-  foreach line [split $output \n] {
-    if {[regexp {DPL-\d+\] (.+) check failed} $line -> check]} continue
-    if {$check ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} { lappend misses "$check:$name" }
-  }
-  return [lsort -unique $misses]
-}
+# PLACEMENT CHECK (placement_misses in flow/edits.tcl)
 set misses_before [placement_misses]
 puts $report "placement misses in the routed layout: [llength $misses_before]"
 

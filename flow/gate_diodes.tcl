@@ -18,27 +18,12 @@
 # insertion stage's layout goes on.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/edits.tcl
 set out [stage_dir gatediodes]
 file delete -force {*}[glob -nocomplain $out/before $out/edit $out/*.odb $out/*.rpt]
 set report [open $out/gatediodes.rpt w]
 set input $build_dir/insertion/$design_name.odb
 set kept $input
-
-# Sign-off's slack, electrical, clocks and antenna checks on a layout, which it reads as
-# build/bsd/FOLDER/bsd.odb: the line of scripts/slew_figures.py and the antenna nets over.
-proc judge {odb folder} {
-  if {$::build_dir ne "build/bsd"} { error "sign-off reads build/bsd, not $::build_dir" }
-  file mkdir $::build_dir/$folder
-  file delete -force $::build_dir/$folder/$::design_name.odb $::build_dir/$folder/signoff/report.json
-  file link -hard $::build_dir/$folder/$::design_name.odb $odb
-  catch {exec signoff run signoff/bsd.toml --only slack,electrical,clocks,antenna -D stage=$folder -j $::threads --out $::build_dir/$folder/signoff 2>@1}
-  file delete $::build_dir/$folder/$::design_name.odb
-  if {[catch {exec python3 scripts/slew_figures.py $::build_dir/$folder/signoff/report.json} line]} { error $line }
-  if {[catch {exec python3 scripts/antenna_figures.py $::build_dir/$folder/signoff/report.json} antenna]} { error $antenna }
-  puts $::report "sign-off on [file tail $odb] (setup, hold, total setup ns; slew pins over at ss, tt, ff; clock pins over; antenna nets): $line $antenna"
-  flush $::report
-  return [concat $line $antenna]
-}
 
 # Gate pins over the rule in sign-off's antenna report, as pin -> {net ratio limit layer}, the worst
 # layer of each. A violation before its pin or ratio, or a line that does not parse, stops the stage.
@@ -285,21 +270,6 @@ if {[dict size $gates] == 0} {
     }
   }
 
-  # check_placement's misses (tie cells with the flow's padding), before and after the edit.
-  proc placement_misses {} {
-    global tie_cell tie_padding
-    set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-    utl::teeStringBegin
-    catch {check_placement -verbose}
-    set output [utl::teeStringEnd]
-    set misses {}
-    set check ""
-    foreach line [split $output \n] {
-      if {[regexp {DPL-\d+\] (.+) check failed} $line -> check]} continue
-      if {$check ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} { lappend misses "$check:$name" }
-    }
-    return [lsort -unique $misses]
-  }
   set misses_before [placement_misses]
   set joined 0
   set number 0

@@ -34,6 +34,7 @@
 # or no worse than before (1 ps), no hold miss appears and no count of pins over a slew limit rises.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/edits.tcl
 source flow/clock_domains.tcl
 if {![info exists env(INSERTION_PHASE)] || $env(INSERTION_PHASE) ni {1 2}} { error "INSERTION_PHASE must be 1 or 2" }
 set phase $env(INSERTION_PHASE)
@@ -74,20 +75,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $threads
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc read_ss_spef {folder} {
-  set spef [lindex [glob $::build_dir/$folder/signoff/parasitics/ss_*.spef] 0]
-  set handle [open $spef]
-  set divider ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-  }
-  close $handle
-  if {$divider eq ""} { error "$spef gives no divider" }
-  sta::set_path_divider $divider
-  read_spef $spef
-  sta::set_path_divider /
-}
-read_ss_spef $folder
+read_signoff_spef $::build_dir/$folder/signoff/parasitics ss 0
 set targets [read_schedule $build_dir/schedule/targets.rst]
 
 # Sinks as the schedule check reads them: register and macro clock pins, clock gates aside; a macro's
@@ -145,7 +133,7 @@ proc route_and_judge {} {
   write_db $out/edit$phase.odb
   if {![routing_check_mended $out/edit$phase.odb insertion/edit$phase]} return
   set after [signoff_figures $out/edit$phase.odb insertion/edit$phase]
-  read_ss_spef insertion/edit$phase
+  read_signoff_spef $::build_dir/insertion/edit$phase/signoff/parasitics ss 0
   set misses_after [schedule_misses]
   puts $report [format "schedule misses on sign-off's extraction of the edit: %d (before %d); unscheduled clk_core mean %.3f ns" \
     $misses_after $misses_before [base_mean]]
@@ -271,10 +259,7 @@ if {$phase == 1} {
   }
 
   global_route -start_incremental -allow_congestion
-  set before_cells {}
-  foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before_cells [cell_snapshot $block]
   set swapped {}
   set aligned {}
   foreach pass {unscheduled scheduled} {

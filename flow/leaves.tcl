@@ -12,6 +12,7 @@
 # the long-nets stage's layout goes on.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/edits.tcl
 set out [stage_dir leaves]
 file delete -force {*}[glob -nocomplain $out/before $out/edit $out/*.odb $out/*.rpt]
 set report [open $out/leaves.rpt w]
@@ -28,17 +29,7 @@ if {[lindex $before 6] == 0} {
   read_liberty $sram_lib
   set ::clock_tree_built 1
   read_flow_constraints
-  set spef [lindex [glob $build_dir/leaves/before/signoff/parasitics/tt_*.spef] 0]
-  set handle [open $spef]
-  set divider ""
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-  }
-  close $handle
-  if {$divider eq ""} { error "$spef gives no divider" }
-  sta::set_path_divider $divider
-  read_spef $spef
-  sta::set_path_divider /
+  read_signoff_spef $build_dir/leaves/before/signoff/parasitics tt 0
   set_thread_count $threads
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -46,6 +46,7 @@
 # would make the same edit and is not run.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/edits.tcl
 if {![info exists env(LONGNETS_ROUND)] || $env(LONGNETS_ROUND) ni {1 2 3}} { error "LONGNETS_ROUND must be 1, 2 or 3" }
 set round $env(LONGNETS_ROUND)
 set previous [expr {$round - 1}]
@@ -56,22 +57,6 @@ if {$round == 1} {
   file delete -force {*}[glob -nocomplain $out/edit$round $out/edit$round.odb $out/round${round}_*.rpt $out/round$round.* $out/$design_name.odb]
 }
 set report [open $out/round$round.rpt w]
-
-# Sign-off's slack, electrical, clocks and antenna checks on a layout, which it reads as
-# build/bsd/FOLDER/bsd.odb: the line of scripts/slew_figures.py and the antenna nets over.
-proc judge {odb folder} {
-  if {$::build_dir ne "build/bsd"} { error "sign-off reads build/bsd, not $::build_dir" }
-  file mkdir $::build_dir/$folder
-  file delete -force $::build_dir/$folder/$::design_name.odb $::build_dir/$folder/signoff/report.json
-  file link -hard $::build_dir/$folder/$::design_name.odb $odb
-  catch {exec signoff run signoff/bsd.toml --only slack,electrical,clocks,antenna -D stage=$folder -j $::threads --out $::build_dir/$folder/signoff 2>@1}
-  file delete $::build_dir/$folder/$::design_name.odb
-  if {[catch {exec python3 scripts/slew_figures.py $::build_dir/$folder/signoff/report.json} line]} { error $line }
-  if {[catch {exec python3 scripts/antenna_figures.py $::build_dir/$folder/signoff/report.json} antenna]} { error $antenna }
-  puts $::report "sign-off on [file tail $odb] (setup, hold, total setup ns; slew pins over at ss, tt, ff; clock pins over; antenna nets): $line $antenna"
-  flush $::report
-  return [concat $line $antenna]
-}
 # Round 1 judges the slew stage's layout; a later round takes the round before's layout with the
 # folder of sign-off's figures on it and the figures themselves (roundN.figures).
 if {$round == 1} {
@@ -596,19 +581,7 @@ if {$round > 1 && !$kept_by_previous} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
-  foreach corner [dict keys $corner_libs] {
-    set spef [lindex [glob $build_dir/$before_folder/signoff/parasitics/${corner}_*.spef] 0]
-    set handle [open $spef]
-    set divider ""
-    while {[gets $handle line] >= 0} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $handle
-    if {$divider eq ""} { error "$spef gives no divider" }
-    sta::set_path_divider $divider
-    read_spef -corner $corner $spef
-  }
-  sta::set_path_divider /
+  read_signoff_spef $build_dir/$before_folder/signoff/parasitics [dict keys $corner_libs]
 
   set rule [read_side_rule]
   lassign [read_pin_areas] gate_areas diffusion_areas
@@ -632,10 +605,7 @@ if {$round > 1 && !$kept_by_previous} {
     return NULL
   }
 
-  set before_cells {}
-  foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before_cells [cell_snapshot $block]
   set touched {}
   set old_boxes {}
   set corridor_guides {}
@@ -647,20 +617,6 @@ if {$round > 1 && !$kept_by_previous} {
     dict set ::touched [$net getName] $net
   }
   set misses_before {}
-  proc placement_misses {} {
-    global tie_cell tie_padding
-    set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-    utl::teeStringBegin
-    catch {check_placement -verbose}
-    set output [utl::teeStringEnd]
-    set misses {}
-    set check ""
-    foreach line [split $output \n] {
-      if {[regexp {DPL-\d+\] (.+) check failed} $line -> check]} continue
-      if {$check ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} { lappend misses "$check:$name" }
-    }
-    return [lsort -unique $misses]
-  }
   set misses_before [placement_misses]
   global_route -start_incremental -allow_congestion
   set counts [dict create receivers 0 diodes 0 drivers 0 clock_left 0 left 0]
@@ -926,18 +882,8 @@ if {$round > 1 && !$kept_by_previous} {
   puts $report "\nedit: $counts"
 
   # PLACE AND ROUTE THE EDIT
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set misplaced [catch legalize message]
+  lassign [legalize_edit $block $before_cells] misplaced message
   if {$misplaced} { puts $report "legalization stopped: $message" }
-  foreach inst $locked { $inst setPlacementStatus PLACED }
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

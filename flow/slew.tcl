@@ -14,6 +14,7 @@
 # so the edit is made here cell by cell.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/edits.tcl
 source flow/clock_domains.tcl
 set out [stage_dir slew]
 file delete -force {*}[glob -nocomplain $out/before $out/edit $out/antenna_round1 $out/*.odb $out/*.rpt]
@@ -21,22 +22,9 @@ set report [open $out/slew.rpt w]
 set eco_odb $build_dir/eco/$design_name.odb
 
 # FIGURES
-# Sign-off's slack, electrical and clocks checks on a layout: worst setup, worst hold and total setup
-# slack (ns), pins over the slew limit at ss, tt and ff, clock pins over the limit at tt.
-proc judge {odb folder} {
-  if {$::build_dir ne "build/bsd"} { error "sign-off reads build/bsd, not $::build_dir" }
-  file mkdir $::build_dir/$folder
-  file delete -force $::build_dir/$folder/$::design_name.odb
-  file link -hard $::build_dir/$folder/$::design_name.odb $odb
-  file delete -force $::build_dir/$folder/signoff/report.json
-  catch {exec signoff run signoff/bsd.toml --only slack,electrical,clocks -D stage=$folder -j $::threads --out $::build_dir/$folder/signoff 2>@1}
-  file delete $::build_dir/$folder/$::design_name.odb
-  if {[catch {exec python3 scripts/slew_figures.py $::build_dir/$folder/signoff/report.json} line]} { error $line }
-  puts $::report "sign-off on [file tail $odb] (setup, hold, total setup ns; slew pins over at ss, tt, ff; clock pins over): $line"
-  flush $::report
-  return $line
-}
-set before [judge $eco_odb slew/before]
+# Sign-off's slack, electrical and clocks checks on a layout (judge in flow/edits.tcl, without the
+# antenna check).
+set before [judge $eco_odb slew/before 0]
 set kept $eco_odb
 
 # An instance by the name that sign-off's reports print, without the escapes that the database keeps.
@@ -130,37 +118,8 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
 
   # Sign-off's extraction of the ECO's layout at each corner, as the ECO reads it.
   estimate_parasitics -placement
-  foreach corner [dict keys $corner_libs] {
-    set spef [lindex [glob $build_dir/slew/before/signoff/parasitics/${corner}_*.spef] 0]
-    set handle [open $spef]
-    set divider ""
-    while {[gets $handle line] >= 0} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $handle
-    if {$divider eq ""} { error "$spef gives no divider" }
-    sta::set_path_divider $divider
-    read_spef -corner $corner $spef
-  }
-  sta::set_path_divider /
+  read_signoff_spef $build_dir/slew/before/signoff/parasitics [dict keys $corner_libs]
 
-  # The misses that check_placement lists, as check:instance, with the tie cells' padding; the edit is
-  # judged by the misses that it adds, as in the ECO (run r10's routed layout already had 6 padding
-  # misses at tie cells, which sign-off's placement check passes).
-  proc placement_misses {} {
-    global tie_cell tie_padding
-    set_placement_padding -masters $tie_cell -left $tie_padding -right $tie_padding
-    utl::teeStringBegin
-    catch {check_placement -verbose}
-    set output [utl::teeStringEnd]
-    set misses {}
-    set check ""
-    foreach line [split $output \n] {
-      if {[regexp {DPL-\d+\] (.+) check failed} $line -> check]} continue
-      if {$check ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} { lappend misses "$check:$name" }
-    }
-    return [lsort -unique $misses]
-  }
   set misses_before [placement_misses]
   puts $report "placement misses in the ECO's layout: [llength $misses_before]"
 
@@ -169,10 +128,7 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   # while it counted 0 violations, and sign-off's routing check found them open.
   global_route -start_incremental -allow_congestion
 
-  set before_cells {}
-  foreach inst [$block getInsts] {
-    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before_cells [cell_snapshot $block]
   set touched {}
   proc touch {net} {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set ::touched [$net getName] $net }
@@ -551,18 +507,8 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   # PLACE AND ROUTE THE EDIT
   # Every other cell is locked, so that only new and resized cells move when legalized; the nets of
   # each cell that moved or changed lose their wires and are routed again.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set misplaced [catch legalize message]
+  lassign [legalize_edit $block $before_cells] misplaced message
   if {$misplaced} { puts $report "legalization stopped: $message" }
-  foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
@@ -615,7 +561,7 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     if {$violations == 0} {
       write_db $out/edit.odb
       if {[routing_check_mended $out/edit.odb slew/edit]} {
-        set after [judge $out/edit.odb slew/edit]
+        set after [judge $out/edit.odb slew/edit 0]
         lassign $before setup hold total ss tt ff clocks
         lassign $after new_setup new_hold new_total new_ss new_tt new_ff new_clocks
         set slack_kept [expr {$new_setup >= $setup - 0.001 && ($new_hold >= 0 || $new_hold >= $hold)}]
