@@ -210,7 +210,7 @@ check-layout: $(BUILD)/final/$(DESIGN_NAME).odb
 	CHECK_DB=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_floorplan.tcl
 signoff: handoff
 	@mkdir -p $(SIGNOFF_OUT); failed=""; \
-	signoff run signoff/bsd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run signoff/bsd.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(if $(RELEASE),--release) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS' || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \

@@ -438,9 +438,10 @@ The sign-off command is
 
     make signoff
 
-which takes a few hours. It builds every stage (`synth`, `scan`, `floorplan`,
-`pdn`, `gplace`, `place`, `cts`, `groute`, `antenna`, `droute` for the
-detailed route, `route` for its antenna rounds, `eco`, `slew` for the pins
+which takes about ten hours at eight threads from an empty build folder.
+It builds every stage (`synth`, `scan`, `floorplan`, `pdn`, `gplace`,
+`place`, `cts`, `groute`, `antenna`, `droute` for the detailed route,
+`route` for its antenna rounds, `eco`, `slew` for the pins
 that sign-off finds over the slew limits on the ECO's layout, `longnets`
 for gates over the antenna rule and drivers of nets over the slew limit,
 `leaves` for register clock pins over the clock-pin slew limit,
@@ -452,7 +453,9 @@ signoff/bsd.toml` on the final layout and then `make scan-shift four-state
 hold-area check-schedule check-layout check-views`. `make check-schedule`
 reads sign-off's extraction of the final layout at ss
 (`build/signoff/bsd/parasitics/`, or `SCHEDULE_SPEF`) and fails without it. `make signoff RECORD=1`
-also renews `runs/signoff.csv`. `make handoff-views` copies the abstract and
+also renews `runs/signoff.csv`, and `RELEASE=1` runs sign-off with its
+release bars (`--release`: nothing may be open), as the release run does.
+`make handoff-views` copies the abstract and
 Liberty views into `handoff/`, `make schedule-table RUN=NAME` writes the
 routed arrivals into `doc/skew_schedule.rst`, and `make integration-tables
 RUN=NAME` renews the run tables of `doc/integration.rst` from the hand-off
