@@ -1102,12 +1102,17 @@ module bsd_tb;
     check_register(COMMIT, 32'h1, "commit during a bootstrap");
     #5000.0;
     check_register(COMMIT, 32'h1, "commit held during a bootstrap");
+
+    // detection disabled in the working set only, so the core must still load enable 1
+    ring_write(CONTROL, 32'h0);
+    check_register(COMMIT, 32'h1, "control written while busy");
     play(first_end + 65, case_samples);
 
     // the failure at the window's end loads the commit while waiting
     wait_sample(first_end + 256 + 50);
     wait_commit_done("commit while waiting");
     check_state(WAITING, "holdoff after the metric failure");
+    ring_write(CONTROL, 32'h1);
     follow_records(0);
     wait_stream_end();
     wait_records(200000.0);
