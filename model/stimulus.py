@@ -123,7 +123,7 @@ class Stream:
             if shift:
                 copy = frequency_offset(copy, shift[0])
             if fading is not None and k == len(paths) - 1:
-                envelope = np.ones(len(wave))
+                envelope = np.full(len(wave), fading[0] / gain)
                 for i, factor in enumerate(fading):
                     envelope[int(lead + amount) + SYMBOL * i:] = factor / gain
                 copy = copy * envelope
@@ -178,7 +178,7 @@ def build_whole(name):
     stream = Stream(rng)
     if name == "workload":
         stream.gap(3000)
-        stream.add([1234, 77, 1900], 2.13)
+        stream.add(WORKLOAD_VALUES, 2.13, paths=((0.0, 1.0), (200.0, 1.2)), fading=[0.0, 0.0, 0.0, 1.2])
         stream.gap(2600)
         stream.add([5, 2047, 1024], -4.27)
         stream.gap(2600)
@@ -256,6 +256,14 @@ def build_whole(name):
         return finish(stream, 15.0, note="sync of another root fails its peak ratio, the next candidate comes at "
                                          "the end of the holdoff with its window 40 samples into A")
     raise ValueError(name)
+
+
+# WORKLOAD CASE
+# The first bootstrap puts its signaling symbols' main peaks at 0, 1023 and 2047, the ends and the middle of
+# the correlation, and gains an echo 200 samples late in its last symbol only. That echo is the larger peak
+# but below ECHO_RATIO, at another spacing than the sync symbol's sidelobe, so the symbol must apply the
+# rule afresh.
+WORKLOAD_VALUES = [1803, 1023, 1024]
 
 
 # LEAD

@@ -136,6 +136,18 @@ def test_echo_wraps():
     assert wrapped
 
 
+def test_workload_wrap_and_moved_echo():
+    _, _, _, trace = built("workload")
+    symbols = attempts(trace)[0]["symbols"]
+    assert [symbol["main"] for symbol in symbols[1:]] == [0, 1023, 2047]
+
+    # the echo of the last symbol is the larger peak on the sync symbol's side, at another spacing
+    sync, last = symbols[0], symbols[3]
+    assert last["larger_later"] == sync["larger_later"]
+    assert abs(last["spacing"] - sync["spacing"]) > 2 and not last["reused"]
+    assert last["choice"] != sync["choice"]
+
+
 def test_two_paths_are_two_peaks():
     _, _, _, trace = built("two_paths")
     adjacent = 0
