@@ -930,7 +930,8 @@ module bsd_tb;
     check_counters(name);
   endtask
 
-  // Commit, core reset that keeps the committed set, two commits during a transform, ring reset to reset values.
+  // Commit, detection disabled over a sync symbol, core reset that keeps the committed set, two commits during a
+  // transform, ring reset to reset values.
   task automatic config_run();
     logic [31:0] value;
     load_case("config");
@@ -940,9 +941,18 @@ module bsd_tb;
     apply_config();
     check_state(SEARCH, "after the commit");
 
-    // core reset alone after the commit
-    play(0, 2000);
+    // detection disabled over the case's sync symbol
+    ring_write(CONTROL, 32'h0);
+    ring_write(COMMIT, 32'h1);
+    wait_commit_done("detection disabled");
+    play(0, window_start(0) + SYNC_WINDOW_END + 150);
     wait_stream_end();
+    check_state(SEARCH, "sync symbol with detection disabled");
+    ring_write(CONTROL, 32'h1);
+    ring_write(COMMIT, 32'h1);
+    wait_commit_done("detection enabled");
+
+    // core reset alone after the commit
     restart_stream(1'b1, 1'b0, 0, case_samples, 1, some_length(CORE_RESET_NS));
     expect_case_records(0);
     wait_sample(500);
