@@ -195,7 +195,7 @@ def build_whole(name):
         return finish(stream, 20.0, note="echo of 0.8 at 200 samples, wraps in symbol 1")
     if name == "two_paths":
         stream.gap(2800)
-        stream.add([300, 1200, 45], -0.4, paths=((0.5, 1.0), (200.5, 1.1)), fading=[1.1, 0.95, 1.05, 0.9])
+        stream.add([875, 82, 1471], -0.4, paths=((0.5, 1.0), (200.5, 1.1)), fading=[1.1, 0.95, 1.05, 0.9])
         stream.gap(1000)
         return finish(stream, 25.0, note="paths at 0.5 and 200.5, the second fading")
     if name == "steady_echo":
