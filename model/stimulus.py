@@ -182,7 +182,7 @@ def build_whole(name):
         stream.gap(2600)
         stream.add([5, 2047, 1024], -4.27)
         stream.gap(2600)
-        stream.add([600, 1500, 333], 5.35)
+        stream.add([600, 1500, 333], 5.35, paths=((0.0, 1.0), (0.0, OFFSET_GAINS["workload"], -1.0)))
         stream.gap(1000)
         return finish(stream, 15.0, note="three bootstraps, 15 dB")
     if name == "noise":
@@ -259,11 +259,11 @@ def build_whole(name):
 
 
 # WORKLOAD CASE
-# The first bootstrap puts its signaling symbols' main peaks at 0, 1023 and 2047, the ends and the middle of
+# The first bootstrap puts its signaling symbols' main peaks at 2047, 1024 and 0, the ends and the middle of
 # the correlation, and gains an echo 200 samples late in its last symbol only. That echo is the larger peak
 # but below ECHO_RATIO, at another spacing than the sync symbol's sidelobe, so the symbol must apply the
 # rule afresh.
-WORKLOAD_VALUES = [1803, 1023, 1024]
+WORKLOAD_VALUES = [1806, 1025, 1024]
 
 
 # LEAD
@@ -295,31 +295,47 @@ LATE_GAP = 835
 
 
 # OFFSET SEARCH EDGES
-# The recorded bootstrap of these cases also arrives as a copy one subcarrier up, whose gain is tuned so that
-# the offset search's two largest accumulator magnitudes differ by the target (upper minus lower candidate).
-# Any arithmetic error in the search then moves the record's integer offset. The gains come from --tune, and
-# the model tests check that they still meet the targets.
-OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": -1}
-OFFSET_GAINS = {"restart": 0.98941, "config": 0.92309, "low_level": 0.988855, "mid_start": 1.01634}
+# The recorded bootstrap of these cases also arrives as a copy one subcarrier up (one down in the workload's
+# last bootstrap), whose gain is tuned so that the offset search's two largest accumulator magnitudes differ
+# by the target (upper minus lower candidate). Any arithmetic error in the search then moves the record's
+# integer offset, unless it happens to favour the winner, so the targets and the copies' sides are mixed. The
+# gains come from --tune, and the model tests check that they still meet the targets.
+OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": -1, "workload": 1}
+OFFSET_GAINS = {"restart": 0.98941, "config": 0.92309, "low_level": 0.988855, "mid_start": 1.01634,
+                "workload": 0.995295}
+
+
+def offset_edge(case):
+    for truth in case["truth"]:
+        shifts = [path[2] for path in truth["paths"] if len(path) > 2]
+        if shifts:
+            return truth, int(np.round(truth["offset"])) + min(0, int(np.round(shifts[0])))
 
 
 def offset_difference(case):
     restarts = [] if case["restart"] is None else [case["restart"]]
     trace = {}
-    _, results = bsd_model.run(case["re"], case["im"], case["registers"], restarts, trace)
-    if len(results) != 1:
+    bsd_model.run(case["re"], case["im"], case["registers"], restarts, trace)
+    truth, lower = offset_edge(case)
+    timing = truth["timing"] - (case["restart"] or 0)
+    found = [attempt for attempt in trace["segments"][-1]["attempts"]
+             if attempt["outcome"] == "record" and abs(attempt["w0"] - timing) < 1024]
+    if len(found) != 1:
         return None
-    lower = int(np.round(case["truth"][-1]["offset"])) + 5
-    attempt = [a for a in trace["segments"][-1]["attempts"] if a["outcome"] == "record"][0]
-    magnitudes = attempt["symbols"][0]["search"]["acc_mag"]
-    return int(magnitudes[lower + 1]) - int(magnitudes[lower])
+    magnitudes = found[0]["symbols"][0]["search"]["acc_mag"]
+    return int(magnitudes[lower + 6]) - int(magnitudes[lower + 5])
 
 
 def tune_offset_gain(name):
+    # The difference falls as the gain of a copy below rises, so that one is scanned negated.
+    truth, lower = offset_edge(build(name))
+    sign = 1 if lower == int(np.round(truth["offset"])) else -1
+
     def difference_at(gain):
         OFFSET_GAINS[name] = gain
-        return offset_difference(build(name))
-    return scan_gain(difference_at, OFFSET_TARGETS[name])
+        difference = offset_difference(build(name))
+        return None if difference is None else sign * difference
+    return scan_gain(difference_at, sign * OFFSET_TARGETS[name])
 
 
 def scan_gain(difference_at, target, low=0.8, high=1.25):

@@ -139,7 +139,7 @@ def test_echo_wraps():
 def test_workload_wrap_and_moved_echo():
     _, _, _, trace = built("workload")
     symbols = attempts(trace)[0]["symbols"]
-    assert [symbol["main"] for symbol in symbols[1:]] == [0, 1023, 2047]
+    assert [symbol["main"] for symbol in symbols[1:]] == [2047, 1024, 0]
 
     # the echo of the last symbol is the larger peak on the sync symbol's side, at another spacing
     sync, last = symbols[0], symbols[3]
@@ -236,12 +236,15 @@ def test_late_candidate_timing():
 
 @pytest.mark.parametrize("name", sorted(stimulus.OFFSET_TARGETS))
 def test_offset_search_edge(name):
-    case, records, _, _ = built(name)
+    case, records, results, _ = built(name)
     assert stimulus.offset_difference(case) == stimulus.OFFSET_TARGETS[name]
 
     # the record holds the upper candidate exactly when its magnitude is the larger
-    offset = bsd_model.signed(records[-1][2] >> 16, 8)
-    assert offset == int(np.round(case["truth"][-1]["offset"])) + (stimulus.OFFSET_TARGETS[name] > 0)
+    truth, lower = stimulus.offset_edge(case)
+    base = 0 if case["restart"] is None else case["restart"]
+    record = [record for record, result in zip(records, results) if result["timing"] == truth["timing"] - base]
+    assert len(record) == 1
+    assert bsd_model.signed(record[0][2] >> 16, 8) == lower + (stimulus.OFFSET_TARGETS[name] > 0)
 
 
 def test_equal_paths_within_one_lsb():
