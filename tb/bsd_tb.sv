@@ -1081,7 +1081,8 @@ module bsd_tb;
 
   // A sync symbol that fails its peak ratio, a lone sync symbol whose symbol 1 fails the metric check, and a
   // bootstrap whose candidate comes exactly at the end of that holdoff. The stream pauses inside the metric
-  // window of symbol 1, where the decision must wait, and ECHO_RATIO is committed during that bootstrap.
+  // window of symbol 1, where the decision must wait, and ECHO_RATIO is committed during that bootstrap. CONTROL
+  // is cleared while that commit is held and set again once the core has loaded it.
   task automatic holdoff_run();
     int holdoff;
     int first_end;
