@@ -158,6 +158,13 @@ class Stream:
         return np.concatenate(self.pieces)
 
 
+def joined(case, other, note):
+    length = len(case["re"])
+    truth = case["truth"] + [dict(t, start=t["start"] + length, timing=t["timing"] + length) for t in other["truth"]]
+    return dict(case, re=np.concatenate([case["re"], other["re"]]), im=np.concatenate([case["im"], other["im"]]),
+                truth=truth, note=note)
+
+
 def finish(stream, snr_db, peak=None, registers=None, restart=None, note="", length=None, level=None):
     clean = stream.signal()[:length]
     power = np.mean(np.abs(clean) ** 2) if level is None else level[0]
@@ -170,7 +177,11 @@ def finish(stream, snr_db, peak=None, registers=None, restart=None, note="", len
 
 def build(name):
     case = build_whole(name)
-    return cut_lead(case) if name in LEAD_CUT_CASES else case
+    if name in LEAD_CUT_CASES:
+        case = cut_lead(case)
+    if name == "low_level":
+        case["registers"][2] = lag_520_edge(case) & 0xFFF
+    return case
 
 
 def build_whole(name):
@@ -217,7 +228,11 @@ def build_whole(name):
         stream.gap(2800)
         stream.add([1500, 20, 640], -1.15, paths=((0.0, 1.0), (0.0, OFFSET_GAINS["low_level"], 1.0)))
         stream.gap(1000)
-        return finish(stream, 20.0, peak=127, note="peak 127, a copy one subcarrier up")
+        case = finish(stream, 20.0, peak=127)
+        lone = Stream(np.random.default_rng(LONE_SYNC_SEED))
+        lone.sync_only(-2.4, paths=((0.0, 1.0), (520.0, LONE_SYNC_ECHO)), after=0)
+        return joined(case, finish(lone, 20.0, peak=127),
+                      note="peak 127, a copy one subcarrier up, then a lone sync symbol with an echo 520 samples late")
     if name == "restart":
         stream.gap(3000)
         stream.add([400, 500, 600], 0.25)
@@ -358,6 +373,48 @@ def scan_gain(difference_at, target, low=0.8, high=1.25):
     return best[0]
 
 
+# LOW LEVEL CASE
+# THRESHOLD_B is set one above the largest lag-520 metric in the 2,560 samples up to the bootstrap's first
+# crossing. A lone sync symbol follows the bootstrap with an echo 520 samples late, whose gain is tuned so that
+# every one of its crossings finds a lag-520 metric of at least THRESHOLD_B + 1 before it, and one finds no
+# more. The metric moves in steps of two here, so an error of one step in the lag-520 sums, either way, changes
+# what is detected. The lone sync symbol takes its own data and noise, whose metric alone stays below
+# THRESHOLD_B. The gain comes from --tune.
+LONE_SYNC_ECHO = 0.03853
+LONE_SYNC_SEED = 307
+
+
+def lag_520_edge(case):
+    corr = bsd_model.correlate(case["re"], case["im"], bsd_model.signed(case["registers"][1], 12), 0x7FF)
+    first = int(np.argmax(corr["sync_cross"]))
+    window = slice(first - 2559, first + 1)
+    return int(np.max(np.where(corr["valid520"][window], corr["mu520"][window], -2048))) + 1
+
+
+def lone_sync_margin(case):
+    # how far THRESHOLD_B can rise with every crossing of the lone sync symbol still rejected
+    threshold = bsd_model.signed(case["registers"][2], 12)
+    corr = bsd_model.correlate(case["re"], case["im"], bsd_model.signed(case["registers"][1], 12), threshold)
+    crossings = np.nonzero(corr["sync_cross"][case["truth"][-1]["start"]:])[0] + case["truth"][-1]["start"]
+    metric = np.where(corr["valid520"], corr["mu520"], -2048)
+    rejecting = min(int(np.max(metric[n - 2559:n + 1])) for n in crossings)
+    return rejecting - threshold
+
+
+def tune_lone_sync_echo():
+    # The middle of the first run of gains that meet the target, so that another NumPy's rounding keeps it.
+    def difference_at(gain):
+        global LONE_SYNC_ECHO
+        LONE_SYNC_ECHO = gain
+        return lone_sync_margin(build("low_level"))
+    first = scan_gain(difference_at, 1, low=0.0, high=0.05)
+    last = first
+    while difference_at(round(last + 1e-5, 6)) == 1:
+        last = round(last + 1e-5, 6)
+    difference_at(round((first + last) / 2, 6))
+    return LONE_SYNC_ECHO
+
+
 # EQUAL PATHS CASE
 # Four bootstraps back to back, each symbol with a second path 200 samples late whose gain is tuned so that its
 # correlation peak is within one LSB of the first path's. With ECHO_RATIO 0x10 the main path is the larger peak,
@@ -457,6 +514,7 @@ def main():
     if arguments.tune:
         for name in OFFSET_GAINS:
             print("OFFSET_GAINS[%r] = %r" % (name, tune_offset_gain(name)))
+        print("LONE_SYNC_ECHO = %r" % tune_lone_sync_echo())
         print("EQUAL_PATH_GAINS = %r" % tune_equal_paths())
         return 0
     os.makedirs(arguments.out, exist_ok=True)

@@ -184,6 +184,26 @@ def test_low_level_range():
     assert len(results) == 1
 
 
+def test_low_level_lag_520_edges():
+    case, records, _, trace = built("low_level")
+    threshold = bsd_model.signed(case["registers"][2], 12)
+    lone_start = case["truth"][-1]["start"]
+    assert threshold == stimulus.lag_520_edge(case)
+    assert stimulus.lone_sync_margin(case) == 1
+    assert all(attempt["n_c"] < lone_start for attempt in attempts(trace))
+
+    # one step lower loses the bootstrap, two steps higher let the lone sync symbol through
+    registers = list(case["registers"])
+    registers[2] = (threshold - 1) & 0xFFF
+    lower, _ = bsd_model.run(case["re"], case["im"], registers)
+    assert lower == []
+    registers[2] = (threshold + 2) & 0xFFF
+    higher_trace = {}
+    higher, _ = bsd_model.run(case["re"], case["im"], registers, [], higher_trace)
+    assert higher == records
+    assert attempts(higher_trace)[-1]["n_c"] >= lone_start
+
+
 def test_holdoff_sequence():
     case, records, results, trace = built("holdoff")
     tried = attempts(trace)

@@ -925,6 +925,10 @@ module bsd_tb;
     check_state(SEARCH, "before any bootstrap");
     follow_records(0);
     wait_stream_end();
+
+    // Nothing may be taken after the last record. The low-level case ends with a lone sync symbol whose
+    // lag-520 metric, one step above THRESHOLD_B, must reject it.
+    check_state(SEARCH, "end of the stream");
     wait_records(200000.0);
     #20000.0;
     check_counters(name);
