@@ -900,8 +900,8 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - routing check passing
      - as r13
    * - m1
-     - bb94e88, then 933f834 (bench and stimulus only)
-     - mutants check with seeds 2 to 4: 83.3%, 80%, 66.7% of 30 caught (fail); after new directed stimulus 90%, 86.7%, 76.7% (seed 4 fails), default draw 96.7% (``runs/m1_mutant_draws.rst``)
+     - bb94e88, then 987d3e5 (bench and stimulus only)
+     - mutants check with seeds 2 to 4: 83.3%, 80%, 66.7% of 30 caught (fail); after new directed stimulus 93.3%, 90%, 76.7% (seed 4 fails), default draw 96.7% (``runs/m1_mutant_draws.rst``)
      - not judged
      - not judged
      - not judged

@@ -409,9 +409,11 @@ Open (each miss also stands in `signoff/pending` with its figure):
   while `res_valid` was low. No test was added for them. Other draws of the
   check (`--seed 2` to `4`, `runs/m1_mutant_draws.rst`) failed at 83.3%,
   80% and 66.7% against 85%; new directed stimulus and checks took them to
-  90%, 86.7% and 76.7%, so seed 4 still fails. Its survivors and the others
-  left change no specified output within the interface's rates, or need a
-  low-level bootstrap that the bench's 40 s budget has no room for.
+  93.3%, 90% and 76.7%, so seed 4 still fails. The survivors left change no
+  specified output within the interface's rates, except a carry of the
+  offset search's adder that no tuned case reaches and a drop count after
+  1,024 drops. The bench's runs now take 40 to 45 s together on a loaded
+  machine, over the 40 s that design.json gives.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW (s10) against the plan's 73 mW: the SRAMs take
