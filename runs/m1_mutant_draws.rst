@@ -64,6 +64,9 @@ design, bench and coverage):
      - 95%
      - fail
 
+Two further draws on the changed bench (b965def), not looked at before: seed 5 passes with 27 of
+30 (90%, control 85%) and seed 6 with 28 of 30 (93.3%, control 80%).
+
 The bench's runs took 29.9 s together on an idle run before the low-level change (30.5 s before any
 change) and 38.2 s under load; after it, 45.2 s and 45.4 s on a loaded machine (the old and new
 benches one after the other: 42.1 s and 40.5 s), against the 40 s that design.json allows. Sign-off
