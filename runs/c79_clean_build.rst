@@ -62,9 +62,18 @@ The route stage then behaved as in c57, the route stage of 0fdef83 on c53's deta
    build/bsd/droute/bsd.odb, since the last round left -1)
 
 So the detailed route's own layout goes on to the ECO, whose antenna round did the repair in c56.
-The ECO stage started at 05:29 and was still running when the run was stopped for this record;
-c56's ECO took 3,982 s on the same layout.
+The ECO stage (bb94e88, the first run of ``flow/edits.tcl``'s SPEF reader and placement-miss count
+in a full flow) started at 05:29. Its passes repeat c56's (sign-off's slack, worst setup, worst
+hold and total setup in ns)::
 
-Not done in c79: the ECO and every later stage, the hand-off views, sign-off and the own checks. Its
+   route (detailed route's layout)  -0.4976  +0.0596  -6.7910
+   pass 1: 31 cells, 88 nets rerouted, 0 router violations, routing check passes
+                                    -0.0466  +0.0596  -0.0692   kept   (c56: -0.047, -0.069)
+   pass 2:                          -0.0267  +0.0596  -0.0267   kept   (c56: -0.027)
+
+Pass 3 was being judged at 06:14, when this record was written; the antenna session was still to
+come, and the run was stopped there.
+
+Not done in c79: the rest of the ECO and every later stage, the hand-off views, sign-off and the own checks. Its
 build folder holds every stage up to the route stage, so ``make signoff RECORD=1`` in it goes on
 from the ECO.
