@@ -370,8 +370,9 @@ Open (each miss also stands in `signoff/pending` with its figure):
   cell snapshot and locked legalization of an edit and the sign-off call of
   the long-nets and gate-diode stages (`judge`, which the slew stage calls
   without the antenna check) are shared in `flow/edits.tcl` (tested by
-  `make test-edits` on a one-inverter case that it writes; the moved procedures have not
-  yet run in a full flow). Left: `flow/insertion.tcl`'s sink list repeats
+  `make test-edits` on a one-inverter case that it writes). The SPEF reader
+  and the placement-miss count ran in c79's ECO; the other moved procedures
+  have not yet run in a full flow. Left: `flow/insertion.tcl`'s sink list repeats
   `scripts/check_schedule.tcl`'s; within `flow/long_nets.tcl` the walk over
   a wire's shapes is written three times (`wire_boxes`, `clock_low_shapes`,
   `routing_check_held`), `raise_met1_guides` repeats the met1 half of
