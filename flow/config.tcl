@@ -18,7 +18,7 @@ set synth_lib [dict get $corner_libs ss]
 
 # SRAM VIEWS
 # Run-time copies written by scripts/sram_views.py: the LEF gains antenna gate areas and the Liberty
-# loses the 0.04 ns pin transition limit that stops repair_design.
+# holds the address and mask pins to 0.10 ns in place of the kit's 0.04 ns, which stops repair_design.
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $build_dir/views/$sram_master.lef
 set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib

@@ -45,7 +45,7 @@ proc slew_nets {file} {
   while {[gets $handle line] >= 0} {
     if {[string trim $line] eq "max slew"} { incr lists; continue }
     if {$lists < 2 || ![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin limit slew]} continue
-    # The SRAM's address and mask pins keep the Liberty's 0.04 ns, which sign-off sets aside (signoff/bsd.toml).
+    # The SRAM's address and mask pins (0.10 ns) are left to the drivers placed beside them.
     if {$limit < 0.5} continue
     set split [string last / $pin]
     set inst [find_instance [string range $pin 0 [expr {$split - 1}]]]
