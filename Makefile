@@ -19,7 +19,7 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
 .PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci test-edits clean FORCE \
-  gplace cts groute antenna droute route finish eco slew longnets leaves insertion gatediodes check-schedule schedule-table hold-area check-layout signoff
+  gplace cts groute antenna droute route finish eco slew longnets leaves insertion gatediodes check-schedule check-sram-slew schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
 all: place-reports
@@ -166,6 +166,11 @@ check-schedule: $(BUILD)/final/$(DESIGN_NAME).odb
 	@$(signoff_extraction)
 	SCHEDULE_DB=$(BUILD)/final/$(DESIGN_NAME).odb SCHEDULE_SPEF=$(SCHEDULE_SPEF) $(OPENROAD) scripts/check_schedule.tcl > $(BUILD)/final/schedule.log 2>&1; status=$$?; \
 	  sed -n '/clock arrivals/,$$p' $(BUILD)/final/schedule.log; exit $$status
+# SRAM address and mask pins at ss on sign-off's extraction, held to 0.10 ns (scripts/check_sram_slew.tcl)
+check-sram-slew: $(BUILD)/final/$(DESIGN_NAME).odb
+	@$(signoff_extraction)
+	SRAM_SLEW_DB=$(BUILD)/final/$(DESIGN_NAME).odb SRAM_SLEW_SPEF=$(SCHEDULE_SPEF) $(OPENROAD) scripts/check_sram_slew.tcl > $(BUILD)/final/sram_slew.log 2>&1; status=$$?; \
+	  sed -n '/SRAM address and mask pins/,$$p' $(BUILD)/final/sram_slew.log; exit $$status
 hold-area: $(BUILD)/final/$(DESIGN_NAME).odb
 	$(OPENROAD) scripts/hold_area.tcl > $(BUILD)/final/hold_area.log 2>&1; status=$$?; \
 	  sed -n '/hold buffers in/,$$p' $(BUILD)/final/hold_area.log; exit $$status
@@ -205,7 +210,7 @@ four-state: $(SIM_INPUT)
 # checks on the same layout. Only SIGNOFF PASS and a pass of every own check let it succeed.
 # RECORD=1 renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/bsd
-OWN_CHECKS := scan-shift four-state hold-area check-schedule check-layout check-views
+OWN_CHECKS := scan-shift four-state hold-area check-schedule check-sram-slew check-layout check-views
 check-layout: $(BUILD)/final/$(DESIGN_NAME).odb
 	CHECK_DB=$(BUILD)/final/$(DESIGN_NAME).odb $(OPENROAD) scripts/check_floorplan.tcl
 signoff: handoff

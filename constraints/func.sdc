@@ -25,8 +25,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # DESIGN RULES
-# The SRAM's address and mask pins are held to 0.10 ns by the flow's copy of its Liberty, since
-# set_max_transition takes no pin.
+# The SRAM's Liberty limits its address and mask pins to 0.04 ns, the last point of its tables, which
+# no cell meets. set_max_transition takes no pin, so the flow's copy of the view holds them to 0.10 ns
+# and make check-sram-slew judges that on the routed layout.
 set_max_transition 0.75 [current_design]
 
 # PORT DRIVERS AND LOADS

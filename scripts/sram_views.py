@@ -22,7 +22,7 @@ def write_lib(source, target):
     """Hold the address and mask pins to 0.10 ns in place of the kit's 0.04 ns.
 
     0.04 ns is the last point of the SRAM's tables and no cell meets it at ss, so repair_design stops on
-    it. The SDC cannot hold single pins, so the view carries the limit that the flow and sign-off apply.
+    it. The SDC cannot hold single pins, so the flow's view carries the limit that repair_design meets.
     """
     text = open(source).read()
     text, count = re.subn(r"(\n\s*max_transition\s*:\s*)0\.04(\s*;)", r"\g<1>%.2f\2" % ADDRESS_SLEW_NS, text)

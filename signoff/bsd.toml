@@ -11,14 +11,18 @@ synth = "build/bsd/synth/bsd.v"
 odb = "build/bsd/$stage/bsd.odb"
 gds = "build/bsd/final/bsd.gds"
 
-# The flow's run-time copies of the SRAM's views (scripts/sram_views.py): the LEF adds antenna gate
-# areas, and the Liberty holds the address and mask pins to 0.10 ns in place of the kit's 0.04 ns, the
-# last point of its tables, which no sky130_fd_sc_hd driver meets at ss. The SDC cannot hold single
-# pins, so the electrical check reads this limit from the view.
+# The flow's run-time copy of the LEF adds antenna gate areas; timing keeps the kit's Liberty, with its
+# 0.04 ns pin transition limit. The flow's copy of the Liberty holds the address and mask pins to 0.10 ns.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/bsd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-lib = "build/bsd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+
+# The SDC's 0.75 ns design limit holds these pins in place of the Liberty's 0.04 ns. OpenSTA's
+# set_max_transition takes no pin, so make check-sram-slew holds them to 0.10 ns at ss.
+[[timing.macro_pin]]
+name = ["u_ring.bank*.macro/addr0*", "u_ring.bank*.macro/wmask0*", "u_ring.bank*.macro/addr1*",
+  "u_fft_memory.bank*.macro/addr0*", "u_fft_memory.bank*.macro/wmask0*", "u_fft_memory.bank*.macro/addr1*"]
+reason = "the SRAM's Liberty limits address and mask pins to 0.04 ns, the last point of its tables, which no sky130_fd_sc_hd driver meets at ss; a clkinv_8 beside each drives it, the flow repairs them to 0.10 ns and make check-sram-slew holds them to 0.10 ns on sign-off's extraction at ss"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
