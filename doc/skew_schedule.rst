@@ -100,10 +100,9 @@ A limit can be tightened for a trial run (``SKEW_NS=0.05``), never loosened.
 Measured arrivals
 -----------------
 
-No routed run of the full design has been measured yet. The first clock tree (run c1, on the placed
-netlist of run p1, 153,424 instances, placement parasitics, ss late) gave the figures below. They are
-estimates: on a routed trial layout the extracted arrivals came out 0.15 to 0.4 ns below the
-placement estimate.
+The first clock tree (run c1, on the placed netlist of run p1, 153,424 instances, placement
+parasitics, ss late) gave the figures below. They are estimates from placement, and the routed
+arrivals of run c76 under Routed arrivals replace them.
 
 .. table:: First clock tree on the placed design
 
