@@ -35,14 +35,18 @@ First review
      - Samples before index 0 and stored values before index 2048 count as
        zero, so the sums are exact from the restart; threshold tests wait for
        full windows.
-     - bench ``test=reset_core``; four-state simulation
+     - bench ``test=config`` (core reset alone in traffic, then the case's
+       record), ``test=reset_sweep`` (resets from a random state); four-state
+       simulation
    * - R3
      - A one-sided reset resets a toggle on the far side too, so the core never
        reloads its configuration.
      - serious
      - Acknowledge follows request on the core side, the core loads after its
        own reset, and a ring reset returns both sides to the reset values.
-     - bench ``test=reset_core``, ``test=registers``
+     - bench ``test=config``, ``test=reset_dfe``, ``test=ring`` and
+       ``test=reset_sweep``, each a ring reset alone after which the core
+       must load the reset values
    * - R4
      - Main path at 2000 and echo at 152: by index the echo is earlier and is
        taken as the main path.
@@ -54,13 +58,14 @@ First review
      - serious
      - ``res_last`` closes only whole records and the header carries a fixed
        code; the consumer frames by ``res_last``.
-     - bench ``test=result_port``
+     - bench ``test=result`` (a record cut after two words)
    * - R6
      - A configuration torn by a write during a copy, or a commit lost by a
        second toggle while busy.
      - minor
      - Committed set frozen until acknowledged; a held commit is shown pending.
-     - bench ``test=registers``
+     - bench ``test=config`` (three commits during a transform, a write
+       while busy), ``test=holdoff`` (a commit held during a bootstrap)
    * - B1
      - SRAM address and mask pins allow 40 ps of slew, which no register meets.
      - serious
