@@ -108,6 +108,11 @@ Ports
      -
      - scan chains; in functional use ``scan_out`` shows the last flop of each chain and has no meaning
 
+The block is rated for ``clk_core`` and ``clk_dfe`` within 100 ppm of their
+nominal frequencies and ``clk_ring`` at any frequency up to 20 MHz, with no
+phase relation between the three. With a slower ``clk_ring``, ``rst_ring_n``
+must last four of its cycles.
+
 Sample port
 -----------
 
@@ -177,8 +182,9 @@ Each bootstrap gives one record of six words:
 ``res_data``, ``res_valid`` and ``res_last`` each come straight from a register
 clocked by ``clk_core``, so each has one clock-to-output path.
 
-The output FIFO holds eight words. A record that finds fewer than six free
-entries when it is made is dropped whole and counted.
+The output FIFO holds eight words, the one on ``res_data`` included. A record
+that finds fewer than six free entries when it is made is dropped whole and
+counted.
 
 A core reset empties the FIFO and can cut a record in transfer. The consumer
 frames records by ``res_last``: on a word with ``res_last``, the record is the
@@ -260,8 +266,9 @@ ignored, both with ``done`` high. Every other flit leaves unchanged. While
      - 2:0 control state, 8 configuration loaded since the core reset. The
        states are 0 search, 1 candidate (from the candidate until the copy
        starts), 2 sync (until the sync symbol's decision), 3 signaling (until
-       the last signaling decision) and 4 waiting (holdoff after a failure, or
-       after a record until the search resumes)
+       the last signaling decision) and 4 waiting (after a failure until the
+       search resumes at ``d_i + HOLDOFF*3072``, or after a record until
+       ``d_3``)
    * - 0x11
      - ``RECORDS``
      - r

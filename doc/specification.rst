@@ -293,8 +293,18 @@ samples. A candidate taken late in the crossing, as at the end of a holdoff,
 can start the window after the first sample of A, and ``p0`` is then above
 1,524. The record keeps the raw ``p0``.
 
-A signaling symbol's decision waits until its metric check window has closed at
-sample ``e_i + 256``, so a paused stream holds it.
+Detection is sure of an echo of the direct path's strength up to 480 samples
+late, with the reset register values and 20 dB SNR. On the model every such
+bootstrap passed its metric checks and gave its record with the right values,
+while at 482 samples one of 20 failed a metric check and at 520 none gave a
+record (``runs/m2_echo_reach.rst``).
+
+For a signal off the sample grid a split lobe can give its peak to either
+sample, so a signaling value can be one off.
+
+A signaling symbol's decision waits for the inverse transform and for either a
+crossing in its metric check window or the window's close after sample
+``e_i + 256``, so a paused stream can hold it.
 
 Failure and holdoff
 ~~~~~~~~~~~~~~~~~~~
@@ -302,14 +312,21 @@ Failure and holdoff
 A sync symbol that is not valid, or a signaling symbol that is not valid or
 fails its metric check, ends the bootstrap without a record. A failure of
 symbol ``i`` (0 for the sync symbol) counts at sample
-``d_i = w0 + 3576 + 3072*i``, the start of the window after it. The cycle
-budget ends every symbol's work before that sample arrives. The search then
-ignores candidates at samples below ``d_i + HOLDOFF*3072``. After a record the search resumes at ``d_3``,
-with no holdoff. Both rules count samples and not cycles, so the model and the
-RTL take the same candidate.
+``d_i = w0 + 3576 + 3072*i``, the start of the window after it. At the rated
+clocks every symbol is decided before that sample arrives: the sync symbol
+takes 17,344 cycles and a signaling symbol at most 12,229 (bench
+``test=workload``), while the 1,529 and 1,025 samples from the end of their
+windows to ``d_i`` last 19,909 and 13,346 cycles. The search then ignores
+candidates at samples below ``d_i + HOLDOFF*3072``, with the ``HOLDOFF`` in
+force when the failure is decided, so a later load does not change the holdoff
+in progress. After a record the search resumes at ``d_3``, with no holdoff.
+Both rules count samples and not cycles, so the model and the RTL take the same
+candidate.
 
 A front-end restart ends the bootstrap in progress without a record, and clears
-the holdoff with the rest of the detection state.
+the holdoff with the rest of the detection state. It keeps the sequence number,
+the dropped count, the status registers other than the control state, the
+output FIFO and the loaded configuration.
 
 Records
 -------
@@ -345,7 +362,7 @@ each clock domain that it reaches.
 
 A reset of the front end alone loses samples, so the positions of later
 symbols would no longer match the scheduled windows. It therefore ends the
-bootstrap in progress.
+bootstrap in progress, and keeps what Failure and holdoff lists.
 
 Configuration and status crossings
 ----------------------------------
