@@ -909,6 +909,16 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not routed
      - not routed
      - not judged
+   * - m2
+     - c9de1bd (model only)
+     - model measurement of a direct path and an echo of equal strength: every bootstrap recorded with its values up to an echo delay of 480 samples (20 to 40 seeds), one of 20 lost at 482, none recorded at 520 (``runs/m2_echo_reach.rst``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
    * - c79
      - as r13 (main at b9df33a, then bb94e88 from the clock tree stage, from an empty build folder)
      - stages up to the route stage, each figure as c53's (overflow 9, 23, 14 at global route, 12 after the antenna stage; detailed route 0 violations in the same 33 rounds; 204 antenna nets, the route stage's round stopped with DRT-0206 and passed the detailed route on); stopped in the ECO (``runs/c79_clean_build.rst``)
