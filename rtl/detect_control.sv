@@ -109,8 +109,9 @@ module detect_control (
   // CONFIGURATION LOAD
   // The committed set is frozen while the request and acknowledge differ, so it is taken in one cycle. A load
   // that raced a commit is repeated, because the new request is seen after the data was taken.
+  // During a core reset the acknowledge follows the request without a load, so the handshake never jumps
+  // and the slice renews the request once the status shows nothing loaded. The synchronizer is not reset.
   logic commit_seen;
-  logic load_after_reset;
   logic load;
   logic enable;
   logic [3:0] holdoff;
@@ -120,25 +121,27 @@ module detect_control (
 
   sync_cell commit_sync (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (commit_request),
     .data_out (commit_seen)
   );
 
-  assign load = idle_search && !metric_valid && (load_after_reset || (commit_seen != commit_acknowledge));
+  assign load = idle_search && !metric_valid && (commit_seen != commit_acknowledge);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || load) begin
+      commit_acknowledge <= commit_seen;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      commit_acknowledge   <= 1'b0;
-      load_after_reset     <= 1'b1;
       loaded               <= 1'b0;
       configuration_loaded <= 1'b0;
     end else begin
       configuration_loaded <= load;
       if (load) begin
-        commit_acknowledge <= commit_seen;
-        load_after_reset   <= 1'b0;
-        loaded             <= 1'b1;
+        loaded <= 1'b1;
       end
     end
   end
@@ -663,32 +666,26 @@ module detect_control (
   assign record_dropped_count = (records_dropped[15:8] != 8'd0) ? 8'hFF : records_dropped[7:0];
 
   // STATUS SNAPSHOT
+  // The snapshot and its handshake have no reset, so a core reset never changes them while the slice may
+  // copy them. During the reset the request is still answered, with the reset values.
   logic snapshot_seen;
 
   sync_cell snapshot_sync (
     .clock    (clock),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (snapshot_request),
     .data_out (snapshot_seen)
   );
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      snapshot_acknowledge <= 1'b0;
-      snapshot_state       <= 3'd0;
-      snapshot_loaded      <= 1'b0;
-      snapshot_records     <= 16'd0;
-      snapshot_dropped     <= 16'd0;
-      snapshot_timing      <= 32'd0;
-      snapshot_cycles      <= 32'd0;
-    end else if (snapshot_seen != snapshot_acknowledge) begin
-      snapshot_acknowledge <= snapshot_seen;
-      snapshot_state       <= state;
-      snapshot_loaded      <= loaded;
-      snapshot_records     <= records_made;
-      snapshot_dropped     <= records_dropped;
-      snapshot_timing      <= last_timing;
-      snapshot_cycles      <= last_cycles;
+  always_ff @(posedge clock) begin
+    snapshot_acknowledge <= snapshot_seen;
+    if (snapshot_seen != snapshot_acknowledge) begin
+      snapshot_state   <= state;
+      snapshot_loaded  <= loaded;
+      snapshot_records <= records_made;
+      snapshot_dropped <= records_dropped;
+      snapshot_timing  <= last_timing;
+      snapshot_cycles  <= last_cycles;
     end
   end
 

@@ -119,6 +119,45 @@ module ring_slice (
     end
   end
 
+  // STATUS
+  // The core's snapshot is stable while the acknowledge equals the request, so it is copied then and a new
+  // snapshot is asked for at once. After a ring reset the first request is made opposite to the acknowledge
+  // seen, and nothing is copied before the core has answered it.
+  logic        snapshot_asked;
+  logic        snapshot_copy;
+  logic [2:0]  status_state;
+  logic        status_loaded;
+  logic [15:0] status_records;
+  logic [15:0] status_dropped;
+  logic [31:0] status_timing;
+  logic [31:0] status_cycles;
+
+  assign snapshot_copy = snapshot_asked && (snapshot_seen == snapshot_request);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      snapshot_request <= 1'b0;
+      snapshot_asked   <= 1'b0;
+      status_state     <= 3'd0;
+      status_loaded    <= 1'b0;
+      status_records   <= 16'd0;
+      status_dropped   <= 16'd0;
+      status_timing    <= 32'd0;
+      status_cycles    <= 32'd0;
+    end else if (!snapshot_asked) begin
+      snapshot_request <= ~snapshot_seen;
+      snapshot_asked   <= 1'b1;
+    end else if (snapshot_copy) begin
+      snapshot_request <= ~snapshot_request;
+      status_state     <= snapshot_state;
+      status_loaded    <= snapshot_loaded;
+      status_records   <= snapshot_records;
+      status_dropped   <= snapshot_dropped;
+      status_timing    <= snapshot_timing;
+      status_cycles    <= snapshot_cycles;
+    end
+  end
+
   // COMMIT
   // A commit is made only while the core has acknowledged the previous one, otherwise it is held as pending.
   // The slice comes out of reset with a commit pending, so the core loads the reset values as well.
@@ -126,36 +165,42 @@ module ring_slice (
   logic pending;
   logic commit_write;
   logic commit_now;
+  logic renew;
+  logic [1:0] fresh_snapshots;              // copied while idle since the last toggle
 
   assign busy         = commit_request != commit_seen;
   assign commit_write = write_access && (register_address == COMMIT);
   assign commit_now   = !busy && (pending || commit_write);
 
+  // A core reset acknowledges a commit without loading it. Once a snapshot requested after the last
+  // acknowledge still shows no load, the request is toggled again over the unchanged committed set.
+  assign renew = !busy && !pending && !commit_write && (fresh_snapshots == 2'd2) && !status_loaded;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      commit_request <= 1'b0;
-      pending        <= 1'b1;
+      commit_request  <= 1'b0;
+      pending         <= 1'b1;
+      fresh_snapshots <= 2'd0;
     end else begin
-      if (commit_now) begin
-        commit_request <= ~commit_request;
-        pending        <= 1'b0;
-      end else if (commit_write) begin
-        pending        <= 1'b1;
+      if (commit_now || renew) begin
+        commit_request  <= ~commit_request;
+        pending         <= 1'b0;
+        fresh_snapshots <= 2'd0;
+      end else begin
+        if (commit_write) begin
+          pending <= 1'b1;
+        end
+        if (snapshot_copy && !busy && fresh_snapshots != 2'd2) begin
+          fresh_snapshots <= fresh_snapshots + 2'd1;
+        end
       end
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      committed_enable         <= 1'b1;
-      committed_threshold_sync <= 12'hE00;
-      committed_threshold_b    <= 12'hE00;
-      committed_root           <= 11'd137;
-      committed_pn_seed        <= 16'h0001;
-      committed_holdoff        <= 4'd1;
-      committed_peak_ratio     <= 8'h80;
-      committed_echo_ratio     <= 8'h18;
-    end else if (commit_now) begin
+  // The committed set has no reset, so a ring reset never changes it while the core may load it. It is
+  // written only by a commit, and the first one follows every ring reset.
+  always_ff @(posedge clock) begin
+    if (commit_now) begin
       committed_enable         <= working_enable;
       committed_threshold_sync <= working_threshold_sync;
       committed_threshold_b    <= working_threshold_b;
@@ -167,38 +212,15 @@ module ring_slice (
     end
   end
 
-  // STATUS
-  // The core's snapshot is stable while the acknowledge equals the request, so it is copied then and a new
-  // snapshot is asked for at once.
-  logic [2:0]  status_state;
-  logic        status_loaded;
-  logic [15:0] status_records;
-  logic [15:0] status_dropped;
-  logic [31:0] status_timing;
-  logic [31:0] status_cycles;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      snapshot_request <= 1'b0;
-      status_state     <= 3'd0;
-      status_loaded    <= 1'b0;
-      status_records   <= 16'd0;
-      status_dropped   <= 16'd0;
-      status_timing    <= 32'd0;
-      status_cycles    <= 32'd0;
-    end else if (snapshot_seen == snapshot_request) begin
-      snapshot_request <= ~snapshot_request;
-      status_state     <= snapshot_state;
-      status_loaded    <= snapshot_loaded;
-      status_records   <= snapshot_records;
-      status_dropped   <= snapshot_dropped;
-      status_timing    <= snapshot_timing;
-      status_cycles    <= snapshot_cycles;
-    end
-  end
-
   // READ DATA
+  // Busy covers a held commit, whose request is made one edge after the acknowledge, and a core that
+  // has not loaded since its reset.
   logic [31:0] read_data;
+  logic        commit_busy;
+  logic        commit_held;
+
+  assign commit_busy = busy || pending || !status_loaded;
+  assign commit_held = busy && pending;
 
   always_comb begin
     case (register_address)
@@ -210,7 +232,7 @@ module ring_slice (
       HOLDOFF:        read_data = {28'd0, working_holdoff};
       PEAK_RATIO:     read_data = {24'd0, working_peak_ratio};
       ECHO_RATIO:     read_data = {24'd0, working_echo_ratio};
-      COMMIT:         read_data = {30'd0, pending, busy};
+      COMMIT:         read_data = {30'd0, commit_held, commit_busy};
       STATUS:         read_data = {23'd0, status_loaded, 5'd0, status_state};
       RECORDS:        read_data = {status_dropped, status_records};
       LAST_TIMING:    read_data = status_timing;

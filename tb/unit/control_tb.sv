@@ -233,6 +233,10 @@ module control_tb;
     end
   end
 
+  function automatic logic snapshot_loaded_now();
+    snapshot_loaded_now = dut.loaded;
+  endfunction
+
   initial begin
     int base;
     if (!$value$plusargs("vectors=%s", directory)) begin
@@ -252,9 +256,14 @@ module control_tb;
       base += 5 + 8 * attempts[base + 3];
     end
 
+    // The core loads only on a request toggle, which the slice makes after a core reset
     repeat (3) @(negedge clock);
     reset_n = 1'b1;
     repeat (10) @(negedge clock);
+    check("nothing loaded before a request", 0, {31'd0, snapshot_loaded_now()}, 32'd0);
+    commit_request = 1'b1;
+    repeat (10) @(negedge clock);
+    check("acknowledged", 0, {31'd0, commit_acknowledge}, 32'd1);
     check("root loaded", 0, {21'd0, root}, config_words[3]);
     check("seed loaded", 0, {16'd0, pn_seed}, config_words[4]);
     check("threshold loaded", 0, {20'd0, threshold_sync}, config_words[1]);
@@ -263,6 +272,29 @@ module control_tb;
     repeat (20000) @(negedge clock);
     check("attempts", 0, attempt + 1, attempt_count);
     check("records", 0, records_seen, records[0]);
+
+    // A core reset leaves the snapshot as it was, answers a request during the reset with the reset values,
+    // and acknowledges a commit without a load
+    snapshot_request = ~snapshot_request;
+    repeat (6) @(negedge clock);
+    check("snapshot answered", 0, {31'd0, snapshot_acknowledge}, {31'd0, snapshot_request});
+    check("snapshot records", 0, {16'd0, snapshot_records}, records_seen);
+    check("snapshot loaded", 0, {31'd0, snapshot_loaded}, 32'd1);
+    #3;
+    reset_n = 1'b0;
+    #1;
+    check("snapshot kept at reset", 0, {16'd0, snapshot_records}, records_seen);
+    check("snapshot loaded kept at reset", 0, {31'd0, snapshot_loaded}, 32'd1);
+    commit_request = ~commit_request;
+    snapshot_request = ~snapshot_request;
+    repeat (6) @(negedge clock);
+    check("snapshot answered in reset", 0, {31'd0, snapshot_acknowledge}, {31'd0, snapshot_request});
+    check("snapshot records in reset", 0, {16'd0, snapshot_records}, 32'd0);
+    check("snapshot loaded in reset", 0, {31'd0, snapshot_loaded}, 32'd0);
+    check("commit acknowledged in reset", 0, {31'd0, commit_acknowledge}, {31'd0, commit_request});
+    reset_n = 1'b1;
+    repeat (10) @(negedge clock);
+    check("no load after the reset alone", 0, {31'd0, snapshot_loaded_now()}, 32'd0);
 
     if (errors == 0) begin
       $display("CONTROL UNIT PASS (%0d attempts, %0d records)", attempt_count, records_seen);

@@ -77,18 +77,27 @@ module slice_tb;
                      committed_pn_seed, committed_holdoff, committed_peak_ratio, committed_echo_ratio};
   endfunction
 
+  // During a core reset a commit is acknowledged without a load, and the snapshot shows nothing loaded
+  // until the next load.
+  logic        core_in_reset = 1'b0;
+  logic        core_loaded = 1'b1;
+
   always @(posedge core_clock) begin
     request_sync  <= {request_sync[0], commit_request};
     snapshot_sync <= {snapshot_sync[0], snapshot_request};
-    if (core_idle && request_sync[1] != commit_acknowledge) begin
+    if (core_in_reset) begin
+      commit_acknowledge <= request_sync[1];
+      core_loaded        <= 1'b0;
+    end else if (core_idle && request_sync[1] != commit_acknowledge) begin
       core_copy          <= committed_set();
       core_loads         <= core_loads + 1;
       commit_acknowledge <= request_sync[1];
+      core_loaded        <= 1'b1;
     end
     if (snapshot_sync[1] != snapshot_acknowledge) begin
       snapshot_acknowledge <= snapshot_sync[1];
       snapshot_state       <= live_state;
-      snapshot_loaded      <= 1'b1;
+      snapshot_loaded      <= core_loaded && !core_in_reset;
       snapshot_records     <= live_records;
       snapshot_dropped     <= live_dropped;
       snapshot_timing      <= live_timing;
@@ -135,6 +144,13 @@ module slice_tb;
     flit(1'b1, 1'b0, 1'b0, {4'h3, register}, 32'h5555AAAA, returned, returned_done);
     check($sformatf("read %02x", register), returned, value);
     check($sformatf("read %02x done", register), {31'd0, returned_done}, 32'd1);
+  endtask
+
+  task automatic expect_register_bit(input logic [7:0] register, input int bit_index, input logic value);
+    logic [31:0] returned;
+    logic        returned_done;
+    flit(1'b1, 1'b0, 1'b0, {4'h3, register}, 32'h5555AAAA, returned, returned_done);
+    check($sformatf("read %02x bit %0d", register, bit_index), {31'd0, returned[bit_index]}, {31'd0, value});
   endtask
 
   task automatic expect_passed(input logic write, input logic done, input logic [11:0] address);
@@ -272,12 +288,83 @@ module slice_tb;
     expect_register(8'h03, 32'd137);
     wait_ring(10);
     expect_register(8'h10, 32'h103);
-    check("committed reset values", {31'd0, committed_set() == RESET_SET}, 32'd1);
+    check("committed set held while the reset toggle is outstanding", committed_root, 11'd4);
+    expect_register(8'h08, 32'h3);
     check("core still has the old set", core_root, 11'd4);
     core_idle = 1'b1;
-    wait_ring(10);
+    wait_ring(12);
     check("core set after ring reset", {31'd0, core_copy == RESET_SET}, 32'd1);
     expect_register(8'h08, 32'h0);
+
+    // COMMIT reads busy from the first cycle after a ring reset until the core has loaded, and never reads
+    // busy 0 while a commit is held
+    core_idle = 1'b0;
+    @(negedge ring_clock);
+    ring_reset_n = 1'b0;
+    wait_ring(4);
+    ring_reset_n = 1'b1;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      expect_register_bit(8'h08, 0, 1'b1);
+    end
+    check("no load while the core is busy", {31'd0, core_copy == RESET_SET}, 32'd1);
+    loads = core_loads;
+    core_idle = 1'b1;
+    while (core_loads == loads) begin
+      expect_register_bit(8'h08, 0, 1'b1);
+    end
+    wait_ring(8);
+    expect_register(8'h08, 32'h0);
+
+    core_idle = 1'b0;
+    write_register(8'h08, 32'h0);
+    write_register(8'h08, 32'h0);
+    expect_register(8'h08, 32'h3);
+    core_idle = 1'b1;
+    loads = core_loads;
+    while (core_loads < loads + 2) begin
+      expect_register_bit(8'h08, 0, 1'b1);
+    end
+    wait_ring(8);
+    expect_register(8'h08, 32'h0);
+
+    // A ring reset leaves the committed set unchanged while a commit is outstanding
+    core_idle = 1'b0;
+    write_register(8'h03, 32'd9);
+    write_register(8'h08, 32'h0);
+    wait_ring(2);
+    @(negedge ring_clock);
+    ring_reset_n = 1'b0;
+    #1;
+    check("committed set kept at reset", committed_root, 11'd9);
+    wait_ring(4);
+    ring_reset_n = 1'b1;
+    wait_ring(6);
+    check("committed set kept after reset", committed_root, 11'd9);
+    core_idle = 1'b1;
+    wait_ring(16);
+    check("core set after two loads", {31'd0, core_copy == RESET_SET}, 32'd1);
+    expect_register(8'h08, 32'h0);
+
+    // A core reset: the commit made during it is acknowledged without a load, and the slice renews the
+    // request once the status shows nothing loaded
+    write_register(8'h03, 32'd21);
+    loads = core_loads;
+    core_in_reset = 1'b1;
+    wait_ring(2);
+    write_register(8'h08, 32'h0);
+    wait_ring(8);
+    check("no load in core reset", core_loads, loads);
+    expect_register(8'h10, 32'h003);
+    expect_register_bit(8'h08, 0, 1'b1);
+    core_in_reset = 1'b0;
+    while (core_loads == loads) begin
+      expect_register_bit(8'h08, 0, 1'b1);
+    end
+    check("renewed load", core_root, 11'd21);
+    wait_ring(12);
+    check("one renewal", core_loads, loads + 1);
+    expect_register(8'h08, 32'h0);
+    expect_register(8'h10, 32'h103);
 
     // Flits during a ring reset are dropped, and one in the first cycle after it is served
     @(negedge ring_clock);
