@@ -252,7 +252,10 @@ ignored, both with ``done`` high. Every other flit leaves unchanged. While
      - ``COMMIT``
      - rw
      - 0
-     - write: commit the configuration; read: bit 0 busy, bit 1 pending
+     - write: commit the configuration. Read: bit 0 busy, from a commit
+       written until the core has loaded it, held commits included, and
+       while the status shows no load since the core reset. Bit 1 pending,
+       while a commit is held behind one not yet loaded
    * - 0x10
      - ``STATUS``
      - r
@@ -279,13 +282,17 @@ ignored, both with ``done`` high. Every other flit leaves unchanged. While
      - 15:0 ``sync_cycles`` and 31:16 largest ``signal_cycles`` of the last
        record made
 
-After a ring reset the slice commits the reset values at once, so ``COMMIT``
-reads busy until the core has loaded them. Registers 0x00 to 0x07 are the
-working configuration. Bits outside their
-fields are not stored and read 0. The core uses the
-committed set, which a write to ``COMMIT`` loads from them. Status registers
-0x10 to 0x13 show the core's last snapshot, which is at most a few ``clk_ring``
-cycles old.
+Registers 0x00 to 0x07 are the working configuration. Bits outside their
+fields are not stored and read 0. The core uses the committed set, which a
+write to ``COMMIT`` loads from them. A ring reset commits the reset values at
+once, or holds the commit as pending while an earlier commit's acknowledge is
+outstanding, and ``COMMIT`` reads busy until the core has loaded them. While
+the core is not working on a bootstrap, busy clears within five ``clk_ring``
+cycles of the edge that takes the last commit.
+
+Status registers 0x10 to 0x13 show the core's last snapshot, which is at most
+seven ``clk_ring`` cycles old. During a core reset they show the last snapshot
+before it or the reset values, never a mix.
 
 Where requests meet
 -------------------
@@ -316,6 +323,10 @@ Where requests meet
    * - two or more commits while busy
      - The first is made at once and the rest are held as one pending commit,
        made when the first is acknowledged.
+   * - commit and sync candidate
+     - The order is free. A commit that the core loads before the state leaves
+       search serves the bootstrap of that candidate. One that the core sees
+       later waits until the bootstrap ends.
    * - output FIFO full
      - The record is dropped whole, counted in word 0 and in ``RECORDS``, and
        consumes a sequence number.

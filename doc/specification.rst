@@ -329,8 +329,9 @@ each clock domain that it reaches.
      - clears
      - minimum length
    * - ``rst_core_n``
-     - every ``clk_core`` register, the FIFO read side, and through a
-       synchronized copy the FIFO write side; ``res_valid`` is low while it is
+     - every ``clk_core`` register but the status snapshot and the
+       acknowledges of the register crossings, the FIFO read side, and through
+       a synchronized copy the FIFO write side; ``res_valid`` is low while it is
        asserted
      - 100 ns (four ``clk_dfe`` cycles)
    * - ``rst_dfe_n``
@@ -339,8 +340,8 @@ each clock domain that it reaches.
        the sample index, the sums and the search
      - 100 ns (four ``clk_dfe`` cycles)
    * - ``rst_ring_n``
-     - the ring slice; flits are dropped and ``ring_out_valid`` is low while it
-       is asserted
+     - the ring slice but its committed set; flits are dropped and
+       ``ring_out_valid`` is low while it is asserted
      - 200 ns (four ``clk_ring`` cycles)
 
 A reset of the front end alone loses samples, so the positions of later
@@ -354,20 +355,40 @@ The ring slice holds the working configuration, written by ring flits. A write
 to ``COMMIT`` copies it into the committed set and toggles the request. The
 core, when its request synchronizer differs from its acknowledge and it is
 not working on a bootstrap (searching with no candidate, or waiting after one),
-loads the whole committed set in one cycle and
-sets its acknowledge equal to the request. The committed set stays frozen while
-request and synchronized acknowledge differ, and ``COMMIT_STATUS.busy`` shows
-that. A commit that arrives while busy is held, shown as pending, and made as
-soon as the first completes. After its own reset the core loads the committed
-set once. A ring reset sets the working and committed registers to their reset
-values and leaves a commit pending, so the core then loads the reset values by
-the same rule, and neither side can wait for the other forever. The slice's
-synchronizers of the two acknowledges are not reset, because they must show the
-core's acknowledge as soon as the ring reset ends.
+loads the whole committed set in one cycle and sets its acknowledge equal to
+the request. The committed set stays frozen while request and synchronized
+acknowledge differ. A commit that arrives then is held as pending and made as
+soon as the first completes. ``COMMIT`` reads busy from a commit written until
+the core has loaded it, held commits included. While the core is not working
+on a bootstrap, busy clears within five ``clk_ring`` cycles of the edge that
+takes the last commit. We measured three on the slice's unit testbench over
+drifting clock phases and allow one more edge for each synchronizer.
 
-Status returns the same way: the slice toggles a snapshot request whenever the
-previous one has completed, and also right after its own reset, and the core
-answers with a copy of its status registers.
+Status returns the same way. The slice toggles a snapshot request whenever it
+has copied the previous answer, and the core answers with a copy of its status
+registers. The status registers are at most seven ``clk_ring`` cycles old (5.5
+measured, with the same allowance).
+
+Neither crossing's source has a reset, so no reset changes it while the other
+side may copy it:
+
+- A ring reset clears the working registers and both requests, and leaves the
+  committed set as it was. It commits the reset values at once, or holds the
+  commit as pending while an earlier commit's acknowledge is outstanding, and
+  ``COMMIT`` reads busy until the core has loaded them. The slice then asks for
+  a snapshot opposite to the acknowledge it sees and copies nothing before the
+  core has answered.
+- A core reset leaves the snapshot and both acknowledges as they were. During
+  the reset the core acknowledges a commit without loading it and answers a
+  snapshot request with the reset values, so the status registers show the
+  last snapshot before the reset or the reset values, never a mix. The core
+  loads only on a request toggle. Once a snapshot asked for after the last
+  acknowledge shows no load since the core reset, the slice toggles the request
+  again over the unchanged committed set, and ``COMMIT`` reads busy until the
+  core has loaded it.
+
+The synchronizers of the requests and acknowledges are not reset, so each side
+sees the other's toggle as soon as its own reset ends.
 
 Modes
 -----

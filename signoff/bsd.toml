@@ -83,7 +83,7 @@ reason = "Gray-coded FIFO pointers, each bit through two flops in the reading do
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_slice.commit_request", "u_detect.commit_acknowledge", "u_slice.snapshot_request", "u_detect.snapshot_acknowledge"]
-reason = "toggle handshakes between the register slice on clk_ring and detection control on clk_core, one level signal each way through two flops"
+reason = "toggle handshakes between the register slice on clk_ring and detection control on clk_core, one level signal each way through two flops; a ring reset clears the two requests, after which the slice renews both, and a core reset leaves both acknowledges as they were, which then follow the requests"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,13 +95,13 @@ reason = "FIFO words are read only once the synchronized write pointer has passe
 scheme = "qualified"
 from = ["u_slice.committed_enable", "u_slice.committed_threshold_sync", "u_slice.committed_threshold_b", "u_slice.committed_root", "u_slice.committed_pn_seed", "u_slice.committed_holdoff", "u_slice.committed_peak_ratio", "u_slice.committed_echo_ratio"]
 to = ["u_detect.enable", "u_detect.threshold_sync", "u_detect.threshold_b", "u_detect.root", "u_detect.pn_seed", "u_detect.holdoff", "u_detect.peak_ratio", "u_detect.echo_ratio"]
-reason = "committed settings are held from the commit toggle until its acknowledge, and detection control loads them only when the synchronized commit toggle changes"
+reason = "committed settings are held from the commit toggle until its acknowledge, and detection control loads them only when the synchronized commit toggle changes; they have no reset, so a ring reset leaves them unchanged and the reset values follow by a commit of their own"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_detect.snapshot_state", "u_detect.snapshot_loaded", "u_detect.snapshot_records", "u_detect.snapshot_dropped", "u_detect.snapshot_timing", "u_detect.snapshot_cycles"]
 to = ["u_slice.status_state", "u_slice.status_loaded", "u_slice.status_records", "u_slice.status_dropped", "u_slice.status_timing", "u_slice.status_cycles"]
-reason = "the status snapshot is held from the acknowledge toggle until the next request, and the register slice copies it only when the synchronized acknowledge changes"
+reason = "the status snapshot is held from the acknowledge toggle until the next request, and the register slice copies it only when the synchronized acknowledge changes; it has no reset, so a core reset leaves it unchanged and the next request is answered with the reset values"
 
 # OUTLINE
 # Fixed at RTL freeze (commit 3769c1c) from the synthesized area at 45% utilization.

@@ -8,7 +8,9 @@ module slice_tb;
   logic ring_reset_n = 1'b0;
 
   always #25 ring_clock = ~ring_clock;
-  always #6.25 core_clock = ~core_clock;
+  real core_half_period = 6.25;
+
+  always #(core_half_period) core_clock = ~core_clock;
 
   logic        ring_in_valid = 1'b0;
   logic        ring_in_write = 1'b0;
@@ -81,6 +83,7 @@ module slice_tb;
   // until the next load.
   logic        core_in_reset = 1'b0;
   logic        core_loaded = 1'b1;
+  logic        timing_from_clock = 1'b0;           // snapshot timing in units of 10 ps
 
   always @(posedge core_clock) begin
     request_sync  <= {request_sync[0], commit_request};
@@ -100,8 +103,32 @@ module slice_tb;
       snapshot_loaded      <= core_loaded && !core_in_reset;
       snapshot_records     <= live_records;
       snapshot_dropped     <= live_dropped;
-      snapshot_timing      <= live_timing;
+      snapshot_timing      <= timing_from_clock ? 32'($realtime * 100.0) : live_timing;
       snapshot_cycles      <= live_cycles;
+    end
+  end
+
+  // BOUND MONITOR
+  logic measuring = 1'b0;
+  int   busy_edges = -1;
+  int   busy_worst = 0;
+  real  age_worst = 0.0;
+
+  always @(posedge ring_clock) begin
+    if (measuring) begin
+      if (dut.commit_write) begin
+        busy_edges <= 1;
+      end else if (busy_edges > 0) begin
+        if (!dut.commit_busy) begin
+          if (busy_edges > busy_worst) busy_worst <= busy_edges;
+          busy_edges <= -1;
+        end else begin
+          busy_edges <= busy_edges + 1;
+        end
+      end
+      if ($realtime - dut.status_timing / 100.0 > age_worst * 50.0) begin
+        age_worst <= ($realtime - dut.status_timing / 100.0) / 50.0;
+      end
     end
   end
 
@@ -389,6 +416,23 @@ module slice_tb;
     wait_ring(12);
     check("core set after reset during commit", {31'd0, core_copy == RESET_SET}, 32'd1);
     expect_register(8'h08, 32'h0);
+
+    // Bounds over drifting phases, as a read at each clk_ring edge would see them: COMMIT busy counted in
+    // edges from the one that takes the commit, with the core idle, and the age of the status
+    core_half_period = 6.2437;
+    timing_from_clock = 1'b1;
+    measuring = 1'b1;
+    for (int trial = 0; trial < 400; trial++) begin
+      write_register(8'h08, 32'h0);
+      wait_ring(6 + trial % 5);
+    end
+    measuring = 1'b0;
+    $display("BOUNDS COMMIT busy reads 0 from edge %0d after the commit; status at most %0.2f ring cycles old",
+             busy_worst, age_worst);
+    if (busy_worst > 5 || age_worst > 7.0) begin
+      errors++;
+      $display("MISMATCH bounds");
+    end
 
     if (errors == 0) begin
       $display("SLICE UNIT PASS");
