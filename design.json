@@ -50,7 +50,7 @@
       "+test=reset_dfe +seed=9",
       "+test=result +seed=10",
       "+test=reset_sweep +seed=11",
-      "+test=ring +seed=12"
+      "+test=a321 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

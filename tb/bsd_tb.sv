@@ -13,6 +13,8 @@ module bsd_tb;
   localparam int SYNC_LIMIT = 21000;
   localparam int SIGNAL_LIMIT = 13000;
   localparam int RESTART_LOCK = 6952;                       // restart case: its first bootstrap is locked here
+  localparam int A_TO_LAST_CANDIDATE = 2566;                // n_c + 4 - (first sample of A), at most
+  localparam int WINDOW_REACH = 524;                        // |first sample of A - w0|, at most
   localparam real CORE_RESET_NS = 100.0;
   localparam real DFE_RESET_NS = 100.0;
   localparam real RING_RESET_NS = 200.0;
@@ -24,6 +26,7 @@ module bsd_tb;
   localparam int SYMBOL_SKEW_CYCLES = 16;                   // spread of signal_cycles over the three symbols
   localparam int DFE_LOST_EDGES = 2;                        // clk_dfe edges after a reset rise that lose a sample
   localparam int RING_LOST_EDGES = 2;                       // clk_ring edges after rst_ring_n rises that drop a flit
+  localparam int A321_THETA_TOLERANCE = 655;                // 0.01 subcarrier, see a321_run
 
   // REGISTERS
   localparam logic [7:0] CONTROL = 8'h00;
@@ -394,6 +397,33 @@ module bsd_tb;
     endcase
   end
 
+  // A case built outside the model predicts no candidate. Its p0 must lie within the specification's bound and its
+  // fractional offset within the tolerance, and every other field is exact.
+  int theta_tolerance;
+
+  function automatic void check_estimates(input logic [31:0] w [6]);
+    logic [31:0] e [5];
+    int theta_error;
+    int p0;
+    for (int i = 0; i < 5; i++)
+      e[i] = expect_words[expect_head][i];
+    if (w[0] != e[0] || w[1] != e[1] || w[3] != e[3])
+      fail($sformatf("record %0d words 0, 1, 3 are %h %h %h, expected %h %h %h", expect_head, w[0], w[1], w[3], e[0], e[1], e[3]));
+    if (w[2][31:16] != e[2][31:16])
+      fail($sformatf("record %0d integer offset %0d, expected %0d", expect_head, $signed(w[2][23:16]), $signed(e[2][23:16])));
+    theta_error = int'($signed(w[2][15:0])) - int'($signed(e[2][15:0]));
+    if (theta_error > theta_tolerance || theta_error < -theta_tolerance)
+      fail($sformatf("record %0d fractional offset %0d, expected %0d within %0d", expect_head, $signed(w[2][15:0]),
+                     $signed(e[2][15:0]), theta_tolerance));
+    if (w[4][15:0] != e[4][15:0])
+      fail($sformatf("record %0d signaling value 3 is %0d, expected %0d", expect_head, w[4][10:0], e[4][10:0]));
+    p0 = int'($signed(w[4][26:16]));
+    if (w[4][31:27] != 0 || p0 > WINDOW_REACH || p0 < -WINDOW_REACH)
+      fail($sformatf("record %0d word 4 %h: p0 %0d is outside +-%0d", expect_head, w[4], p0, WINDOW_REACH));
+    $display("record %0d: fractional offset %0d against %0d, p0 %0d", expect_head, $signed(w[2][15:0]),
+             $signed(e[2][15:0]), p0);
+  endfunction
+
   function automatic void check_record();
     logic [31:0] w [6];
     int sync_cycles;
@@ -432,9 +462,12 @@ module bsd_tb;
       fail("a record arrived where none was expected");
       return;
     end
-    for (int i = 0; i < 5; i++)
-      if (w[i] != expect_words[expect_head][i])
-        fail($sformatf("record %0d word %0d is %h, expected %h", expect_head, i, w[i], expect_words[expect_head][i]));
+    if (theta_tolerance == 0) begin
+      for (int i = 0; i < 5; i++)
+        if (w[i] != expect_words[expect_head][i])
+          fail($sformatf("record %0d word %0d is %h, expected %h", expect_head, i, w[i], expect_words[expect_head][i]));
+    end else
+      check_estimates(w);
 
     // signal_cycles seen from the ports
     if (measure_ports) begin
@@ -548,6 +581,11 @@ module bsd_tb;
 
   bit ring_noise_flit;
 
+  localparam int COMMIT_LOG_SIZE = 16384;
+  bit commit_log_on;
+  int commit_log_count;
+  logic [1:0] commit_log [COMMIT_LOG_SIZE];
+
   initial forever begin
     @(posedge clk_ring);
     ring_noise_flit = ring_noise > 0 && random_below(100) < ring_noise;
@@ -628,6 +666,14 @@ module bsd_tb;
               fail($sformatf("STATUS reads %h: unknown state or bits outside its fields", ring_out_data));
             if (ring_due_read && ring_due_address[7:0] == COMMIT && (ring_out_data & ~32'h3) != 0)
               fail($sformatf("COMMIT reads %h: bits outside busy and pending", ring_out_data));
+
+            // a held commit waits behind a busy one (Bootstrap detector interface, Register ring)
+            if (ring_due_read && ring_due_address[7:0] == COMMIT && ring_out_data[1:0] == 2'b10)
+              fail("COMMIT reads 2: a commit pending while none is busy");
+            if (ring_due_read && ring_due_address[7:0] == COMMIT && commit_log_on && commit_log_count < COMMIT_LOG_SIZE) begin
+              commit_log[commit_log_count] = ring_out_data[1:0];
+              commit_log_count++;
+            end
           end
           if (ring_due_tag != 0) begin
             ring_answer = ring_out_data;
@@ -885,6 +931,7 @@ module bsd_tb;
     $display("reset ring for %0.1f ns", length);
     noise = ring_noise;
     ring_noise = 100;
+    #1.0;
     assert_resets(1'b0, 1'b0, 1'b1);
     wait_ns(length - 0.5);
     @(posedge clk_ring);
@@ -900,6 +947,73 @@ module bsd_tb;
       fail($sformatf("ROOT reads %h on the first edge taken after the ring reset", value));
     for (int i = 0; i < 8; i++)
       check_register(8'(i), RESET_VALUE[i], "after the ring reset");
+  endtask
+
+  // COMMIT read on every clk_ring edge, the first at the edge after the call. It stops after limit reads, or at the
+  // first read of 0 when until_zero is set, and the reads are left in commit_log.
+  task automatic poll_commit(input int limit, input bit until_zero);
+    int noise;
+    noise = ring_noise;
+    ring_noise = 100;
+    commit_log_count = 0;
+    commit_log_on = 1'b1;
+    for (int i = 0; i < limit; i++) begin
+      ring_post(1'b0, {SLICE, COMMIT}, 32'h0, 1'b0);
+      @(posedge clk_ring);
+      #1.0;
+      if (until_zero && commit_log_count > 0 && commit_log[commit_log_count - 1] == 2'b00)
+        break;
+    end
+    repeat (2) @(posedge clk_ring);
+    #1.0;
+    commit_log_on = 1'b0;
+    ring_noise = noise;
+  endtask
+
+  // Ring reset while the core cannot load, then COMMIT from the first flit taken after the release. The slice
+  // commits the reset values at once, so every read must show busy.
+  task automatic ring_reset_busy(input int reads);
+    $display("reset ring for %0.1f ns during a bootstrap", RING_RESET_NS);
+    #1.0;
+    assert_resets(1'b0, 1'b0, 1'b1);
+    wait_ns(RING_RESET_NS - 0.5);
+    @(posedge clk_ring);
+    #1.0;
+    rst_ring_n = 1'b1;
+    ring_noise = 100;
+    repeat (RING_LOST_EDGES) @(posedge clk_ring);
+    #1.0;
+    poll_commit(reads, 1'b0);
+    if (commit_log_count < reads)
+      fail($sformatf("%0d of %0d COMMIT reads after the ring reset answered", commit_log_count, reads));
+    for (int i = 0; i < commit_log_count; i++)
+      if (!commit_log[i][0]) begin
+        fail($sformatf("COMMIT read %0d after the ring reset gives %0d, not busy, while the core cannot load",
+                       i, commit_log[i]));
+        break;
+      end
+  endtask
+
+  // Reads from before the core loads until COMMIT reads 0: busy throughout, pending only while busy, and no
+  // commit held again once the held one is made.
+  task automatic check_commit_drain(input string what, input int limit);
+    bit made;
+    made = 1'b0;
+    poll_commit(limit, 1'b1);
+    $display("%s: %0d COMMIT reads, first %0d, last %0d", what, commit_log_count, commit_log[0],
+             commit_log[commit_log_count - 1]);
+    if (commit_log_count == 0 || commit_log[commit_log_count - 1] != 2'b00) begin
+      fail($sformatf("%s: COMMIT still not 0 after %0d reads", what, commit_log_count));
+      return;
+    end
+    for (int i = 0; i < commit_log_count - 1; i++) begin
+      if (!commit_log[i][0] || (made && commit_log[i][1])) begin
+        fail($sformatf("%s: COMMIT read %0d of %0d gives %0d (reads %0d %0d %0d around it)", what, i, commit_log_count,
+                       commit_log[i], commit_log[i > 0 ? i - 1 : 0], commit_log[i], commit_log[i + 1]));
+        return;
+      end
+      made = made || !commit_log[i][1];
+    end
   endtask
 
   task automatic initial_reset();
@@ -962,6 +1076,12 @@ module bsd_tb;
     wait_sample(500);
     check_state(SEARCH, "after the core reset");
 
+    // A ring reset and one commit leave the acknowledge at the value that a ring reset gives the request, the case
+    // in which a ring reset during the transform could show the commit as not busy.
+    ring_reset_alone(some_length(RING_RESET_NS));
+    wait_commit_done("core following the ring reset");
+    apply_config();
+
     // commits while the sync symbol is transformed
     wait_sample(window_start(0) + SYNC_WINDOW_END + 150);
     check_state(SYNC, "sync work");
@@ -976,9 +1096,20 @@ module bsd_tb;
     wait_sample(window_start(0) + FIRST_SIGNAL_WINDOW + 1000);
     check_state(SIGNALING, "signaling");
     check_register(COMMIT, 32'h3, "commits held through signaling");
+
+    // ring reset during signaling, then two commits back to back, drained when the record is made
+    ring_reset_busy(24);
+    ring_post(1'b1, {SLICE, COMMIT}, 32'h1, 1'b0);
+    @(posedge clk_ring);
+    #1.0;
+    ring_post(1'b1, {SLICE, COMMIT}, 32'h1, 1'b0);
+    @(posedge clk_ring);
+    #1.0;
+    check_register(COMMIT, 32'h3, "two commits after the ring reset");
+    wait_sample(window_start(0) + LAST_WINDOW_END - 50);
+    check_commit_drain("commits after the record", 12000);
     wait_stream_end();
     wait_records(200000.0);
-    wait_commit_done("commits after the record");
     check_state(SEARCH, "after the record");
     check_counters("config");
 
@@ -1302,6 +1433,59 @@ module bsd_tb;
     check_register(RECORDS, 32'h0, "after the core reset");
     ring_noise = 10;
     #5000.0;
+    stream_random = 1'b0;
+  endtask
+
+  // Three bootstraps built by A/321's rules (tests/a321_case.py), then the signaling symbols of the first again
+  // while the control searches, none of which may become a candidate. The fractional offset is the one estimate in
+  // the record. At the crossing the lag-2048 sum overlaps C by about 150 samples, and its stored terms are 4-bit,
+  // which in a floating-point rerun of the specification's sums gave up to 0.003 subcarrier. The tolerance is
+  // 0.01 subcarrier.
+  task automatic a321_run();
+    int timing;
+    int first;
+    logic [31:0] value;
+    load_case("a321");
+    ring_noise = 10;
+    ready_mode = READY_ALWAYS;
+    theta_tolerance = A321_THETA_TOLERANCE;
+    apply_config();
+    expect_case_records(0);
+    play(0, case_samples);
+    wait_sample(500);
+    check_state(SEARCH, "before any bootstrap");
+    for (int r = 0; r < case_records; r++) begin
+      timing = int'(case_words[6 * r + 1]);
+      wait_sample(timing + A_TO_LAST_CANDIDATE + 150);
+      check_state(SYNC, $sformatf("sync work of bootstrap %0d", r));
+      for (int i = 1; i <= 3; i++) begin
+        wait_sample(timing + 3072 * i + 1024);
+        check_state(SIGNALING, $sformatf("signaling symbol %0d of bootstrap %0d", i, r));
+      end
+      if (timing + WINDOW_REACH + SEARCH_RESUMES + 20 < case_samples) begin
+        wait_sample(timing + WINDOW_REACH + SEARCH_RESUMES + 20);
+        if (expect_head <= r)
+          fail($sformatf("no record for bootstrap %0d by the end of its symbols", r));
+        check_state(SEARCH, $sformatf("after bootstrap %0d", r));
+      end
+    end
+    wait_stream_end();
+    wait_records(200000.0);
+
+    first = int'(case_words[1]) - 520 + 3072;
+    play(first, first + 3 * 3072 + 300);
+    while (stream_next < stream_stop) begin
+      #10000.0;
+      ring_read(STATUS, value);
+      if (value[2:0] != 3'(SEARCH)) begin
+        fail($sformatf("STATUS reads %h at sample %0d of the signaling symbols played again", value, stream_next - first));
+        break;
+      end
+    end
+    wait_stream_end();
+    #20000.0;
+    check_state(SEARCH, "after the signaling symbols");
+    check_counters("a321");
   endtask
 
   // WATCHDOG
@@ -1392,6 +1576,9 @@ module bsd_tb;
     ring_served = 0;
     for (int i = 0; i < 8; i++)
       state_checks[i] = 0;
+    theta_tolerance = 0;
+    commit_log_on = 1'b0;
+    commit_log_count = 0;
 
     // plusargs
     if (!$value$plusargs("test=%s", test))
@@ -1414,6 +1601,8 @@ module bsd_tb;
       "reset_dfe": watchdog(7.0e6);
       "reset_sweep": watchdog(5.0e6);
       "ring": watchdog(1.0e6);
+      "config": watchdog(5.0e6);
+      "a321": watchdog(12.0e6);
       default: watchdog(4.0e6);
     endcase
     initial_reset();
@@ -1430,7 +1619,11 @@ module bsd_tb;
       "steady_echo": case_run("steady_echo", READY_ALWAYS);
       "mid_start": case_run("mid_start", READY_ALWAYS);
       "low_level": case_run("low_level", READY_STRETCH);
-      "config": config_run();
+      "config": begin
+        ring_run();
+        config_run();
+      end
+      "a321": a321_run();
       "reset_dfe": reset_dfe_run();
       "result": result_run();
       "reset_sweep": sweep_run();
