@@ -115,9 +115,9 @@ module bsd_crossing_tb;
   end
 
   // CROSSING SOURCES AND COPY EDGES
-  // The slice copies the status snapshot at a clk_ring edge where its synchronized acknowledge equals its request,
-  // and the core loads the committed set at a clk_core edge where its load is high.
-  wire snapshot_copy = dut.u_slice.reset_n && dut.u_slice.snapshot_seen == dut.u_slice.snapshot_request;
+  // The slice copies the status snapshot at a clk_ring edge where its snapshot_copy is high, and the core loads the committed set
+  // at a clk_core edge where its load is high.
+  wire snapshot_copy = dut.u_slice.reset_n && dut.u_slice.snapshot_copy;
   wire configuration_copy = dut.u_detect.reset_n && dut.u_detect.load;
 
   wire [99:0] snapshot_source = {dut.u_detect.snapshot_state, dut.u_detect.snapshot_loaded,
