@@ -10,6 +10,7 @@ SIZE = 2048
 SYMBOL = 3072
 ZC_LENGTH = 1499
 HALF = 749
+B_WINDOW = 2576
 
 RESET_CONFIG = [0x1, 0xE00, 0xE00, 137, 0x0001, 1, 0x80, 0x18]
 REGISTER_MASKS = [0x1, 0xFFF, 0xFFF, 0x7FF, 0xFFFF, 0xF, 0xFF, 0xFF]
@@ -105,6 +106,15 @@ def pn_bits(seed, count):
     return bits
 
 
+def symbol_bits(seed, symbol):
+    # Value k of the symbol's 749 scrambles element k and element 1498 - k, element 749 takes none.
+    values = pn_bits(seed, HALF * (symbol + 1))[HALF * symbol:]
+    bits = np.zeros(ZC_LENGTH, dtype=np.int64)
+    bits[:HALF] = values
+    bits[HALF + 1:] = values[::-1]
+    return bits
+
+
 CORDIC_TABLE = [round_half_away(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(15)]
 
 
@@ -162,8 +172,8 @@ def correlate(x_re, x_im, threshold_sync, threshold_b):
     p_im = window_sum(x_im * s_re - x_re * s_im, 520)
     es = window_sum(s_re * s_re + s_im * s_im, 520)
 
-    lag_re = delayed(x_re, 520)
-    lag_im = delayed(x_im, 520)
+    lag_re = delayed(x_re, 504)
+    lag_im = delayed(x_im, 504)
     q_re = window_sum(x_re * lag_re + x_im * lag_im, 504)
     q_im = window_sum(x_im * lag_re - x_re * lag_im, 504)
     ea = window_sum(power, 504)
@@ -173,20 +183,20 @@ def correlate(x_re, x_im, threshold_sync, threshold_b):
     mag_p = magnitude(p_re, p_im)
     mag_q = magnitude(q_re, q_im)
     mu2048 = 2 * log_value(mag_p) - log_value(ex) - log_value(es)
-    mu520 = 2 * log_value(mag_q) - log_value(ea) - log_value(eb)
+    mu504 = 2 * log_value(mag_q) - log_value(ea) - log_value(eb)
     valid2048 = (index >= 2567) & (mag_p > 0) & (ex > 0) & (es > 0)
-    valid520 = (index >= 1023) & (mag_q > 0) & (ea > 0) & (eb > 0)
+    valid504 = (index >= 1007) & (mag_q > 0) & (ea > 0) & (eb > 0)
     mu2048 = np.where(valid2048, mu2048, 0)
-    mu520 = np.where(valid520, mu520, 0)
+    mu504 = np.where(valid504, mu504, 0)
     sync_cross = valid2048 & (mu2048 >= threshold_sync)
-    b_cross = valid520 & (mu520 >= threshold_b)
+    b_cross = valid504 & (mu504 >= threshold_b)
 
     return {
         "p_re": p_re, "p_im": p_im, "ex": ex, "es": es,
         "q_re": q_re, "q_im": q_im, "ea": ea, "eb": eb,
         "scale": scale, "s_re": s_re, "s_im": s_im,
-        "mu2048": mu2048, "mu520": mu520,
-        "valid2048": valid2048, "valid520": valid520,
+        "mu2048": mu2048, "mu504": mu504,
+        "valid2048": valid2048, "valid504": valid504,
         "sync_cross": sync_cross, "b_cross": b_cross,
     }
 
@@ -391,9 +401,8 @@ def detect_segment(x_re, x_im, config, trace=None):
     if trace is not None:
         trace["correlator"] = corr
         trace["attempts"] = []
-    bits = pn_bits(config.seed, 4 * ZC_LENGTH)
-    symbol_bits = [bits[ZC_LENGTH * i:ZC_LENGTH * (i + 1)] for i in range(4)]
-    b_recent = window_sum(corr["b_cross"].astype(np.int64), 2560)
+    bits = [symbol_bits(config.seed, i) for i in range(4)]
+    b_recent = window_sum(corr["b_cross"].astype(np.int64), B_WINDOW)
     candidates = np.nonzero(corr["sync_cross"] & (b_recent == 0))[0] if config.enable else np.array([], dtype=np.int64)
 
     results = []
@@ -411,7 +420,7 @@ def detect_segment(x_re, x_im, config, trace=None):
         if trace is not None:
             trace["attempts"].append(attempt)
 
-        sync = run_symbol(x_re[w0:w0 + SIZE], x_im[w0:w0 + SIZE], theta, config.root, symbol_bits[0],
+        sync = run_symbol(x_re[w0:w0 + SIZE], x_im[w0:w0 + SIZE], theta, config.root, bits[0],
                           config.echo_ratio, config.peak_ratio)
         sync["metric_check"] = True
         attempt["symbols"].append(sync)
@@ -433,7 +442,7 @@ def detect_segment(x_re, x_im, config, trace=None):
                 break
             check = bool(np.any(corr["sync_cross"][expected - 256:expected + 257]))
             symbol = run_symbol(x_re[start:start + SIZE], x_im[start:start + SIZE], theta, config.root,
-                                symbol_bits[i], config.echo_ratio, config.peak_ratio, offset, memory)
+                                bits[i], config.echo_ratio, config.peak_ratio, offset, memory)
             symbol["metric_check"] = check
             symbol["window_start"] = start
             attempt["symbols"].append(symbol)
@@ -586,9 +595,9 @@ def dump(trace, directory, samples=6000):
     write_values(os.path.join(directory, "corr_stored.hex"),
                  [((int(q) & 0xF) << 4) | (int(i) & 0xF) for i, q in zip(corr["s_re"][:count], corr["s_im"][:count])], 2)
     write_values(os.path.join(directory, "corr_mu2048.hex"), corr["mu2048"][:count], 4)
-    write_values(os.path.join(directory, "corr_mu520.hex"), corr["mu520"][:count], 4)
+    write_values(os.path.join(directory, "corr_mu504.hex"), corr["mu504"][:count], 4)
     flags = (corr["sync_cross"].astype(int) | (corr["b_cross"].astype(int) << 1)
-             | (corr["valid2048"].astype(int) << 2) | (corr["valid520"].astype(int) << 3))
+             | (corr["valid2048"].astype(int) << 2) | (corr["valid504"].astype(int) << 3))
     write_values(os.path.join(directory, "corr_flags.hex"), flags[:count], 1)
     for k, attempt in enumerate(segment["attempts"]):
         base = os.path.join(directory, "candidate%d" % k)

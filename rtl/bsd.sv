@@ -97,7 +97,7 @@ module bsd (
   logic [23:0] bundle_x520;
   logic [7:0]  bundle_s520;
   logic [23:0] bundle_x504;
-  logic [23:0] bundle_x1024;
+  logic [23:0] bundle_x1008;
   logic        newest_valid;
   logic [31:0] newest_index;
   logic        copy_hold;
@@ -122,7 +122,7 @@ module bsd (
     .bundle_x520          (bundle_x520),
     .bundle_s520          (bundle_s520),
     .bundle_x504          (bundle_x504),
-    .bundle_x1024         (bundle_x1024),
+    .bundle_x1008         (bundle_x1008),
     .newest_valid         (newest_valid),
     .newest_index         (newest_index),
     .copy_hold            (copy_hold),
@@ -155,7 +155,7 @@ module bsd (
     .bundle_x520    (bundle_x520),
     .bundle_s520    (bundle_s520),
     .bundle_x504    (bundle_x504),
-    .bundle_x1024   (bundle_x1024),
+    .bundle_x1008   (bundle_x1008),
     .store_shift    (store_shift),
     .threshold_sync (threshold_sync),
     .threshold_b    (threshold_b),

@@ -12,7 +12,7 @@ module correlator (
   input  logic [23:0] bundle_x520,
   input  logic [7:0]  bundle_s520,
   input  logic [23:0] bundle_x504,
-  input  logic [23:0] bundle_x1024,
+  input  logic [23:0] bundle_x1008,
   output logic [3:0]  store_shift,
 
   // METRICS
@@ -100,8 +100,8 @@ module correlator (
   end
 
   // PRODUCT ISSUE
-  // Eight products a sample share one multiplier, in this order: |x|^2, |x520|^2, |x504|^2, |x1024|^2,
-  // x conj(x520), x504 conj(x1024), x conj(s), x520 conj(s520). The energy terms go first so that Ex,
+  // Eight products a sample share one multiplier, in this order: |x|^2, |x520|^2, |x504|^2, |x1008|^2,
+  // x conj(x504), x504 conj(x1008), x conj(s), x520 conj(s520). The energy terms go first so that Ex,
   // and with it the store shift, is ready before the ring writes the next sample. P comes last so that it
   // still holds the reported sample when the angle unit takes it.
   logic [11:0] stored_re;
@@ -128,15 +128,15 @@ module correlator (
       operand_b_next = bundle_x504;
     end
     if (position[3]) begin
-      operand_a_next = bundle_x1024;
-      operand_b_next = bundle_x1024;
+      operand_a_next = bundle_x1008;
+      operand_b_next = bundle_x1008;
     end
     if (position[4]) begin
-      operand_b_next = bundle_x520;
+      operand_b_next = bundle_x504;
     end
     if (position[5]) begin
       operand_a_next = bundle_x504;
-      operand_b_next = bundle_x1024;
+      operand_b_next = bundle_x1008;
     end
     if (position[6]) begin
       operand_b_next = {stored_im, stored_re};
@@ -190,13 +190,13 @@ module correlator (
   end
 
   // Each product is inverted here, a cycle early, for the sums that subtract it, which keeps the invert out
-  // of the sum loops. Ex needs its own copy, since it subtracts |x520|^2 in the cycle that Eb adds it.
+  // of the sum loops. Ex and Ea take their own copy, since Ea subtracts |x504|^2 in the cycle that Eb adds it.
   assign product_re = partial_common - partial_re;
   assign product_im = partial_common - partial_im;
 
   always_ff @(posedge clock) begin
-    term_ex <= product_re ^ {25{position[3]}};
-    term_re <= product_re ^ {25{position[4] | position[5] | position[7] | position[9]}};
+    term_ex <= product_re ^ {25{position[3] | position[4]}};
+    term_re <= product_re ^ {25{position[5] | position[7] | position[9]}};
     term_im <= product_im ^ {25{position[7] | position[9]}};
   end
 
@@ -225,7 +225,7 @@ module correlator (
 
   assign add_ex      = position[3] | position[4];
   assign add_ea      = position[3] | position[5];
-  assign add_eb      = position[4] | position[6];
+  assign add_eb      = position[5] | position[6];
   assign add_q       = position[7] | position[8];
   assign add_p       = position[9] | position[10];
   assign subtract_ex = position[4];
@@ -263,7 +263,7 @@ module correlator (
   logic signed [25:0] sum_p_im;
 
   assign next_ex   = prefix_sum(sum_ex, term33_ex, subtract_ex);
-  assign next_ea   = prefix_sum(sum_ea, term33_re, subtract_ea);
+  assign next_ea   = prefix_sum(sum_ea, term33_ex, subtract_ea);
   assign next_eb   = prefix_sum(sum_eb, term33_re, subtract_eb);
   assign next_q_re = prefix_sum(sum_q_re, term33_re, subtract_q);
   assign next_q_im = prefix_sum(sum_q_im, term33_im, subtract_q);
@@ -438,7 +438,7 @@ module correlator (
   logic        valid_b;
 
   assign valid_sync = nonzero_sync && (samples_seen >= 12'd2567);
-  assign valid_b    = nonzero_b && (samples_seen >= 12'd1023);
+  assign valid_b    = nonzero_b && (samples_seen >= 12'd1007);
 
   always_ff @(posedge clock) begin
     if (position[7]) begin

@@ -224,7 +224,7 @@ module detect_control (
     end
   end
 
-  assign b_recent       = seen_b || (b_active && b_distance <= 32'd2559);
+  assign b_recent       = seen_b || (b_active && b_distance <= 32'd2575);
   assign resume_reached = !resume_active || !resume_distance[31];
   assign check_inside   = check_distance <= 32'd512;
   assign check_after    = !check_distance[31] && !check_inside;
@@ -238,7 +238,7 @@ module detect_control (
     end else if (metric_seen) begin
       if (seen_b) begin
         b_active <= 1'b1;
-      end else if (b_distance > 32'd2559) begin
+      end else if (b_distance > 32'd2575) begin
         b_active <= 1'b0;
       end
     end

@@ -18,7 +18,7 @@ module ring_buffer (
   output logic [23:0] bundle_x520,
   output logic [7:0]  bundle_s520,
   output logic [23:0] bundle_x504,
-  output logic [23:0] bundle_x1024,
+  output logic [23:0] bundle_x1008,
 
   // COPY
   output logic        newest_valid,
@@ -43,7 +43,7 @@ module ring_buffer (
   logic [23:0] current_sample;
   logic        has_504;
   logic        has_520;
-  logic        has_1024;
+  logic        has_1008;
   logic        has_2048;
   logic [31:0] distance_to_copy;
 
@@ -84,7 +84,7 @@ module ring_buffer (
       current_sample <= sample_data;
       has_504        <= (fill >= 12'd504);
       has_520        <= (fill >= 12'd520);
-      has_1024       <= (fill >= 12'd1024);
+      has_1008       <= (fill >= 12'd1008);
       has_2048       <= fill[11];
     end
   end
@@ -107,7 +107,7 @@ module ring_buffer (
     case (step)
       4'd1:    request_row = current_row - 9'd130;
       4'd2:    request_row = current_row - 9'd126;
-      4'd3:    request_row = {~current_row[8], current_row[7:0]};
+      4'd3:    request_row = current_row - 9'd252;
       4'd4:    request_row = current_row;
       default: request_row = sample_index[10:2];
     endcase
@@ -241,7 +241,7 @@ module ring_buffer (
       bundle_x504  <= has_504 ? port0_word[23:0] : 24'd0;
     end
     if (step == 4'd6) begin
-      bundle_x1024 <= has_1024 ? port0_word[23:0] : 24'd0;
+      bundle_x1008 <= has_1008 ? port0_word[23:0] : 24'd0;
     end
   end
 

@@ -75,6 +75,10 @@ module zc_generator (
     pn_next = {state[0] ^ state[1] ^ state[14] ^ state[15], state[15:1]};
   endfunction
 
+  function automatic logic [15:0] pn_previous_state(input logic [15:0] state);
+    pn_previous_state = {state[14:0], state[15] ^ state[0] ^ state[13] ^ state[14]};
+  endfunction
+
   // ROOT CONSTANTS
   // One adder builds D(2q) by doubling over the bits of q, then the multiples the recurrences need.
   // The operand selects of each step are decoded from the next count a cycle ahead, so the adder
@@ -158,38 +162,61 @@ module zc_generator (
   // The recurrences run two elements apart: u(m+2) = u(m) + D(m) with D(m) = 2q(2m+3), and D(m+2) = D(m) + 8q.
   // Before element 0 the state rests at pair (0, 1), or (-1, 0) for an odd first element. During the
   // offset search phase_a is the ramp and steps by D(2q) per bin.
+  // PN value k of a symbol (0 to 748) scrambles elements k and 1498 - k. The register runs forward up to
+  // element 749 and back from there, so element 1498 - k sees the state of element k again without a
+  // store, and the state at element 749 starts the next symbol.
   logic signed [11:0] element;
   logic [22:0] phase_a;
   logic [22:0] phase_b;
   logic [22:0] step_a;
   logic [22:0] step_b;
-  logic [15:0] pn_state;
+  logic [15:0] pn_state;                    // PN register at element max(element, 0)
   logic [15:0] pn_symbol;                   // PN register at element 0 of the current symbol
   logic        pn_previous;
   logic        searching;
   logic        element_in_symbol;
   logic        next_in_symbol;
+  logic        element_lower;               // element 0 to 748
+  logic        element_upper;               // element 749 to 1497
+  logic        pair_lower;                  // element -1 to 747
+  logic        pair_upper;                  // element 749 to 1497
   logic        pn_first;
   logic        pn_second;
   logic [15:0] pn_after_one;
   logic [15:0] pn_after_two;
+  logic [15:0] pn_before_one;
+  logic [15:0] pn_before_two;
   logic        recurrence_running;
 
   assign element_in_symbol  = (element >= 12'sd0) && (element <= 12'sd1498);
   assign next_in_symbol     = (element >= -12'sd1) && (element <= 12'sd1497);
+  assign element_lower      = (element >= 12'sd0) && (element <= 12'sd748);
+  assign element_upper      = (element >= 12'sd749) && (element <= 12'sd1497);
+  assign pair_lower         = (element >= -12'sd1) && (element <= 12'sd747);
+  assign pair_upper         = element_upper;
   assign recurrence_running = element >= -12'sd1;
   assign pn_after_one       = pn_next(pn_state);
   assign pn_after_two       = pn_next(pn_after_one);
+  assign pn_before_one      = pn_previous_state(pn_state);
+  assign pn_before_two      = pn_previous_state(pn_before_one);
   assign pn_first           = pn_bit(pn_state);
-  assign pn_second          = element_in_symbol ? pn_bit(pn_after_one) : pn_bit(pn_state);
+
+  always_comb begin
+    pn_second = pn_bit(pn_state);
+    if (element_lower) begin
+      pn_second = pn_bit(pn_after_one);
+    end else if (element_upper) begin
+      pn_second = pn_bit(pn_before_one);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (bootstrap_start) begin
       pn_symbol <= pn_seed;
-    end else if (reference_step && !searching && element_in_symbol && !next_in_symbol) begin
-      pn_symbol <= pn_after_one;
-    end else if (reference_step && !searching && element == 12'sd1497) begin
+    end else if (reference_step && !searching && element == 12'sd747) begin
       pn_symbol <= pn_after_two;
+    end else if (reference_step && !searching && element == 12'sd748) begin
+      pn_symbol <= pn_after_one;
     end
   end
 
@@ -226,8 +253,10 @@ module zc_generator (
       element     <= element + 12'sd1;
       phase_a     <= phase_add(phase_a, step_2q);
       pn_previous <= pn_first;
-      if (element_in_symbol) begin
+      if (element_lower) begin
         pn_state <= pn_after_one;
+      end else if (element_upper) begin
+        pn_state <= pn_before_one;
       end
     end else if (reference_step && !searching) begin
       element <= element + 12'sd2;
@@ -237,10 +266,13 @@ module zc_generator (
         step_a  <= phase_add(step_a, step_8q);
         step_b  <= phase_add(step_b, step_8q);
       end
-      if (element_in_symbol && next_in_symbol) begin
-        pn_state <= pn_after_two;
-      end else if (element_in_symbol || next_in_symbol) begin
+      // pair 748 and 749 leads to pair 750 and 751, whose first element takes the state of element 748
+      if (element == -12'sd1) begin
         pn_state <= pn_after_one;
+      end else if (pair_lower) begin
+        pn_state <= pn_after_two;
+      end else if (pair_upper) begin
+        pn_state <= pn_before_two;
       end
     end
   end

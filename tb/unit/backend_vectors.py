@@ -20,10 +20,9 @@ def write(path, values, digits):
 
 def reference_angles(root, seed):
     """{zero, angle} of elements m = 0..1498 for symbols 0..3, as the conjugate multiply forms them."""
-    bits = model.pn_bits(seed, 4 * model.ZC_LENGTH)
     words = []
     for symbol in range(4):
-        symbol_bits = bits[model.ZC_LENGTH * symbol:model.ZC_LENGTH * (symbol + 1)]
+        symbol_bits = model.symbol_bits(seed, symbol)
         m = np.arange(model.ZC_LENGTH, dtype=np.int64)
         u = (root * m * (m + 1)) % (2 * model.ZC_LENGTH)
         angle = ((u * model.SIZE + model.ZC_LENGTH) // (2 * model.ZC_LENGTH) + 1024 * symbol_bits[m]) % model.SIZE
@@ -93,7 +92,7 @@ def random_set(output, index, generator):
     for f in (-100, -99, -98, 300, 301):
         re[model.BITREV11[f % model.SIZE]] = -32768
         im[model.BITREV11[f % model.SIZE]] = -32768
-    offset, search = model.offset_search(re, im, root, model.pn_bits(seed, model.ZC_LENGTH))
+    offset, search = model.offset_search(re, im, root, model.symbol_bits(seed, 0))
     write(os.path.join(directory, "bins.hex"), model.packed(search["bins_re"], search["bins_im"]), 8)
     write(os.path.join(directory, "search_d.hex"), model.packed(search["d_re"], search["d_im"]), 8)
     write(os.path.join(directory, "search_ramp.hex"), search["ramp"], 3)
@@ -193,7 +192,7 @@ def synthetic_symbols(seed):
 
 
 def boundary_crossings(correlate, seed):
-    """Adds lag-520 crossings 2,559 or 2,560 samples before the first sync crossing of each run."""
+    """Adds lag-504 crossings 2,575 or 2,576 samples before the first sync crossing of each run."""
     generator = np.random.default_rng(seed + 1000)
 
     def wrapped(x_re, x_im, threshold_sync, threshold_b):
@@ -202,7 +201,7 @@ def boundary_crossings(correlate, seed):
         starts = [int(n) for k, n in enumerate(sync) if k == 0 or sync[k - 1] < n - 1]
         for n in starts:
             if generator.integers(0, 2):
-                lag = int(generator.choice([2559, 2560]))
+                lag = int(generator.choice([model.B_WINDOW - 1, model.B_WINDOW]))
                 if n - lag >= 0:
                     corr["b_cross"][n - lag] = True
         return corr

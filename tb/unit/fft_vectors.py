@@ -50,7 +50,7 @@ def from_dumps(case, dumps, output):
             os.makedirs(directory, exist_ok=True)
             for name in DUMP_FILES:
                 shutil.copy(os.path.join(source, name), directory)
-            bits = model.pn_bits(seed, model.ZC_LENGTH * (symbol + 1))[model.ZC_LENGTH * symbol:]
+            bits = model.symbol_bits(seed, symbol)
             write_reference(directory, root, bits, offset)
             made.append(directory)
     return made

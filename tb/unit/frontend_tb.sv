@@ -31,7 +31,7 @@ module frontend_tb;
   logic [3:0]  expect_scale [MAX_DUMP];
   logic [7:0]  expect_stored [MAX_DUMP];
   logic [15:0] expect_mu2048 [MAX_DUMP];
-  logic [15:0] expect_mu520 [MAX_DUMP];
+  logic [15:0] expect_mu504 [MAX_DUMP];
   logic [3:0]  expect_flags [MAX_DUMP];
   logic [31:0] candidate [5];
   logic [31:0] derotated [4 * 2048];
@@ -60,7 +60,7 @@ module frontend_tb;
     $readmemh({directory, "/corr_scale.hex"}, expect_scale, 0, dump_count - 1);
     $readmemh({directory, "/corr_stored.hex"}, expect_stored, 0, dump_count - 1);
     $readmemh({directory, "/corr_mu2048.hex"}, expect_mu2048, 0, dump_count - 1);
-    $readmemh({directory, "/corr_mu520.hex"}, expect_mu520, 0, dump_count - 1);
+    $readmemh({directory, "/corr_mu504.hex"}, expect_mu504, 0, dump_count - 1);
     $readmemh({directory, "/corr_flags.hex"}, expect_flags, 0, dump_count - 1);
     if (count_lines({directory, "/candidate0/candidate.hex"}) == 5) begin
       $readmemh({directory, "/candidate0/candidate.hex"}, candidate);
@@ -159,7 +159,7 @@ module frontend_tb;
   logic [23:0] bundle_x520;
   logic [7:0]  bundle_s520;
   logic [23:0] bundle_x504;
-  logic [23:0] bundle_x1024;
+  logic [23:0] bundle_x1008;
   logic        newest_valid;
   logic [31:0] newest_index;
   logic        copy_hold;
@@ -214,7 +214,7 @@ module frontend_tb;
     .bundle_x520          (bundle_x520),
     .bundle_s520          (bundle_s520),
     .bundle_x504          (bundle_x504),
-    .bundle_x1024         (bundle_x1024),
+    .bundle_x1008         (bundle_x1008),
     .newest_valid         (newest_valid),
     .newest_index         (newest_index),
     .copy_hold            (copy_hold),
@@ -236,7 +236,7 @@ module frontend_tb;
     .bundle_x520    (bundle_x520),
     .bundle_s520    (bundle_s520),
     .bundle_x504    (bundle_x504),
-    .bundle_x1024   (bundle_x1024),
+    .bundle_x1008   (bundle_x1008),
     .store_shift    (store_shift),
     .threshold_sync (threshold_sync),
     .threshold_b    (threshold_b),
@@ -445,8 +445,8 @@ module frontend_tb;
       if (expect_flags[n][2] && u_corr.metric_sync !== expect_mu2048[n]) begin
         fail($sformatf("mu2048 of %0d is %h, expected %h", n, u_corr.metric_sync, expect_mu2048[n]));
       end
-      if (expect_flags[n][3] && u_corr.metric_b !== expect_mu520[n]) begin
-        fail($sformatf("mu520 of %0d is %h, expected %h", n, u_corr.metric_b, expect_mu520[n]));
+      if (expect_flags[n][3] && u_corr.metric_b !== expect_mu504[n]) begin
+        fail($sformatf("mu504 of %0d is %h, expected %h", n, u_corr.metric_b, expect_mu504[n]));
       end
     end
 
