@@ -107,7 +107,7 @@ First review
      - A signaling symbol taken as the sync symbol when the stream starts in
        the middle of a bootstrap.
      - serious
-     - A lag-520 peak in the 2,560 samples before the crossing rejects the
+     - A lag-504 peak in the 2,576 samples before the crossing rejects the
        candidate.
      - bench ``test=mid_start``
    * - O5

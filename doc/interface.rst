@@ -177,6 +177,11 @@ Each bootstrap gives one record of six words:
 ``res_data``, ``res_valid`` and ``res_last`` each come straight from a register
 clocked by ``clk_core``, so each has one clock-to-output path.
 
+Signaling value ``i`` is ``(p_i - p_{i-1}) mod 2048``, with ``p_i`` the main
+peak position of symbol ``i`` (specification, Peak and decision). A/321 takes
+each symbol's absolute cyclic shift as the previous one less the relative
+cyclic shift ``M_i``, so the value equals ``(2048 - M_i) mod 2048``.
+
 The output FIFO holds eight words. A record that finds fewer than six free
 entries when it is made is dropped whole and counted.
 
@@ -222,7 +227,7 @@ ignored, both with ``done`` high. Every other flit leaves unchanged. While
      - ``THRESHOLD_B``
      - rw
      - 0xE00
-     - 11:0: lag-520 threshold, same units
+     - 11:0: lag-504 threshold, same units
    * - 0x03
      - ``ROOT``
      - rw
@@ -298,7 +303,7 @@ Where requests meet
      - outcome
    * - ring port 0: writer and correlator
      - One sequencer runs, for each sample, the read of the old word, the
-       reads of words ``n-520``, ``n-504`` and ``n-1024``, and then the write,
+       reads of words ``n-520``, ``n-504`` and ``n-1008``, and then the write,
        in that order. The write comes last so that the stored value, which
        needs the old word and the store scale, is ready in time. None of the
        lagged reads addresses the word written.

@@ -21,8 +21,10 @@ We rely on these facts of the bootstrap (A/321, section 5.2):
 - The sample rate is 6.144 Msps and each bootstrap symbol holds 3,072 samples:
   a 2,048-sample part A, a 520-sample part C and a 504-sample part B.
 - The first symbol (sync) is C-A-B. C repeats the last 520 samples of A, and B
-  repeats the last 504 samples of A shifted up by one subcarrier. The signaling
-  symbols that follow are B-C-A, with C and B taken from A in the same way.
+  repeats the last 504 samples of A shifted up by one subcarrier.
+- The signaling symbols that follow are B-C-A. C repeats the last 520 samples
+  of A, and B repeats the first 504 samples of C shifted down by one
+  subcarrier, so B and C correlate at a lag of 504 samples.
 - A is the 2,048-point inverse transform of a frequency-domain sequence on the
   subcarriers -749 to +749, with the DC subcarrier zero. Element ``m`` (0 to
   1,498) sits on subcarrier ``m - 749``. Its value is
@@ -31,17 +33,22 @@ We rely on these facts of the bootstrap (A/321, section 5.2):
   scrambling.
 - The PN bits come from a 16-bit linear feedback shift register with the
   generator polynomial ``x^16 + x^15 + x^14 + x + 1`` and an initial value set
-  by the minor version (the ``PN_SEED`` register). The register is not reset
-  between the symbols of one bootstrap, so symbol ``i`` (0 for sync) uses PN
-  bits ``1499*i`` to ``1499*i + 1498``. Element 749 consumes its bit although
-  it is zero.
-- Each signaling symbol's A is the sync A, scrambled with its own PN bits and
-  cyclically shifted in time. The shift relative to the previous symbol carries
-  the signaling value.
+  by the minor version (the ``PN_SEED`` register). The register is loaded once
+  for each bootstrap and runs on from symbol to symbol, 749 bits a symbol, so
+  symbol ``i`` (0 for sync) takes bits ``749*i`` to ``749*i + 748``. Bit
+  ``749*i + k`` scrambles both element ``k`` and element ``1498 - k``, so the
+  upper half takes the bits in reverse order. Element 749 is zero and takes
+  none.
+- Each signaling symbol's A is the inverse transform of its own scrambled
+  sequence, cyclically shifted in time. Its absolute shift is that of the
+  previous symbol less the relative cyclic shift ``M_i`` that carries the
+  signaling. The last symbol is inverted, which the magnitudes do not show.
 
 The detector handles a bootstrap of one sync and three signaling symbols. The
 receiver may be off by a fraction of a subcarrier (the fractional offset) and
-by up to five whole subcarriers (the integer offset).
+by up to five whole subcarriers (the integer offset), up to 5.45
+subcarriers in all. Nearer 5.5 subcarriers an error of the fraction can put
+the integer part at 6, outside the search, and the bootstrap is lost.
 
 Normal operation
 ----------------
@@ -53,8 +60,8 @@ writer takes one sample from the FIFO, gives it the next sample index ``n``
 and writes it to ring word ``n mod 2048``.
 
 For each sample the correlator updates running sums over the lag of one part A
-(2,048) and over the lag between B and C of a signaling symbol (520). When the
-normalized lag-2048 metric crosses its threshold and no lag-520 peak came just
+(2,048) and over the lag between B and C of a signaling symbol (504). When the
+normalized lag-2048 metric crosses its threshold and no lag-504 peak came just
 before, the detector has a sync candidate. It takes the fractional offset from
 the angle of the lag-2048 sum, copies the 2,048-sample window that ends four
 samples after the crossing out of the ring, derotates it, transforms it,
@@ -143,7 +150,7 @@ value ``s[n]`` with ``n < 2048``. The ring's old content therefore never enters
 a sum, whatever it holds after power-up, scan or a reset.
 
 Port 0 of the ring bank of sample ``n`` serves, for each sample: the read of
-the old word, the reads of words ``n - 520``, ``n - 504`` and ``n - 1024``, and
+the old word, the reads of words ``n - 520``, ``n - 504`` and ``n - 1008``, and
 the write of the new word. All four lie in bank ``n mod 4``. Port 1 of every
 ring bank serves the copy.
 
@@ -169,13 +176,13 @@ conjugate):
      - ``|s[m]|^2``
      - ``m = n-519 .. n``
    * - ``Q``
-     - ``x[m] * conj(x[m-520])``
+     - ``x[m] * conj(x[m-504])``
      - ``m = n-503 .. n``
    * - ``Ea``
      - ``|x[m]|^2``
      - ``m = n-503 .. n``
    * - ``Eb``
-     - ``|x[m-520]|^2``
+     - ``|x[m-504]|^2``
      - ``m = n-503 .. n``
 
 Each sum adds the entering term and subtracts the leaving one, recomputed from
@@ -187,7 +194,7 @@ bit (zero-filled when ``v`` is shorter). The magnitude estimate is
 ``mag(c) = max(|re|, |im|) + (min(|re|, |im|) >> 1)``. Then
 
 - ``mu2048 = 2*L(mag(P)) - L(Ex) - L(Es)``, valid when ``n >= 2567``;
-- ``mu520 = 2*L(mag(Q)) - L(Ea) - L(Eb)``, valid when ``n >= 1023``.
+- ``mu504 = 2*L(mag(Q)) - L(Ea) - L(Eb)``, valid when ``n >= 1007``.
 
 A metric is not valid when any of its three values is zero. A metric crosses
 when it is valid and at least its threshold register (signed, in 1/256 of a
@@ -201,11 +208,18 @@ Detection
 ---------
 
 Sample ``n_c`` is a sync candidate when detection is enabled, the control is
-searching and not in holdoff, ``mu2048`` crosses at ``n_c``, and ``mu520``
-crossed at no sample in ``n_c - 2559 .. n_c``. The lag-520 test rejects
-signaling symbols: in B-C-A the B part correlates with C at lag 520 some 1,500
-to 2,100 samples before the lag-2048 crossing, while the sync symbol has no
-such peak.
+searching and not in holdoff, ``mu2048`` crosses at ``n_c``, and ``mu504``
+crossed at no sample in ``n_c - 2575 .. n_c``. The lag-504 test rejects
+signaling symbols. In B-C-A the B part correlates with C at lag 504, and that
+peak ends at sample 1,007 of the symbol, 2,064 samples before the lag-2048 peak
+at its last sample. The window adds 511 samples to that distance for the width
+of the two peaks. The sync symbol's B correlates with the end of its A at lag
+504 too, but that peak ends at its last sample, after the lag-2048 peak, and
+nothing before the sync crossing repeats at lag 504. In our model runs of
+clean bootstraps the sync crossing spans about samples 2,180 to 2,840 of the
+sync symbol and its own lag-504 crossing starts near sample 2,780, so a search
+that resumes in the last 60 samples of the sync crossing takes no candidate
+there.
 
 At the candidate the sync window is fixed as samples ``w0 = n_c - 2043`` to
 ``n_c + 4``. The writer may write sample ``n`` only while ``n < r + 2048``,
@@ -600,8 +614,8 @@ For bins ``f = -754 .. 754`` (bin ``f`` is at address ``bitrev11(f mod 2048)``):
   ``r_f = floor(((q*(f+749)) mod 1499) * 2048 / 1499 + 1/2) mod 2048``;
 - for each ``v = -5 .. 5`` with ``m = f + 749 - v`` in ``1 .. 1498`` and
   ``m`` not 749 or 750, the accumulator ``A_v`` adds ``e[f]`` when
-  ``p(m) = p(m-1)`` and subtracts it otherwise, where ``p`` are the sync
-  symbol's PN bits.
+  ``p(m) = p(m-1)`` and subtracts it otherwise, where ``p(m)`` is the sync
+  symbol's PN bit of element ``m`` (Signal).
 
 The integer offset is the ``v`` of the largest ``mag(A_v)``, the lowest ``v``
 among equal ones. The reference differential ``R[m]*conj(R[m-1])`` is
@@ -617,7 +631,7 @@ For element ``m = 0 .. 1498`` other than 749, with ``u = (q*m*(m+1)) mod 2998``,
 the product rule, saturated to 16 bits. Every other bin counts as zero: the
 multiply pass covers bins -754 to 755 only, and the first inverse stage reads
 the bins outside that range as zero instead of reading the memory. Here
-``p`` are the PN bits of the symbol being decoded.
+``p(m)`` is the PN bit of element ``m`` of the symbol being decoded.
 
 PN register
 ~~~~~~~~~~~
@@ -625,7 +639,15 @@ PN register
 The PN register ``r`` (16 bits) is loaded with ``PN_SEED`` at the start of each
 bootstrap. Each step gives the bit ``p = r[0]`` and then loads ``r`` with
 ``{r[0] ^ r[1] ^ r[14] ^ r[15], r[15:1]}``. The first step gives bit 0, that of
-element 0 of the sync symbol.
+elements 0 and 1,498 of the sync symbol.
+
+The step can be undone: the state before ``r`` is
+``{r[14:0], r[15] ^ r[0] ^ r[13] ^ r[14]}``. The generator therefore keeps no
+store of a symbol's 749 bits. It steps forward from element 0 to element 749
+and back from there, so that element ``1498 - k`` sees the state of element
+``k`` again, and the state at element 749 starts the next symbol. With two
+elements a cycle the pair steps forward by two up to pair 748 and 749, keeps
+its state from there to pair 750 and 751, and steps back by two after that.
 
 CORDIC
 ~~~~~~

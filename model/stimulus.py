@@ -30,23 +30,32 @@ def part_a(root, bits):
     return np.fft.ifft(spectrum) * SIZE / np.sqrt(ZC_LENGTH - 1)
 
 
-def shifted_b(a):
-    k = np.arange(SIZE - 504, SIZE)
-    return a[SIZE - 504:] * np.exp(2j * np.pi * k / SIZE)
+def sync_b(a):
+    n = np.arange(504)
+    return a[SIZE - 504:] * np.exp(2j * np.pi * (n + 520) / SIZE)
+
+
+def signaling_b(a):
+    n = np.arange(504)
+    return a[SIZE - 520:SIZE - 16] * np.exp(-2j * np.pi * (n - 520) / SIZE)
 
 
 def bootstrap(root, seed, values):
-    bits = bsd_model.pn_bits(seed, 4 * ZC_LENGTH)
+    # The record gives (p_i - p_{i-1}) mod 2048, and each symbol's absolute shift is the previous one less
+    # the relative cyclic shift M_i, so M_i = (2048 - value) mod 2048.
     shift = 0
     symbols = []
     for i in range(4):
-        a = part_a(root, bits[ZC_LENGTH * i:ZC_LENGTH * (i + 1)])
+        a = part_a(root, bsd_model.symbol_bits(seed, i))
         if i == 0:
-            symbols.append(np.concatenate([a[SIZE - 520:], a, shifted_b(a)]))
+            symbols.append(np.concatenate([a[SIZE - 520:], a, sync_b(a)]))
             continue
-        shift = (shift + values[i - 1]) % SIZE
+        relative = (SIZE - values[i - 1]) % SIZE
+        shift = (shift - relative) % SIZE
         a = np.roll(a, shift)
-        symbols.append(np.concatenate([shifted_b(a), a[SIZE - 520:], a]))
+        if i == 3:
+            a = -a
+        symbols.append(np.concatenate([signaling_b(a), a[SIZE - 520:], a]))
     return np.concatenate(symbols)
 
 
@@ -139,8 +148,8 @@ class Stream:
         })
 
     def sync_only(self, offset, root=137, seed=1, paths=((0.0, 1.0),), level=1.0, after=600):
-        a = part_a(root, bsd_model.pn_bits(seed, ZC_LENGTH))
-        wave = np.concatenate([data(600, self.rng), a[SIZE - 520:], a, shifted_b(a), data(after + 200, self.rng)])
+        a = part_a(root, bsd_model.symbol_bits(seed, 0))
+        wave = np.concatenate([data(600, self.rng), a[SIZE - 520:], a, sync_b(a), data(after + 200, self.rng)])
         received = np.zeros(len(wave), dtype=complex)
         for amount, gain in paths:
             received += delay(wave, amount) * gain * level
@@ -180,7 +189,7 @@ def build(name):
     if name in LEAD_CUT_CASES:
         case = cut_lead(case)
     if name == "low_level":
-        case["registers"][2] = lag_520_edge(case) & 0xFFF
+        case["registers"][2] = lag_504_edge(case) & 0xFFF
     return case
 
 
@@ -230,9 +239,9 @@ def build_whole(name):
         stream.gap(1000)
         case = finish(stream, 20.0, peak=127)
         lone = Stream(np.random.default_rng(LONE_SYNC_SEED))
-        lone.sync_only(-2.4, paths=((0.0, 1.0), (520.0, LONE_SYNC_ECHO)), after=0)
+        lone.sync_only(-2.4, paths=((0.0, 1.0), (504.0, LONE_SYNC_ECHO)), after=0)
         return joined(case, finish(lone, 20.0, peak=127),
-                      note="peak 127, a copy one subcarrier up, then a lone sync symbol with an echo 520 samples late")
+                      note="peak 127, a copy one subcarrier up, then a lone sync symbol with an echo 504 samples late")
     if name == "restart":
         stream.gap(3000)
         stream.add([400, 500, 600], 0.25)
@@ -278,7 +287,7 @@ def build_whole(name):
 # the correlation, and gains an echo 200 samples late in its last symbol only. That echo is the larger peak
 # but below ECHO_RATIO, at another spacing than the sync symbol's sidelobe, so the symbol must apply the
 # rule afresh.
-WORKLOAD_VALUES = [1806, 1025, 1024]
+WORKLOAD_VALUES = [1791, 1025, 1024]
 
 
 # LEAD
@@ -316,8 +325,8 @@ LATE_GAP = 835
 # integer offset, unless it happens to favour the winner, so the targets and the copies' sides are mixed. The
 # gains come from --tune, and the model tests check that they still meet the targets.
 OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": -1, "workload": 1}
-OFFSET_GAINS = {"restart": 0.98941, "config": 0.92309, "low_level": 0.988855, "mid_start": 1.01634,
-                "workload": 0.995295}
+OFFSET_GAINS = {"restart": 1.01591, "config": 0.9274, "low_level": 0.994535, "mid_start": 1.01639,
+                "workload": 1.00216}
 
 
 def offset_edge(case):
@@ -374,21 +383,21 @@ def scan_gain(difference_at, target, low=0.8, high=1.25):
 
 
 # LOW LEVEL CASE
-# THRESHOLD_B is set one above the largest lag-520 metric in the 2,560 samples up to the bootstrap's first
-# crossing. A lone sync symbol follows the bootstrap with an echo 520 samples late, whose gain is tuned so that
-# every one of its crossings finds a lag-520 metric of at least THRESHOLD_B + 1 before it, and one finds no
-# more. The metric moves in steps of two here, so an error of one step in the lag-520 sums, either way, changes
+# THRESHOLD_B is set one above the largest lag-504 metric in the 2,576 samples up to the bootstrap's first
+# crossing. A lone sync symbol follows the bootstrap with an echo 504 samples late, whose gain is tuned so that
+# every one of its crossings finds a lag-504 metric of at least THRESHOLD_B + 1 before it, and one finds no
+# more. The metric moves in steps of two here, so an error of one step in the lag-504 sums, either way, changes
 # what is detected. The lone sync symbol takes its own data and noise, whose metric alone stays below
 # THRESHOLD_B. The gain comes from --tune.
-LONE_SYNC_ECHO = 0.03853
+LONE_SYNC_ECHO = 0.044
 LONE_SYNC_SEED = 307
 
 
-def lag_520_edge(case):
+def lag_504_edge(case):
     corr = bsd_model.correlate(case["re"], case["im"], bsd_model.signed(case["registers"][1], 12), 0x7FF)
     first = int(np.argmax(corr["sync_cross"]))
-    window = slice(first - 2559, first + 1)
-    return int(np.max(np.where(corr["valid520"][window], corr["mu520"][window], -2048))) + 1
+    window = slice(first - bsd_model.B_WINDOW + 1, first + 1)
+    return int(np.max(np.where(corr["valid504"][window], corr["mu504"][window], -2048))) + 1
 
 
 def lone_sync_margin(case):
@@ -396,8 +405,8 @@ def lone_sync_margin(case):
     threshold = bsd_model.signed(case["registers"][2], 12)
     corr = bsd_model.correlate(case["re"], case["im"], bsd_model.signed(case["registers"][1], 12), threshold)
     crossings = np.nonzero(corr["sync_cross"][case["truth"][-1]["start"]:])[0] + case["truth"][-1]["start"]
-    metric = np.where(corr["valid520"], corr["mu520"], -2048)
-    rejecting = min(int(np.max(metric[n - 2559:n + 1])) for n in crossings)
+    metric = np.where(corr["valid504"], corr["mu504"], -2048)
+    rejecting = min(int(np.max(metric[n - bsd_model.B_WINDOW + 1:n + 1])) for n in crossings)
     return rejecting - threshold
 
 

@@ -107,6 +107,18 @@ def test_noise_gives_nothing():
     assert not correlator["b_cross"].any()
 
 
+@pytest.mark.parametrize("name", stimulus.CASES)
+def test_no_candidate_at_signaling_symbol(name):
+    case, _, _, trace = built(name)
+    base = 0 if case["restart"] is None else case["restart"]
+    taken = [attempt["n_c"] + base * (k > 0) for k, segment in enumerate(trace["segments"])
+             for attempt in segment["attempts"]]
+    for truth in case["truth"]:
+        if truth["signaling"]:
+            first = truth["start"] + 3072
+            assert not [n for n in taken if first <= n < first + 3 * 3072]
+
+
 def test_mid_start_rejects_signaling_symbol():
     case, _, results, trace = built("mid_start")
     correlator = trace["segments"][0]["correlator"]
@@ -116,7 +128,7 @@ def test_mid_start_rejects_signaling_symbol():
     assert all(attempt["n_c"] >= first_whole for attempt in attempts(trace))
     assert len(results) == 1
 
-    # The holdoff of 4 symbols makes the case tell: without the lag-520 test a signaling symbol of the cut
+    # The holdoff of 4 symbols makes the case tell: without the lag-504 test a signaling symbol of the cut
     # bootstrap is taken, fails, and its holdoff covers the whole bootstrap's sync symbol.
     registers = list(case["registers"])
     registers[2] = 0x7FF
@@ -184,11 +196,11 @@ def test_low_level_range():
     assert len(results) == 1
 
 
-def test_low_level_lag_520_edges():
+def test_low_level_lag_504_edges():
     case, records, _, trace = built("low_level")
     threshold = bsd_model.signed(case["registers"][2], 12)
     lone_start = case["truth"][-1]["start"]
-    assert threshold == stimulus.lag_520_edge(case)
+    assert threshold == stimulus.lag_504_edge(case)
     assert stimulus.lone_sync_margin(case) == 1
     assert all(attempt["n_c"] < lone_start for attempt in attempts(trace))
 
@@ -337,6 +349,31 @@ def test_pn_register():
     bits = bsd_model.pn_bits(0x1234, 4 * 1499)
     assert bits[:16].tolist() == [(0x1234 >> k) & 1 for k in range(16)]
     assert np.array_equal(bits[16:], bits[:-16] ^ bits[1:-15] ^ bits[14:-2] ^ bits[15:-1])
+
+
+def test_symbol_pn_layout():
+    bits = bsd_model.pn_bits(0x19D, 4 * 749)
+    for symbol in range(4):
+        scrambling = bsd_model.symbol_bits(0x19D, symbol)
+        values = bits[749 * symbol:749 * (symbol + 1)]
+        assert np.array_equal(scrambling[:749], values)
+        assert np.array_equal(scrambling[750:], values[::-1])
+
+    # the generator's walk: forward to element 749, back from there
+    state = 0x19D
+    for symbol in range(4):
+        walk = []
+        for m in range(1499):
+            walk.append(state & 1)
+            if m < 749:
+                state = (state >> 1) | ((state ^ (state >> 1) ^ (state >> 14) ^ (state >> 15)) & 1) << 15
+            else:
+                if m == 749:
+                    base = state
+                state = ((state << 1) & 0xFFFF) | (((state >> 15) ^ state ^ (state >> 13) ^ (state >> 14)) & 1)
+        walk[749] = 0
+        assert walk == bsd_model.symbol_bits(0x19D, symbol).tolist()
+        state = base
 
 
 def test_correlator_speed():

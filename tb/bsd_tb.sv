@@ -927,7 +927,7 @@ module bsd_tb;
     wait_stream_end();
 
     // Nothing may be taken after the last record. The low-level case ends with a lone sync symbol whose
-    // lag-520 metric, one step above THRESHOLD_B, must reject it.
+    // lag-504 metric, one step above THRESHOLD_B, must reject it.
     check_state(SEARCH, "end of the stream");
     wait_records(200000.0);
     #20000.0;
