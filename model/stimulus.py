@@ -389,8 +389,8 @@ def scan_gain(difference_at, target, low=0.8, high=1.25):
 # more. The metric moves in steps of two here, so an error of one step in the lag-504 sums, either way, changes
 # what is detected. The lone sync symbol takes its own data and noise, whose metric alone stays below
 # THRESHOLD_B. The gain comes from --tune.
-LONE_SYNC_ECHO = 0.044
-LONE_SYNC_SEED = 307
+LONE_SYNC_ECHO = 0.0245
+LONE_SYNC_SEED = 303
 
 
 def lag_504_edge(case):
