@@ -325,7 +325,7 @@ LATE_GAP = 835
 # integer offset, unless it happens to favour the winner, so the targets and the copies' sides are mixed. The
 # gains come from --tune, and the model tests check that they still meet the targets.
 OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": -1, "workload": 1}
-OFFSET_GAINS = {"restart": 1.01591, "config": 0.9274, "low_level": 0.994535, "mid_start": 1.01639,
+OFFSET_GAINS = {"restart": 1.01591, "config": 0.9274, "low_level": 0.994535, "mid_start": 1.0163984,
                 "workload": 1.00216}
 
 
@@ -385,11 +385,11 @@ def scan_gain(difference_at, target, low=0.8, high=1.25):
 # LOW LEVEL CASE
 # THRESHOLD_B is set one above the largest lag-504 metric in the 2,576 samples up to the bootstrap's first
 # crossing. A lone sync symbol follows the bootstrap with an echo 504 samples late, whose gain is tuned so that
-# every one of its crossings finds a lag-504 metric of at least THRESHOLD_B + 1 before it, and one finds no
+# every one of its crossings finds a lag-504 metric of at least THRESHOLD_B before it, and one finds no
 # more. The metric moves in steps of two here, so an error of one step in the lag-504 sums, either way, changes
 # what is detected. The lone sync symbol takes its own data and noise, whose metric alone stays below
 # THRESHOLD_B. The gain comes from --tune.
-LONE_SYNC_ECHO = 0.0245
+LONE_SYNC_ECHO = 0.02385
 LONE_SYNC_SEED = 303
 
 
@@ -416,9 +416,9 @@ def tune_lone_sync_echo():
         global LONE_SYNC_ECHO
         LONE_SYNC_ECHO = gain
         return lone_sync_margin(build("low_level"))
-    first = scan_gain(difference_at, 1, low=0.0, high=0.05)
+    first = scan_gain(difference_at, 0, low=0.0, high=0.05)
     last = first
-    while difference_at(round(last + 1e-5, 6)) == 1:
+    while difference_at(round(last + 1e-5, 6)) == 0:
         last = round(last + 1e-5, 6)
     difference_at(round((first + last) / 2, 6))
     return LONE_SYNC_ECHO

@@ -201,15 +201,15 @@ def test_low_level_lag_504_edges():
     threshold = bsd_model.signed(case["registers"][2], 12)
     lone_start = case["truth"][-1]["start"]
     assert threshold == stimulus.lag_504_edge(case)
-    assert stimulus.lone_sync_margin(case) == 1
+    assert stimulus.lone_sync_margin(case) == 0
     assert all(attempt["n_c"] < lone_start for attempt in attempts(trace))
 
-    # one step lower loses the bootstrap, two steps higher let the lone sync symbol through
+    # one step lower loses the bootstrap, one step higher lets the lone sync symbol through
     registers = list(case["registers"])
     registers[2] = (threshold - 1) & 0xFFF
     lower, _ = bsd_model.run(case["re"], case["im"], registers)
     assert lower == []
-    registers[2] = (threshold + 2) & 0xFFF
+    registers[2] = (threshold + 1) & 0xFFF
     higher_trace = {}
     higher, _ = bsd_model.run(case["re"], case["im"], registers, [], higher_trace)
     assert higher == records
