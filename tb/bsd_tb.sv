@@ -1006,7 +1006,17 @@ module bsd_tb;
       fail($sformatf("%s: COMMIT still not 0 after %0d reads", what, commit_log_count));
       return;
     end
+    // reads still in flight when the first 0 is seen come after it and must read 0 too
     for (int i = 0; i < commit_log_count - 1; i++) begin
+      if (commit_log[i] == 2'b00) begin
+        for (int j = i + 1; j < commit_log_count; j++)
+          if (commit_log[j] != 2'b00) begin
+            fail($sformatf("%s: COMMIT read %0d of %0d gives %0d after a read of 0", what, j, commit_log_count,
+                           commit_log[j]));
+            return;
+          end
+        return;
+      end
       if (!commit_log[i][0] || (made && commit_log[i][1])) begin
         fail($sformatf("%s: COMMIT read %0d of %0d gives %0d (reads %0d %0d %0d around it)", what, i, commit_log_count,
                        commit_log[i], commit_log[i > 0 ? i - 1 : 0], commit_log[i], commit_log[i + 1]));
