@@ -18,7 +18,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 COMMON := flow/config.tcl
 
-.PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci test-edits clean FORCE \
+.PHONY: all views synth scan floorplan pdn place place-reports ci-flow check-floorplan ci test-edits test-crossings clean FORCE \
   gplace cts groute antenna droute route finish eco slew longnets leaves insertion gatediodes check-schedule check-sram-slew schedule-table hold-area check-layout signoff
 .DELETE_ON_ERROR:
 
@@ -259,6 +259,18 @@ test-edits:
 	EDITS_TEST=single $(OPENROAD) scripts/test_edits.tcl
 	EDITS_TEST=corners $(OPENROAD) scripts/test_edits.tcl
 
+# The crossing bench watches each crossing's source inside the design around the other side's copy
+# edges, with the core and ring resets swept up to them; sign-off's benches reach only the ports, and
+# its mutants flatten the design, so it runs here (seen to fail on c9de1bd's RTL in every round).
+CROSSING_BUILD := build/test-crossings
+test-crossings:
+	rm -rf $(CROSSING_BUILD)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module bsd_crossing_tb -Mdir $(CROSSING_BUILD) \
+	  $(RTL) $(SRAM_KIT)/verilog/$(SRAM).v tb/unit/sky130_fd_sc_hd__sdlclkp_4.sv tests/bsd_crossing_tb.sv > $(CROSSING_BUILD).log 2>&1 \
+	  || { tail -20 $(CROSSING_BUILD).log; exit 1; }
+	$(CROSSING_BUILD)/Vbsd_crossing_tb +seed=1 | tee $(CROSSING_BUILD)/run.log | grep -v '^- '
+	@tail -n 20 $(CROSSING_BUILD)/run.log | grep -q '^BENCH PASS$$'
+
 ci:
 	@passed=0; failed=0; \
 	step() { name=$$1; shift; echo "== $$name: $$*"; \
@@ -268,6 +280,7 @@ ci:
 	step early signoff run signoff/bsd.toml --early $(BUILD)/gplace/$(DESIGN_NAME).odb --out build/signoff/ci-early; \
 	step floorplan $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=gplace; \
 	step edits $(MAKE) --no-print-directory test-edits; \
+	step crossings $(MAKE) --no-print-directory test-crossings; \
 	if ls model/test_*.py > /dev/null 2>&1; then step model python3 -m pytest -q model; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

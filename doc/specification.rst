@@ -307,11 +307,11 @@ samples. A candidate taken late in the crossing, as at the end of a holdoff,
 can start the window after the first sample of A, and ``p0`` is then above
 1,524. The record keeps the raw ``p0``.
 
-Detection is sure of an echo of the direct path's strength up to 480 samples
+Detection is sure of an echo of the direct path's strength up to 498 samples
 late, with the reset register values and 20 dB SNR. On the model every such
-bootstrap passed its metric checks and gave its record with the right values,
-while at 482 samples one of 20 failed a metric check and at 520 none gave a
-record (``runs/m2_echo_reach.rst``).
+bootstrap passed its metric checks and gave its record with the right values.
+At 500 samples one of 20 failed a metric check, and an echo 504 samples late,
+the lag of the B test, gave no sync candidate at all (``runs/m2_echo_reach.rst``).
 
 For a signal off the sample grid a split lobe can give its peak to either
 sample, so a signaling value can be one off.

@@ -11,24 +11,23 @@ stream, sends it over the direct path and an echo of gain 1 whose phase, like th
 (within ±4.4 subcarriers) and the three signaling values, is drawn from the seed, adds noise at
 20 dB SNR, quantizes it to 400 LSB RMS and runs ``model/bsd_model.py`` with the reset registers. A
 bootstrap counts when the model gives exactly one record with the drawn signaling values. The
-model was that of c9de1bd.
+model is that of 259f8e8, which builds and detects the bootstrap as A/321 does (the B test at lag
+504). The first run of this measurement, on c9de1bd's model (B test at lag 520), read every
+bootstrap up to 480 samples and none at 520.
 
 ::
 
    python3 scripts/echo_reach.py
-   python3 scripts/echo_reach.py --delays $(seq 300 10 480) --seeds $(seq 1 40)
-   python3 scripts/echo_reach.py --delays $(seq 470 493) --seeds $(seq 1 20)
 
-The first is the default sweep (delays 0 to 480 in steps of 20 and 482 to 520 in steps of 2, seeds 1
-to 20, 67 s of CPU time). Its lines:
+This is the default sweep (delays 0 to 480 in steps of 20 and 482 to 520 in steps of 2, seeds 1 to
+20, about 70 s of CPU time). Its last lines, with the recorded bootstraps left out of each list::
 
-::
-
-   delay  480  20 of 20  record; record; ...
-   delay  482  19 of 20  ... no record (symbol 3 metric) ...
-   delay  494  19 of 20  ... no record (symbol 3 metric) ...
-   delay  520  0 of 20  no record; no record; ...
-   every bootstrap recorded, with its values, up to an echo delay of 480 samples
+   delay  498  20 of 20
+   delay  500  19 of 20  no record (symbol 3 metric)
+   delay  502  17 of 20  no record (symbol 1 metric, sync invalid); no record (symbol 2 metric); no record (symbol 1 metric, sync invalid)
+   delay  504  0 of 20  no record (20 times, no attempt)
+   delay  506  18 of 20  no record (symbol 2 metric); no record (symbol 1 metric, sync invalid)
+   every bootstrap recorded, with its values, up to an echo delay of 498 samples
 
 .. list-table::
    :header-rows: 1
@@ -36,41 +35,27 @@ to 20, 67 s of CPU time). Its lines:
    * - echo delay (samples)
      - seeds
      - bootstraps recorded with their values
-   * - 0 to 480, steps of 20
+   * - 0 to 480, steps of 20, and 482 to 498, steps of 2
      - 1 to 20
      - all
-   * - 300 to 480, steps of 10
-     - 1 to 40
-     - all
-   * - 470 to 481, steps of 1
+   * - 500
      - 1 to 20
-     - all
-   * - 482
+     - 19 (symbol 3 fails its metric check)
+   * - 502
      - 1 to 20
-     - 19 (seed 17: symbol 3 fails its metric check)
-   * - 484 to 492
+     - 17
+   * - 504
      - 1 to 20
-     - all
-   * - 494
+     - none, and no sync candidate was taken
+   * - 506 to 520, steps of 2
      - 1 to 20
-     - 19 (seed 17: symbol 3)
-   * - 502 to 518
-     - 1 to 20
-     - 14 to 20
-   * - 520
-     - 1 to 20
-     - none
-   * - 525 to 1,100, steps of 25
-     - 1 to 10
-     - 5 to 9 of 10
+     - 16 to 20
 
-The failures are not a timing shift of the crossing. With seed 17 at 482 samples the sync crossing
-starts 2,023 samples after the first sample of A, as without an echo, and symbol 3 never crosses.
-The echo's repeated part overlaps the direct path's by only 38 of the 520 samples of the lag-2048
-sum, and by a rough count the best window's squared correlation is about ``((1040 - D) / 1040)^2``
-for an echo delay ``D``: 0.29 at 482 samples, against the reset threshold of 0.25, which it meets
-at 520. Noise and the 4-bit stored values then decide whether a symbol crosses. The specification
-quotes 480 samples.
+An echo 504 samples late repeats every sample at the lag of the B test, so the lag-504 metric
+crosses through the bootstrap and no sync candidate is taken (no attempt in the model's trace);
+the same held at 520 samples with c9de1bd's lag-520 test. Beyond about 500 samples the echo's
+repeated part overlaps the direct path's in only part of the lag-2048 window, and noise and the
+4-bit stored values decide whether a symbol crosses. The specification quotes 498 samples.
 
 Not checked: other thresholds, SNRs and signal levels, echoes stronger than the direct path,
 channels of more than two paths, and the RTL (the bench has no such case; the model and the RTL

@@ -910,8 +910,8 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not routed
      - not judged
    * - m2
-     - c9de1bd (model only)
-     - model measurement of a direct path and an echo of equal strength: every bootstrap recorded with its values up to an echo delay of 480 samples (20 to 40 seeds), one of 20 lost at 482, none recorded at 520 (``runs/m2_echo_reach.rst``)
+     - 259f8e8 (model only; first run on c9de1bd's)
+     - model measurement of a direct path and an echo of equal strength: every bootstrap recorded with its values up to an echo delay of 498 samples (20 seeds), one of 20 lost at 500, no sync candidate at 504, the B test's lag (on c9de1bd's model: 480, 482 and 520) (``runs/m2_echo_reach.rst``)
      - not judged
      - not judged
      - not judged

@@ -104,13 +104,6 @@ from = ["u_detect.snapshot_state", "u_detect.snapshot_loaded", "u_detect.snapsho
 to = ["u_slice.status_state", "u_slice.status_loaded", "u_slice.status_records", "u_slice.status_dropped", "u_slice.status_timing", "u_slice.status_cycles"]
 reason = "the status snapshot is held from the acknowledge toggle until the next request, and the register slice copies it only when the synchronized acknowledge changes; it has no reset, so a core reset leaves it unchanged and the next request is answered with the reset values"
 
-# The design's bench does not reach inside the design, so the monitor of each crossing's source around the other
-# side's copy edges, under resets swept up to those edges, is a bench of its own.
-[[extra_bench]]
-top = "bsd_crossing_tb"
-files = ["tests/bsd_crossing_tb.sv"]
-plusargs = ["+seed=1"]
-
 # OUTLINE
 # Fixed at RTL freeze (commit 3769c1c) from the synthesized area at 45% utilization.
 [[goal]]
