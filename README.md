@@ -10,40 +10,34 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, and the top owner's notes are in
 `doc/integration.rst`.
 
-**The block is not signed off.** Run c78 took c71's slew-stage layout
-(c56's ECO database through the slew stage; `runs/c65_long_nets_up.rst`)
-through the long-nets stage of b9df33a in three rounds, the leaves,
-insertion and gate-diode stages, the final stage and the hand-off views
-(`runs/c77_gate_diodes.rst`). Its stages' own sign-off runs read no antenna
-net, no pin over the slew limit at any corner, no register clock pin over
-150 ps and setup +0.0764 ns at ss. Its sign-off run s15 had passed 25
-checks and failed none, with `rtl`, LVS, mutants and DRC still running,
-when the machine was shut down; s15 ran to its end (its record,
-`runs/signoff.csv`, was written), but its report and verdict and the own
-checks that follow it were lost with the build folder. The last sign-off
-known in full, s14 on run c77 (two long-nets rounds of 44ae824 and the
-gate-diode stage of 9f6d397), ended `SIGNOFF OPEN` with 29 checks passed
-and only electrical open (19 pins over the slew limit at ss, worst 0.832
-ns); c78's third round and logic sizing took those to 0. Every own check
-passed on c77. Run c79, `make signoff RECORD=1` from an empty build folder
-at b9df33a (brought to bb94e88 in its clock tree stage), repeated c53's
-global and detailed route figure for figure and was stopped in its ECO
-stage (`runs/c79_clean_build.rst`); the whole run needs about ten hours at
-eight threads.
+**The block is not signed off, and no layout of the present RTL is finished.**
+The RTL now builds and detects the bootstrap as ATSC A/321 does (PN values
+mirrored about DC, 749 a symbol; a signaling symbol's B found at lag 504),
+`COMMIT` reads busy from any commit written, a ring reset's included, until
+the core has loaded it, and no reset changes a register crossing's source
+while the other side may copy it. The bench passes all 17 runs on it, with
+a new A/321 case built by `tests/a321_case.py`, which shares no code with
+the model, and the crossing bench (`make test-crossings`) passes; both fail
+on c9de1bd's RTL. The SRAM address and mask pins are held to 0.10 ns by the
+flow's copy of the SRAM Liberty and by `make check-sram-slew` (0.071 ns at
+the global placement of 7f0d3c8, placement estimate). Run c80, `make
+signoff RECORD=1` of this RTL (259f8e8) from an empty build folder at eight
+threads, was started at 15:40 and needs about ten hours
+(`runs/c80_a321_layout.rst`).
 
-The figures below come from c77 with s14 and c78 with s15 unless a row
-names another run. c77 and c78 ran `make signoff RECORD=1` in build folders
-that held c71's stages up to the slew stage (their inputs equal in content
-to those commits'), from the long-nets stage on. The Liberty views in
-`handoff/` are c78's (s15's `rebuilt` check passed on them); the skew
-schedule's and integration notes' tables and the layout picture are c76's,
-since c78's own-check logs and final DEF were lost. c71's slew stage is
-c67's: c67's flow is 76599ca with the slew stage's edit made by c65 at
-2ee3fda. `make` would redo the route stage, the ECO and the slew stage, whose
-input hashes were rewritten by hand: c56's route stage ran at a8c732a and its
-ECO at 0fdef83, and main's `flow/wires.tcl` differs from 0fdef83's by new
-procedures and by a list of clock nets not to hold, empty outside the slew
-stage's antenna rounds (the records say how).
+Every layout and sign-off figure below comes from layouts of the RTL before
+these changes (c9de1bd's). The last sign-off known in full, s14 on run c77,
+ended `SIGNOFF OPEN` with 29 checks passed and only electrical open (19 pins
+over the slew limit at ss, worst 0.832 ns); run c78's third long-nets round
+took those to 0, and its sign-off s15 passed 25 checks and failed none
+before its report was lost with the machine (its record, `runs/signoff.csv`,
+was written). c77 and c78 were built on c71's stages up to the slew stage,
+whose input hashes had been rewritten by hand (c56's route stage ran at
+a8c732a and its ECO at 0fdef83); run c79, a clean build of b9df33a, repeated
+c53's stages figure for figure up to the route stage and was stopped in its
+ECO (`runs/c79_clean_build.rst`). The Liberty views in `handoff/` are c78's
+(s15's `rebuilt` check passed on them); the skew schedule's and integration
+notes' tables and the layout picture are c76's.
 
 ![bsd, run c76 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
@@ -142,7 +136,29 @@ goal of the locked limits. Four changes followed, each with its reason:
   proof failed on a wrong next value). The bench now checks that `res_last`
   is low whenever `res_valid` is low, which killed the one new surviving
   mutant; bench 17 of 17, mutants 96.7% (control 90%), coverage passes, 56,950
-  synthesized cells. Not yet built into a layout.
+  synthesized cells.
+- e39013b: the bootstrap as A/321 builds it. The reference generator walks its
+  PN register forward to element 749 and back from there, so value k
+  scrambles elements k and 1,498 - k with no store, and the register runs on
+  by 749 values a symbol; the B test's sums (`Q`, `Ea`, `Eb`) moved to lag
+  504, with port-0 reads of words n - 520, n - 504 and n - 1008, and the
+  window in which a lag-504 peak bars a sync candidate moved with them. The
+  model, the stimulus and every case moved with it. The new case `a321`
+  (`tests/a321_case.py`, bench run `test=a321`) gave no record on c9de1bd's
+  RTL (the detector was back in its waiting state during the first
+  bootstrap's signaling symbols) and its three records now.
+- 2bfae77: `COMMIT` bit 0 reads busy from a commit written until the core has
+  loaded it, held commits and a ring reset's commit included, and bit 1
+  pending while a commit is held behind one not loaded (the bench's `config`
+  run read 2 after a ring reset on c9de1bd's RTL). The committed set and the
+  status snapshot have no reset: only a handshake writes them, the slice asks
+  for a fresh snapshot after a ring reset, and after a core reset the slice
+  renews the commit over the unchanged committed set, so the core runs on
+  its reset values for about 10 to 20 `clk_ring` cycles before it loads it.
+  `make test-crossings` fails on c9de1bd's RTL (a source changed 0.7 ns
+  before a copy edge under a swept reset) and passes now.
+- Together (259f8e8): 57,608 synthesized cells (c80), bench 17 of 17, sync
+  17,344 and signaling 12,229 cycles as before.
 
 ## Status
 
@@ -258,6 +274,31 @@ Closed:
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
+- No layout of the present RTL. Run c80 (259f8e8, from an empty build
+  folder) is under way (`runs/c80_a321_layout.rst`); every layout, timing,
+  power and sign-off figure in this file is of the RTL before it, and the
+  committed hand-off views, skew schedule and integration tables are c78's
+  and c76's.
+- The SRAM address and mask pins are held to 0.10 ns by the flow's copy of
+  the SRAM Liberty (so `repair_design` meets it) and judged by `make
+  check-sram-slew` on sign-off's extraction at ss; sign-off itself holds them
+  to the SDC's 0.75 ns design limit (`[[timing.macro_pin]]`), since OpenSTA's
+  `set_max_transition` takes no pin. No routed figure of these pins exists
+  yet: c80 gives the first.
+- An echo of the direct path's strength 504 samples late, the B test's lag,
+  bars every sync candidate on the model (m2); up to 498 samples every
+  bootstrap is recorded. The sync symbol's own B peaks at lag 504 from about
+  its sample 2,780, so a search that resumes in the last 60 or so samples of
+  the sync crossing takes no candidate there (specification, Detection).
+- The crossing mends rest on an argument, not a proof: a ring reset still
+  resets the request toggles, which is safe because the core settles within
+  a few core cycles, well inside the 200 ns ring reset; the core's
+  acknowledge takes the synchronized core reset as a synchronous input.
+  Zero-delay simulation shows neither reset edge, and the crossing bench
+  checks the sources' stability only at the copy edges it meets.
+- The bench's runs take 79 to 91 s together on a loaded machine, against the
+  40 s that design.json gives (the `a321` run alone about 12 s), so gate-level
+  simulation and mutants are slower.
 - No sign-off verdict on a layout built from committed files alone. c77
   and c78 were built on c71's stages up to the slew stage, whose route, ECO
   and slew stages' input hashes were rewritten by hand (see above). c78's
@@ -441,8 +482,9 @@ on the RTL and the bench, the flow through global placement and scan stitching
 matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on that database, the floorplan check `scripts/check_floorplan.tcl`
 (movable cells are judged against the macro halos only on legal placements),
-the test of the flow's shared SPEF reader (`make test-edits`), and the
-reference model's tests (`python3 -m pytest model`). It ends with a
+the test of the flow's shared SPEF reader (`make test-edits`), the crossing
+bench (`make test-crossings`, Verilator) and the reference model's tests
+(`python3 -m pytest model`). It ends with a
 line `N passed, N failed`.
 
 The sign-off command is
@@ -461,7 +503,7 @@ group's target, `gatediodes` for gate pins over the antenna rule that one
 diode covers, `finish`, then
 the hand-off views; databases under `build/bsd/STAGE/`), runs `signoff run
 signoff/bsd.toml` on the final layout and then `make scan-shift four-state
-hold-area check-schedule check-layout check-views`. `make check-schedule`
+hold-area check-schedule check-sram-slew check-layout check-views`. `make check-schedule`
 reads sign-off's extraction of the final layout at ss
 (`build/signoff/bsd/parasitics/`, or `SCHEDULE_SPEF`) and fails without it. `make signoff RECORD=1`
 also renews `runs/signoff.csv`, and `RELEASE=1` runs sign-off with its
