@@ -235,7 +235,7 @@ def build_whole(name):
         return finish(stream, 15.0, registers=registers, note="starts inside a bootstrap, a copy one subcarrier up")
     if name == "low_level":
         stream.gap(2800)
-        stream.add([1500, 20, 640], -1.15, paths=((0.0, 1.0), (0.0, OFFSET_GAINS["low_level"], 1.0)))
+        stream.add([1500, 20, 640], -1.157, paths=((0.0, 1.0), (0.0, OFFSET_GAINS["low_level"], 1.0)))
         stream.gap(1000)
         case = finish(stream, 20.0, peak=127)
         lone = Stream(np.random.default_rng(LONE_SYNC_SEED))
@@ -254,7 +254,7 @@ def build_whole(name):
         registers[3] = 200
         registers[4] = 0x1234
         stream.gap(2800)
-        stream.add([1024, 1, 2046], -5.1, root=200, seed=0x1234,
+        stream.add([1024, 1, 2046], -5.095, root=200, seed=0x1234,
                    paths=((0.0, 1.0), (0.0, OFFSET_GAINS["config"], 1.0)))
         stream.gap(1000)
         return finish(stream, 15.0, registers=registers, note="root 200, seed 0x1234, a copy one subcarrier up")
@@ -325,7 +325,7 @@ LATE_GAP = 835
 # integer offset, unless it happens to favour the winner, so the targets and the copies' sides are mixed. The
 # gains come from --tune, and the model tests check that they still meet the targets.
 OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": -1, "workload": 1}
-OFFSET_GAINS = {"restart": 1.01591, "config": 0.9274, "low_level": 0.994535, "mid_start": 1.0163984,
+OFFSET_GAINS = {"restart": 1.01591, "config": 0.930684, "low_level": 0.991849, "mid_start": 1.0163984,
                 "workload": 1.00216}
 
 
@@ -389,8 +389,8 @@ def scan_gain(difference_at, target, low=0.8, high=1.25):
 # more. The metric moves in steps of two here, so an error of one step in the lag-504 sums, either way, changes
 # what is detected. The lone sync symbol takes its own data and noise, whose metric alone stays below
 # THRESHOLD_B. The gain comes from --tune.
-LONE_SYNC_ECHO = 0.02385
-LONE_SYNC_SEED = 303
+LONE_SYNC_ECHO = 0.017505
+LONE_SYNC_SEED = 304
 
 
 def lag_504_edge(case):
@@ -430,13 +430,13 @@ def tune_lone_sync_echo():
 # so any arithmetic error in the transform path moves a record. A fifth bootstrap is cut during its lock. The
 # gains come from --tune.
 EQUAL_PATH_VALUES = [[1500, 301, 77], [640, 1999, 12], [222, 1024, 1800], [900, 47, 1333], [100, 200, 300]]
-EQUAL_PATH_OFFSETS = [1.21, -2.33, 4.44, -0.73, 3.1]
+EQUAL_PATH_OFFSETS = [1.21, -2.33, 4.445, -0.73, 3.1]
 EQUAL_PATH_TARGETS = [[1, 0, 1, 0], [0, 1, 0, 1], [1, 0, 0, 1], [0, 1, 1, 0]]
 EQUAL_PATH_GAINS = [
-    [1.004102, 1.101514, 0.993335, 0.963013],
-    [1.022510, 0.993060, 1.100500, 1.095400],
-    [1.027292, 1.003735, 0.990442, 1.002454],
-    [0.994740, 1.002838, 1.049512, 1.057422],
+    [1.000284, 1.090869, 0.998594, 0.964627],
+    [1.013480, 1.003911, 1.078820, 1.105307],
+    [1.002258, 1.018889, 0.996128, 0.980136],
+    [1.002773, 1.008412, 1.056092, 1.067417],
 ]
 
 
