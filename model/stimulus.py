@@ -323,7 +323,8 @@ LATE_GAP = 835
 # last bootstrap), whose gain is tuned so that the offset search's two largest accumulator magnitudes differ
 # by the target (upper minus lower candidate). Any arithmetic error in the search then moves the record's
 # integer offset, unless it happens to favour the winner, so the targets and the copies' sides are mixed. The
-# gains come from --tune, and the model tests check that they still meet the targets.
+# model tests check that the gains still meet the targets. --tune searches afresh and can settle on another
+# gain that meets them, since a target is often met only over a narrow run of gains.
 OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": -1, "workload": 1}
 OFFSET_GAINS = {"restart": 1.01591, "config": 0.930684, "low_level": 0.991849, "mid_start": 1.0163984,
                 "workload": 1.00216}
@@ -388,7 +389,7 @@ def scan_gain(difference_at, target, low=0.8, high=1.25):
 # every one of its crossings finds a lag-504 metric of at least THRESHOLD_B before it, and one finds no
 # more. The metric moves in steps of two here, so an error of one step in the lag-504 sums, either way, changes
 # what is detected. The lone sync symbol takes its own data and noise, whose metric alone stays below
-# THRESHOLD_B. The gain comes from --tune.
+# THRESHOLD_B. --tune searches the gain afresh.
 LONE_SYNC_ECHO = 0.017505
 LONE_SYNC_SEED = 304
 
@@ -428,7 +429,7 @@ def tune_lone_sync_echo():
 # Four bootstraps back to back, each symbol with a second path 200 samples late whose gain is tuned so that its
 # correlation peak is within one LSB of the first path's. With ECHO_RATIO 0x10 the main path is the larger peak,
 # so any arithmetic error in the transform path moves a record. A fifth bootstrap is cut during its lock. The
-# gains come from --tune.
+# model tests check the gains; --tune searches them afresh and may settle elsewhere on a target.
 EQUAL_PATH_VALUES = [[1500, 301, 77], [640, 1999, 12], [222, 1024, 1800], [900, 47, 1333], [100, 200, 300]]
 EQUAL_PATH_OFFSETS = [1.21, -2.33, 4.445, -0.73, 3.1]
 EQUAL_PATH_TARGETS = [[1, 0, 1, 0], [0, 1, 0, 1], [1, 0, 0, 1], [0, 1, 1, 0]]
