@@ -107,7 +107,7 @@ are estimates.
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c77; clocks check passing in s15 on c78); 143.4 ps, 0 pins over (c76, as c71 and c67); 143.4 ps, 0 of 8,180 pins over (c67, after the leaves stage moved ten sinks); 153.5 ps on 33 pins (c64, c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s14; s15; s13; s12; s10; s9; s7; s6; s1 |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins (c78: electrical check passing in s15, after the long-nets stage's third round and its logic sizing); 19 pins at ss, none at tt or ff, worst _92437_/A2 0.832 ns (c77); 59 pins, none at tt or ff, worst wire4148/A 0.947 ns, no capacitance miss (c76: the long-nets stage took 250 diodes off slow nets behind receiver buffers and sized 18 drivers up; a second round took its 75 to 40 in probe p34); 300 pins, none at tt or ff, worst 1.075 ns (c71: a larger root took a port clock net's 15 pins under); 315 pins, none at tt or ff, worst wire4148/A 1.075 ns, no capacitance miss (c67); 552 pins, 12 at tt, 2 at ff, worst 1.707 ns (c64); 637 pins (c56); 1,152 pins (r13f); 5,103 pins and 3 capacitance misses (r8) | s15; s14; s13; s12; s10; s9; s7; s6; s3 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% (c77); 31 cells, 314 um2 of 712,590 um2 (c76) | c77; c76 |
-| CI | about 20 minutes | 12 min 36 s beside the ECO (cab18cc); 8 min 56 s beside detailed routing (b965def); 7 min 6 s on an idle machine (fcf609c); 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of cab18cc, b965def, fcf609c, 2d46603 and 01172f7 |
+| CI | about 20 minutes | 17 min 42 s beside c80's place stage, 7 passed, 0 failed (1c4c308); 12 min 36 s beside the ECO (cab18cc); 8 min 56 s beside detailed routing (b965def); 7 min 6 s on an idle machine (fcf609c); 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 1c4c308, cab18cc, b965def, fcf609c, 2d46603 and 01172f7 |
 
 ## RTL
 
@@ -444,21 +444,27 @@ Open (each miss also stands in `signoff/pending` with its figure):
   after the slew stage routed a trunk branch again, are met on c71's. The three earlier designs (c4 to c9, c10 to c22, c23 to c43) and
   the global route's detour of the trunk (`runs/g1_clock_global_route.rst`)
   are recorded.
-- Mutants: survivors 12 (result port, a FIFO slot written after the last word
-  has left, seen only on `res_data` while `res_valid` is low), 98 (FFT control,
-  a pipe cleared while it is already empty) and 106 (derotator, a register
-  reloaded before it is read; 105 before the `res_last` change renumbered
-  them) cannot be told apart at the ports within the specification; a
-  4-million-cycle comparison of survivor 12's mutant found differences only
-  while `res_valid` was low. No test was added for them. Other draws of the
-  check (`--seed 2` to `4`, `runs/m1_mutant_draws.rst`) failed at 83.3%,
-  80% and 66.7% against 85%; new directed stimulus and checks took them to
-  93.3%, 90% and 76.7%, so seed 4 still fails; seeds 5 and 6, drawn only
-  after the change, pass at 90% and 93.3%. The survivors left change no
-  specified output within the interface's rates, except a carry of the
-  offset search's adder that no tuned case reaches and a drop count after
-  1,024 drops. The bench's runs now take 40 to 45 s together on a loaded
-  machine, over the 40 s that design.json gives.
+- Mutants: on the present RTL the check passes at 96.7% (29 of 30) and 85%
+  of control mutants (17 of 20), with the same survivors in the CI dry run
+  of 1c4c308 (450 s) and at a64b53b (1,303 s on three cores). Survivors 12 (result port, a
+  FIFO slot written after the last word has left, seen only on `res_data`
+  while `res_valid` is low), 97 (FFT control, a pipe cleared while it is
+  already empty; 98 before the A/321 change renumbered them) and 105
+  (derotator, a register reloaded before it is read) cannot be told apart
+  at the ports within the specification. Survivor 108 is new to the draw: the
+  correlator's angle unit loads P in every idle cycle instead of with each
+  reported metric. By reading the RTL (not proved), `angle_start` follows the
+  candidate's metric within a few cycles, before the next sample's P is
+  turned at position 11, so the unit vectors the same P; no test was added.
+  A 4-million-cycle comparison of survivor 12's mutant found differences only
+  while `res_valid` was low. On c9de1bd's RTL, other draws of the check
+  (`--seed 2` to `4`, `runs/m1_mutant_draws.rst`) failed at 83.3%, 80% and
+  66.7% against 85%; new directed stimulus and checks took them to 93.3%,
+  90% and 76.7%, so seed 4 still failed; seeds 5 and 6 passed at 90% and
+  93.3%. Those draws have not been run on the present RTL. The survivors
+  left then changed no specified output within the interface's rates,
+  except a carry of the offset search's adder that no tuned case reaches
+  and a drop count after 1,024 drops.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW (s10) against the plan's 73 mW: the SRAMs take
