@@ -929,3 +929,14 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 14 after the second repair, 12 after the antenna stage
      - 0 router violations (detailed route)
      - as r13
+
+   * - c80
+     - 259f8e8 (the A/321 RTL and the crossing mends; the flow's SRAM view at 0.10 ns), from an empty build folder
+     - detailed route under way at the time of writing (``runs/c80_a321_layout.rst``)
+     - 57,608
+     - -0.205 after the tree; -0.497 at global route after repair, -0.042 after the second repair
+     - -0.042
+     - +0.097 at ff (global route)
+     - 31 after the second repair, 32 after the antenna stage
+     - not routed yet
+     - 115,096 instances, 47.1%

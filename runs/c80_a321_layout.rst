@@ -1,0 +1,70 @@
+Run c80: a layout of the A/321 RTL from an empty build folder
+==============================================================
+
+The RTL of 259f8e8 builds and detects the bootstrap as A/321 does (PN values mirrored about DC, the
+B test at lag 504), reads ``COMMIT`` busy until the core has loaded every commit written, and
+keeps both register crossings' sources through the other side's reset. The flow also changed: the
+flow's copy of the SRAM Liberty holds the address and mask pins to 0.10 ns (it dropped their limit
+before), so ``repair_design`` meets that limit, and ``make check-sram-slew`` judges it on the final
+layout. Run c80 is ``make handoff``, ``make handoff-views`` and ``make signoff RECORD=1``, all at
+``THREADS=8``, in a fresh clone of 259f8e8 with an empty build folder, started at 15:40. At 16:30,
+in the place stage, the clone was brought to 1c4c308, which changes no input of a flow stage (its
+sign-off configuration no longer runs the crossing bench among sign-off's benches, whose mutants
+cannot build it).
+
+Stages
+------
+
+Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``); the
+machine also ran the bench, mutant draws and a CI dry run beside it until 18:00, which slowed the
+place stage against c79's 1,492 s::
+
+   synth 137 s, scan 7 s, floorplan 24 s, pdn 17 s, gplace 93 s, place 2,955 s, cts 405 s,
+   groute 6,081 s, antenna 430 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c80
+     - c79 (c9de1bd's RTL)
+   * - cells after synthesis
+     - 57,608
+     - 56,958
+   * - instances after placement, utilization
+     - 115,096, 47.1%
+     - 114,716, 47.1%
+   * - setup at ss after the clock tree (placement parasitics)
+     - -0.205 ns (total -0.676)
+     - not recorded
+   * - global route overflow: first route, after repair, after the second repair
+     - 20, 28, 31
+     - 9, 23, 14
+   * - setup at ss on the global route: before repair, after repair, after the second repair
+     - -2.120 ns (total -357.9), -0.497 ns, -0.042 ns (total -0.042)
+     - not recorded, not recorded, -0.055 ns
+   * - hold at ff after the second repair
+     - +0.097 ns
+     - not recorded
+   * - slew misses on the route after the first and second repair
+     - 107, 73
+     - not recorded
+   * - antenna nets on the global route, before and after the antenna stage; diodes; overflow after it
+     - 884, 3; 6,097; 32
+     - 904, 1; 6,539; 12
+   * - SRAM address and mask pins after the clock tree (placement estimate, ``make check-sram-slew``'s script)
+     - worst 0.071 ns (u_fft_memory.bank3 wmask0[2]), 0 of 176 over 0.10 ns
+     - not measured
+
+The first repair on the global route ended with -0.472 ns at ``u_corr.sum_q_re[32]``, the lag-504
+sum, whose adder is as before; the second repair took setup to -0.042 ns. The global route left 32
+overflows after the antenna stage, against c79's 12, in one-track horizontal overflows (for
+example capacity 15, usage 16 near x = 3,733 um, y = 566 um in the east part of the south strip).
+Detailed routing started at 18:29 with that overflow.
+
+Not run or not read
+-------------------
+
+Detailed routing, the route stage, the ECO and every later stage, the hand-off views, sign-off and
+the own checks had not run when this record was written (the run goes on in its build folder; make
+continues from the stage it reached). No figure of this record is signed off.

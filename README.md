@@ -99,7 +99,7 @@ are estimates.
 | insertion delay at every sink | 3.5 ns | on sign-off's extraction: 3.156 to 3.498 ns (c77); on sign-off's extraction: 3.156 to 3.497 ns (c76); 3.156 to 3.491 ns (c71, after the insertion stage routed the trunk branch that the slew stage had routed again); 3.123 to 3.599 ns, `u_derot`'s partial registers among those over (c67, after the long nets moved up to the trunk's layers); 3.123 to 3.576 ns, 59 sinks over, all below the engine gate's domain (c64); on the platform's extraction rules 2.908 to 3.457 ns (c56); 3.40 to 4.53 ns routed (r2) | c77 (check-schedule); c76, c71 (check-schedule); c67; c64; c56; r2 |
 | skew outside the groups | 0.6 ns | 0.341 ns (c77); 0.341 ns (c76); 0.335 ns (c71); 0.476 ns among `clk_core`'s unscheduled sinks on sign-off's extraction (c67); 0.453 (c64); 0.549 on the platform's rules (c56); 0.247 ns after the tree (c19) | c77; c76; c71; c67; c64; c56; c19 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | on sign-off's extraction: ram_clock 0.109, acc_loop 0.102, peak_loop 0.009, captures within 0.071, check passing (c77); on sign-off's extraction: ram_clock 0.108, acc_loop 0.107, peak_loop 0.017, captures within 0.071, check passing (c76); ram_clock 0.108, acc_loop 0.107, peak_loop 0.016, captures within 0.072 (c71); ram_clock 0.158 off (fails), acc_loop 0.114, peak_loop 0.063, captures within 0.071 (c67); all pass with ram_clock 0.142 (c64); ram_clock 0.213 off (c56, p5) | c77 (check-schedule); c76, c71 (check-schedule); c67; c64; p5 |
-| global route | no overflow | 9 at the first route, 23 after repair, 14 after the second repair (c79, clean build, as c53); 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | c79; r13; c53; r12; r10; r2 |
+| global route | no overflow | 20 at the first route, 28 after repair, 31 after the second repair, 32 after the antenna stage, setup -0.042 ns (c80, the present RTL); 9 at the first route, 23 after repair, 14 after the second repair (c79, clean build, as c53); 0 at the first route, 34 after the second repair (r13); 14 after the second repair with the clock change of branch cts-probe (c53); 38 (r12); 49 (r10); 91 (r2) | c80; c79; r13; c53; r12; r10; r2 |
 | routing | no violation | 0 router violations and sign-off's routing check passing after the three long-nets rounds, the insertion stage and the gate-diode stage (c78, s15) and after two rounds (c77, s14); 0 router violations and sign-off's routing check passing after the long-nets stage's edit (182 nets routed again, its first to pass the routing check), the leaves stage and the insertion stage (c76); after the insertion stage's two edits (c71); after the slew stage's edit, which routed 182 nets again, and the leaves stage (c67); after c64's slew edit and c56's ECO; the route stage's antenna round on the detailed route's own layout stuck at 11 violations in one spot (c53 to c58); 7,282 after four bounded rounds (r2) | s15; s14; s12; s10; s9; s7; c53 to c58; r2 |
 | antennas | none | 0 nets (c78: the long-nets stage in three rounds and the gate-diode stage; antenna check passing in s15); 0 nets (c77, s14: the gate-diode stage joined 12 diodes by hand); 9 nets (c76: the long-nets stage's receiver buffers kept; 4 clock nets, a gate with 0.109 ns of slack, two receivers still over, two buffer inputs; a second round took 9 to 7 in probe p34); 73 nets (c71, as c67; the long-nets stage's receiver buffers were refused with their reroute, c68 to c74); 73 nets (c67: the long nets moved up to met3 and met4 broke the rule on 52 more, and the slew stage's diode round was refused); 21 nets after the ECO's antenna round (c56, c64); 226 nets, no antenna round applied (r13f); 416 (s1) | s15; s14; s13; s12; s10; s9; s7; s6; s1 |
 | static IR drop per rail | 2% | 1.591% (c77); 1.591% (28.6 mV) (c76); 1.590% (c71); 1.591% (c67); 1.590% (c64, c56); 1.583% (r13f); 1.88% (r2) | s14; s13; s12; s10; s9; s7; s6; s1 |
