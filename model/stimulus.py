@@ -189,6 +189,7 @@ def build(name):
     if name in LEAD_CUT_CASES:
         case = cut_lead(case)
     if name == "low_level":
+        case = settle(case)
         case["registers"][2] = lag_504_edge(case) & 0xFFF
     return case
 
@@ -392,6 +393,22 @@ def scan_gain(difference_at, target, low=0.8, high=1.25):
 # THRESHOLD_B. --tune searches the gain afresh.
 LONE_SYNC_ECHO = 0.017505
 LONE_SYNC_SEED = 304
+
+
+# The low-level case opens with the front end settling at a DC level of 127 + 127j for 128 samples. Its
+# lag-504 products pair with samples below index 0, which count as zero, and every pair has left the window
+# long before the B window of the candidate. An operand of 2 there instead of zero would stay in Q at about a
+# tenth of Ea and put the lag-504 metric far above THRESHOLD_B at the candidate.
+SETTLE_SAMPLES = 128
+SETTLE_LEVEL = 127
+
+
+def settle(case):
+    x_re = case["re"].copy()
+    x_im = case["im"].copy()
+    x_re[:SETTLE_SAMPLES] = SETTLE_LEVEL
+    x_im[:SETTLE_SAMPLES] = SETTLE_LEVEL
+    return dict(case, re=x_re, im=x_im)
 
 
 def lag_504_edge(case):
