@@ -326,8 +326,10 @@ LATE_GAP = 835
 # integer offset, unless it happens to favour the winner, so the targets and the copies' sides are mixed. The
 # model tests check that the gains still meet the targets. --tune searches afresh and can settle on another
 # gain that meets them, since a target is often met only over a narrow run of gains.
-OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": -1, "workload": 1}
-OFFSET_GAINS = {"restart": 1.01591, "config": 0.930684, "low_level": 0.991849, "mid_start": 1.0163984,
+# At mid_start's gain the imaginary part of d at bin -599 is exactly -256, whose sum in the search's adder
+# carries through bits 16 to 23 and stops within bits 24 to 27.
+OFFSET_TARGETS = {"restart": 1, "config": 0, "low_level": -1, "mid_start": 1, "workload": 1}
+OFFSET_GAINS = {"restart": 1.01591, "config": 0.930684, "low_level": 0.991849, "mid_start": 1.0163884,
                 "workload": 1.00216}
 
 
