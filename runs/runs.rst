@@ -919,6 +919,16 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not routed
      - not routed
      - not judged
+   * - m3
+     - e5f267c, then 5adfdd8's cases (RTL and bench only)
+     - mutant draws on the A/321 RTL: default 96.7%, seeds 2 to 6 93.3%, 80% (fail), 73.3% (fail), 90%, 90%; after two cases were changed for seed 3's survivors, seed 3 90% and default 93.3% (one kill lost); seed 4 not drawn again (``runs/m3_mutant_draws.rst``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
    * - c79
      - as r13 (main at b9df33a, then bb94e88 from the clock tree stage, from an empty build folder)
      - stages up to the route stage, each figure as c53's (overflow 9, 23, 14 at global route, 12 after the antenna stage; detailed route 0 violations in the same 33 rounds; 204 antenna nets, the route stage's round stopped with DRT-0206 and passed the detailed route on); stopped in the ECO (``runs/c79_clean_build.rst``)

@@ -444,27 +444,26 @@ Open (each miss also stands in `signoff/pending` with its figure):
   after the slew stage routed a trunk branch again, are met on c71's. The three earlier designs (c4 to c9, c10 to c22, c23 to c43) and
   the global route's detour of the trunk (`runs/g1_clock_global_route.rst`)
   are recorded.
-- Mutants: on the present RTL the check passes at 96.7% (29 of 30) and 85%
-  of control mutants (17 of 20), with the same survivors in the CI dry run
-  of 1c4c308 (450 s) and at a64b53b (1,303 s on three cores). Survivors 12 (result port, a
-  FIFO slot written after the last word has left, seen only on `res_data`
-  while `res_valid` is low), 97 (FFT control, a pipe cleared while it is
-  already empty; 98 before the A/321 change renumbered them) and 105
-  (derotator, a register reloaded before it is read) cannot be told apart
-  at the ports within the specification. Survivor 108 is new to the draw: the
-  correlator's angle unit loads P in every idle cycle instead of with each
-  reported metric. By reading the RTL (not proved), `angle_start` follows the
-  candidate's metric within a few cycles, before the next sample's P is
-  turned at position 11, so the unit vectors the same P; no test was added.
-  A 4-million-cycle comparison of survivor 12's mutant found differences only
-  while `res_valid` was low. On c9de1bd's RTL, other draws of the check
-  (`--seed 2` to `4`, `runs/m1_mutant_draws.rst`) failed at 83.3%, 80% and
-  66.7% against 85%; new directed stimulus and checks took them to 93.3%,
-  90% and 76.7%, so seed 4 still failed; seeds 5 and 6 passed at 90% and
-  93.3%. Those draws have not been run on the present RTL. The survivors
-  left then changed no specified output within the interface's rates,
-  except a carry of the offset search's adder that no tuned case reaches
-  and a drop count after 1,024 drops.
+- Mutants (`runs/m3_mutant_draws.rst`): on the present RTL and bench the
+  default draw passes at 93.3% (28 of 30, control 85%, 1,346 s on three
+  cores). Two cases were changed for the survivors of the draw with
+  `--seed 3` (80% before, 90% after): the low-level case opens on a DC level
+  and mid_start's offset copy wins by one upward. That cost the default
+  draw its mutant 4 (`u_zc.right_negated` stuck at 0), which only the old
+  downward tuning caught (96.7% before). Seeds 2, 5 and 6 pass (93.3%, 90%,
+  90%); seed 4 fails at 73.3% (22 of 30) and was not drawn again. Survivors
+  12 (result port, seen only on `res_data` while `res_valid` is low), 97
+  (FFT control, a pipe cleared while empty), 105 (derotator) and 108 (the
+  angle unit loading P in every idle cycle; by reading the RTL, not proved,
+  `angle_start` follows the candidate's metric within a few cycles, before
+  the next sample's P is turned, so the unit vectors the same P) change no
+  specified output, and a 4-million-cycle comparison of survivor 12's mutant
+  found differences only while `res_valid` was low. Seed 4's and seeds 5 and
+  6's survivors are not yet read or tested; among them three (seed 4's 105,
+  seed 5's 95 and 106) let the committed set or the core's `HOLDOFF` follow
+  its source outside a commit or a load, which a case that writes a working
+  register after a commit, or commits during a bootstrap that then fails,
+  should show at the ports.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW (s10) against the plan's 73 mW: the SRAMs take
