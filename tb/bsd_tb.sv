@@ -1228,8 +1228,13 @@ module bsd_tb;
   // bootstrap whose candidate comes exactly at the end of that holdoff. The stream pauses inside the metric
   // window of symbol 1, where the decision must wait, and ECHO_RATIO is committed during that bootstrap. CONTROL
   // is cleared while that commit is held and set again once the core has loaded it.
+  //
+  // An unchanged set is also committed during the first sync symbol's work, and THRESHOLD_SYNC and HOLDOFF are
+  // then written, uncommitted, to values that would lose the lone sync symbol and the record. The commit during
+  // symbol 1 carries HOLDOFF 15, which must not change the holdoff of that failure.
   task automatic holdoff_run();
     int holdoff;
+    int first_start;
     int first_end;
     int second_start;
     load_case("holdoff");
@@ -1243,9 +1248,22 @@ module bsd_tb;
     holdoff = int'(case_info[3 + 5]);
     second_start = window_start(0) + 2043 - FIRST_SIGNAL_WINDOW - 3072 * (1 + holdoff);
     first_end = second_start + FIRST_SIGNAL_WINDOW + 2047;
+    first_start = second_start + 2043 - FIRST_SIGNAL_WINDOW - 3072 * holdoff;
     play(0, first_end + 65);
+
+    // working set changed after a commit that the core cannot load yet
+    wait_sample(first_start + SYNC_WINDOW_END + 150);
+    check_state(SYNC, "failing sync symbol");
+    ring_write(COMMIT, 32'h1);
+    check_register(COMMIT, 32'h1, "commit during the failing sync symbol");
+    ring_write(THRESHOLD_SYNC, 32'h7FF);
+    ring_write(HOLDOFF, 32'hF);
+
     wait_sample(second_start + 2043 - 600);
     check_state(WAITING, "holdoff after the peak ratio failure");
+    wait_commit_done("commit loaded in the holdoff");
+    ring_write(THRESHOLD_SYNC, case_info[3 + 1]);
+    ring_write(HOLDOFF, case_info[3 + 5]);
     wait_sample(second_start + SYNC_WINDOW_END + 150);
     check_state(SYNC, "candidate at the end of the holdoff");
 
@@ -1254,6 +1272,7 @@ module bsd_tb;
     #250000.0;
     check_state(SIGNALING, "symbol 1 inside its metric window");
     ring_write(ECHO_RATIO, case_info[3 + 7]);
+    ring_write(HOLDOFF, 32'hF);
     ring_write(COMMIT, 32'h1);
     check_register(COMMIT, 32'h1, "commit during a bootstrap");
     #5000.0;
