@@ -79,12 +79,28 @@ Survivors read against the RTL and found to change no port output within the int
 - seed 6, 2 (``element == 747`` true at 683 too in the PN state's hand-over): the state is written
   again at element 747 or 748 of the same pass, before it is read.
 
+Tests for the register crossing's survivors (bench ``test=holdoff``, 8a17929), with no RTL or case
+change:
+
+- seed 4, 105 (``committed_threshold_sync`` follows the working register outside a commit) and
+  seed 5, 106 (``committed_holdoff`` follows the working register): an unchanged set is committed
+  during the failing sync symbol's work, and ``THRESHOLD_SYNC`` and ``HOLDOFF`` are then written to
+  0x7FF and 15 without a commit. The core loads the commit in the holdoff. With 105 it takes no
+  candidate at the end of the holdoff, and with 106 the lone sync symbol's failure holds off the
+  record.
+- seed 5, 95 (the core's ``holdoff`` follows the committed set outside a load): the ``ECHO_RATIO``
+  commit during the lone sync symbol carries ``HOLDOFF`` 15, so the mutant applies 15 to that
+  symbol's failure and the record is lost.
+
+The holdoff run grew from 7,614.3 to 7,614.6 us simulated (5,142 to 5,184 ring flits), and the
+twelve runs took 91.1 s against 90.5 s. Seed 4 drawn again on 2 cores (2,335 s) catches 105 in
+``test=holdoff``: control 95% (19 of 20), all 76.7% (23 of 30, still failing), where 22 is now
+caught by ``test=low_level`` after seed 3's cases. The holdoff run on seed 5's mutant bench fails
+with 95 and with 106 at ``sync work of record 0`` and passes without a mutant. Built with only the
+first of the two checks it fails with 106 and passes with 95, and with only the second it fails
+with 95 and passes with 106, so each check kills its own mutant.
+
 Not done: tests or readings for seed 4's survivors 0 (the angle unit's add enable), 3 and 14
 (synchronizer first stages without reset, read before as no port difference), 13 (a result FIFO
-entry bit), 22 (a carry of the correlator's adder), 28 (the resume condition's constant), 30
-(``pass_kind`` without reset) and control 96 (the copy hold) and 105; seed 5's 9, 10, 20, 94, 95,
-96 and 106; seed 6's 6, 29, 91, 92, 95, 99 and 106. Among them seed 4's 105 and seed 5's 106 let
-the committed set follow the working registers, and seed 5's 95 lets the core's ``HOLDOFF`` follow
-the committed set outside a load: a write of a working register after a commit, before the core
-loads it, or a commit during a bootstrap that then fails, should show each at the ports, and no
-case does that yet.
+entry bit), 28 (the resume condition's constant), 30 (``pass_kind`` without reset) and control 96
+(the copy hold); seed 5's 9, 10, 20, 94 and 96; seed 6's 6, 29, 91, 92, 95, 99 and 106.

@@ -921,7 +921,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not judged
    * - m3
      - e5f267c, then 5adfdd8's cases (RTL and bench only)
-     - mutant draws on the A/321 RTL: default 96.7%, seeds 2 to 6 93.3%, 80% (fail), 73.3% (fail), 90%, 90%; after two cases were changed for seed 3's survivors, seed 3 90% and default 93.3% (one kill lost); seed 4 not drawn again (``runs/m3_mutant_draws.rst``)
+     - mutant draws on the A/321 RTL: default 96.7%, seeds 2 to 6 93.3%, 80% (fail), 73.3% (fail), 90%, 90%; after two cases were changed for seed 3's survivors, seed 3 90% and default 93.3% (one kill lost); after tests in ``test=holdoff`` for seed 4's 105 and seed 5's 95 and 106 (8a17929), seed 4 76.7% (fail) with control at 95% (``runs/m3_mutant_draws.rst``)
      - not judged
      - not judged
      - not judged
