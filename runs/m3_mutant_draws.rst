@@ -63,7 +63,7 @@ After them (5adfdd8's cases): seed 3 passes at 90% (27 of 30, control 90%, 1,080
 default draw at 93.3% (28 of 30, control 85%, 1,346 s). The default draw's mutant 4
 (``rtl/zc_generator.sv:112``, ``u_zc.right_negated`` stuck at 0) was caught only by mid_start's old
 tuning to a winner by one downward and now survives; a case tuned that way which also reaches it
-was not tried. Seed 4 was not drawn again.
+was not tried.
 
 Survivors read against the RTL and found to change no port output within the interface's rates:
 

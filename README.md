@@ -451,19 +451,22 @@ Open (each miss also stands in `signoff/pending` with its figure):
   and mid_start's offset copy wins by one upward. That cost the default
   draw its mutant 4 (`u_zc.right_negated` stuck at 0), which only the old
   downward tuning caught (96.7% before). Seeds 2, 5 and 6 pass (93.3%, 90%,
-  90%); seed 4 fails at 73.3% (22 of 30) and was not drawn again. Survivors
+  90%); seed 4 fails at 76.7% (23 of 30; 73.3% before the holdoff run's new
+  checks). Survivors
   12 (result port, seen only on `res_data` while `res_valid` is low), 97
   (FFT control, a pipe cleared while empty), 105 (derotator) and 108 (the
   angle unit loading P in every idle cycle; by reading the RTL, not proved,
   `angle_start` follows the candidate's metric within a few cycles, before
   the next sample's P is turned, so the unit vectors the same P) change no
   specified output, and a 4-million-cycle comparison of survivor 12's mutant
-  found differences only while `res_valid` was low. Seed 4's and seeds 5 and
-  6's survivors are not yet read or tested; among them three (seed 4's 105,
-  seed 5's 95 and 106) let the committed set or the core's `HOLDOFF` follow
-  its source outside a commit or a load, which a case that writes a working
-  register after a commit, or commits during a bootstrap that then fails,
-  should show at the ports.
+  found differences only while `res_valid` was low. The holdoff run now
+  writes THRESHOLD_SYNC and HOLDOFF after a commit that the core has not yet
+  loaded, and commits a new HOLDOFF during a symbol that then fails, which
+  catches the three survivors (seed 4's 105, seed 5's 95 and 106) that let
+  the committed set or the core's `HOLDOFF` follow its source outside a
+  commit or a load; the other committed registers are not checked this way.
+  The rest of seed 4's, seed 5's and seed 6's survivors are not yet read or
+  tested.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW (s10) against the plan's 73 mW: the SRAMs take
