@@ -60,11 +60,16 @@ The first repair on the global route ended with -0.472 ns at ``u_corr.sum_q_re[3
 sum, whose adder is as before; the second repair took setup to -0.042 ns. The global route left 32
 overflows after the antenna stage, against c79's 12, in one-track horizontal overflows (for
 example capacity 15, usage 16 near x = 3,733 um, y = 566 um in the east part of the south strip).
-Detailed routing started at 18:29 with that overflow.
+Detailed routing started at 18:29 with that overflow. Its rounds ended with 59,812, 40,065, 37,119,
+11,316 and 5,430 violations (rounds 0 to 4, ``build/bsd/droute/droute.log``), and the fifth round
+was running at 19:55, when this record was last written. c79's detailed route needed 33 rounds and
+7,058 s to reach 0.
 
 Not run or not read
 -------------------
 
-Detailed routing, the route stage, the ECO and every later stage, the hand-off views, sign-off and
-the own checks had not run when this record was written (the run goes on in its build folder; make
-continues from the stage it reached). No figure of this record is signed off.
+The end of the detailed route, the route stage, the ECO and every later stage, the hand-off views,
+sign-off and the own checks had not run when this record was written. A stopped run is taken up by
+``/var/cache/bsd-c80/run.sh`` in the same clone: make keeps every finished stage, since their
+inputs are unchanged up to 550a2bd, and runs the detailed route again from the antenna stage's
+database. No figure of this record is signed off, and no routed figure of the SRAM pins exists.

@@ -942,7 +942,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
 
    * - c80
      - 259f8e8 (the A/321 RTL and the crossing mends; the flow's SRAM view at 0.10 ns), from an empty build folder
-     - detailed route under way at the time of writing (``runs/c80_a321_layout.rst``)
+     - detailed route, 5,430 violations after round 4 of its rounds (``runs/c80_a321_layout.rst``)
      - 57,608
      - -0.205 after the tree; -0.497 at global route after repair, -0.042 after the second repair
      - -0.042

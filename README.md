@@ -22,8 +22,10 @@ on c9de1bd's RTL. The SRAM address and mask pins are held to 0.10 ns by the
 flow's copy of the SRAM Liberty and by `make check-sram-slew` (0.071 ns at
 the global placement of 7f0d3c8, placement estimate). Run c80, `make
 signoff RECORD=1` of this RTL (259f8e8) from an empty build folder at eight
-threads, was started at 15:40 and needs about ten hours
-(`runs/c80_a321_layout.rst`).
+threads, was started at 15:40 and needs about ten hours; it was in its
+detailed route (5,430 violations after round 4) when this commit was made,
+with 31 global-route overflows and setup at -0.042 ns after the global
+route's second repair (`runs/c80_a321_layout.rst`).
 
 Every layout and sign-off figure below, except those that name c80, comes
 from layouts of the RTL before these changes (c9de1bd's). The last sign-off known in full, s14 on run c77,
