@@ -153,6 +153,7 @@ $(BUILD)/final/$(DESIGN_NAME).odb: $(BUILD)/final/inputs.sha
 finish: $(BUILD)/final/$(DESIGN_NAME).odb
 
 include flow/handoff.mk
+include formal/formal.mk
 
 # CHECKS (exit 1 on a miss)
 # The schedule is judged on sign-off's own extraction of the final layout at ss (written by its run),
@@ -281,6 +282,7 @@ ci:
 	step floorplan $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=gplace; \
 	step edits $(MAKE) --no-print-directory test-edits; \
 	step crossings $(MAKE) --no-print-directory test-crossings; \
+	step crossings-proof $(MAKE) --no-print-directory prove-crossings; \
 	if ls model/test_*.py > /dev/null 2>&1; then step model python3 -m pytest -q model; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
