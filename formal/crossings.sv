@@ -236,7 +236,7 @@ module crossings #(
   end
 
   // REACH
-  // Each crossing's take is reached after a later reset of either side, so the proofs are not vacuous.
+  // Each crossing's take is reached after a later reset of both sides, so the proofs are not vacuous.
   logic core_reset_again;
   logic ring_reset_again;
 
