@@ -297,7 +297,7 @@ ignored, both with ``done`` high. Every other flit leaves unchanged. While
 Registers 0x00 to 0x07 are the working configuration. Bits outside their
 fields are not stored and read 0. The core uses the committed set, which a
 write to ``COMMIT`` loads from them. A ring reset commits the reset values at
-once, or holds the commit as pending while an earlier commit's acknowledge is
+the first ``clk_ring`` edge after it ends, or holds the commit as pending while an earlier commit's acknowledge is
 outstanding, and ``COMMIT`` reads busy until the core has loaded them. While
 the core is not working on a bootstrap, busy clears within five ``clk_ring``
 cycles of the edge that takes the last commit.

@@ -404,8 +404,10 @@ Neither crossing's source has a reset, so no reset changes it while the other
 side may copy it:
 
 - A ring reset clears the working registers and both requests, and leaves the
-  committed set as it was. It commits the reset values at once, or holds the
-  commit as pending while an earlier commit's acknowledge is outstanding, and
+  committed set as it was, since no commit is made while the reset asserts.
+  It commits the reset values at the first ``clk_ring`` edge after the reset,
+  or holds the commit as pending while an earlier commit's acknowledge is
+  outstanding, and
   ``COMMIT`` reads busy until the core has loaded them. The slice then asks for
   a snapshot opposite to the acknowledge it sees and copies nothing before the
   core has answered.

@@ -161,6 +161,8 @@ module ring_slice (
   // COMMIT
   // A commit is made only while the core has acknowledged the previous one, otherwise it is held as pending.
   // The slice comes out of reset with a commit pending, so the core loads the reset values as well.
+  // The reset clears the request but not the core's acknowledge, so busy can read low during a reset while
+  // the core may still load the last commit; no commit is made until the reset ends.
   logic busy;
   logic pending;
   logic commit_write;
@@ -170,7 +172,7 @@ module ring_slice (
 
   assign busy         = commit_request != commit_seen;
   assign commit_write = write_access && (register_address == COMMIT);
-  assign commit_now   = !busy && (pending || commit_write);
+  assign commit_now   = reset_n && !busy && (pending || commit_write);
 
   // A core reset acknowledges a commit without loading it. Once a snapshot requested after the last
   // acknowledge still shows no load, the request is toggled again over the unchanged committed set.
@@ -197,8 +199,8 @@ module ring_slice (
     end
   end
 
-  // The committed set has no reset, so a ring reset never changes it while the core may load it. It is
-  // written only by a commit, and the first one follows every ring reset.
+  // The committed set has no reset and is written only by a commit, so a ring reset never changes it
+  // while the core may load it. The first commit follows every ring reset.
   always_ff @(posedge clock) begin
     if (commit_now) begin
       committed_enable         <= working_enable;

@@ -292,12 +292,11 @@ Open (each miss also stands in `signoff/pending` with its figure):
   bootstrap is recorded. The sync symbol's own B peaks at lag 504 from about
   its sample 2,780, so a search that resumes in the last 60 or so samples of
   the sync crossing takes no candidate there (specification, Detection).
-- The crossing mends rest on an argument, not a proof: a ring reset still
-  resets the request toggles, which is safe because the core settles within
-  a few core cycles, well inside the 200 ns ring reset; the core's
-  acknowledge takes the synchronized core reset as a synchronous input.
-  Zero-delay simulation shows neither reset edge, and the crossing bench
-  checks the sources' stability only at the copy edges it meets.
+- The crossing proofs (`make prove-crossings`, SymbiYosys) assume the rated
+  clocks, `clk_core` rising between any two `clk_ring` edges, and a ring
+  reset of at least four `clk_ring` edges; their steps are orderings of
+  edges, not nanoseconds, and metastability enters only as a copy's bits
+  taken a step early or late.
 - The bench's runs take 79 to 91 s together on a loaded machine, against the
   40 s that design.json gives (the `a321` run alone about 12 s), so gate-level
   simulation and mutants are slower.
