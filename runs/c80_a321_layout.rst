@@ -65,6 +65,12 @@ Detailed routing started at 18:29 with that overflow. Its rounds ended with 59,8
 was running at 19:55, when this record was last written. c79's detailed route needed 33 rounds and
 7,058 s to reach 0.
 
+The crossing proofs then found that this RTL's slice makes commits while its reset asserts (mended
+in baaefe9, laid out as run c81). c80 goes on as a probe of the stages after the detailed route:
+detailed routing was started again from the antenna stage's database at 20:20, after the machine
+stopped, at eight threads beside c81. Its rounds 0 to 2 ended with 66,450, 40,065 and 37,119
+violations; the first count differs from the 59,812 of the stopped run, the next two are equal.
+
 Not run or not read
 -------------------
 

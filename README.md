@@ -18,16 +18,21 @@ the core has loaded it, and no reset changes a register crossing's source
 while the other side may copy it. The bench passes all 17 runs on it, with
 a new A/321 case built by `tests/a321_case.py`, which shares no code with
 the model, and the crossing bench (`make test-crossings`) passes; both fail
-on c9de1bd's RTL. The SRAM address and mask pins are held to 0.10 ns by the
-flow's copy of the SRAM Liberty and by `make check-sram-slew` (0.071 ns at
-the global placement of 7f0d3c8, placement estimate). Run c80, `make
-signoff RECORD=1` of this RTL (259f8e8) from an empty build folder at eight
-threads, was started at 15:40 and needs about ten hours; it was in its
-detailed route (5,430 violations after round 4) when this commit was made,
-with 31 global-route overflows and setup at -0.042 ns after the global
-route's second repair (`runs/c80_a321_layout.rst`).
+on c9de1bd's RTL. The crossing proofs (`make prove-crossings`, SymbiYosys,
+abc pdr) pass for both crossings under any reset of either side; on f9a6b40
+the committed set's proofs failed, since the slice then made commits while
+its reset asserted, and baaefe9 mends that. The SRAM address and mask pins
+are held to 0.10 ns by the flow's copy of the SRAM Liberty and by `make
+check-sram-slew` (0.071 ns at the global placement of 7f0d3c8, placement
+estimate).
 
-Every layout and sign-off figure below, except those that name c80, comes
+Run c81, `make signoff RECORD=1` of baaefe9 from an empty build folder at
+eight threads, started at 21:40 and needs about ten hours or more
+(`runs/c81_layout.rst`). Run c80, the same of 259f8e8 (the RTL before
+baaefe9's one-gate mend in the ring slice), goes on beside it as a probe of
+the stages after the detailed route (`runs/c80_a321_layout.rst`).
+
+Every layout and sign-off figure below, except those that name c80 or c81, comes
 from layouts of the RTL before these changes (c9de1bd's). The last sign-off known in full, s14 on run c77,
 ended `SIGNOFF OPEN` with 29 checks passed and only electrical open (19 pins
 over the slew limit at ss, worst 0.832 ns); run c78's third long-nets round
@@ -276,9 +281,10 @@ Closed:
 
 Open (each miss also stands in `signoff/pending` with its figure):
 
-- No layout of the present RTL. Run c80 (259f8e8, from an empty build
-  folder) is under way (`runs/c80_a321_layout.rst`); every layout, timing,
-  power and sign-off figure in this file is of the RTL before it, and the
+- No layout of the present RTL. Run c81 (baaefe9, from an empty build
+  folder) is under way (`runs/c81_layout.rst`), and c80 (259f8e8) beside it;
+  every other layout, timing, power and sign-off figure in this file is of
+  c9de1bd's RTL, and the
   committed hand-off views, skew schedule and integration tables are c78's
   and c76's.
 - The SRAM address and mask pins are held to 0.10 ns by the flow's copy of
@@ -286,7 +292,7 @@ Open (each miss also stands in `signoff/pending` with its figure):
   check-sram-slew` on sign-off's extraction at ss; sign-off itself holds them
   to the SDC's 0.75 ns design limit (`[[timing.macro_pin]]`), since OpenSTA's
   `set_max_transition` takes no pin. No routed figure of these pins exists
-  yet: c80 gives the first.
+  yet: c80 gives the first, of 259f8e8's RTL.
 - An echo of the direct path's strength 504 samples late, the B test's lag,
   bars every sync candidate on the model (m2); up to 498 samples every
   bootstrap is recorded. The sync symbol's own B peaks at lag 504 from about
