@@ -5,7 +5,7 @@ baaefe9 makes no commit in the ring slice while its reset asserts; the crossing 
 prove-crossings``) failed on the committed set without it. The netlist differs from c80's (259f8e8)
 by that gate and whatever synthesis makes of it. Run c81 is ``make handoff``, ``make handoff-views``
 and ``make signoff RECORD=1``, all at ``THREADS=8``, in a fresh clone of baaefe9 with an empty build
-folder, started at 21:40, beside c80's detailed route at eight threads and a bench helper's draws on
+folder, started at 21:31, beside c80's detailed route at eight threads and a bench helper's draws on
 five cores.
 
 Stages

@@ -27,7 +27,7 @@ check-sram-slew` (0.071 ns at the global placement of 7f0d3c8, placement
 estimate).
 
 Run c81, `make signoff RECORD=1` of baaefe9 from an empty build folder at
-eight threads, started at 21:40 and needs about ten hours or more
+eight threads, started at 21:31 and needs about ten hours or more
 (`runs/c81_layout.rst`). Run c80, the same of 259f8e8 (the RTL before
 baaefe9's one-gate mend in the ring slice), goes on beside it as a probe of
 the stages after the detailed route (`runs/c80_a321_layout.rst`).
