@@ -47,7 +47,6 @@
       "+test=mid_start +seed=6",
       "+test=low_level +seed=7",
       "+test=config +seed=8",
-      "+test=reset_dfe +seed=9",
       "+test=result +seed=10",
       "+test=reset_sweep +seed=11",
       "+test=a321 +seed=12"

@@ -188,6 +188,8 @@ def build(name):
     case = build_whole(name)
     if name in LEAD_CUT_CASES:
         case = cut_lead(case)
+    for bootstrap in GAP_CUT_CASES.get(name, []):
+        case = cut_gap(case, bootstrap)
     if name == "low_level":
         case = settle(case)
         case["registers"][2] = lag_504_edge(case) & 0xFFF
@@ -305,6 +307,27 @@ def cut_lead(case):
     truth = [dict(t, start=t["start"] - LEAD_CUT, timing=t["timing"] - LEAD_CUT) for t in case["truth"]]
     restart = None if case["restart"] is None else case["restart"] - LEAD_CUT
     return dict(case, re=case["re"][LEAD_CUT:], im=case["im"][LEAD_CUT:], truth=truth, restart=restart)
+
+
+# GAPS
+# These cases also lose one ring from the middle of the data before each listed bootstrap. The search has
+# resumed by then, and the sums at the next candidate reach only into that bootstrap's own samples, so the
+# records are those of the whole stream with their timing 2,048 samples earlier. The noise was added to the
+# whole stream, so every sample kept is unchanged and the tuned gains still meet their targets.
+GAP_CUT_CASES = {"workload": [1, 2], "mid_start": [1], "restart": [1]}
+
+
+def cut_gap(case, bootstrap):
+    before = case["truth"][bootstrap - 1]
+    end = before["start"] + (4 if before["signaling"] else 1) * SYMBOL
+    first = (end + case["truth"][bootstrap]["start"]) // 2 - LEAD_CUT // 2
+    truth = [dict(t, start=t["start"] - LEAD_CUT, timing=t["timing"] - LEAD_CUT) if t["start"] > first else t
+             for t in case["truth"]]
+    restart = case["restart"]
+    if restart is not None and restart > first:
+        restart -= LEAD_CUT
+    keep = np.r_[0:first, first + LEAD_CUT:len(case["re"])]
+    return dict(case, re=case["re"][keep], im=case["im"][keep], truth=truth, restart=restart)
 
 
 # HOLDOFF CASE

@@ -1129,8 +1129,9 @@ module bsd_tb;
     check_state(SEARCH, "after the ring reset");
   endtask
 
-  // rst_ring_n alone early in the restart case, then rst_dfe_n alone during its lock.
-  task automatic reset_dfe_run();
+  // rst_ring_n alone early in the restart case, then rst_dfe_n alone during its lock. After the reset sweep the
+  // case starts behind a minimum-length rst_dfe_n whose second clk_dfe edge carries a sample that must be lost.
+  task automatic reset_dfe_run(input bit after_sweep);
     load_case("restart");
     ring_noise = 20;
     ready_mode = READY_RANDOM;
@@ -1138,7 +1139,10 @@ module bsd_tb;
     ring_write(PN_SEED, 32'h1234);
     ring_write(COMMIT, 32'h1);
     wait_commit_done("commit before the ring reset");
-    play(0, RESTART_LOCK);
+    if (after_sweep)
+      restart_stream(1'b0, 1'b1, 0, RESTART_LOCK, 2, DFE_RESET_NS);
+    else
+      play(0, RESTART_LOCK);
     wait_sample(1000);
     ring_reset_alone(some_length(RING_RESET_NS));
     wait_commit_done("core following the ring reset");
@@ -1320,7 +1324,8 @@ module bsd_tb;
     check_counters("late_candidate");
   endtask
 
-  // Minimum-length resets swept over a sample's crossing, from a random state, then the restart case.
+  // Minimum-length resets swept over a sample's crossing, from a random state, then the ring and front-end resets
+  // alone in the restart case.
   task automatic sweep_burst(input bit core, input bit dfe, input bit ring, input int position);
     if (ring && !core) begin
       ring_post(1'b1, {SLICE, COMMIT}, 32'h1, 1'b0);
@@ -1377,17 +1382,12 @@ module bsd_tb;
         sweep_burst(kind == 1 || kind == 2, kind == 1 || kind == 3, kind <= 1, position);
       end
 
-    // the ring reset put back the reset values, so the restart case must be found
+    // the ring reset put back the reset values, and the restart case must then lock and be found
     for (int i = 0; i < 8; i++)
       check_register(8'(i), RESET_VALUE[i], "after the sweep");
     stream_random = 1'b0;
-    restart_stream(1'b0, 1'b1, case_restart, case_samples, 2, DFE_RESET_NS);
     restart_count();
-    expect_case_records(case_restart);
-    wait_stream_end();
-    wait_records(200000.0);
-    #20000.0;
-    check_counters("reset_sweep");
+    reset_dfe_run(1'b1);
   endtask
 
   // Every register, passing flits, unused addresses, ring resets in flit traffic.
@@ -1628,7 +1628,7 @@ module bsd_tb;
       "result": watchdog(12.0e6);
       "holdoff": watchdog(10.0e6);
       "reset_dfe": watchdog(7.0e6);
-      "reset_sweep": watchdog(5.0e6);
+      "reset_sweep": watchdog(8.0e6);
       "ring": watchdog(1.0e6);
       "config": watchdog(5.0e6);
       "a321": watchdog(12.0e6);
@@ -1653,7 +1653,7 @@ module bsd_tb;
         config_run();
       end
       "a321": a321_run();
-      "reset_dfe": reset_dfe_run();
+      "reset_dfe": reset_dfe_run(1'b0);
       "result": result_run();
       "reset_sweep": sweep_run();
       "ring": ring_run();
