@@ -306,6 +306,8 @@ module bsd_tb;
 
   // EXPECTED RECORDS
   logic [31:0] expect_words [RECORDS_MAX][5];
+  logic [31:0] expect_cycles [RECORDS_MAX];
+  bit expect_cycles_known [RECORDS_MAX];
   int expect_last_sample [RECORDS_MAX];
   int expect_count;
   int expect_head;
@@ -323,6 +325,7 @@ module bsd_tb;
     expect_words[expect_count][0] = {8'hB5, 8'(sequence_next), dropped, 8'd4};
     for (int w = 1; w < 5; w++)
       expect_words[expect_count][w] = case_words[6 * record + w];
+    expect_cycles_known[expect_count] = 1'b0;
     expect_last_sample[expect_count] = base + window_start(record) + LAST_WINDOW_END;
     expect_count++;
     sequence_next++;
@@ -456,6 +459,10 @@ module bsd_tb;
       sync_cycles_max = sync_cycles;
     if (signal_cycles > signal_cycles_max)
       signal_cycles_max = signal_cycles;
+
+    // word 5 against CYCLES, where it was read while the record was the last made
+    if (expect_head < expect_count && expect_cycles_known[expect_head] && w[5] != expect_cycles[expect_head])
+      fail($sformatf("record %0d word 5 is %h, CYCLES read %h", expect_head, w[5], expect_cycles[expect_head]));
 
     // against the model
     if (expect_head >= expect_count) begin
@@ -827,6 +834,8 @@ module bsd_tb;
       if (expect_head > first + r && stream_next + 10 < start + SEARCH_RESUMES) begin
         #1000.0;
         check_state(WAITING, $sformatf("between record %0d and the search", r));
+        check_register(LAST_TIMING, last_record[1], $sformatf("record %0d", r));
+        check_register(CYCLES, last_record[5], $sformatf("record %0d", r));
       end else if (ready_mode == READY_ALWAYS)
         fail($sformatf("record %0d not out before sample %0d", r, start + SEARCH_RESUMES));
       if (start + SEARCH_RESUMES + 20 < stream_stop) begin
@@ -1186,11 +1195,16 @@ module bsd_tb;
     ready_mode = READY_WORDS;
     wait_sample(made_at(1));
     check_register(RECORDS, 32'h0000_0002, "record 1 stored");
+    ring_read(CYCLES, expect_cycles[1]);
+    expect_cycles_known[1] = 1'b1;
     if (word_count != 4 || !res_valid)
       fail($sformatf("%0d words of record 0 taken before record 1, expected 4 and more waiting", word_count));
 
-    // five more words leave, so that record 2 finds three entries in use and is dropped
-    ready_limit = words_taken + 5;
+    // One word leaves and record 1's last word waits in entry 6, then four more leave, so that record 2 finds
+    // three entries in use and is dropped.
+    ready_limit = words_taken + 1;
+    repeat (200) @(posedge clk_core);
+    ready_limit = words_taken + 4;
     wait_sample(made_at(2));
     check_register(RECORDS, 32'h0001_0003, "record 2 dropped");
     if (expect_head != 1 || word_count != 3)
@@ -1569,6 +1583,8 @@ module bsd_tb;
     case_restart = -1;
     expect_count = 0;
     expect_head = 0;
+    for (int i = 0; i < RECORDS_MAX; i++)
+      expect_cycles_known[i] = 1'b0;
     sequence_next = 0;
     dropped_total = 0;
     made_total = 0;
