@@ -26,6 +26,7 @@ module bsd_tb;
   localparam int SYMBOL_SKEW_CYCLES = 16;                   // spread of signal_cycles over the three symbols
   localparam int DFE_LOST_EDGES = 2;                        // clk_dfe edges after a reset rise that lose a sample
   localparam int RING_LOST_EDGES = 2;                       // clk_ring edges after rst_ring_n rises that drop a flit
+  localparam int CORE_RELOAD_READS = 14;                    // 7 + 5 clk_ring cycles and two for the reads' flits
   localparam int A321_THETA_TOLERANCE = 655;                // 0.01 subcarrier, see a321_run
 
   // REGISTERS
@@ -1213,23 +1214,23 @@ module bsd_tb;
     while (expect_head < 2)
       @(posedge clk_core);
 
-    // two words of record 3, then the core reset while the last bootstrap of the file is locked
-    ready_limit = words_taken + 2;
+    // five words of record 3, then the core reset while the last bootstrap of the file is locked
+    ready_limit = words_taken + 5;
     ready_mode = READY_WORDS;
     wait_sample(case_samples - 200);
     check_state(SIGNALING, "lock before the core reset");
     wait_stream_end();
-    if (word_count != 2)
-      fail($sformatf("%0d words of record 3 taken, expected 2", word_count));
+    if (word_count != 5)
+      fail($sformatf("%0d words of record 3 taken, expected 5", word_count));
     assert_resets(1'b1, 1'b0, 1'b0);
     ready_mode = READY_ALWAYS;
     wait_ns(some_length(CORE_RESET_NS) - 0.5);
     rst_core_n = 1'b1;
     #100.0;
-    if (cuts != 1 || cut_words != 2)
-      fail($sformatf("the core reset cut %0d records, the last after %0d words; expected one after 2", cuts, cut_words));
+    if (cuts != 1 || cut_words != 5)
+      fail($sformatf("the core reset cut %0d records, the last after %0d words; expected one after 5", cuts, cut_words));
     else
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < 5; i++)
         if (cut_buffer[i] != expect_words[expect_head][i])
           fail($sformatf("cut record word %0d is %h, expected %h", i, cut_buffer[i], expect_words[expect_head][i]));
     expect_head++;
@@ -1354,7 +1355,28 @@ module bsd_tb;
     end
     assert_resets(core, dfe, ring);
     release_each(core ? CORE_RESET_NS - 0.5 : -1.0, dfe ? DFE_RESET_NS - 0.5 : -1.0, ring ? RING_RESET_NS - 0.5 : -1.0);
+    if (core && !ring)
+      check_core_reload();
     wait_ns(2000.0 + random_below(3000));
+  endtask
+
+  // After a core reset alone the core has loaded nothing, and the slice commits the unchanged set again once a
+  // snapshot shows that. A snapshot is at most seven clk_ring cycles old, and busy clears within five cycles of
+  // the edge that takes the commit, so COMMIT must read 0 within CORE_RELOAD_READS reads, one on each edge.
+  int reload_reads_most;
+
+  task automatic check_core_reload();
+    int first_zero;
+    poll_commit(4 * CORE_RELOAD_READS, 1'b1);
+    first_zero = commit_log_count;
+    for (int i = commit_log_count - 1; i >= 0; i--)
+      if (commit_log[i] == 2'b00)
+        first_zero = i;
+    if (first_zero >= commit_log_count || first_zero >= CORE_RELOAD_READS)
+      fail($sformatf("COMMIT reads busy for %0d reads after a core reset alone, at most %0d allowed", first_zero,
+                     CORE_RELOAD_READS));
+    if (first_zero > reload_reads_most)
+      reload_reads_most = first_zero;
   endtask
 
   int busy_reads;
@@ -1384,6 +1406,7 @@ module bsd_tb;
       end
     end
     $display("random start: %0d status reads away from search", busy_reads);
+    reload_reads_most = 0;
     if (busy_reads == 0)
       fail("the random start never left the search state");
 
@@ -1395,6 +1418,8 @@ module bsd_tb;
           ring_write(THRESHOLD_SYNC, 32'(-1024 + random_below(512)));
         sweep_burst(kind == 1 || kind == 2, kind == 1 || kind == 3, kind <= 1, position);
       end
+
+    $display("core resets alone: COMMIT busy for at most %0d reads after the release", reload_reads_most);
 
     // the ring reset put back the reset values, and the restart case must then lock and be found
     for (int i = 0; i < 8; i++)
