@@ -217,8 +217,10 @@ def build_whole(name):
         stream.gap(1000)
         return finish(stream, 20.0, note="echo of 0.8 at 200 samples, wraps in symbol 1")
     if name == "two_paths":
+        # Symbol 3's main lobe splits over samples 546 and 547, 17 apart in magnitude, so the peak is found only
+        # by the left-neighbour test of an odd sample.
         stream.gap(2800)
-        stream.add([875, 82, 1471], -0.4, paths=((0.5, 1.0), (200.5, 1.1)), fading=[1.1, 0.95, 1.05, 0.9])
+        stream.add([875, 82, 1472], -0.4, paths=((0.5, 1.0), (200.5, 1.1)), fading=[1.1, 0.95, 1.05, 0.9])
         stream.gap(1000)
         return finish(stream, 25.0, note="paths at 0.5 and 200.5, the second fading")
     if name == "steady_echo":
