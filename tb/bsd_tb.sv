@@ -1361,22 +1361,23 @@ module bsd_tb;
   endtask
 
   // After a core reset alone the core has loaded nothing, and the slice commits the unchanged set again once a
-  // snapshot shows that. A snapshot is at most seven clk_ring cycles old, and busy clears within five cycles of
-  // the edge that takes the commit, so COMMIT must read 0 within CORE_RELOAD_READS reads, one on each edge.
+  // snapshot shows that. COMMIT may read 0 from the snapshot before the reset until then. A snapshot is at most
+  // seven clk_ring cycles old and busy clears within five cycles of the edge that takes the commit, so from read
+  // CORE_RELOAD_READS on, one read on each edge from the release, COMMIT must read 0.
   int reload_reads_most;
 
   task automatic check_core_reload();
-    int first_zero;
-    poll_commit(4 * CORE_RELOAD_READS, 1'b1);
-    first_zero = commit_log_count;
-    for (int i = commit_log_count - 1; i >= 0; i--)
-      if (commit_log[i] == 2'b00)
-        first_zero = i;
-    if (first_zero >= commit_log_count || first_zero >= CORE_RELOAD_READS)
-      fail($sformatf("COMMIT reads busy for %0d reads after a core reset alone, at most %0d allowed", first_zero,
-                     CORE_RELOAD_READS));
-    if (first_zero > reload_reads_most)
-      reload_reads_most = first_zero;
+    int last_busy;
+    poll_commit(3 * CORE_RELOAD_READS, 1'b0);
+    last_busy = -1;
+    for (int i = 0; i < commit_log_count; i++)
+      if (commit_log[i] != 2'b00)
+        last_busy = i;
+    if (commit_log_count < 2 * CORE_RELOAD_READS || last_busy >= CORE_RELOAD_READS)
+      fail($sformatf("COMMIT reads busy at read %0d of %0d after a core reset alone, only reads 0 to %0d may", last_busy,
+                     commit_log_count, CORE_RELOAD_READS - 1));
+    if (last_busy > reload_reads_most)
+      reload_reads_most = last_busy;
   endtask
 
   int busy_reads;
@@ -1419,7 +1420,7 @@ module bsd_tb;
         sweep_burst(kind == 1 || kind == 2, kind == 1 || kind == 3, kind <= 1, position);
       end
 
-    $display("core resets alone: COMMIT busy for at most %0d reads after the release", reload_reads_most);
+    $display("core resets alone: COMMIT busy at most until read %0d after the release", reload_reads_most);
 
     // the ring reset put back the reset values, and the restart case must then lock and be found
     for (int i = 0; i < 8; i++)
