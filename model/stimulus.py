@@ -147,9 +147,14 @@ class Stream:
             "signaling": list(values), "paths": paths, "whole": skip == 0, "record": record, "either": either,
         })
 
-    def sync_only(self, offset, root=137, seed=1, paths=((0.0, 1.0),), level=1.0, after=600):
+    def sync_only(self, offset, root=137, seed=1, paths=((0.0, 1.0),), level=1.0, after=600, late_symbol=None):
         a = part_a(root, bsd_model.symbol_bits(seed, 0))
-        wave = np.concatenate([data(600, self.rng), a[SIZE - 520:], a, sync_b(a), data(after + 200, self.rng)])
+        lead = data(600, self.rng)
+        tail = data(after + 200, self.rng)
+        if late_symbol is not None:
+            one = part_a(root, bsd_model.symbol_bits(seed, 1))
+            tail[late_symbol:late_symbol + SYMBOL] = np.concatenate([signaling_b(one), one[SIZE - 520:], one])
+        wave = np.concatenate([lead, a[SIZE - 520:], a, sync_b(a), tail])
         received = np.zeros(len(wave), dtype=complex)
         for amount, gain in paths:
             received += delay(wave, amount) * gain * level
@@ -269,7 +274,7 @@ def build_whole(name):
         registers[7] = 0x20
         stream.gap(2600)
         stream.sync_only(0.7, paths=dense_paths(4, 300, 400), level=0.6, after=HOLDOFF_GAPS[0])
-        stream.sync_only(-1.6, after=HOLDOFF_GAPS[1])
+        stream.sync_only(-1.6, after=HOLDOFF_GAPS[1], late_symbol=LATE_SYMBOL)
         stream.add([321, 654, 987], 3.3, paths=((0.0, 0.6), (200.0, 1.0)))
         stream.gap(1000)
         return finish(stream, 15.0, registers=registers,
@@ -336,6 +341,10 @@ def cut_gap(case, bootstrap):
 # Gaps after the two failing bootstraps, set so that the next sync crossing starts some 70 samples before the
 # end of the holdoff and the candidate lands exactly on it.
 HOLDOFF_GAPS = (1250, 4070)
+
+# The lone sync symbol's symbol 1 follows it 400 samples late. Its window still lies in C and A, so the symbol is
+# valid, but its lag-2048 crossing misses the metric window by more than 256 samples.
+LATE_SYMBOL = 400
 
 
 # LATE CANDIDATE CASE

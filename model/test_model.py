@@ -223,6 +223,10 @@ def test_holdoff_sequence():
     assert [attempt["outcome"] for attempt in tried] == ["sync invalid", "symbol 1 metric", "record"]
     correlator = trace["segments"][0]["correlator"]
 
+    # the lone sync symbol's symbol 1 is valid, so its failure is the metric window's alone
+    late = tried[1]["symbols"][1]
+    assert late["valid"] and not late["metric_check"]
+
     # each later candidate lands exactly on the end of the holdoff, inside a crossing that began before it
     for failed, symbol, attempt in ((tried[0], 0, tried[1]), (tried[1], 1, tried[2])):
         resume = failed["w0"] + 3576 + 3072 * symbol + 3072 * holdoff
