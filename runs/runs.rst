@@ -929,6 +929,16 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not routed
      - not routed
      - not judged
+   * - m4
+     - 4a33091 to 057aadf (bench and cases only)
+     - bench time and mutant draws: runs simulate 54.3 ms against 58.5 ms, 72 to 76 s against 92 to 95 s on a loaded machine (40 s not met); default 93.3% with the same survivors, seed 4 80% (fail, control 95%), seed 5 96.7%, seed 6 90% after tests for seed 4's 13, seed 5's 9 and 20 and seed 6's 99 (``runs/m4_bench_mutants.rst``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
    * - c79
      - as r13 (main at b9df33a, then bb94e88 from the clock tree stage, from an empty build folder)
      - stages up to the route stage, each figure as c53's (overflow 9, 23, 14 at global route, 12 after the antenna stage; detailed route 0 violations in the same 33 rounds; 204 antenna nets, the route stage's round stopped with DRT-0206 and passed the detailed route on); stopped in the ECO (``runs/c79_clean_build.rst``)
