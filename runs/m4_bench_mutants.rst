@@ -287,8 +287,10 @@ Not settled
   U(-10q), a constant phase on every bin, which the differential products cancel except in rounding. Only a
   case tuned to a winner by one in the right direction shows it, and mid_start's retuning for seed 3 lost
   the one that did.
-- seed 5, control 96 (the scan starts before the accumulator pipe has drained): the last bins' terms may
-  still be in the adder when the carries are cleared, and we did not work out whether they are lost.
+- seed 5, control 96 (the scan starts before the accumulator pipe has drained): the search then ends eight
+  cycles sooner, and so does the sync symbol's work, whose count in word 5 falls from 17,344 to 17,336
+  (echo_wrap on the mutant's bench), well inside the 21,000 that the specification gives. Every other word
+  of every run is unchanged, but we did not show that no sum can lose a late term.
 
 Seed 4 stays below 85% (80%, 24 of 30): 13 is caught now, and none of its other survivors changes a port
 output. No case was tuned for the rounding-level mutants, and the reset sweep's new check rests on the status
