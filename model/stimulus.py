@@ -147,9 +147,14 @@ class Stream:
             "signaling": list(values), "paths": paths, "whole": skip == 0, "record": record, "either": either,
         })
 
-    def sync_only(self, offset, root=137, seed=1, paths=((0.0, 1.0),), level=1.0, after=600):
+    def sync_only(self, offset, root=137, seed=1, paths=((0.0, 1.0),), level=1.0, after=600, late_symbol=None):
         a = part_a(root, bsd_model.symbol_bits(seed, 0))
-        wave = np.concatenate([data(600, self.rng), a[SIZE - 520:], a, sync_b(a), data(after + 200, self.rng)])
+        lead = data(600, self.rng)
+        tail = data(after + 200, self.rng)
+        if late_symbol is not None:
+            one = part_a(root, bsd_model.symbol_bits(seed, 1))
+            tail[late_symbol:late_symbol + SYMBOL] = np.concatenate([signaling_b(one), one[SIZE - 520:], one])
+        wave = np.concatenate([lead, a[SIZE - 520:], a, sync_b(a), tail])
         received = np.zeros(len(wave), dtype=complex)
         for amount, gain in paths:
             received += delay(wave, amount) * gain * level
@@ -188,6 +193,8 @@ def build(name):
     case = build_whole(name)
     if name in LEAD_CUT_CASES:
         case = cut_lead(case)
+    for bootstrap in GAP_CUT_CASES.get(name, []):
+        case = cut_gap(case, bootstrap)
     if name == "low_level":
         case = settle(case)
         case["registers"][2] = lag_504_edge(case) & 0xFFF
@@ -215,8 +222,10 @@ def build_whole(name):
         stream.gap(1000)
         return finish(stream, 20.0, note="echo of 0.8 at 200 samples, wraps in symbol 1")
     if name == "two_paths":
+        # Symbol 3's main lobe splits over samples 546 and 547, 17 apart in magnitude, so the peak is found only
+        # by the left-neighbour test of an odd sample.
         stream.gap(2800)
-        stream.add([875, 82, 1471], -0.4, paths=((0.5, 1.0), (200.5, 1.1)), fading=[1.1, 0.95, 1.05, 0.9])
+        stream.add([875, 82, 1472], -0.4, paths=((0.5, 1.0), (200.5, 1.1)), fading=[1.1, 0.95, 1.05, 0.9])
         stream.gap(1000)
         return finish(stream, 25.0, note="paths at 0.5 and 200.5, the second fading")
     if name == "steady_echo":
@@ -265,7 +274,7 @@ def build_whole(name):
         registers[7] = 0x20
         stream.gap(2600)
         stream.sync_only(0.7, paths=dense_paths(4, 300, 400), level=0.6, after=HOLDOFF_GAPS[0])
-        stream.sync_only(-1.6, after=HOLDOFF_GAPS[1])
+        stream.sync_only(-1.6, after=HOLDOFF_GAPS[1], late_symbol=LATE_SYMBOL)
         stream.add([321, 654, 987], 3.3, paths=((0.0, 0.6), (200.0, 1.0)))
         stream.gap(1000)
         return finish(stream, 15.0, registers=registers,
@@ -307,10 +316,35 @@ def cut_lead(case):
     return dict(case, re=case["re"][LEAD_CUT:], im=case["im"][LEAD_CUT:], truth=truth, restart=restart)
 
 
+# GAPS
+# These cases also lose one ring from the middle of the data before each listed bootstrap. The search has
+# resumed by then, and the sums at the next candidate reach only into that bootstrap's own samples, so the
+# records are those of the whole stream with their timing 2,048 samples earlier. The noise was added to the
+# whole stream, so every sample kept is unchanged and the tuned gains still meet their targets.
+GAP_CUT_CASES = {"workload": [1, 2], "mid_start": [1], "restart": [1]}
+
+
+def cut_gap(case, bootstrap):
+    before = case["truth"][bootstrap - 1]
+    end = before["start"] + (4 if before["signaling"] else 1) * SYMBOL
+    first = (end + case["truth"][bootstrap]["start"]) // 2 - LEAD_CUT // 2
+    truth = [dict(t, start=t["start"] - LEAD_CUT, timing=t["timing"] - LEAD_CUT) if t["start"] > first else t
+             for t in case["truth"]]
+    restart = case["restart"]
+    if restart is not None and restart > first:
+        restart -= LEAD_CUT
+    keep = np.r_[0:first, first + LEAD_CUT:len(case["re"])]
+    return dict(case, re=case["re"][keep], im=case["im"][keep], truth=truth, restart=restart)
+
+
 # HOLDOFF CASE
 # Gaps after the two failing bootstraps, set so that the next sync crossing starts some 70 samples before the
 # end of the holdoff and the candidate lands exactly on it.
 HOLDOFF_GAPS = (1250, 4070)
+
+# The lone sync symbol's symbol 1 follows it 400 samples late. Its window still lies in C and A, so the symbol is
+# valid, but its lag-2048 crossing misses the metric window by more than 256 samples.
+LATE_SYMBOL = 400
 
 
 # LATE CANDIDATE CASE

@@ -26,6 +26,7 @@ module bsd_tb;
   localparam int SYMBOL_SKEW_CYCLES = 16;                   // spread of signal_cycles over the three symbols
   localparam int DFE_LOST_EDGES = 2;                        // clk_dfe edges after a reset rise that lose a sample
   localparam int RING_LOST_EDGES = 2;                       // clk_ring edges after rst_ring_n rises that drop a flit
+  localparam int CORE_RELOAD_READS = 14;                    // 7 + 5 clk_ring cycles and two for the reads' flits
   localparam int A321_THETA_TOLERANCE = 655;                // 0.01 subcarrier, see a321_run
 
   // REGISTERS
@@ -306,6 +307,8 @@ module bsd_tb;
 
   // EXPECTED RECORDS
   logic [31:0] expect_words [RECORDS_MAX][5];
+  logic [31:0] expect_cycles [RECORDS_MAX];
+  bit expect_cycles_known [RECORDS_MAX];
   int expect_last_sample [RECORDS_MAX];
   int expect_count;
   int expect_head;
@@ -323,6 +326,7 @@ module bsd_tb;
     expect_words[expect_count][0] = {8'hB5, 8'(sequence_next), dropped, 8'd4};
     for (int w = 1; w < 5; w++)
       expect_words[expect_count][w] = case_words[6 * record + w];
+    expect_cycles_known[expect_count] = 1'b0;
     expect_last_sample[expect_count] = base + window_start(record) + LAST_WINDOW_END;
     expect_count++;
     sequence_next++;
@@ -456,6 +460,10 @@ module bsd_tb;
       sync_cycles_max = sync_cycles;
     if (signal_cycles > signal_cycles_max)
       signal_cycles_max = signal_cycles;
+
+    // word 5 against CYCLES, where it was read while the record was the last made
+    if (expect_head < expect_count && expect_cycles_known[expect_head] && w[5] != expect_cycles[expect_head])
+      fail($sformatf("record %0d word 5 is %h, CYCLES read %h", expect_head, w[5], expect_cycles[expect_head]));
 
     // against the model
     if (expect_head >= expect_count) begin
@@ -827,6 +835,8 @@ module bsd_tb;
       if (expect_head > first + r && stream_next + 10 < start + SEARCH_RESUMES) begin
         #1000.0;
         check_state(WAITING, $sformatf("between record %0d and the search", r));
+        check_register(LAST_TIMING, last_record[1], $sformatf("record %0d", r));
+        check_register(CYCLES, last_record[5], $sformatf("record %0d", r));
       end else if (ready_mode == READY_ALWAYS)
         fail($sformatf("record %0d not out before sample %0d", r, start + SEARCH_RESUMES));
       if (start + SEARCH_RESUMES + 20 < stream_stop) begin
@@ -1129,8 +1139,9 @@ module bsd_tb;
     check_state(SEARCH, "after the ring reset");
   endtask
 
-  // rst_ring_n alone early in the restart case, then rst_dfe_n alone during its lock.
-  task automatic reset_dfe_run();
+  // rst_ring_n alone early in the restart case, then rst_dfe_n alone during its lock. After the reset sweep the
+  // case starts behind a minimum-length rst_dfe_n whose second clk_dfe edge carries a sample that must be lost.
+  task automatic reset_dfe_run(input bit after_sweep);
     load_case("restart");
     ring_noise = 20;
     ready_mode = READY_RANDOM;
@@ -1138,7 +1149,10 @@ module bsd_tb;
     ring_write(PN_SEED, 32'h1234);
     ring_write(COMMIT, 32'h1);
     wait_commit_done("commit before the ring reset");
-    play(0, RESTART_LOCK);
+    if (after_sweep)
+      restart_stream(1'b0, 1'b1, 0, RESTART_LOCK, 2, DFE_RESET_NS);
+    else
+      play(0, RESTART_LOCK);
     wait_sample(1000);
     ring_reset_alone(some_length(RING_RESET_NS));
     wait_commit_done("core following the ring reset");
@@ -1182,11 +1196,16 @@ module bsd_tb;
     ready_mode = READY_WORDS;
     wait_sample(made_at(1));
     check_register(RECORDS, 32'h0000_0002, "record 1 stored");
+    ring_read(CYCLES, expect_cycles[1]);
+    expect_cycles_known[1] = 1'b1;
     if (word_count != 4 || !res_valid)
       fail($sformatf("%0d words of record 0 taken before record 1, expected 4 and more waiting", word_count));
 
-    // five more words leave, so that record 2 finds three entries in use and is dropped
-    ready_limit = words_taken + 5;
+    // One word leaves and record 1's last word waits in entry 6, then four more leave, so that record 2 finds
+    // three entries in use and is dropped.
+    ready_limit = words_taken + 1;
+    repeat (200) @(posedge clk_core);
+    ready_limit = words_taken + 4;
     wait_sample(made_at(2));
     check_register(RECORDS, 32'h0001_0003, "record 2 dropped");
     if (expect_head != 1 || word_count != 3)
@@ -1195,23 +1214,23 @@ module bsd_tb;
     while (expect_head < 2)
       @(posedge clk_core);
 
-    // two words of record 3, then the core reset while the last bootstrap of the file is locked
-    ready_limit = words_taken + 2;
+    // five words of record 3, then the core reset while the last bootstrap of the file is locked
+    ready_limit = words_taken + 5;
     ready_mode = READY_WORDS;
     wait_sample(case_samples - 200);
     check_state(SIGNALING, "lock before the core reset");
     wait_stream_end();
-    if (word_count != 2)
-      fail($sformatf("%0d words of record 3 taken, expected 2", word_count));
+    if (word_count != 5)
+      fail($sformatf("%0d words of record 3 taken, expected 5", word_count));
     assert_resets(1'b1, 1'b0, 1'b0);
     ready_mode = READY_ALWAYS;
     wait_ns(some_length(CORE_RESET_NS) - 0.5);
     rst_core_n = 1'b1;
     #100.0;
-    if (cuts != 1 || cut_words != 2)
-      fail($sformatf("the core reset cut %0d records, the last after %0d words; expected one after 2", cuts, cut_words));
+    if (cuts != 1 || cut_words != 5)
+      fail($sformatf("the core reset cut %0d records, the last after %0d words; expected one after 5", cuts, cut_words));
     else
-      for (int i = 0; i < 2; i++)
+      for (int i = 0; i < 5; i++)
         if (cut_buffer[i] != expect_words[expect_head][i])
           fail($sformatf("cut record word %0d is %h, expected %h", i, cut_buffer[i], expect_words[expect_head][i]));
     expect_head++;
@@ -1320,7 +1339,8 @@ module bsd_tb;
     check_counters("late_candidate");
   endtask
 
-  // Minimum-length resets swept over a sample's crossing, from a random state, then the restart case.
+  // Minimum-length resets swept over a sample's crossing, from a random state, then the ring and front-end resets
+  // alone in the restart case.
   task automatic sweep_burst(input bit core, input bit dfe, input bit ring, input int position);
     if (ring && !core) begin
       ring_post(1'b1, {SLICE, COMMIT}, 32'h1, 1'b0);
@@ -1335,7 +1355,29 @@ module bsd_tb;
     end
     assert_resets(core, dfe, ring);
     release_each(core ? CORE_RESET_NS - 0.5 : -1.0, dfe ? DFE_RESET_NS - 0.5 : -1.0, ring ? RING_RESET_NS - 0.5 : -1.0);
+    if (core && !ring)
+      check_core_reload();
     wait_ns(2000.0 + random_below(3000));
+  endtask
+
+  // After a core reset alone the core has loaded nothing, and the slice commits the unchanged set again once a
+  // snapshot shows that. COMMIT may read 0 from the snapshot before the reset until then. A snapshot is at most
+  // seven clk_ring cycles old and busy clears within five cycles of the edge that takes the commit, so from read
+  // CORE_RELOAD_READS on, one read on each edge from the release, COMMIT must read 0.
+  int reload_reads_most;
+
+  task automatic check_core_reload();
+    int last_busy;
+    poll_commit(3 * CORE_RELOAD_READS, 1'b0);
+    last_busy = -1;
+    for (int i = 0; i < commit_log_count; i++)
+      if (commit_log[i] != 2'b00)
+        last_busy = i;
+    if (commit_log_count < 2 * CORE_RELOAD_READS || last_busy >= CORE_RELOAD_READS)
+      fail($sformatf("COMMIT reads busy at read %0d of %0d after a core reset alone, only reads 0 to %0d may", last_busy,
+                     commit_log_count, CORE_RELOAD_READS - 1));
+    if (last_busy > reload_reads_most)
+      reload_reads_most = last_busy;
   endtask
 
   int busy_reads;
@@ -1365,6 +1407,7 @@ module bsd_tb;
       end
     end
     $display("random start: %0d status reads away from search", busy_reads);
+    reload_reads_most = 0;
     if (busy_reads == 0)
       fail("the random start never left the search state");
 
@@ -1377,17 +1420,14 @@ module bsd_tb;
         sweep_burst(kind == 1 || kind == 2, kind == 1 || kind == 3, kind <= 1, position);
       end
 
-    // the ring reset put back the reset values, so the restart case must be found
+    $display("core resets alone: COMMIT busy at most until read %0d after the release", reload_reads_most);
+
+    // the ring reset put back the reset values, and the restart case must then lock and be found
     for (int i = 0; i < 8; i++)
       check_register(8'(i), RESET_VALUE[i], "after the sweep");
     stream_random = 1'b0;
-    restart_stream(1'b0, 1'b1, case_restart, case_samples, 2, DFE_RESET_NS);
     restart_count();
-    expect_case_records(case_restart);
-    wait_stream_end();
-    wait_records(200000.0);
-    #20000.0;
-    check_counters("reset_sweep");
+    reset_dfe_run(1'b1);
   endtask
 
   // Every register, passing flits, unused addresses, ring resets in flit traffic.
@@ -1569,6 +1609,8 @@ module bsd_tb;
     case_restart = -1;
     expect_count = 0;
     expect_head = 0;
+    for (int i = 0; i < RECORDS_MAX; i++)
+      expect_cycles_known[i] = 1'b0;
     sequence_next = 0;
     dropped_total = 0;
     made_total = 0;
@@ -1628,7 +1670,7 @@ module bsd_tb;
       "result": watchdog(12.0e6);
       "holdoff": watchdog(10.0e6);
       "reset_dfe": watchdog(7.0e6);
-      "reset_sweep": watchdog(5.0e6);
+      "reset_sweep": watchdog(8.0e6);
       "ring": watchdog(1.0e6);
       "config": watchdog(5.0e6);
       "a321": watchdog(12.0e6);
@@ -1653,7 +1695,7 @@ module bsd_tb;
         config_run();
       end
       "a321": a321_run();
-      "reset_dfe": reset_dfe_run();
+      "reset_dfe": reset_dfe_run(1'b0);
       "result": result_run();
       "reset_sweep": sweep_run();
       "ring": ring_run();
