@@ -44,9 +44,9 @@ First review
      - serious
      - Acknowledge follows request on the core side, the core loads after its
        own reset, and a ring reset returns both sides to the reset values.
-     - bench ``test=config``, ``test=reset_dfe``, ``test=ring`` and
-       ``test=reset_sweep``, each a ring reset alone after which the core
-       must load the reset values
+     - bench ``test=config`` (whose first part is the ring run) and
+       ``test=reset_sweep`` (which ends with the front-end reset run), each
+       with a ring reset alone after which the core must load the reset values
    * - R4
      - Main path at 2000 and echo at 152: by index the echo is earlier and is
        taken as the main path.
@@ -141,7 +141,7 @@ Second review
      - serious
      - The synchronized front-end reset ends the bootstrap without a record
        and restarts the sample index, sums and search.
-     - bench ``test=reset_dfe``
+     - bench ``test=reset_sweep``, whose last part is the front-end reset run
    * - S2
      - A steady echo near the echo ratio flips the main path between symbols,
        so a signaling value is off by the echo delay.

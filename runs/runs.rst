@@ -959,7 +959,8 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - +0.097 at ff (global route)
      - 31 after the second repair, 32 after the antenna stage
      - not routed yet
-     - 115,096 instances, 47.1%   * - c81
+     - 115,096 instances, 47.1%
+   * - c81
      - baaefe9 (c80's RTL with no commit while the ring slice's reset asserts), from an empty build folder
      - under way (``runs/c81_layout.rst``)
      - not read yet

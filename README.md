@@ -15,7 +15,7 @@ The RTL now builds and detects the bootstrap as ATSC A/321 does (PN values
 mirrored about DC, 749 a symbol; a signaling symbol's B found at lag 504),
 `COMMIT` reads busy from any commit written, a ring reset's included, until
 the core has loaded it, and no reset changes a register crossing's source
-while the other side may copy it. The bench passes all 17 runs on it, with
+while the other side may copy it. The bench passes all 16 items (11 runs) on it, with
 a new A/321 case built by `tests/a321_case.py`, which shares no code with
 the model, and the crossing bench (`make test-crossings`) passes; both fail
 on c9de1bd's RTL. The crossing proofs (`make prove-crossings`, SymbiYosys,
@@ -114,7 +114,7 @@ are estimates.
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c77; clocks check passing in s15 on c78); 143.4 ps, 0 pins over (c76, as c71 and c67); 143.4 ps, 0 of 8,180 pins over (c67, after the leaves stage moved ten sinks); 153.5 ps on 33 pins (c64, c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s14; s15; s13; s12; s10; s9; s7; s6; s1 |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins (c78: electrical check passing in s15, after the long-nets stage's third round and its logic sizing); 19 pins at ss, none at tt or ff, worst _92437_/A2 0.832 ns (c77); 59 pins, none at tt or ff, worst wire4148/A 0.947 ns, no capacitance miss (c76: the long-nets stage took 250 diodes off slow nets behind receiver buffers and sized 18 drivers up; a second round took its 75 to 40 in probe p34); 300 pins, none at tt or ff, worst 1.075 ns (c71: a larger root took a port clock net's 15 pins under); 315 pins, none at tt or ff, worst wire4148/A 1.075 ns, no capacitance miss (c67); 552 pins, 12 at tt, 2 at ff, worst 1.707 ns (c64); 637 pins (c56); 1,152 pins (r13f); 5,103 pins and 3 capacitance misses (r8) | s15; s14; s13; s12; s10; s9; s7; s6; s3 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% (c77); 31 cells, 314 um2 of 712,590 um2 (c76) | c77; c76 |
-| CI | about 20 minutes | 21 min 50 s beside c80's detailed route at eight threads, 7 passed, 0 failed (2ed6e43; later commits change only documents and records); 25 min 59 s beside c80's detailed route at eight threads and a bench run, 7 passed, 0 failed (55a437a); 17 min 42 s beside c80's place stage, 7 passed, 0 failed (1c4c308); 12 min 36 s beside the ECO (cab18cc); 8 min 56 s beside detailed routing (b965def); 7 min 6 s on an idle machine (fcf609c); 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 2ed6e43, 55a437a, 1c4c308, cab18cc, b965def, fcf609c, 2d46603 and 01172f7 |
+| CI | about 20 minutes | 24 min 59 s beside c80's detailed route, c81's place stage and three mutant draws, 8 passed, 0 failed (9b5e70f); 21 min 50 s beside c80's detailed route at eight threads, 7 passed, 0 failed (2ed6e43; later commits change only documents and records); 25 min 59 s beside c80's detailed route at eight threads and a bench run, 7 passed, 0 failed (55a437a); 17 min 42 s beside c80's place stage, 7 passed, 0 failed (1c4c308); 12 min 36 s beside the ECO (cab18cc); 8 min 56 s beside detailed routing (b965def); 7 min 6 s on an idle machine (fcf609c); 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 9b5e70f, 2ed6e43, 55a437a, 1c4c308, cab18cc, b965def, fcf609c, 2d46603 and 01172f7 |
 
 ## RTL
 
@@ -166,6 +166,17 @@ goal of the locked limits. Four changes followed, each with its reason:
   before a copy edge under a swept reset) and passes now.
 - Together (259f8e8): 57,608 synthesized cells (c80), bench 17 of 17, sync
   17,344 and signaling 12,229 cycles as before.
+- baaefe9: the ring slice makes no commit while its reset asserts. The
+  crossing proofs (`make prove-crossings`) failed on f9a6b40's committed set,
+  since the reset cleared the request but not the core's acknowledge, so the
+  slice rewrote the committed set at every `clk_ring` edge of the reset while
+  the core might load the commit made before it; all six proof tasks pass now.
+- The bench (m4, `runs/m4_bench_mutants.rst`): one ring of noise less before
+  a bootstrap in four cases, the front-end reset run folded into the reset
+  sweep (11 runs, 16 items), record words 1 and 5 compared with `LAST_TIMING`
+  and `CYCLES`, `COMMIT` read after each core reset alone, and three cases
+  tuned for survivors (two_paths' third signaling value, holdoff's late symbol
+  1, the result run's last word held in the FIFO).
 
 ## Status
 
@@ -303,9 +314,12 @@ Open (each miss also stands in `signoff/pending` with its figure):
   reset of at least four `clk_ring` edges; their steps are orderings of
   edges, not nanoseconds, and metastability enters only as a copy's bits
   taken a step early or late.
-- The bench's runs take 79 to 91 s together on a loaded machine, against the
-  40 s that design.json gives (the `a321` run alone about 12 s), so gate-level
-  simulation and mutants are slower.
+- The bench's 11 runs take 71 to 76 s together on a loaded machine (71 s in
+  `signoff --only lock,design,bench` of the merged tree), against the 40 s
+  that design.json gives, so gate-level simulation and mutants are slower. A
+  profile puts 97% of the time in the design (the offset search 28%, the SRAM
+  model's delays 17%); the 19 bootstraps the runs play take 38 ms of the 54.3
+  ms simulated.
 - No sign-off verdict on a layout built from committed files alone. c77
   and c78 were built on c71's stages up to the slew stage, whose route, ECO
   and slew stages' input hashes were rewritten by hand (see above). c78's
@@ -451,29 +465,18 @@ Open (each miss also stands in `signoff/pending` with its figure):
   after the slew stage routed a trunk branch again, are met on c71's. The three earlier designs (c4 to c9, c10 to c22, c23 to c43) and
   the global route's detour of the trunk (`runs/g1_clock_global_route.rst`)
   are recorded.
-- Mutants (`runs/m3_mutant_draws.rst`): on the present RTL and bench the
-  default draw passes at 93.3% (28 of 30, control 85%, 1,346 s on three
-  cores). Two cases were changed for the survivors of the draw with
-  `--seed 3` (80% before, 90% after): the low-level case opens on a DC level
-  and mid_start's offset copy wins by one upward. That cost the default
-  draw its mutant 4 (`u_zc.right_negated` stuck at 0), which only the old
-  downward tuning caught (96.7% before). Seeds 2, 5 and 6 pass (93.3%, 90%,
-  90%); seed 4 fails at 76.7% (23 of 30; 73.3% before the holdoff run's new
-  checks). Survivors
-  12 (result port, seen only on `res_data` while `res_valid` is low), 97
-  (FFT control, a pipe cleared while empty), 105 (derotator) and 108 (the
-  angle unit loading P in every idle cycle; by reading the RTL, not proved,
-  `angle_start` follows the candidate's metric within a few cycles, before
-  the next sample's P is turned, so the unit vectors the same P) change no
-  specified output, and a 4-million-cycle comparison of survivor 12's mutant
-  found differences only while `res_valid` was low. The holdoff run now
-  writes THRESHOLD_SYNC and HOLDOFF after a commit that the core has not yet
-  loaded, and commits a new HOLDOFF during a symbol that then fails, which
-  catches the three survivors (seed 4's 105, seed 5's 95 and 106) that let
-  the committed set or the core's `HOLDOFF` follow its source outside a
-  commit or a load; the other committed registers are not checked this way.
-  The rest of seed 4's, seed 5's and seed 6's survivors are not yet read or
-  tested.
+- Mutants (`runs/m3_mutant_draws.rst`, `runs/m4_bench_mutants.rst`): on
+  057aadf's bench (f9a6b40's RTL) the default draw passes at 93.3% (28 of 30,
+  control 85%), with the survivors of m3 (4, 12, 97, 105, 108). Seeds 5 and 6
+  pass (96.7%, 90%); seed 4 fails at 80% (control 95%). Its survivors 0, 3,
+  14, 18, 28, 30 and control 96 are read from the RTL as changing no port
+  output within the interface's rates (m4 gives each reading), so no test
+  was found for them. Default survivor 4 changes only the offset search's
+  rounding and needs a case tuned to a one-step margin, which was not built;
+  seed 5's 96 makes the sync work 8 cycles shorter (record word 5 reads
+  17,336) with every other word unchanged, and no proof that no sum loses a
+  late term. Seed 5's 94 is unseen only because sign-off starts mutant runs
+  from all ones. No draw has run on baaefe9's RTL yet.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW (s10) against the plan's 73 mW: the SRAMs take
@@ -498,8 +501,9 @@ matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on that database, the floorplan check `scripts/check_floorplan.tcl`
 (movable cells are judged against the macro halos only on legal placements),
 the test of the flow's shared SPEF reader (`make test-edits`), the crossing
-bench (`make test-crossings`, Verilator) and the reference model's tests
-(`python3 -m pytest model`). It ends with a
+bench (`make test-crossings`, Verilator), the crossing proofs (`make
+prove-crossings`, SymbiYosys with Yices and abc, `formal/`) and the reference
+model's tests (`python3 -m pytest model`). It ends with a
 line `N passed, N failed`.
 
 The sign-off command is
@@ -535,7 +539,7 @@ views and the logs of `make check-schedule` and `make check-views`
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `bsd.sv` is the top |
-| `tb/` | `bsd_tb.sv`, the self-checking top-level bench (17 runs); `unit/`, unit benches against the model; `netlist/`, the scan shift and four-state benches |
+| `tb/` | `bsd_tb.sv`, the self-checking top-level bench (11 runs); `unit/`, unit benches against the model; `netlist/`, the scan shift and four-state benches |
 | `model/` | the bit-exact reference model, the stimulus generator and their tests |
 | `tests/cases/` | stimulus and expected records, generated by `model/stimulus.py`; `integration/`, inputs of the integration-table test |
 | `constraints/` | `func.sdc` and `shift.sdc` |
