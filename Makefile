@@ -262,7 +262,9 @@ test-edits:
 
 # The crossing bench watches each crossing's source inside the design around the other side's copy
 # edges, with the core and ring resets swept up to them; sign-off's benches reach only the ports, and
-# its mutants flatten the design, so it runs here (seen to fail on c9de1bd's RTL in every round).
+# its mutants flatten the design, so it runs here (seen to fail on c9de1bd's RTL in every round). Its
+# late ring resets, 15 to 25 ns after a commit edge under drifting clocks, failed four times with
+# f9a6b40's ring slice, which made commits while its reset asserted.
 CROSSING_BUILD := build/test-crossings
 test-crossings:
 	rm -rf $(CROSSING_BUILD)

@@ -8,6 +8,8 @@ module bsd_crossing_tb;
   localparam real WINDOW_NS = 1.0;                          // setup and hold window around a copy edge
   localparam real DRIVE_NS = 2.0;
   localparam int ROUNDS = 4;
+  localparam int LATE_ROUNDS = 24;
+  localparam real RING_HALF_NS = 25.0045;                   // drifts 0.009 ns a cycle against clk_core
   localparam logic [3:0] SLICE = 4'h3;
   localparam logic [7:0] COMMIT = 8'h08;
 
@@ -111,7 +113,7 @@ module bsd_crossing_tb;
   initial begin
     clk_ring = 1'b0;
     #11.7;
-    forever #25.0 clk_ring = !clk_ring;
+    forever #(RING_HALF_NS) clk_ring = !clk_ring;
   end
 
   // CROSSING SOURCES AND COPY EDGES
@@ -234,6 +236,51 @@ module bsd_crossing_tb;
     #3000.0;
   endtask
 
+  // A ring reset 15 to 25 ns after a commit edge toggles the request back while the core's synchronizer
+  // may still hold the first toggle, so the core loads again about a ring cycle later. The clocks' drift
+  // walks that load across the ring edges that come during the reset.
+  // the clk_ring edge at which the request last changed
+  logic request_seen;
+  real request_toggled;
+  always @(posedge clk_ring) begin
+    #0.05;
+    if (dut.u_slice.commit_request !== request_seen) begin
+      request_seen = dut.u_slice.commit_request;
+      request_toggled = $realtime - 0.05;
+    end
+  end
+
+  task automatic ring_reset_after_commit(input real delay);
+    real previous;
+    int waited;
+    // the round's commit raises the request, so that the reset takes it back down
+    if (dut.u_slice.commit_request) begin
+      ring_write(COMMIT, 32'h1);
+      #3000.0;
+    end
+    previous = request_toggled;
+    commit_other();
+    waited = 0;
+    while (request_toggled == previous && waited < 1000) begin
+      @(posedge clk_ring);
+      #0.1;
+      waited++;
+    end
+    if (waited >= 1000) begin
+      fail("no commit toggle came up");
+      return;
+    end
+    if ($realtime >= request_toggled + delay) begin
+      fail("the commit toggle came too early for the reset's delay");
+      return;
+    end
+    #(request_toggled + delay - $realtime);
+    rst_ring_n = 1'b0;
+    #(RING_RESET_NS);
+    rst_ring_n = 1'b1;
+    #3000.0;
+  endtask
+
   // MAIN
   initial begin
     rst_core_n = 1'b0;
@@ -286,6 +333,8 @@ module bsd_crossing_tb;
       core_reset_before_copy(lead_ns > 0.0 ? lead_ns : 0.2 + 0.25 * round);
       ring_reset_before_load(lead_ns > 0.0 ? lead_ns : 0.2 + 0.25 * round);
     end
+    for (int round = 0; round < LATE_ROUNDS; round++)
+      ring_reset_after_commit(15.0 + 10.0 * round / LATE_ROUNDS);
     ring_write(COMMIT, 32'h1);
     #3000.0;
 

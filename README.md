@@ -171,6 +171,9 @@ goal of the locked limits. Four changes followed, each with its reason:
   since the reset cleared the request but not the core's acknowledge, so the
   slice rewrote the committed set at every `clk_ring` edge of the reset while
   the core might load the commit made before it; all six proof tasks pass now.
+  The crossing bench now also resets the ring 15 to 25 ns after a commit edge
+  under drifting clocks, which failed four times with f9a6b40's slice (the
+  core loading within 0.155 to 0.765 ns of a change) and passes now.
 - The bench (m4, `runs/m4_bench_mutants.rst`): one ring of noise less before
   a bootstrap in four cases, the front-end reset run folded into the reset
   sweep (11 runs, 16 items), record words 1 and 5 compared with `LAST_TIMING`
