@@ -297,3 +297,12 @@ output. No case was tuned for the rounding-level mutants, and the reset sweep's 
 age and busy bounds the specification gives, not on a bound of its own for a core reset. The bench still takes
 more than 40 s on this machine (72 to 76 s), and README.md and doc/design_review.rst still name
 ``test=reset_dfe`` as a run of its own.
+
+Draws on baaefe9's RTL
+----------------------
+
+baaefe9 makes no commit in the ring slice while its reset asserts. On 2d2b6dd, which holds it and this
+bench, ``signoff run signoff/bsd.toml --only mutants -j 3`` gave 93.3% (28 of 30) and control 90% (18 of
+20) in 1,365 s, survivors 4, 12, 97 and 108, and ``--seed 4 -j 3`` gave 80% (24 of 30, failing) and
+control 95% (19 of 20) in 1,512 s, survivors 0, 3, 14, 18, 28, 30 and control 96, the two side by side
+beside runs c80 and c81.

@@ -479,7 +479,9 @@ Open (each miss also stands in `signoff/pending` with its figure):
   seed 5's 96 makes the sync work 8 cycles shorter (record word 5 reads
   17,336) with every other word unchanged, and no proof that no sum loses a
   late term. Seed 5's 94 is unseen only because sign-off starts mutant runs
-  from all ones. No draw has run on baaefe9's RTL yet.
+  from all ones. On 2d2b6dd (baaefe9's RTL with that bench) the default draw
+  gave 93.3% (control 90%, 1,365 s) and seed 4 80% (control 95%, 1,512 s),
+  with the same survivors.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW (s10) against the plan's 73 mW: the SRAMs take
