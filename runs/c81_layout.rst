@@ -11,9 +11,39 @@ five cores.
 Stages
 ------
 
-Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``).
+Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``); c80's
+detailed route (eight threads), mutant draws and the bench and proofs ran beside them::
+
+   synth 117 s, scan 6 s, floorplan 19 s, pdn 16 s, gplace 197 s, place 3,067 s, cts 432 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c81
+     - c80 (259f8e8)
+   * - cells after synthesis (``build/bsd/synth/cells.rpt``)
+     - 57,369
+     - 57,368
+   * - instances after placement, cell area, utilization
+     - 115,038, 622,635 um2, 47.1%
+     - 115,096, 47.1%
+   * - setup at ss after the clock tree (placement parasitics)
+     - +0.005 ns
+     - -0.205 ns
+   * - global route: first overflow, setup at ss before repair
+     - 19, -1.785 ns (total -293.6)
+     - 20, -2.120 ns (total -357.9)
+
+Sign-off's checks of the synthesized netlist and the placed database, each ``signoff run
+signoff/bsd.toml --only CHECKS -D stage=place -j 4`` in the run's folder while the global route ran:
+``structure`` 6 of 6 and ``crossings`` 8 of 8 pass (the synchronized ring reset now enters the
+commit's enable as data, inside ``clk_ring``); ``size`` 2 of 2, ``equiv`` 6 of 6 and ``rtl`` 7 of 7
+pass, with 57,361 synthesized cells as sign-off counts them and 140 of 25,182 compare points resting
+on 20,000 random cycles rather than a proof.
 
 Not run or not read
 -------------------
 
-Every stage was under way or still to come when this record was first written.
+The global route was running when this record was last written; every later stage, the hand-off
+views, sign-off and the own checks were still to come.
