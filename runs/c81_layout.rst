@@ -40,7 +40,7 @@ signoff/bsd.toml --only CHECKS -D stage=place -j 4`` in the run's folder while t
 ``structure`` 6 of 6 and ``crossings`` 8 of 8 pass (the synchronized ring reset now enters the
 commit's enable as data, inside ``clk_ring``); ``size`` 2 of 2, ``equiv`` 6 of 6 and ``rtl`` 7 of 7
 pass, with 57,361 synthesized cells as sign-off counts them and 140 of 25,182 compare points resting
-on 20,000 random cycles rather than a proof.
+on 20,000 random cycles rather than a proof. ``gatesim`` (``-j 6``) passes 24 of 24 in 921 s.
 
 Not run or not read
 -------------------
