@@ -114,7 +114,7 @@ are estimates.
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c77; clocks check passing in s15 on c78); 143.4 ps, 0 pins over (c76, as c71 and c67); 143.4 ps, 0 of 8,180 pins over (c67, after the leaves stage moved ten sinks); 153.5 ps on 33 pins (c64, c56); 255.2 ps on 326 (r13f); 444 ps on 251 (r2) | s14; s15; s13; s12; s10; s9; s7; s6; s1 |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins (c78: electrical check passing in s15, after the long-nets stage's third round and its logic sizing); 19 pins at ss, none at tt or ff, worst _92437_/A2 0.832 ns (c77); 59 pins, none at tt or ff, worst wire4148/A 0.947 ns, no capacitance miss (c76: the long-nets stage took 250 diodes off slow nets behind receiver buffers and sized 18 drivers up; a second round took its 75 to 40 in probe p34); 300 pins, none at tt or ff, worst 1.075 ns (c71: a larger root took a port clock net's 15 pins under); 315 pins, none at tt or ff, worst wire4148/A 1.075 ns, no capacitance miss (c67); 552 pins, 12 at tt, 2 at ff, worst 1.707 ns (c64); 637 pins (c56); 1,152 pins (r13f); 5,103 pins and 3 capacitance misses (r8) | s15; s14; s13; s12; s10; s9; s7; s6; s3 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% (c77); 31 cells, 314 um2 of 712,590 um2 (c76) | c77; c76 |
-| CI | about 20 minutes | 24 min 59 s beside c80's detailed route, c81's place stage and three mutant draws, 8 passed, 0 failed (9b5e70f); 21 min 50 s beside c80's detailed route at eight threads, 7 passed, 0 failed (2ed6e43; later commits change only documents and records); 25 min 59 s beside c80's detailed route at eight threads and a bench run, 7 passed, 0 failed (55a437a); 17 min 42 s beside c80's place stage, 7 passed, 0 failed (1c4c308); 12 min 36 s beside the ECO (cab18cc); 8 min 56 s beside detailed routing (b965def); 7 min 6 s on an idle machine (fcf609c); 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 9b5e70f, 2ed6e43, 55a437a, 1c4c308, cab18cc, b965def, fcf609c, 2d46603 and 01172f7 |
+| CI | about 20 minutes | 25 min 13 s beside c80's detailed route and c81's global route, 8 passed, 0 failed (6f2eb1d; later commits change only documents and records); 24 min 59 s beside c80's detailed route, c81's place stage and three mutant draws, 8 passed, 0 failed (9b5e70f); 21 min 50 s beside c80's detailed route at eight threads, 7 passed, 0 failed (2ed6e43; later commits change only documents and records); 25 min 59 s beside c80's detailed route at eight threads and a bench run, 7 passed, 0 failed (55a437a); 17 min 42 s beside c80's place stage, 7 passed, 0 failed (1c4c308); 12 min 36 s beside the ECO (cab18cc); 8 min 56 s beside detailed routing (b965def); 7 min 6 s on an idle machine (fcf609c); 9 min 26 s idle; 16 min 55 s on four cores beside detailed routing | CI dry runs of 6f2eb1d, 9b5e70f, 2ed6e43, 55a437a, 1c4c308, cab18cc, b965def, fcf609c, 2d46603 and 01172f7 |
 
 ## RTL
 
