@@ -14,7 +14,8 @@ Stages
 Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``); c80's
 detailed route (eight threads), mutant draws and the bench and proofs ran beside them::
 
-   synth 117 s, scan 6 s, floorplan 19 s, pdn 16 s, gplace 197 s, place 3,067 s, cts 432 s
+   synth 117 s, scan 6 s, floorplan 19 s, pdn 16 s, gplace 197 s, place 3,067 s, cts 432 s,
+   groute 6,999 s, antenna 541 s
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +32,21 @@ detailed route (eight threads), mutant draws and the bench and proofs ran beside
    * - setup at ss after the clock tree (placement parasitics)
      - +0.005 ns
      - -0.205 ns
-   * - global route: first overflow, setup at ss before repair
-     - 19, -1.785 ns (total -293.6)
-     - 20, -2.120 ns (total -357.9)
+   * - global route overflow: first route, after repair, after the second repair
+     - 19, 26, 23
+     - 20, 28, 31
+   * - setup at ss on the global route: before repair, after repair, after the second repair
+     - -1.785 ns (total -293.6), -0.267 ns, 0.000 ns (total 0)
+     - -2.120 ns (total -357.9), -0.497 ns, -0.042 ns
+   * - hold at ff after the second repair
+     - +0.077 ns
+     - +0.097 ns
+   * - slew misses on the route after the first and second repair
+     - 129 (and 1 capacitance miss), 54
+     - 107, 73
+   * - antenna nets on the global route, before and after the antenna stage; diodes; overflow after it
+     - 914, 2; 6,192; 26
+     - 884, 3; 6,097; 32
 
 Sign-off's checks of the synthesized netlist and the placed database, each ``signoff run
 signoff/bsd.toml --only CHECKS -D stage=place -j 4`` in the run's folder while the global route ran:
@@ -45,5 +58,6 @@ on 20,000 random cycles rather than a proof. ``gatesim`` (``-j 6``) passes 24 of
 Not run or not read
 -------------------
 
-The global route was running when this record was last written; every later stage, the hand-off
-views, sign-off and the own checks were still to come.
+The detailed route started at 00:32, beside c80's detailed route, and was running when this record
+was last written; every later stage, the hand-off views, sign-off and the own checks were still to
+come.
