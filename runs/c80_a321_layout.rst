@@ -69,7 +69,11 @@ The crossing proofs then found that this RTL's slice makes commits while its res
 in baaefe9, laid out as run c81). c80 goes on as a probe of the stages after the detailed route:
 detailed routing was started again from the antenna stage's database at 20:20, after the machine
 stopped, at eight threads beside c81. Its rounds 0 to 2 ended with 66,450, 40,065 and 37,119
-violations; the first count differs from the 59,812 of the stopped run, the next two are equal.
+violations; the first count differs from the 59,812 of the stopped run, the next two are equal. The
+route converged to 0 violations in 43 rounds (..., 189, 114, 74, 26, 25, 22, 22, 19, 19, 14, 14, 3, 3, 3,
+3, then 2 for nine rounds, 1, 0) in 15,786 s, against c79's 33 rounds in 7,058 s, beside c81's
+placement, clock tree and global route, mutant draws and a CI dry run. The route stage started at
+00:43.
 
 Not run or not read
 -------------------
