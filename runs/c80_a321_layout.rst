@@ -73,7 +73,16 @@ violations; the first count differs from the 59,812 of the stopped run, the next
 route converged to 0 violations in 43 rounds (..., 189, 114, 74, 26, 25, 22, 22, 19, 19, 14, 14, 3, 3, 3,
 3, then 2 for nine rounds, 1, 0) in 15,786 s, against c79's 33 rounds in 7,058 s, beside c81's
 placement, clock tree and global route, mutant draws and a CI dry run. The route stage started at
-00:43.
+00:43 and found 173 nets over the antenna rule on the detailed route (c79: 204).
+
+Sign-off's timing and extraction of the detailed route's database (``signoff run signoff/bsd.toml
+--only slack -D stage=droute -j 2``, 529 s) read setup -0.199 ns at ss in mode func, one endpoint of
+16,784 (``u_fly1.save_re[16]``, from ``u_fly1.operand_b[9]``), and hold +0.074 ns; the ECO is to take
+that up. ``scripts/check_sram_slew.tcl`` on that database with sign-off's SPEF at ss
+(``SRAM_SLEW_DB=build/bsd/droute/bsd.odb SRAM_SLEW_SPEF=.../ss_100C_1v60.spef``) read the 176 SRAM
+address and mask pins at 0.072 ns at worst (``u_fft_memory.bank1.macro/wmask0[2]`` and ``addr1[7]``),
+none over 0.10 ns: the first routed figure of these pins. The ECO and later stages change cells on
+other nets, so the final figure is the sign-off run's.
 
 Not run or not read
 -------------------

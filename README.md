@@ -305,8 +305,9 @@ Open (each miss also stands in `signoff/pending` with its figure):
   the SRAM Liberty (so `repair_design` meets it) and judged by `make
   check-sram-slew` on sign-off's extraction at ss; sign-off itself holds them
   to the SDC's 0.75 ns design limit (`[[timing.macro_pin]]`), since OpenSTA's
-  `set_max_transition` takes no pin. No routed figure of these pins exists
-  yet: c80 gives the first, of 259f8e8's RTL.
+  `set_max_transition` takes no pin. On c80's detailed route (259f8e8's
+  RTL) they read 0.072 ns at worst on sign-off's extraction at ss, none of
+  176 over 0.10 ns; no final-layout figure exists yet.
 - An echo of the direct path's strength 504 samples late, the B test's lag,
   bars every sync candidate on the model (m2); up to 498 samples every
   bootstrap is recorded. The sync symbol's own B peaks at lag 504 from about
