@@ -952,21 +952,21 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
 
    * - c80
      - 259f8e8 (the A/321 RTL and the crossing mends; the flow's SRAM view at 0.10 ns), from an empty build folder
-     - detailed route, 5,430 violations after round 4 of its rounds (``runs/c80_a321_layout.rst``)
+     - route stage; detailed route 0 violations in 43 rounds, 173 antenna nets on it; sign-off's extraction of it: setup -0.199 at one endpoint, hold +0.074, SRAM address and mask pins 0.072 ns at worst (``runs/c80_a321_layout.rst``)
      - 57,608
-     - -0.205 after the tree; -0.497 at global route after repair, -0.042 after the second repair
+     - -0.205 after the tree; -0.497 at global route after repair, -0.042 after the second repair; -0.199 on the detailed route (sign-off)
      - -0.042
-     - +0.097 at ff (global route)
+     - +0.097 at ff (global route); +0.074 on the detailed route (sign-off)
      - 31 after the second repair, 32 after the antenna stage
-     - not routed yet
+     - 0 router violations (detailed route)
      - 115,096 instances, 47.1%
    * - c81
      - baaefe9 (c80's RTL with no commit while the ring slice's reset asserts), from an empty build folder
-     - under way (``runs/c81_layout.rst``)
-     - not read yet
-     - not judged
-     - not judged
-     - not judged
-     - not routed yet
+     - detailed route under way; sign-off's structure, crossings, size, equiv, rtl and gatesim pass on its netlist and placement (``runs/c81_layout.rst``)
+     - 57,369
+     - +0.005 after the tree; -0.267 at global route after repair, 0.000 after the second repair
+     - 0.000
+     - +0.077 at ff (global route)
+     - 23 after the second repair, 26 after the antenna stage
      - not routed yet
      - not judged

@@ -27,10 +27,17 @@ check-sram-slew` (0.071 ns at the global placement of 7f0d3c8, placement
 estimate).
 
 Run c81, `make signoff RECORD=1` of baaefe9 from an empty build folder at
-eight threads, started at 21:31 and needs about ten hours or more
-(`runs/c81_layout.rst`). Run c80, the same of 259f8e8 (the RTL before
-baaefe9's one-gate mend in the ring slice), goes on beside it as a probe of
-the stages after the detailed route (`runs/c80_a321_layout.rst`).
+eight threads, started at 21:31 (`runs/c81_layout.rst`). Its global route met
+setup after the second repair (0.000 ns at ss, 23 overflows; c80 -0.042 ns,
+31), the antenna stage left 2 nets and 26 overflows, and its detailed route
+was running when this commit was made; sign-off's structure, crossings, size,
+equiv, rtl and gatesim checks pass on its netlist and placement. Run c80, the
+same of 259f8e8 (the RTL before baaefe9's one-gate mend in the ring slice),
+goes on beside it as a probe of the stages after the detailed route
+(`runs/c80_a321_layout.rst`): its detailed route converged to 0 violations
+in 43 rounds, read setup -0.199 ns at one endpoint and hold +0.074 ns on
+sign-off's extraction, with the SRAM address and mask pins at 0.072 ns at
+worst, and its route stage was running.
 
 Every layout and sign-off figure below, except those that name c80 or c81, comes
 from layouts of the RTL before these changes (c9de1bd's). The last sign-off known in full, s14 on run c77,
