@@ -23,9 +23,9 @@ detailed route (eight threads), mutant draws and the bench and proofs ran beside
    * - figure
      - c81
      - c80 (259f8e8)
-   * - cells after synthesis (``build/bsd/synth/cells.rpt``)
-     - 57,369
-     - 57,368
+   * - cells after synthesis (the synthesis log's count)
+     - 57,609
+     - 57,608
    * - instances after placement, cell area, utilization
      - 115,038, 622,635 um2, 47.1%
      - 115,096, 47.1%

@@ -963,7 +963,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
    * - c81
      - baaefe9 (c80's RTL with no commit while the ring slice's reset asserts), from an empty build folder
      - detailed route under way; sign-off's structure, crossings, size, equiv, rtl and gatesim pass on its netlist and placement (``runs/c81_layout.rst``)
-     - 57,369
+     - 57,609
      - +0.005 after the tree; -0.267 at global route after repair, 0.000 after the second repair
      - 0.000
      - +0.077 at ff (global route)
