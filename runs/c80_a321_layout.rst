@@ -84,11 +84,15 @@ address and mask pins at 0.072 ns at worst (``u_fft_memory.bank1.macro/wmask0[2]
 none over 0.10 ns: the first routed figure of these pins. The ECO and later stages change cells on
 other nets, so the final figure is the sign-off run's.
 
+The route stage's first antenna round rerouted with 6,282, 1,756, 1,506, 1,141, 973, 908, 854 and 719
+violations in its first rounds (``build/bsd/route/route.log``) at 01:34, when this record was last
+written.
+
 Not run or not read
 -------------------
 
-The end of the detailed route, the route stage, the ECO and every later stage, the hand-off views,
-sign-off and the own checks had not run when this record was written. A stopped run is taken up by
+The end of the route stage, the ECO and every later stage, the hand-off views, sign-off and the own
+checks had not run when this record was written. A stopped run is taken up by
 ``/var/cache/bsd-c80/run.sh`` in the same clone: make keeps every finished stage, since their
-inputs are unchanged up to 550a2bd, and runs the detailed route again from the antenna stage's
-database. No figure of this record is signed off, and no routed figure of the SRAM pins exists.
+inputs are unchanged up to 550a2bd, and runs the route stage again from the detailed route's
+database. No figure of this record is signed off.

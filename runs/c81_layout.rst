@@ -58,6 +58,9 @@ on 20,000 random cycles rather than a proof. ``gatesim`` (``-j 6``) passes 24 of
 Not run or not read
 -------------------
 
-The detailed route started at 00:32, beside c80's detailed route, and was running when this record
-was last written; every later stage, the hand-off views, sign-off and the own checks were still to
-come.
+The detailed route started at 00:32, beside c80's detailed route and route stage; its rounds 0 and 1
+ended with 67,153 and 38,606 violations (c80: 66,450 and 40,065), and it was running at 01:34, when
+this record was last written; every later stage, the hand-off views, sign-off and the own checks were still to
+come. A stopped run is taken up by ``/var/cache/bsd-c81/run.sh`` in
+the same clone at baaefe9: make keeps every finished stage and runs the detailed route again from the
+antenna stage's database.
