@@ -109,9 +109,13 @@ Ports
      - scan chains; in functional use ``scan_out`` shows the last flop of each chain and has no meaning
 
 The block is rated for ``clk_core`` and ``clk_dfe`` within 100 ppm of their
-nominal frequencies and ``clk_ring`` at any frequency up to 20 MHz, with no
-phase relation between the three. With a slower ``clk_ring``, ``rst_ring_n``
-must last four of its cycles.
+nominal frequencies and ``clk_ring`` at any frequency from 100 kHz to 20 MHz,
+with no phase relation between the three. With a slower ``clk_ring``,
+``rst_ring_n`` must last four of its cycles. A core reset puts the core on its
+reset configuration until it loads the committed set again, which the slice
+renews within ten ``clk_ring`` cycles of the release: 100 us at 100 kHz,
+against the 418 us to sample 2,567, the first at which a sync candidate can
+come.
 
 Sample port
 -----------
