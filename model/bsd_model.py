@@ -279,14 +279,15 @@ def read_bins(re, im, low, high):
     return frequencies, re[addresses], im[addresses]
 
 
-def offset_search(re, im, root, bits):
+# The ramp gives bin f the phase of element f + ramp_element, 749 by the specification.
+def offset_search(re, im, root, bits, ramp_element=HALF):
     frequencies, y_re, y_im = read_bins(re, im, -755, 754)
     cur_re, cur_im = y_re[1:], y_im[1:]
     prev_re, prev_im = y_re[:-1], y_im[:-1]
     d_re = saturate((cur_re * prev_re + cur_im * prev_im) >> 16, 16)
     d_im = saturate((cur_im * prev_re - cur_re * prev_im) >> 16, 16)
     f = frequencies[1:]
-    ramp = (((root * (f + HALF)) % ZC_LENGTH) * 2 * SIZE + ZC_LENGTH) // (2 * ZC_LENGTH) % SIZE
+    ramp = (((root * (f + ramp_element)) % ZC_LENGTH) * 2 * SIZE + ZC_LENGTH) // (2 * ZC_LENGTH) % SIZE
     e_re, e_im = complex_product(PHASOR_RE[ramp], PHASOR_IM[ramp], d_re, d_im)
     acc_re = []
     acc_im = []

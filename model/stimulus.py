@@ -220,7 +220,11 @@ def build_whole(name):
         stream.gap(2800)
         stream.add([1770, 100, 1000], 1.2, paths=((0.0, 1.0), (200.0, 0.8)))
         stream.gap(1000)
-        return finish(stream, 20.0, note="echo of 0.8 at 200 samples, wraps in symbol 1")
+        case = finish(stream, 20.0)
+        case = dict(case, re=case["re"][:-ECHO_WRAP_TAIL], im=case["im"][:-ECHO_WRAP_TAIL])
+        return joined(case, ramp_phase(),
+                      note="echo of 0.8 at 200 samples, wraps in symbol 1, then a bootstrap with a copy one "
+                           "subcarrier up and 60 samples late")
     if name == "two_paths":
         # Symbol 3's main lobe splits over samples 546 and 547, 17 apart in magnitude, so the peak is found only
         # by the left-neighbour test of an odd sample.
@@ -298,6 +302,30 @@ def build_whole(name):
 # but below ECHO_RATIO, at another spacing than the sync symbol's sidelobe, so the symbol must apply the
 # rule afresh.
 WORKLOAD_VALUES = [1791, 1025, 1024]
+
+
+# RAMP PHASE
+# echo_wrap's bootstrap is followed by a second one that also arrives one subcarrier up and 60 samples late at
+# about equal gain. The offset search's sums of the two candidates then lie 22 degrees apart (33 for the ramp's
+# step between neighbouring bins, less 11 for the delay), and the magnitude estimate max + min/2 varies by up to
+# 12% with the angle. A ramp that is right in its steps but starts at another phase turns both sums alike and so
+# changes their estimates by different factors. The copy's candidate wins by 5.7%, and a ramp started at bin
+# f + 5's phase, as if its first value were missing, gives the direct path's candidate by 7.8%. The first
+# bootstrap's last 1,000 samples of data make way for the second, which begins with 200 of its own.
+ECHO_WRAP_TAIL = 1000
+RAMP_PHASE_VALUES = [300, 1200, 1900]
+RAMP_PHASE_OFFSET = 1.3
+RAMP_PHASE_DELAY = 60.0
+RAMP_PHASE_GAIN = 1.02
+RAMP_PHASE_SEED = 303
+
+
+def ramp_phase():
+    stream = Stream(np.random.default_rng(RAMP_PHASE_SEED))
+    stream.add(RAMP_PHASE_VALUES, RAMP_PHASE_OFFSET, paths=((0.0, 1.0), (RAMP_PHASE_DELAY, RAMP_PHASE_GAIN, 1.0)),
+               either=int(RAMP_PHASE_DELAY))
+    stream.gap(1000)
+    return finish(stream, 20.0)
 
 
 # LEAD

@@ -283,6 +283,29 @@ def test_offset_search_edge(name):
     assert bsd_model.signed(record[0][2] >> 16, 8) == lower + (stimulus.OFFSET_TARGETS[name] > 0)
 
 
+def test_ramp_phase_decides():
+    case, records, results, trace = built("echo_wrap")
+    sync = attempts(trace)[-1]["symbols"][0]
+    forward_re, forward_im = sync["forward_stages"][-1]
+    root = case["registers"][3]
+    bits = bsd_model.symbol_bits(case["registers"][4], 0)
+    direct = int(np.round(stimulus.RAMP_PHASE_OFFSET))
+
+    # the copy one subcarrier up wins by at least 5%, and the record takes its offset and its delay
+    offset, search = bsd_model.offset_search(forward_re, forward_im, root, bits)
+    magnitudes = search["acc_mag"]
+    assert offset == sync["offset"] == direct + 1
+    assert magnitudes[direct + 6] >= 1.05 * max(np.delete(magnitudes, direct + 6))
+    assert results[-1]["offset"] == direct + 1
+    assert results[-1]["timing"] == case["truth"][-1]["timing"] + stimulus.RAMP_PHASE_DELAY
+
+    # the same ramp from bin f + 5's phase turns every sum alike and gives the direct path by at least 5%
+    turned, turned_search = bsd_model.offset_search(forward_re, forward_im, root, bits, ramp_element=754)
+    magnitudes = turned_search["acc_mag"]
+    assert turned == direct
+    assert magnitudes[direct + 5] >= 1.05 * max(np.delete(magnitudes, direct + 5))
+
+
 def test_equal_paths_within_one_lsb():
     case, _, results, trace = built("equal_paths")
     assert stimulus.peak_differences(case) == stimulus.EQUAL_PATH_TARGETS

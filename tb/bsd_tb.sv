@@ -1666,6 +1666,7 @@ module bsd_tb;
     start_clocks();
     case (test)
       "workload": watchdog(9.0e6);
+      "echo_wrap": watchdog(7.0e6);
       "mid_start": watchdog(6.0e6);
       "result": watchdog(12.0e6);
       "holdoff": watchdog(10.0e6);
