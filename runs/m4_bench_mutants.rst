@@ -292,6 +292,10 @@ Not settled
   (echo_wrap on the mutant's bench), well inside the 21,000 that the specification gives. Every other word
   of every run is unchanged, but we did not show that no sum can lose a late term.
 
+Probe m5 (``runs/m5_unsettled_mutants.rst``) settles both. Mutant 4 changes the offset choice by several
+percent, not only in rounding, and a second bootstrap in ``echo_wrap`` catches it. Control 96 is read from
+the RTL: every sum is read 14 cycles after its last term has settled.
+
 Seed 4 stays below 85% (80%, 24 of 30): 13 is caught now, and none of its other survivors changes a port
 output. No case was tuned for the rounding-level mutants, and the reset sweep's new check rests on the status
 age and busy bounds the specification gives, not on a bound of its own for a core reset. The bench still takes

@@ -939,6 +939,16 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not routed
      - not routed
      - not judged
+   * - m5
+     - 01e98b0 (bench and cases only)
+     - mutants left unsettled by m4: ``echo_wrap`` gains a bootstrap whose offset choice turns on the search ramp's first phase (2,065 us more simulated, 56.4 ms in all), which kills the default draw's mutant 4; seed 5's control 96 read from the RTL as losing no term; default 96.7% (control 90%), seed 5 96.7% (control 90%) (``runs/m5_unsettled_mutants.rst``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
    * - c79
      - as r13 (main at b9df33a, then bb94e88 from the clock tree stage, from an empty build folder)
      - stages up to the route stage, each figure as c53's (overflow 9, 23, 14 at global route, 12 after the antenna stage; detailed route 0 violations in the same 33 rounds; 204 antenna nets, the route stage's round stopped with DRT-0206 and passed the detailed route on); stopped in the ECO (``runs/c79_clean_build.rst``)

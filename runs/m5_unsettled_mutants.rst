@@ -1,0 +1,166 @@
+Probe m5: the ramp's first phase and the search's late terms
+============================================================
+
+Probe m4 left two survivors of the mutant draws unsettled: the default draw's mutant 4, which starts the
+offset search's reference ramp at the wrong phase, and seed 5's control mutant 96, which starts the
+search's scan before its accumulator pipe has drained. We built a case that kills the first and read the
+second from the RTL, with a scratch simulation to back the reading. The RTL is baaefe9's, as in main. All
+runs were on cores 12 to 14 while other jobs kept the machine's load average between 12 and 14.
+
+Mutant 4: the ramp's first phase
+--------------------------------
+
+``rtl/zc_generator.sv`` builds the ramp's first value, U(-10q), at setup count 27 as HALF plus the negated
+10q step. With ``right_negated`` stuck at 0 the ramp starts at U(0), so bin ``f`` gets the phase of element
+``f + 754`` instead of ``f + 749``. Every ``e[f]`` is then turned by one angle, 2 pi 10q / 2998 (164.5
+degrees at root 137), apart from the rounding of each phasor angle.
+
+m4 took that for a rounding effect. It is not one. The magnitude estimate max + min/2 lies between 1 and
+1.118 times the true magnitude, depending on the angle, and the sums of two candidates do not lie at one
+angle, so one turn scales their estimates by different factors. A copy of the signal one subcarrier up
+gives a sum turned against the direct path's by the ramp's step between neighbouring bins, 2 pi 2q / 2998
+(32.9 degrees at root 137), and a delay of D samples on the copy turns it back by 2 pi D / 2048.
+
+The five cases tuned to a margin of one step (``OFFSET_TARGETS`` in ``model/stimulus.py``) have such a
+copy, and in every one of them the turn favours the winner. Model figures, winner first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - two largest magnitudes
+     - with the ramp from bin f + 5's phase
+   * - restart
+     - 255,367 and 255,366
+     - 250,899 and 248,707
+   * - config
+     - 182,729 and 182,729 (lower shift on a tie)
+     - 203,272 and 186,842
+   * - low_level
+     - 147,379 and 147,378
+     - 153,154 and 151,027
+   * - mid_start
+     - 236,935 and 236,934
+     - 245,540 and 221,728
+   * - workload, third bootstrap
+     - 259,127 and 259,126
+     - 258,867 and 239,877
+
+The case
+~~~~~~~~
+
+``echo_wrap`` now goes on with a second bootstrap (values 300, 1200 and 1900, offset 1.3 subcarriers, 20 dB)
+that also arrives one subcarrier up, 60 samples late, at a gain of 1.02. The two candidates' sums lie at
+14.6 and -8.8 degrees. The copy's candidate (shift 2) wins with 181,518 against 171,719 (5.7%). With the
+ramp from bin f + 5's phase the direct path's (shift 1) wins with 180,197 against 167,213 (7.8%). The
+record takes the copy's path, so its timing is 14,220 (60 samples after the direct path's A), its integer
+offset 2 and p0 294. The delay and gain were picked from a scan of the model over delays of 0 to 100
+samples and gains of 0.8 to 1.2. At margins of 5 to 8% the case does not rest on one-step tuning, and a
+model test (``test_ramp_phase_decides``) holds both margins and the record's offset and timing. That test
+fails at a gain of 1.08, where the turned ramp keeps the copy, and at 0.98, where the copy loses.
+
+A record is the only output that carries the integer offset, so the case costs one whole bootstrap wherever
+it goes. We put it in ``test=echo_wrap``, a case run with the reset registers, and dropped the last 1,000
+samples of data after the first bootstrap, so the second begins 200 samples after it. The first bootstrap's
+samples and record are unchanged. The search resumes after the second record at sample 26,718 of 27,128.
+
+.. list-table:: Simulated time of the bench's runs (``--only design,bench -j 3``)
+   :header-rows: 1
+
+   * - run
+     - before (26e1eac)
+     - after
+   * - echo_wrap
+     - 2,374.3 us
+     - 4,439.4 us
+   * - all eleven
+     - 54,308.1 us
+     - 56,373.2 us (+3.8%)
+
+The runs took 87 s of processor time before and 57 s after, in two passes a few minutes apart, so the load
+decides that figure more than the bench does. At either rate the bench stays over the 40 s that
+design.json allows.
+
+On a bench built from the mutated netlist of the default draw on 2d2b6dd (the same RTL), ``test=echo_wrap``
+fails with mutant 4 and passes without it::
+
+   record at 4336461.2 ns: b5010004 00003750 0001503a 04b0012c 00ea076c 2fc543c0
+   BENCH FAIL at 4336461.2 ns: record 1 word 1 is 00003750, expected 0000378c
+   BENCH FAIL at 4336461.2 ns: record 1 word 2 is 0001503a, expected 0002503a
+   BENCH FAIL at 4336461.2 ns: record 1 word 4 is 00ea076c, expected 0126076c
+
+The mutant takes the direct path (timing 14,160, offset 1, p0 234), as the model with the turned ramp
+predicts.
+
+Seed 5, control 96: the scan before the pipe has drained
+--------------------------------------------------------
+
+``rtl/offset_search.sv`` starts its scan when ``final_bin`` is set and ``stage_valid`` is 0. With the
+compare stuck at 1 the scan starts in the cycle after bin 754 is taken, eight cycles sooner. We read it
+from the RTL as losing no term:
+
+- The read-out takes bins -754 to 754 in order, one every second cycle. A bin taken in cycle u reaches
+  the accumulators in cycles u + 7 and u + 8, and six cycles without a term clear the pending carries.
+- Sum k (shift v = k - 5) takes a term from bin f only while m = f + 749 - v is in 1 to 1,498, since the
+  generator's valid flag for element f + 754 is delayed one bin for each step of v. So its last term comes
+  from bin 744 + k, taken at least 2(10 - k) cycles before bin 754, in cycle t. The sum is settled by
+  cycle t - 6 + 2k.
+- With the mutant, scan count 0 falls in cycle t + 2 instead of t + 10, and sum k is read at scan counts
+  2k + 6 and 2k + 7, in cycles t + 8 + 2k and t + 9 + 2k. Every sum is read 14 cycles after it settles
+  (22 without the mutant). Sum 10 takes bin 754's own term at t + 8 and is read at t + 28.
+
+The search's ``done``, and with it the sync symbol's work, comes eight cycles sooner. Record word 5 and
+``CYCLES`` then read ``sync_cycles`` 17,336 instead of 17,344, and the record and the state changes after
+the search come 100 ns sooner. The specification bounds ``sync_cycles`` at 21,000 and does not give the
+count, so we added no check that pins 17,344. That check would hold the design to its present latency.
+
+A scratch simulation, not kept in the repository, ran ``offset_search`` beside a copy with the compare
+tied to 1, on the same inputs: 600 searches of bins -755 to 754, 480 of them at two cycles apart and 120 at
+four. Bin values were uniform over 16 bits, at full scale, or within -32 to 31, with random ramp phasors
+and PN products and the valid flag as the generator makes it. Every sum the scan read, and every offset,
+was the same in both, and ``done`` came 41 and 33 cycles after the last bin. With a random valid flag
+instead, which lets sums 0 and 1 take terms up to bin 754, 2,033 reads differed, so the comparison does see
+a lost term. No proof over all inputs was made. The mutant does change an output, the cycle count, so
+sign-off's equivalence proof cannot set it aside either.
+
+On this bench, built from the mutated netlist of the seed 5 draw below (where the mutant is control 95),
+every run passes with the mutant, and in all 18 records the runs make only word 5 differs, ``2fc543c0``
+against ``2fc543b8``. Those records include the workload's third bootstrap, at shift +5, whose sum takes
+bin 754's own term.
+
+The draws
+---------
+
+Each draw is ``signoff run signoff/bsd.toml --only mutants [--seed 5] -j 3 --out build/signoff/NAME`` on
+01e98b0, one after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all (at least 85%)
+     - control (at least 70%)
+     - time
+     - survivors
+     - on 2d2b6dd (m4)
+   * - default
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+     - 1,222 s
+     - 12, control 97 and 108
+     - 93.3%, 90%, with 4 surviving
+   * - seed 5
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
+     - 1,276 s
+     - 10, control 93 and 95
+     - 96.7%, 90% on 057aadf
+
+In the default draw every mutant has the verdict it had on 2d2b6dd but 4, now caught by
+``test=echo_wrap``. The seed 5 draw numbers its control mutants from baaefe9's RTL: m4's control 94
+(``memory_valid``) and 96 (``final_bin``) are 93 and 95 here, and one redrawn control mutant is caught.
+Every other mutant drawn in both has the verdict it had on 057aadf. ``signoff run signoff/bsd.toml --only
+lock,design,bench -j 3`` passes on 01e98b0 (16 of 16 items).
+
+Not done: seeds 2, 3, 4 and 6 were not drawn again, so we do not know whether the longer ``echo_wrap``
+run changes any of their verdicts. The bench still takes more than 40 s.

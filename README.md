@@ -187,6 +187,10 @@ goal of the locked limits. Four changes followed, each with its reason:
   and `CYCLES`, `COMMIT` read after each core reset alone, and three cases
   tuned for survivors (two_paths' third signaling value, holdoff's late symbol
   1, the result run's last word held in the FIFO).
+- The bench (m5, `runs/m5_unsettled_mutants.rst`): `echo_wrap` goes on with
+  a second bootstrap that also arrives one subcarrier up and 60 samples late,
+  whose integer offset turns on the first phase of the offset search's ramp
+  (2,065 us more simulated time), and which kills the default draw's mutant 4.
 
 ## Status
 
@@ -325,12 +329,12 @@ Open (each miss also stands in `signoff/pending` with its figure):
   reset of at least four `clk_ring` edges; their steps are orderings of
   edges, not nanoseconds, and metastability enters only as a copy's bits
   taken a step early or late.
-- The bench's 11 runs take 71 to 76 s together on a loaded machine (71 s in
-  `signoff --only lock,design,bench` of the merged tree), against the 40 s
-  that design.json gives, so gate-level simulation and mutants are slower. A
-  profile puts 97% of the time in the design (the offset search 28%, the SRAM
-  model's delays 17%); the 19 bootstraps the runs play take 38 ms of the 54.3
-  ms simulated.
+- The bench's 11 runs take 57 to 87 s together on a loaded machine (m5:
+  57 s on 01e98b0, 87 s on the tree before it a few minutes later), against
+  the 40 s that design.json gives, so gate-level simulation and mutants are
+  slower. A profile puts 97% of the time in the design (the offset search 28%,
+  the SRAM model's delays 17%); the 20 bootstraps the runs play take 40 ms of
+  the 56.4 ms simulated.
 - No sign-off verdict on a layout built from committed files alone. c77
   and c78 were built on c71's stages up to the slew stage, whose route, ECO
   and slew stages' input hashes were rewritten by hand (see above). c78's
@@ -476,20 +480,23 @@ Open (each miss also stands in `signoff/pending` with its figure):
   after the slew stage routed a trunk branch again, are met on c71's. The three earlier designs (c4 to c9, c10 to c22, c23 to c43) and
   the global route's detour of the trunk (`runs/g1_clock_global_route.rst`)
   are recorded.
-- Mutants (`runs/m3_mutant_draws.rst`, `runs/m4_bench_mutants.rst`): on
-  057aadf's bench (f9a6b40's RTL) the default draw passes at 93.3% (28 of 30,
-  control 85%), with the survivors of m3 (4, 12, 97, 105, 108). Seeds 5 and 6
-  pass (96.7%, 90%); seed 4 fails at 80% (control 95%). Its survivors 0, 3,
-  14, 18, 28, 30 and control 96 are read from the RTL as changing no port
-  output within the interface's rates (m4 gives each reading), so no test
-  was found for them. Default survivor 4 changes only the offset search's
-  rounding and needs a case tuned to a one-step margin, which was not built;
-  seed 5's 96 makes the sync work 8 cycles shorter (record word 5 reads
-  17,336) with every other word unchanged, and no proof that no sum loses a
-  late term. Seed 5's 94 is unseen only because sign-off starts mutant runs
-  from all ones. On 2d2b6dd (baaefe9's RTL with that bench) the default draw
-  gave 93.3% (control 90%, 1,365 s) and seed 4 80% (control 95%, 1,512 s),
-  with the same survivors.
+- Mutants (`runs/m3_mutant_draws.rst`, `runs/m4_bench_mutants.rst`,
+  `runs/m5_unsettled_mutants.rst`): on 01e98b0's bench (baaefe9's RTL) the
+  default draw passes at 96.7% (29 of 30, control 90%, 1,222 s) and seed 5
+  at 96.7% (control 90%, 1,276 s). Default mutant 4 (the offset search's
+  ramp started at the wrong phase) is caught by `test=echo_wrap`, whose second
+  bootstrap also arrives one subcarrier up and 60 samples late: the magnitude
+  estimate depends on the angle, so that mutant moves the choice by 8%. The
+  default survivors 12, 97 and 108 and seed 4's 0, 3, 14, 18, 28, 30 and
+  control 96 are read from the RTL as changing no port output within the
+  interface's rates (m4 gives each reading), so no test was found for them.
+  Seed 5's control 95 (m4's 96) starts the search's scan eight cycles early;
+  every sum is still read 14 cycles after its last term has settled, so only
+  the sync work's count changes (record word 5 reads 17,336), which the
+  specification bounds but does not fix. Seed 5's control 93 (m4's 94) is
+  unseen only because sign-off starts mutant runs from all ones. Seed 4 gave
+  80% (control 95%) on 2d2b6dd and was not drawn on 01e98b0's bench, nor were
+  seeds 2, 3 and 6.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW (s10) against the plan's 73 mW: the SRAMs take
