@@ -77,8 +77,8 @@ samples and record are unchanged. The search resumes after the second record at 
      - 54,308.1 us
      - 56,373.2 us (+3.8%)
 
-The runs took 87 s of processor time before and 57 s after, in two passes a few minutes apart, so the load
-decides that figure more than the bench does. At either rate the bench stays over the 40 s that
+The runs took 87 s of processor time before, and 57 s and 81 s in two passes after, all within an hour, so
+the load decides that figure more than the bench does. At either rate the bench stays over the 40 s that
 design.json allows.
 
 On a bench built from the mutated netlist of the default draw on 2d2b6dd (the same RTL), ``test=echo_wrap``
@@ -91,6 +91,9 @@ fails with mutant 4 and passes without it::
 
 The mutant takes the direct path (timing 14,160, offset 1, p0 234), as the model with the turned ramp
 predicts.
+
+The backend unit benches (``tb/unit/run_backend.sh``) pass (55 runs), with the new bootstrap's sync symbol
+among the datapath sets (``echo_wrap_candidate1``, with and without gaps between the bins).
 
 Seed 5, control 96: the scan before the pipe has drained
 --------------------------------------------------------
@@ -160,7 +163,7 @@ In the default draw every mutant has the verdict it had on 2d2b6dd but 4, now ca
 ``test=echo_wrap``. The seed 5 draw numbers its control mutants from baaefe9's RTL: m4's control 94
 (``memory_valid``) and 96 (``final_bin``) are 93 and 95 here, and one redrawn control mutant is caught.
 Every other mutant drawn in both has the verdict it had on 057aadf. ``signoff run signoff/bsd.toml --only
-lock,design,bench -j 3`` passes on 01e98b0 (16 of 16 items).
+lock,design,bench -j 3`` passes on 01e98b0 and again after the draws (16 of 16 items).
 
 Not done: seeds 2, 3, 4 and 6 were not drawn again, so we do not know whether the longer ``echo_wrap``
 run changes any of their verdicts. The bench still takes more than 40 s.

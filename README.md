@@ -330,7 +330,7 @@ Open (each miss also stands in `signoff/pending` with its figure):
   edges, not nanoseconds, and metastability enters only as a copy's bits
   taken a step early or late.
 - The bench's 11 runs take 57 to 87 s together on a loaded machine (m5:
-  57 s on 01e98b0, 87 s on the tree before it a few minutes later), against
+  57 and 81 s on 01e98b0's bench, 87 s on the bench before it), against
   the 40 s that design.json gives, so gate-level simulation and mutants are
   slower. A profile puts 97% of the time in the design (the offset search 28%,
   the SRAM model's delays 17%); the 20 bootstraps the runs play take 40 ms of
