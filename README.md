@@ -118,6 +118,11 @@ goal of the locked limits. These changes followed, each with its reason:
   and the crossing bench's ring reset 15 to 25 ns after a commit edge under
   drifting clocks failed four times with f9a6b40's slice and passes now.
 
+The bench's later changes are recorded in `runs/m4_bench_mutants.rst` and
+`runs/m5_unsettled_mutants.rst`; the last, 01e98b0, gives `echo_wrap` a second
+bootstrap whose integer offset turns on the first phase of the offset
+search's ramp, which kills the default draw's mutant 4.
+
 ## Status
 
 Closed:
@@ -180,18 +185,25 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   enters only as a copy's bits taken a step early or late. After a core reset
   the core runs on its reset configuration until the slice renews the commit,
   within ten `clk_ring` cycles, so `clk_ring` is rated from 100 kHz.
-- The bench's 11 runs take 71 to 76 s together on a loaded machine (71 s in
-  `signoff --only lock,design,bench`), against the 40 s that design.json
-  gives, so gate-level simulation and mutants are slower. A profile puts 97%
-  of the time in the design (`runs/m4_bench_mutants.rst`).
-- Mutants (`runs/m4_bench_mutants.rst`): on 2d2b6dd (baaefe9's RTL) the
-  default draw gave 93.3% (control 90%) and seed 4 80% (control 95%),
-  failing; seed 4's survivors 0, 3, 14, 18, 28, 30 and control 96 are read
-  from the RTL as changing no port output within the interface's rates.
-  Default survivor 4 changes only the offset search's rounding and needs a
-  case tuned to a one-step margin, which was not built; seed 5's control 96
-  makes the sync work 8 cycles shorter (record word 5 reads 17,336) with
-  every other word unchanged, and no proof that no sum loses a late term.
+- The bench's 11 runs take 57 to 87 s together on a loaded machine (m5:
+  57 and 81 s on 01e98b0's bench, 87 s on the bench before it), against the
+  40 s that design.json gives, so gate-level simulation and mutants are
+  slower. A profile puts 97% of the time in the design
+  (`runs/m4_bench_mutants.rst`); the 20 bootstraps the runs play take 40 ms
+  of the 56.4 ms simulated.
+- Mutants (`runs/m4_bench_mutants.rst`, `runs/m5_unsettled_mutants.rst`): on
+  01e98b0's bench (baaefe9's RTL) the default draw passes at 96.7% (29 of 30,
+  control 90%, 1,222 s) and seed 5 at 96.7% (control 90%, 1,276 s). The
+  default survivors 12, 97 and 108 and seed 4's 0, 3, 14, 18, 28, 30 and
+  control 96 are read from the RTL as changing no port output within the
+  interface's rates, so no test was found for them. Seed 5's control 95
+  starts the search's scan eight cycles early; every sum is still read 14
+  cycles after its last term has settled, so only the sync work's count
+  changes (record word 5 reads 17,336), which the specification bounds but
+  does not fix; that rests on an argument and a unit simulation, not a
+  proof. Seed 5's control 93 is unseen only because sign-off starts mutant
+  runs from all ones. Seed 4 gave 80% (control 95%, failing) on 2d2b6dd and
+  was not drawn on 01e98b0's bench, nor were seeds 2, 3 and 6.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW against the plan's 73 mW: the SRAMs take
