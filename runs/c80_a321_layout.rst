@@ -84,15 +84,17 @@ address and mask pins at 0.072 ns at worst (``u_fft_memory.bank1.macro/wmask0[2]
 none over 0.10 ns: the first routed figure of these pins. The ECO and later stages change cells on
 other nets, so the final figure is the sign-off run's.
 
-The route stage's first antenna round rerouted with 6,282, 1,756, 1,506, 1,141, 973, 908, 854 and 719
-violations in its first rounds (``build/bsd/route/route.log``) at 01:34, when this record was last
-written.
+The route stage was started again from the detailed route's database at 02:20 the next day, at four
+threads beside c81's detailed route (``make handoff THREADS=4``). It found the same 173 nets over the
+antenna rule, inserted 393 diodes, and its first antenna round's reroute went 6,282, 1,756, 1,506,
+1,141, 973, 908, 854, 719, 692, 577, 297, 216, 171, 98, 78, 78, 34, 49, 40, 40, 37, 32, 32 and 32
+violations in 24 rounds (met1 spacing 18 and shorts 14 at the last), much as c53's round stopped at
+11. It was stopped by hand at 04:43, since c81's detailed route had ended and c81 was by then as far
+on as this probe.
 
 Not run or not read
 -------------------
 
 The end of the route stage, the ECO and every later stage, the hand-off views, sign-off and the own
-checks had not run when this record was written. A stopped run is taken up by
-``/var/cache/bsd-c80/run.sh`` in the same clone: make keeps every finished stage, since their
-inputs are unchanged up to 550a2bd, and runs the route stage again from the detailed route's
-database. No figure of this record is signed off.
+checks were not run on c80, which was stopped for good; c81 carries the present RTL through them. No
+figure of this record is signed off.

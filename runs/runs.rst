@@ -962,7 +962,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
 
    * - c80
      - 259f8e8 (the A/321 RTL and the crossing mends; the flow's SRAM view at 0.10 ns), from an empty build folder
-     - route stage; detailed route 0 violations in 43 rounds, 173 antenna nets on it; sign-off's extraction of it: setup -0.199 at one endpoint, hold +0.074, SRAM address and mask pins 0.072 ns at worst (``runs/c80_a321_layout.rst``)
+     - stopped in the route stage (first antenna round at 32 violations after 24 rounds); detailed route 0 violations in 43 rounds, 173 antenna nets on it; sign-off's extraction of it: setup -0.199 at one endpoint, hold +0.074, SRAM address and mask pins 0.072 ns at worst (``runs/c80_a321_layout.rst``)
      - 57,608
      - -0.205 after the tree; -0.497 at global route after repair, -0.042 after the second repair; -0.199 on the detailed route (sign-off)
      - -0.042
