@@ -63,7 +63,9 @@ the round's diodes near them out, puts the nets that lose one back as they were 
 other named nets again (``clear_violating_nets`` in ``flow/wires.tcl``). On c53's detailed route the
 round stopped at 11 violations among eight nets in a crowd of ``a222oi_1`` cells, and with the nets
 put back the router stopped with DRT-0206, so the route stage passes the detailed route's own layout
-on and the ECO's antenna round does the repair.
+on and the ECO's antenna round does the repair. An antenna round's reroute that still has over
+1,000 violations after eight iterations is stopped and the round refused, in the route stage and in
+the ECO, since no such reroute has converged (c81's route stage stood at 5,326 after nine).
 
 ECO
 ---

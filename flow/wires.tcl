@@ -197,15 +197,22 @@ proc repair_routed_antennas {ratio_margin} {
 # As reroute in config.tcl, but the clock nets stay FIXED, and a retry after DRT-1231 clears only the
 # failing instance's signal nets and the failing pin's own net: with its clock net cleared as well,
 # the ECO on run r12 left clock_leaf_tap_0_channel1_6_net open.
-proc reroute_holding_clocks {} {
+# An antenna round's reroute is judged after its first eight iterations (converging 1): still over
+# 1,000 violations, it has not converged in any run (c81's route stage stood at 5,326 after nine and
+# stayed there, r8's at 5,174 after 42 minutes), so the round stops and its stage keeps the layout
+# from before it, instead of spending 16 more iterations of about four minutes each.
+set converging_iterations 8
+set converging_limit 1000
+proc reroute_holding_clocks {{converging 0}} {
   set block [ord::get_db_block]
   set clocks [clock_nets]
   hold_wires $clocks
+  set iterations [expr {$converging ? $::converging_iterations : 24}]
   set failed [catch {
     set routed 0
     for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
       utl::teeStringBegin
-      set stopped [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1} message]
+      set stopped [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter $iterations -verbose 1} message]
       set output [utl::teeStringEnd]
       if {!$stopped} {
         set routed 1
@@ -229,6 +236,15 @@ proc reroute_holding_clocks {} {
       flush $::report
     }
     if {!$routed} { error "detailed route still stops on pins without access points after $attempt attempts" }
+    if {$converging} {
+      set violations [drt::detailed_route_num_drvs]
+      if {$violations > $::converging_limit} {
+        error "$violations violations after $iterations iterations, over $::converging_limit: not converging"
+      }
+      if {$violations > 0} {
+        detailed_route -output_drc $::out/drc.rpt -droute_end_iter [expr {24 - $iterations}] -verbose 1
+      }
+    }
     # A few violations left in one spot are routed again, without the diodes that the antenna round
     # placed there (clear_violating_nets): run c53's antenna round ended its 24 rounds with 11 met1
     # spacing misses and a short, all among eight nets within 40 um in a crowd of a222oi_1 cells and
