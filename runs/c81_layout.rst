@@ -55,6 +55,37 @@ commit's enable as data, inside ``clk_ring``); ``size`` 2 of 2, ``equiv`` 6 of 6
 pass, with 57,361 synthesized cells as sign-off counts them and 140 of 25,182 compare points resting
 on 20,000 random cycles rather than a proof. ``gatesim`` (``-j 6``) passes 24 of 24 in 921 s.
 
+Detailed route
+--------------
+
+The first detailed route was lost with the machine after two rounds. It was started again from the
+antenna stage's database at 02:18 the next day, in a fresh clone at 20e3e4e (its synthesis ran again,
+since design.json's list of bench runs had changed, and wrote a netlist equal byte for byte to the
+first, so make kept every later stage), with c80's route stage at four threads and a bench helper
+beside it. It converged to 0 violations in 22 rounds (60,192, 38,606, 36,873, 11,974, 5,660, 3,515,
+2,417, 1,875, 1,381, 918, 543, 269, 180, 97, 31, 15, 15, 15, 1, 1, 1, 0) in 8,263 s, against c80's 43
+rounds.
+
+Sign-off's timing and extraction of that database (``signoff run signoff/bsd.toml --only slack -D
+stage=droute -j 2 --out build/signoff_droute``, 389 s) read setup -0.365 ns at ss in mode func on
+57 of 16,784 endpoints (total -12.67 ns) and hold +0.071 ns. The worst paths run from
+``u_peak.best_second[0]`` (``peak_loop``) to ``u_detect.later_magnitude``, through three ``buf_16``
+repeaters of 250 fF each that take 2.2 ns; the ECO and the slew stage are to take that up.
+``scripts/check_sram_slew.tcl`` on the same database with that extraction at ss read the 176 SRAM
+address and mask pins at 0.074 ns at worst (``u_fft_memory.bank1.macro/wmask0[2]``), none over
+0.10 ns.
+
+The route stage started at 04:43 and found 229 nets over the antenna rule on the detailed route
+(c80: 173). Its first antenna round took the diodes off 11 clock nets, wrote 6 clock wires back and
+placed 440 diodes (15 cells moved); the reroute stopped at once on a pin without access point
+(``u_corr.sum_es[10]``'s RESET_B), whose instance's five nets lost their wires, and then stood at
+11,490, 6,607, 6,190, 5,666, 5,493, 5,464, 5,399, 5,342, 5,326 and 5,217 violations after ten
+iterations (met1 shorts 2,337, met3 shorts 1,768, met2 shorts 710 after the sixth), against c80's 908
+after six. It was stopped at 05:27, since 14 more iterations of four minutes would at best have ended
+where c80's did (32 violations, the round refused and the detailed route's layout passed on).
+aa31eda stops such a reroute after eight iterations when over 1,000 violations remain, in the route
+stage and in the ECO's antenna round, and the route stage started again with it.
+
 Not run or not read
 -------------------
 
