@@ -64,8 +64,8 @@ other named nets again (``clear_violating_nets`` in ``flow/wires.tcl``). On c53'
 round stopped at 11 violations among eight nets in a crowd of ``a222oi_1`` cells, and with the nets
 put back the router stopped with DRT-0206, so the route stage passes the detailed route's own layout
 on and the ECO's antenna round does the repair. An antenna round's reroute that still has over
-1,000 violations after eight iterations is stopped and the round refused, in the route stage and in
-the ECO, since no such reroute has converged (c81's route stage stood at 5,326 after nine).
+1,000 violations after eight iterations is stopped and the round refused, in the
+route stage, the ECO and the slew stage, since no such reroute has converged (c81's route stage stood at 5,326 after nine).
 
 ECO
 ---
