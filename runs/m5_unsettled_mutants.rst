@@ -165,5 +165,40 @@ In the default draw every mutant has the verdict it had on 2d2b6dd but 4, now ca
 Every other mutant drawn in both has the verdict it had on 057aadf. ``signoff run signoff/bsd.toml --only
 lock,design,bench -j 3`` passes on 01e98b0 and again after the draws (16 of 16 items).
 
-Not done: seeds 2, 3, 4 and 6 were not drawn again, so we do not know whether the longer ``echo_wrap``
-run changes any of their verdicts. The bench still takes more than 40 s.
+Seeds 2, 3, 4 and 6 were then drawn on the same bench (``--only mutants --seed N -j 3``, cores 12 to
+14, beside run c81):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - time
+     - survivors
+   * - seed 2
+     - 90%
+     - 95%
+     - 1,153 s
+     - 6, 8, 17, control 104
+   * - seed 3
+     - 90%
+     - 90%
+     - 1,072 s
+     - 17, 18, 27, control 99 and 106
+   * - seed 4
+     - 80%, failing
+     - 95%
+     - 1,464 s
+     - 0, 3, 14, 18, 28, 30, control 96 (as on 2d2b6dd)
+   * - seed 6
+     - 90%
+     - 80%
+     - 1,210 s
+     - 2, 6, 29, control 91, 92, 95 and 106
+
+Seed 4 keeps m4's survivors and readings. Seed 2's 8 (``commit_now`` inverted as the condition that
+writes ``committed_root``) lets the committed ROOT follow the working ROOT between commits, which no
+run checks: the bench never writes a working register after a ``COMMIT`` and before the core loads
+it. Seed 2's 6 and 17, seed 3's 17, 18, 27 and controls 99 and 106, and seed 2's control 104 have not
+been read yet. The bench still takes more than 40 s.
