@@ -13,18 +13,20 @@ and registers are in `doc/interface.rst`, the top owner's notes are in
 **The block is not signed off, and no layout of the present RTL is finished.**
 
 Run c81 is `make handoff`, `make handoff-views` and `make signoff RECORD=1`
-of baaefe9's RTL and flow, at eight threads, from an empty build folder
-(`runs/c81_layout.rst`); its stages are taken up where they stopped, and make
-keeps a stage only while its inputs are equal in content. Its global route met
+of baaefe9's RTL at eight threads, from an empty build folder
+(`runs/c81_layout.rst`), in a clone kept at main's head: its stages are taken
+up where they stopped, and make keeps a stage only while its inputs are equal
+in content (every stage up to the detailed route is baaefe9's, the route
+stage aa31eda's). Its global route met
 setup after the second repair (0.000 ns at ss, 23 overflows), the antenna
 stage left 2 nets and 26 overflows, and sign-off's structure, crossings, size,
-equiv, rtl and gatesim checks pass on its netlist and placement. Its detailed route was
-running when this commit was made.
+equiv, rtl and gatesim checks pass on its netlist and placement. Its detailed
+route converged to 0 violations in 22 rounds, with setup -0.365 ns at ss on 57
+endpoints and hold +0.071 ns on sign-off's extraction; the route stage's
+antenna round did not converge and passed the detailed route's layout on
+(229 antenna nets), and the ECO was running when this commit was made.
 Run c80, the same flow of 259f8e8 (the RTL before baaefe9's one-gate mend in
-the ring slice), is a probe of the stages after the detailed route
-(`runs/c80_a321_layout.rst`): its detailed route converged to 0 violations
-and read setup -0.199 ns at one endpoint and hold +0.074 ns on sign-off's
-extraction.
+the ring slice), was stopped in its route stage (`runs/c80_a321_layout.rst`).
 
 The RTL detects the bootstrap as ATSC A/321 builds it (PN values mirrored about
 DC, 749 a symbol; a signaling symbol's B found at lag 504), `COMMIT` reads busy
@@ -57,8 +59,8 @@ typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.199 ns at one endpoint on c80's detailed route before any edit stage (present RTL before baaefe9); +0.0764 ns (c78), +0.0777 ns (c77) | c80; s15; s14 |
-| hold at ff and tt, routed | no negative slack | +0.074 ns on c80's detailed route; +0.0601 ns at ff (c78); +0.060 ns at ff, +0.138 at tt (c77) | c80; s15; s14 |
+| `clk_core` setup at ss, routed | no negative slack | -0.365 ns on 57 endpoints on c81's detailed route, before the ECO and edit stages; +0.0764 ns (c78), +0.0777 ns (c77) | c81; s15; s14 |
+| hold at ff and tt, routed | no negative slack | +0.071 ns on c81's detailed route; +0.0601 ns at ff (c78); +0.060 ns at ff, +0.138 at tt (c77) | c81; s15; s14 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree (c81); -0.107 ns (r3) | c81; r3 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c76) | s13 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
@@ -69,15 +71,15 @@ typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 | skew outside the groups | 0.6 ns | 0.341 ns (c77) | c77 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | ram_clock 0.109, acc_loop 0.102, peak_loop 0.009, captures within 0.071 on sign-off's extraction, check passing (c77) | c77 (check-schedule) |
 | global route | no overflow | 19 at the first route, 26 after repair, 23 after the second repair, 26 after the antenna stage (c81); 9, 23, 14 (c79) | c81; c79 |
-| routing | no violation | 0 router violations, sign-off's routing check passing (c78, c77) | s15; s14 |
-| antennas | none | 2 nets on c81's global route after the antenna stage; 0 nets (c78, c77) | c81; s15; s14 |
-| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.072 ns at worst, 0 of 176 over, on c80's detailed route | c80 |
+| routing | no violation | 0 router violations on c81's detailed route (22 rounds); 0 router violations, sign-off's routing check passing (c78, c77) | c81; s15; s14 |
+| antennas | none | 229 nets on c81's detailed route (2 on its global route after the antenna stage); 0 nets (c78, c77) | c81; s15; s14 |
+| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.074 ns at worst, 0 of 176 over, on c81's detailed route | c81 |
 | static IR drop per rail | 2% | 1.591% (c77) | s14 |
 | power on the workload | plan: about 73 mW | 139.99 mW (c78); 139.95 mW on c56, of which the SRAMs 83.5 and the clock 18.8 (estimate) | s15; s7 |
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c77; clocks check passing in s15 on c78) | s14; s15 |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins, no capacitance miss (c78) | s15 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% (c77) | c77 |
-| CI | about 20 minutes | 25 min 13 s beside two layouts, 8 passed, 0 failed (6f2eb1d); 7 min 6 s on an idle machine (fcf609c) | CI dry runs |
+| CI | about 20 minutes | 34 min 38 s on three cores beside two layouts, 8 passed, 0 failed (867f1ae); 25 min 13 s beside two layouts (6f2eb1d); 7 min 6 s on an idle machine (fcf609c) | CI dry runs |
 
 ## RTL
 
