@@ -85,6 +85,10 @@ after six. It was stopped at 05:27, since 14 more iterations of four minutes wou
 where c80's did (32 violations, the round refused and the detailed route's layout passed on).
 aa31eda stops such a reroute after eight iterations when over 1,000 violations remain, in the route
 stage and in the ECO's antenna round, and the route stage started again with it.
+Started again at 05:27 with it, the route stage repeated the round's figures exactly up to the eighth
+iteration, stopped the reroute there (``detailed route of antenna round 1 stopped: 5326 violations
+after 8 iterations, over 1000: not converging``) and passed the detailed route's layout on with its
+229 antenna nets (2,902 s). The ECO started at 06:18.
 
 Not run or not read
 -------------------
