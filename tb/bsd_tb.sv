@@ -46,6 +46,10 @@ module bsd_tb;
   localparam logic [31:0] RESET_VALUE [8] = '{32'h1, 32'hE00, 32'hE00, 32'd137, 32'h1, 32'h1, 32'h80, 32'h18};
   localparam logic [31:0] FIELD_MASK [8] = '{32'h1, 32'hFFF, 32'hFFF, 32'h7FF, 32'hFFFF, 32'hF, 32'hFF, 32'hFF};
 
+  // Written after a commit that the core has still to load. Each of these alone, HOLDOFF and PEAK_RATIO aside, loses
+  // the config case's record in the model (test_uncommitted_values_lose_the_record).
+  localparam logic [31:0] UNCOMMITTED [8] = '{32'h0, 32'h7FF, 32'h800, 32'd1000, 32'h4321, 32'hF, 32'h10, 32'h0};
+
   // CONTROL STATES
   localparam int SEARCH = 0;
   localparam int SYNC = 2;
@@ -1068,10 +1072,11 @@ module bsd_tb;
     check_counters(name);
   endtask
 
-  // Commit, detection disabled over a sync symbol, core reset that keeps the committed set, two commits during a
-  // transform, ring reset to reset values.
+  // Commit, ring reset, detection disabled over a sync symbol, every working register changed after a commit and a
+  // core reset that must reload the committed set, two commits during a transform, ring reset to reset values.
   task automatic config_run();
     logic [31:0] value;
+    logic [31:0] committed [8];
     load_case("config");
     ring_noise = 10;
     ready_mode = READY_ALWAYS;
@@ -1079,10 +1084,15 @@ module bsd_tb;
     apply_config();
     check_state(SEARCH, "after the commit");
 
+    // The ring reset, the two commits below and the core's reload after its reset leave the acknowledge at the
+    // value that a ring reset gives the request, the case in which a ring reset during the transform could show
+    // the commit as not busy.
+    ring_reset_alone(some_length(RING_RESET_NS));
+    wait_commit_done("core following the ring reset");
+
     // detection disabled over the case's sync symbol
     ring_write(CONTROL, 32'h0);
-    ring_write(COMMIT, 32'h1);
-    wait_commit_done("detection disabled");
+    apply_config(8'h01);
     play(0, window_start(0) + SYNC_WINDOW_END + 150);
     wait_stream_end();
     check_state(SEARCH, "sync symbol with detection disabled");
@@ -1090,17 +1100,19 @@ module bsd_tb;
     ring_write(COMMIT, 32'h1);
     wait_commit_done("detection enabled");
 
-    // core reset alone after the commit
+    // Every working register is changed after the commit, and the core reset alone then makes the core load again.
+    // It must load the committed set, so the case's record must come as the model gives it.
+    for (int i = 0; i < 8; i++) begin
+      committed[i] = config_work[i];
+      ring_write(8'(i), UNCOMMITTED[i]);
+    end
+    check_register(COMMIT, 32'h0, "working set changed after the commit");
     restart_stream(1'b1, 1'b0, 0, case_samples, 1, some_length(CORE_RESET_NS));
     expect_case_records(0);
     wait_sample(500);
     check_state(SEARCH, "after the core reset");
-
-    // A ring reset and one commit leave the acknowledge at the value that a ring reset gives the request, the case
-    // in which a ring reset during the transform could show the commit as not busy.
-    ring_reset_alone(some_length(RING_RESET_NS));
-    wait_commit_done("core following the ring reset");
-    apply_config();
+    for (int i = 0; i < 8; i++)
+      ring_write(8'(i), committed[i]);
 
     // commits while the sync symbol is transformed
     wait_sample(window_start(0) + SYNC_WINDOW_END + 150);
