@@ -250,22 +250,20 @@ def test_holdoff_sequence():
                 [(a["n_c"], a["outcome"]) for a in tried[:2]]
 
 
-def test_uncommitted_values_lose_the_record():
-    # the values that the testbench's config run writes after a commit, before the core loads it again
+def test_uncommitted_values_change_the_records():
+    # the values that the testbench writes after a commit, before a core reset makes the core load it again
     uncommitted = [0x0, 0x7FF, 0x800, 1000, 0x4321, 0xF, 0x10, 0x0]
-    case, records, _, _ = built("config")
-    assert len(records) == 1
-    for register, value in enumerate(uncommitted):
-        assert value != case["registers"][register]
-        registers = list(case["registers"])
-        registers[register] = value
-        other, _ = bsd_model.run(case["re"], case["im"], registers, [])
 
-        # the case has no failure for HOLDOFF to act on, and its peaks stand far above any PEAK_RATIO
-        if register in (5, 6):
-            assert other == records
-        else:
-            assert other == []
+    # the config case has no failure for HOLDOFF to act on, and its peaks stand far above any PEAK_RATIO
+    for name, unchanged in (("config", (5, 6)), ("late_candidate", ())):
+        case, records, _, _ = built(name)
+        assert len(records) == 1
+        for register, value in enumerate(uncommitted):
+            assert value != case["registers"][register]
+            registers = list(case["registers"])
+            registers[register] = value
+            other, _ = bsd_model.run(case["re"], case["im"], registers, [])
+            assert (other == records) == (register in unchanged)
 
 
 def test_late_candidate_timing():

@@ -46,8 +46,8 @@ module bsd_tb;
   localparam logic [31:0] RESET_VALUE [8] = '{32'h1, 32'hE00, 32'hE00, 32'd137, 32'h1, 32'h1, 32'h80, 32'h18};
   localparam logic [31:0] FIELD_MASK [8] = '{32'h1, 32'hFFF, 32'hFFF, 32'h7FF, 32'hFFFF, 32'hF, 32'hFF, 32'hFF};
 
-  // Written after a commit that the core has still to load. Each of these alone, HOLDOFF and PEAK_RATIO aside, loses
-  // the config case's record in the model (test_uncommitted_values_lose_the_record).
+  // Written after a commit that the core has still to load. In the model each of these alone changes the record of
+  // the late_candidate case, and all but HOLDOFF and PEAK_RATIO that of the config case.
   localparam logic [31:0] UNCOMMITTED [8] = '{32'h0, 32'h7FF, 32'h800, 32'd1000, 32'h4321, 32'hF, 32'h10, 32'h0};
 
   // CONTROL STATES
@@ -808,6 +808,25 @@ module bsd_tb;
     end
   endtask
 
+  // The working set is committed and then every working register is changed. The core reset that follows must make
+  // the core load the committed set again (Bootstrap detector interface, Register ring).
+  logic [31:0] config_committed [8];
+
+  task automatic commit_then_change(input string what);
+    ring_write(COMMIT, 32'h1);
+    wait_commit_done(what);
+    for (int i = 0; i < 8; i++) begin
+      config_committed[i] = config_work[i];
+      ring_write(8'(i), UNCOMMITTED[i]);
+    end
+    check_register(COMMIT, 32'h0, {what, ", working set changed"});
+  endtask
+
+  task automatic restore_working_set();
+    for (int i = 0; i < 8; i++)
+      ring_write(8'(i), config_committed[i]);
+  endtask
+
   // Compare the status registers with the records seen, once the port is quiet.
   task automatic check_counters(input string what);
     logic [31:0] value;
@@ -1076,7 +1095,6 @@ module bsd_tb;
   // core reset that must reload the committed set, two commits during a transform, ring reset to reset values.
   task automatic config_run();
     logic [31:0] value;
-    logic [31:0] committed [8];
     load_case("config");
     ring_noise = 10;
     ready_mode = READY_ALWAYS;
@@ -1097,22 +1115,14 @@ module bsd_tb;
     wait_stream_end();
     check_state(SEARCH, "sync symbol with detection disabled");
     ring_write(CONTROL, 32'h1);
-    ring_write(COMMIT, 32'h1);
-    wait_commit_done("detection enabled");
 
-    // Every working register is changed after the commit, and the core reset alone then makes the core load again.
-    // It must load the committed set, so the case's record must come as the model gives it.
-    for (int i = 0; i < 8; i++) begin
-      committed[i] = config_work[i];
-      ring_write(8'(i), UNCOMMITTED[i]);
-    end
-    check_register(COMMIT, 32'h0, "working set changed after the commit");
+    // detection enabled, every working register changed, then the core reset alone
+    commit_then_change("detection enabled");
     restart_stream(1'b1, 1'b0, 0, case_samples, 1, some_length(CORE_RESET_NS));
     expect_case_records(0);
     wait_sample(500);
     check_state(SEARCH, "after the core reset");
-    for (int i = 0; i < 8; i++)
-      ring_write(8'(i), committed[i]);
+    restore_working_set();
 
     // commits while the sync symbol is transformed
     wait_sample(window_start(0) + SYNC_WINDOW_END + 150);
@@ -1328,20 +1338,23 @@ module bsd_tb;
 
   // A sync symbol of another root fails its peak ratio, and the next candidate comes at the end of the holdoff,
   // so late that the sync window starts 40 samples after the first sample of A. After another case, a core reset
-  // restarts the sample count.
+  // restarts the sample count, and every working register is changed after the last commit before it.
   task automatic late_candidate_run(input bit after_case);
     load_case("late_candidate");
     ring_noise = 10;
     ready_mode = READY_ALWAYS;
     measure_ports = 1'b1;
     apply_config();
-    if (after_case)
+    if (after_case) begin
+      commit_then_change("commit before the core reset");
       restart_stream(1'b1, 1'b0, 0, case_samples, 1, some_length(CORE_RESET_NS));
-    else
+    end else
       play(0, case_samples);
     expect_case_records(0);
     wait_sample(500);
     check_state(SEARCH, "before the failing sync symbol");
+    if (after_case)
+      restore_working_set();
     wait_sample(window_start(0) + 2043 - 600);
     check_state(WAITING, "holdoff after the peak ratio failure");
     follow_records(0);
@@ -1644,8 +1657,10 @@ module bsd_tb;
     held_valid = 1'b0;
     held_data = 32'h0;
     held_last = 1'b0;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 8; i++) begin
       config_work[i] = RESET_VALUE[i];
+      config_committed[i] = RESET_VALUE[i];
+    end
     ring_posted = 0;
     ring_sent = 0;
     ring_answered = 0;
