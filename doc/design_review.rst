@@ -65,7 +65,9 @@ First review
      - minor
      - Committed set frozen until acknowledged; a held commit is shown pending.
      - bench ``test=config`` (three commits during a transform, a write
-       while busy), ``test=holdoff`` (a commit held during a bootstrap)
+       while busy), ``test=holdoff`` (a commit held during a bootstrap);
+       both write every working register after a commit and before a core
+       reset's reload, and the next record must follow the commit
    * - B1
      - SRAM address and mask pins allow 40 ps of slew, which no register meets.
      - serious

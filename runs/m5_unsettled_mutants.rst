@@ -167,3 +167,197 @@ lock,design,bench -j 3`` passes on 01e98b0 and again after the draws (16 of 16 i
 
 Not done: seeds 2, 3, 4 and 6 were not drawn again, so we do not know whether the longer ``echo_wrap``
 run changes any of their verdicts. The bench still takes more than 40 s.
+
+Seed 2, mutant 8: writes after a commit
+---------------------------------------
+
+A draw with ``--seed 2`` on a1c897c leaves mutant 8 of the ``all`` draw: ``rtl/ring_slice.sv:205``,
+``commit_now`` inverted as the enable of ``committed_root``. The committed ROOT then follows the working
+ROOT in every clk_ring cycle except the commit's. While the control searches, the core loads a commit
+within one clk_ring cycle, before any later write can reach the working set. So the mutant shows only where
+the load waits after a commit, during a bootstrap or until the reload after a core reset, and where a working
+register is written in that time. The bench wrote only THRESHOLD_SYNC and HOLDOFF after such a commit,
+in ``test=holdoff`` while the failing sync symbol is worked on, and CONTROL during a bootstrap.
+
+The check
+~~~~~~~~~
+
+Two places already start a case behind a core reset alone: the config run, and the late_candidate part
+of ``test=holdoff``. In both the bench now commits the working set, writes every working register to the
+value below, checks that ``COMMIT`` reads 0, resets the core, and puts the working set back once the
+state reads search with the set loaded. The interface says the core loads the committed set again after
+its reset, so the case's record must come as the model gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - written after the commit
+     - config case
+     - late_candidate case
+   * - ``CONTROL``
+     - 0
+     - record lost
+     - record lost
+   * - ``THRESHOLD_SYNC``
+     - 0x7FF
+     - record lost
+     - record lost
+   * - ``THRESHOLD_B``
+     - 0x800
+     - record lost
+     - record lost
+   * - ``ROOT``
+     - 1000
+     - record lost
+     - record lost
+   * - ``PN_SEED``
+     - 0x4321
+     - record lost
+     - record lost
+   * - ``HOLDOFF``
+     - 0xF
+     - unchanged
+     - record lost
+   * - ``PEAK_RATIO``
+     - 0x10
+     - unchanged
+     - record lost
+   * - ``ECHO_RATIO``
+     - 0
+     - record lost
+     - other signaling values
+
+The last two columns are the model's record with that value alone in the case's set. The config case has
+no failure for HOLDOFF to act on, and its peaks stand far above any PEAK_RATIO, so only the late_candidate
+case holds those two. ``test_uncommitted_values_change_the_records`` in ``model/test_model.py`` holds the
+table. It was seen to fail with ECHO_RATIO written as 0x19 (config's record unchanged) and with PEAK_RATIO
+expected unchanged in the late_candidate case.
+
+A commit made during a bootstrap is loaded when it ends, and only another bootstrap would show what was
+loaded, about 2 ms of simulation. The reload after a core reset reads the same committed registers, and the
+cases were already played behind one, so nothing is added but ring accesses.
+
+In the config run, the ring reset that came after the core reset, with one commit, now comes before the
+sync symbol with detection disabled. A commit after the reload is loaded at once and would hide what the
+reload took. The ring reset is there so that the ring reset during signaling finds the request and
+acknowledge as a ring reset leaves them. A scratch copy of the bench that reads the slice's handshake read
+request 1, synchronized acknowledge 0 and acknowledge 0 at that reset, with the old order and the new.
+
+Each committed register against the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of the RTL, outside the repository, gave each of the eight committed registers its own
+enable, inverted by a plusarg one at a time, as mutant 8 does to ROOT. Runs ``test=config +seed=8`` and
+``test=holdoff +seed=2`` on Verilator benches built from it (F: the run fails, P: it passes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - run
+     - CONTROL
+     - THRESHOLD_SYNC
+     - THRESHOLD_B
+     - ROOT
+     - PN_SEED
+     - HOLDOFF
+     - PEAK_RATIO
+     - ECHO_RATIO
+   * - a1c897c
+     - config
+     - P
+     - P
+     - P
+     - P
+     - P
+     - P
+     - P
+     - P
+   * - a1c897c
+     - holdoff
+     - F
+     - F
+     - P
+     - P
+     - P
+     - F
+     - P
+     - P
+   * - 6e3d03e
+     - config
+     - F
+     - F
+     - F
+     - F
+     - F
+     - P
+     - P
+     - F
+   * - 6e3d03e
+     - holdoff
+     - F
+     - F
+     - F
+     - F
+     - F
+     - F
+     - F
+     - F
+
+With no enable inverted, both runs pass on the new bench. With ROOT's inverted, the config run fails at
+the first state check after the sync decision::
+
+   BENCH FAIL at 1611711.6 ns: signaling: STATUS reads 00000104, expected state 3 with the configuration loaded
+
+The runs
+~~~~~~~~
+
+``signoff run signoff/bsd.toml --only lock,design,bench -j 3`` passes on 6e3d03e (16 of 16 items, 83 s of
+processor time for the runs).
+
+.. list-table:: Simulated time
+   :header-rows: 1
+
+   * - run
+     - a1c897c
+     - 6e3d03e
+   * - config
+     - 3,005.5 us
+     - 3,009.2 us
+   * - holdoff
+     - 7,614.6 us
+     - 7,616.2 us
+   * - all eleven
+     - 56,373.2 us
+     - 56,378.5 us
+
+``signoff run signoff/bsd.toml --only mutants --seed 2 -j 3`` on both commits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all (at least 85%)
+     - control (at least 70%)
+     - time
+     - survivors
+   * - a1c897c
+     - 90% (27 of 30, one proved equivalent)
+     - 95% (19 of 20, one proved equivalent)
+     - 1,224 s
+     - 6, 8, 17, control 104
+   * - 6e3d03e
+     - 93.3% (28 of 30, one proved equivalent)
+     - 95% (19 of 20, one proved equivalent)
+     - 922 s
+     - 6, 17, control 104
+
+The two draws hold the same mutants, and only mutant 8's verdict differs: it is now caught by
+``test=config,seed=8``. The draw on a1c897c ran from a worktree of that commit. All runs were on cores 9 to
+11, with the machine's load average between 5 and 12.
+
+Not done: the survivors 6 (``newest_ahead[2]`` in the derotator stuck at 0), 17 (the transform engine's
+clock gate test enable inverted) and control 104 (``reset_out_n`` of the FIFO read reset stuck at 1 in the
+control's restart) were not looked at. No other seed was drawn again, and a write after a commit held
+during a bootstrap is still checked only for THRESHOLD_SYNC, HOLDOFF and CONTROL.

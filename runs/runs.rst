@@ -941,7 +941,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not judged
    * - m5
      - 01e98b0 (bench and cases only)
-     - mutants left unsettled by m4: ``echo_wrap`` gains a bootstrap whose offset choice turns on the search ramp's first phase (2,065 us more simulated, 56.4 ms in all), which kills the default draw's mutant 4; seed 5's control 96 read from the RTL as losing no term; default 96.7% (control 90%), seed 5 96.7% (control 90%) (``runs/m5_unsettled_mutants.rst``)
+     - mutants left unsettled by m4: ``echo_wrap`` gains a bootstrap whose offset choice turns on the search ramp's first phase (2,065 us more simulated, 56.4 ms in all), which kills the default draw's mutant 4; seed 5's control 96 read from the RTL as losing no term; default 96.7% (control 90%), seed 5 96.7% (control 90%); then (6e3d03e, bench and model test only) every working register written after a commit and before a core reset's reload in the config run and the late_candidate part of ``test=holdoff`` (5.3 us more simulated), which kills seed 2's mutant 8 (seed 2 90% to 93.3%, control 95%) (``runs/m5_unsettled_mutants.rst``)
      - not judged
      - not judged
      - not judged
