@@ -46,6 +46,10 @@ module bsd_tb;
   localparam logic [31:0] RESET_VALUE [8] = '{32'h1, 32'hE00, 32'hE00, 32'd137, 32'h1, 32'h1, 32'h80, 32'h18};
   localparam logic [31:0] FIELD_MASK [8] = '{32'h1, 32'hFFF, 32'hFFF, 32'h7FF, 32'hFFFF, 32'hF, 32'hFF, 32'hFF};
 
+  // Written after a commit that the core has still to load. In the model each of these alone changes the record of
+  // the late_candidate case, and all but HOLDOFF and PEAK_RATIO that of the config case.
+  localparam logic [31:0] UNCOMMITTED [8] = '{32'h0, 32'h7FF, 32'h800, 32'd1000, 32'h4321, 32'hF, 32'h10, 32'h0};
+
   // CONTROL STATES
   localparam int SEARCH = 0;
   localparam int SYNC = 2;
@@ -804,6 +808,25 @@ module bsd_tb;
     end
   endtask
 
+  // The working set is committed and then every working register is changed. The core reset that follows must make
+  // the core load the committed set again (Bootstrap detector interface, Register ring).
+  logic [31:0] config_committed [8];
+
+  task automatic commit_then_change(input string what);
+    ring_write(COMMIT, 32'h1);
+    wait_commit_done(what);
+    for (int i = 0; i < 8; i++) begin
+      config_committed[i] = config_work[i];
+      ring_write(8'(i), UNCOMMITTED[i]);
+    end
+    check_register(COMMIT, 32'h0, {what, ", working set changed"});
+  endtask
+
+  task automatic restore_working_set();
+    for (int i = 0; i < 8; i++)
+      ring_write(8'(i), config_committed[i]);
+  endtask
+
   // Compare the status registers with the records seen, once the port is quiet.
   task automatic check_counters(input string what);
     logic [31:0] value;
@@ -1068,8 +1091,8 @@ module bsd_tb;
     check_counters(name);
   endtask
 
-  // Commit, detection disabled over a sync symbol, core reset that keeps the committed set, two commits during a
-  // transform, ring reset to reset values.
+  // Commit, ring reset, detection disabled over a sync symbol, every working register changed after a commit and a
+  // core reset that must reload the committed set, two commits during a transform, ring reset to reset values.
   task automatic config_run();
     logic [31:0] value;
     load_case("config");
@@ -1079,28 +1102,27 @@ module bsd_tb;
     apply_config();
     check_state(SEARCH, "after the commit");
 
+    // The ring reset, the two commits below and the core's reload after its reset leave the acknowledge at the
+    // value that a ring reset gives the request, the case in which a ring reset during the transform could show
+    // the commit as not busy.
+    ring_reset_alone(some_length(RING_RESET_NS));
+    wait_commit_done("core following the ring reset");
+
     // detection disabled over the case's sync symbol
     ring_write(CONTROL, 32'h0);
-    ring_write(COMMIT, 32'h1);
-    wait_commit_done("detection disabled");
+    apply_config(8'h01);
     play(0, window_start(0) + SYNC_WINDOW_END + 150);
     wait_stream_end();
     check_state(SEARCH, "sync symbol with detection disabled");
     ring_write(CONTROL, 32'h1);
-    ring_write(COMMIT, 32'h1);
-    wait_commit_done("detection enabled");
 
-    // core reset alone after the commit
+    // detection enabled, every working register changed, then the core reset alone
+    commit_then_change("detection enabled");
     restart_stream(1'b1, 1'b0, 0, case_samples, 1, some_length(CORE_RESET_NS));
     expect_case_records(0);
     wait_sample(500);
     check_state(SEARCH, "after the core reset");
-
-    // A ring reset and one commit leave the acknowledge at the value that a ring reset gives the request, the case
-    // in which a ring reset during the transform could show the commit as not busy.
-    ring_reset_alone(some_length(RING_RESET_NS));
-    wait_commit_done("core following the ring reset");
-    apply_config();
+    restore_working_set();
 
     // commits while the sync symbol is transformed
     wait_sample(window_start(0) + SYNC_WINDOW_END + 150);
@@ -1316,20 +1338,23 @@ module bsd_tb;
 
   // A sync symbol of another root fails its peak ratio, and the next candidate comes at the end of the holdoff,
   // so late that the sync window starts 40 samples after the first sample of A. After another case, a core reset
-  // restarts the sample count.
+  // restarts the sample count, and every working register is changed after the last commit before it.
   task automatic late_candidate_run(input bit after_case);
     load_case("late_candidate");
     ring_noise = 10;
     ready_mode = READY_ALWAYS;
     measure_ports = 1'b1;
     apply_config();
-    if (after_case)
+    if (after_case) begin
+      commit_then_change("commit before the core reset");
       restart_stream(1'b1, 1'b0, 0, case_samples, 1, some_length(CORE_RESET_NS));
-    else
+    end else
       play(0, case_samples);
     expect_case_records(0);
     wait_sample(500);
     check_state(SEARCH, "before the failing sync symbol");
+    if (after_case)
+      restore_working_set();
     wait_sample(window_start(0) + 2043 - 600);
     check_state(WAITING, "holdoff after the peak ratio failure");
     follow_records(0);
@@ -1632,8 +1657,10 @@ module bsd_tb;
     held_valid = 1'b0;
     held_data = 32'h0;
     held_last = 1'b0;
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 8; i++) begin
       config_work[i] = RESET_VALUE[i];
+      config_committed[i] = RESET_VALUE[i];
+    end
     ring_posted = 0;
     ring_sent = 0;
     ring_answered = 0;
