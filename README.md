@@ -204,8 +204,12 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   changes (record word 5 reads 17,336), which the specification bounds but
   does not fix; that rests on an argument and a unit simulation, not a
   proof. Seed 5's control 93 is unseen only because sign-off starts mutant
-  runs from all ones. Seed 4 gave 80% (control 95%, failing) on 2d2b6dd and
-  was not drawn on 01e98b0's bench, nor were seeds 2, 3 and 6.
+  runs from all ones. On the same bench seeds 2, 3 and 6 gave 90% and seed 4
+  80% (control 95%, failing, m4's survivors); seed 2's survivor 8, the
+  committed ROOT following the working ROOT between commits, is caught since
+  6e3d03e (every working register written after a commit and before the
+  core's reload), which took seed 2 to 93.3%. Seed 2's 6, 17 and control
+  104 and seed 3's 17, 18, 27 and controls 99 and 106 are not yet read.
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW against the plan's 73 mW: the SRAMs take
