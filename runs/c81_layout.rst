@@ -88,7 +88,27 @@ stage and in the ECO's antenna round, and the route stage started again with it.
 Started again at 05:27 with it, the route stage repeated the round's figures exactly up to the eighth
 iteration, stopped the reroute there (``detailed route of antenna round 1 stopped: 5326 violations
 after 8 iterations, over 1000: not converging``) and passed the detailed route's layout on with its
-229 antenna nets (2,902 s). The ECO started at 06:18.
+229 antenna nets (2,902 s).
+
+ECO
+---
+
+The ECO started at 06:18. Sign-off's extraction of the route stage's layout read::
+
+   ss  setup worst   -0.365 ns  total    -12.669 ns      ss  hold  +0.355 ns
+   tt  setup         +3.080 ns                            tt  hold  +0.160 ns
+   ff  setup         +3.454 ns                            ff  hold  +0.071 ns
+   shift mode setup at ss +8.839 ns
+
+Pass 1 sized or moved 31 cells on the worst paths (estimate -0.033 ns) and routed 93 nets again, and
+the router stood at 143 violations from its first iteration to its last (met1 shorts 64 and spacing
+29, met2 31, met3 19), all among signal nets, most within 200 um of (500, 200) um, where the cells of
+the worst path ``u_peak.best_second[0]`` to ``u_detect.later_magnitude`` lie (``_63901_`` to
+``_63996_``). The pass was not applied, so passes 2 and 3 did not run and the ECO's timing repair
+gained nothing. Every reroute so far has also stopped once on ``u_corr.sum_es[10]``'s RESET_B, a pin
+without access point, and gone on after that cell's five nets lost their wires.
+
+@@ECO_ANTENNA@@
 
 Not run or not read
 -------------------

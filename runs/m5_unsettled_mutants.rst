@@ -396,3 +396,32 @@ Not done: the survivors 6 (``newest_ahead[2]`` in the derotator stuck at 0), 17 
 clock gate test enable inverted) and control 104 (``reset_out_n`` of the FIFO read reset stuck at 1 in the
 control's restart) were not looked at. No other seed was drawn again, and a write after a commit held
 during a bootstrap is still checked only for THRESHOLD_SYNC, HOLDOFF and CONTROL.
+
+Readings of the other survivors of seeds 2 and 3
+------------------------------------------------
+
+The remaining survivors of the seed 2 and 3 draws were read from the RTL against the specification, with
+scratch simulations on the RTL and on the draws' mutated netlists that are not kept:
+
+- seed 2, 6 (``u_derot.newest_ahead[2]`` stuck at 0) holds a sync copy read back one cycle when the copy
+  reads four samples behind the newest at full speed, which happens only when the stream stops within four
+  samples after the sync window. With such a pause, record word 5 reads 17,345 instead of 17,344 and the
+  rest of the record is unchanged. No run pauses there, and the count alone moves by one with the clock
+  phases (17,343 in 6 of 36 workload records), so a check of it alone would be flaky. A check that measures
+  the decision from the candidate sample's arrival at the port catches it on a scratch bench, but it holds
+  the design to a sync latency that does not vary with the stream, which is more than the specification's
+  table states; it is not in the bench, and the mutant stands as a survivor.
+- seed 2, 17 and seed 3, 18 leave the engine clock running between passes: power only, since it clocks
+  only the butterflies and twiddle tables, whose outputs are read only during a pass.
+- seed 2, control 104: the extra ``copy_start`` falls only inside a restart, which the derotator gives
+  priority; a scratch run that timed a front-end reset onto those edges gave the same results with and
+  without the mutant.
+- seed 3, 17 (the write side's copy of read pointer bit 3 stuck at 0) needs samples waiting in the FIFO when
+  a new one arrives. A probe over the eleven runs saw that 0 times, and within the interface's sample
+  spacing it rests on a latency margin of two to three cycles at the sync candidate, argued from the RTL,
+  not proved.
+- seed 3, 27 and control 99: ``first_is_later`` and ``earlier_magnitude`` are read only in ``CHOOSE`` and
+  ``ACT``, and the peak tracker's outputs do not change between ``ORDER`` and those phases.
+- seed 3, control 106 (``memory_valid`` written at every valid symbol) changes an output only after a valid
+  signaling symbol with exactly one admitted peak. No such symbol was built (transform rounding leaves many
+  peaks), and none was shown impossible, so it is not settled.

@@ -208,8 +208,11 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   80% (control 95%, failing, m4's survivors); seed 2's survivor 8, the
   committed ROOT following the working ROOT between commits, is caught since
   6e3d03e (every working register written after a commit and before the
-  core's reload), which took seed 2 to 93.3%. Seed 2's 6, 17 and control
-  104 and seed 3's 17, 18, 27 and controls 99 and 106 are not yet read.
+  core's reload), which took seed 2 to 93.3%. Of the other survivors of
+  seeds 2 and 3, seed 2's 6 changes record word 5 by one cycle when the
+  stream stops right after the sync window, which no run does, and has no
+  check; seed 3's control 106 is not settled; the rest are read as changing
+  no port output (`runs/m5_unsettled_mutants.rst`).
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
 - Power on the workload is 140 mW against the plan's 73 mW: the SRAMs take
