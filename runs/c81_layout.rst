@@ -108,14 +108,16 @@ the worst path ``u_peak.best_second[0]`` to ``u_detect.later_magnitude`` lie (``
 gained nothing. Every reroute so far has also stopped once on ``u_corr.sum_es[10]``'s RESET_B, a pin
 without access point, and gone on after that cell's five nets lost their wires.
 
-@@ECO_ANTENNA@@
+The ECO's antenna round, on the same layout, repeated the route stage's round figure for figure and
+stopped after eight iterations at 5,326 violations, so the ECO passed the route stage's layout on
+(4,743 s for the stage). The slew stage started at 07:37.
 
 Not run or not read
 -------------------
 
-The detailed route started at 00:32, beside c80's detailed route and route stage; its rounds 0 and 1
-ended with 67,153 and 38,606 violations (c80: 66,450 and 40,065), and it was running at 01:34, when
-this record was last written; every later stage, the hand-off views, sign-off and the own checks were still to
-come. A stopped run is taken up by ``/var/cache/bsd-c81/run.sh`` in
-the same clone at baaefe9: make keeps every finished stage and runs the detailed route again from the
-antenna stage's database.
+The slew, long-nets, leaves, insertion, gate-diode and finish stages, the hand-off views, sign-off and
+the own checks had not run when this record was written; the slew stage was running. The run is taken
+up by ``/var/cache/bsd-c81/run.sh`` in a clone of main whose flow files up to the ECO are equal in content
+to aa31eda's: make keeps every finished stage and starts again from the slew stage. The cause of the
+ECO pass's stuck violations and of the antenna rounds' non-convergence on this layout (440 diodes) has
+not been found.

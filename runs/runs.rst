@@ -972,11 +972,11 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 115,096 instances, 47.1%
    * - c81
      - baaefe9 (c80's RTL with no commit while the ring slice's reset asserts), from an empty build folder
-     - detailed route under way; sign-off's structure, crossings, size, equiv, rtl and gatesim pass on its netlist and placement (``runs/c81_layout.rst``)
+     - slew stage under way; detailed route 0 violations in 22 rounds, 229 antenna nets on it; the route stage's and the ECO's antenna rounds and the ECO's timing pass refused; sign-off's structure, crossings, size, equiv, rtl and gatesim pass on its netlist and placement (``runs/c81_layout.rst``)
      - 57,609
-     - +0.005 after the tree; -0.267 at global route after repair, 0.000 after the second repair
-     - 0.000
-     - +0.077 at ff (global route)
+     - +0.005 after the tree; -0.267 at global route after repair, 0.000 after the second repair; -0.365 on the detailed route (sign-off)
+     - -0.365
+     - +0.077 at ff (global route); +0.071 at ff on the detailed route (sign-off)
      - 23 after the second repair, 26 after the antenna stage
-     - not routed yet
+     - 0 router violations (detailed route)
      - not judged

@@ -24,7 +24,9 @@ equiv, rtl and gatesim checks pass on its netlist and placement. Its detailed
 route converged to 0 violations in 22 rounds, with setup -0.365 ns at ss on 57
 endpoints and hold +0.071 ns on sign-off's extraction; the route stage's
 antenna round did not converge and passed the detailed route's layout on
-(229 antenna nets), and the ECO was running when this commit was made.
+(229 antenna nets); the ECO's timing pass stood at 143 router violations and
+was refused, its antenna round stopped as the route stage's did, and the slew
+stage was running when this commit was made.
 Run c80, the same flow of 259f8e8 (the RTL before baaefe9's one-gate mend in
 the ring slice), was stopped in its route stage (`runs/c80_a321_layout.rst`).
 
@@ -79,7 +81,7 @@ typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c77; clocks check passing in s15 on c78) | s14; s15 |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins, no capacitance miss (c78) | s15 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% (c77) | c77 |
-| CI | about 20 minutes | 34 min 38 s on three cores beside two layouts, 8 passed, 0 failed (867f1ae); 25 min 13 s beside two layouts (6f2eb1d); 7 min 6 s on an idle machine (fcf609c) | CI dry runs |
+| CI | about 20 minutes | 40 min 18 s on three cores beside c81's ECO and a bench helper, 8 passed, 0 failed (6729f80; later commits change only documents and records); 34 min 38 s on three cores beside two layouts (867f1ae); 25 min 13 s beside two layouts (6f2eb1d); 7 min 6 s on an idle machine (fcf609c) | CI dry runs |
 
 ## RTL
 
@@ -165,7 +167,12 @@ Closed:
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
 - No finished layout of the present RTL, so no sign-off of it: c81 is under
-  way (`runs/c81_layout.rst`). The committed hand-off views, skew schedule
+  way (`runs/c81_layout.rst`). On its layout the ECO's timing pass (143
+  router violations near the worst path's cells, from the first iteration)
+  and the antenna rounds of the route stage and the ECO (440 diodes, about
+  5,300 violations after eight iterations) were refused, for causes not yet
+  found, so the slew and later stages start from the detailed route's layout
+  with setup -0.365 ns and 229 antenna nets. The committed hand-off views, skew schedule
   and integration tables and the layout picture are of c9de1bd's RTL.
 - No sign-off verdict on a layout built from committed files alone: c77 and
   c78 were built on c71's stages up to the slew stage, whose route, ECO and
