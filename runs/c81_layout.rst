@@ -5,7 +5,7 @@ baaefe9 makes no commit in the ring slice while its reset asserts; the crossing 
 prove-crossings``) failed on the committed set without it. The netlist differs from c80's (259f8e8)
 by that gate and whatever synthesis makes of it. Run c81 is ``make handoff``, ``make handoff-views``
 and ``make signoff RECORD=1``, all at ``THREADS=8``, in a fresh clone of baaefe9 with an empty build
-folder, started at 21:31, beside c80's detailed route at eight threads and a bench helper's draws on
+folder, started at 21:31, beside c80's detailed route at eight threads and mutant draws on
 five cores.
 
 Stages
@@ -61,7 +61,7 @@ Detailed route
 The first detailed route was lost with the machine after two rounds. It was started again from the
 antenna stage's database at 02:18 the next day, in a fresh clone at 20e3e4e (its synthesis ran again,
 since design.json's list of bench runs had changed, and wrote a netlist equal byte for byte to the
-first, so make kept every later stage), with c80's route stage at four threads and a bench helper
+first, so make kept every later stage), with c80's route stage at four threads and bench runs
 beside it. It converged to 0 violations in 22 rounds (60,192, 38,606, 36,873, 11,974, 5,660, 3,515,
 2,417, 1,875, 1,381, 918, 543, 269, 180, 97, 31, 15, 15, 15, 1, 1, 1, 0) in 8,263 s, against c80's 43
 rounds.
