@@ -194,48 +194,81 @@ proc repair_routed_antennas {ratio_margin} {
 }
 
 # DETAILED ROUTE AGAIN, with the clock wires held
-# As reroute in config.tcl, but the clock nets stay FIXED, and a retry after DRT-1231 clears only the
-# failing instance's signal nets and the failing pin's own net: with its clock net cleared as well,
-# the ECO on run r12 left clock_leaf_tap_0_channel1_6_net open.
+# As reroute in config.tcl, but the clock nets stay FIXED.
 # An antenna round's reroute is judged after its first eight iterations (converging 1): still over
-# 1,000 violations, it has not converged in any run (c81's route stage stood at 5,326 after nine and
-# stayed there, r8's at 5,174 after 42 minutes), so the round stops and its stage keeps the layout
-# from before it, instead of spending 16 more iterations of about four minutes each.
+# 1,000 violations, the round stops and its stage keeps the layout from before it, instead of
+# spending 16 more iterations of about four minutes each (r8's round stood at 5,174 after 42
+# minutes).
 set converging_iterations 8
 set converging_limit 1000
+
+# PINS WITHOUT ACCESS POINTS
+# The router stops with DRT-1231 when a net that it routes again meets a pin without an access point
+# (u_corr.sum_es[10]'s RESET_B on c81's layout, in the route stage, the ECO and the slew stage). A
+# second detailed_route in the same session does not start afresh: the router keeps its design from
+# the stopped attempt and only updates it from the database, and the stopped attempt's violations
+# stay in its count for good. Probe p38 routed c81's route-stage antenna round again in a fresh
+# session after the same clearing: 6,622 and 1,739 violations after iterations 0 and 1, where the
+# retry in the same session had read 11,490 and 6,607, the stopped attempt's 4,868 more; the ECO's
+# first pass stood at the stopped attempt's 143 for every iteration, and the slew stage's edit at
+# its 5,827, so all three were refused for violations that were not there. The stage is therefore
+# started again from its beginning in a fresh session, with the failing pin added to
+# BSD_ACCESS_PINS, and every reroute of that session first removes the wires of those pins'
+# instances' signal nets and of each failing pin's own net, as the retry did (with its clock net
+# cleared as well, the ECO on run r12 left clock_leaf_tap_0_channel1_6_net open).
+proc clear_access_pin_nets {pin} {
+  set block [ord::get_db_block]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set failing [string range $pin [expr {[string last / $pin] + 1}] end]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance $name is not found" }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $failing} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  return $cleared
+}
+proc access_pins {} {
+  return [expr {[info exists ::env(BSD_ACCESS_PINS)] ? $::env(BSD_ACCESS_PINS) : {}}]
+}
+# Starts the running stage's script again in a fresh session and ends this one with its status.
+proc restart_stage_for {pin} {
+  set pins [access_pins]
+  if {[lsearch -exact $pins $pin] >= 0} { error "detailed route stops on $pin without access point although its nets were cleared first" }
+  if {[llength $pins] >= 3} { error "detailed route stops on a fourth pin without access point ($pin) after $pins" }
+  lappend pins $pin
+  set ::env(BSD_ACCESS_PINS) $pins
+  set script [info script]
+  puts $::report "detailed route stopped on $pin without access point; [file tail $script] starts again in a fresh session with BSD_ACCESS_PINS = $pins"
+  close $::report
+  puts "restart_stage_for: $script again with BSD_ACCESS_PINS = $pins"
+  flush stdout
+  if {[catch {exec openroad -no_init -threads $::threads -exit $script >@ stdout 2>@ stderr}]} { exit 1 }
+  exit 0
+}
+
 proc reroute_holding_clocks {{converging 0}} {
   set block [ord::get_db_block]
   set clocks [clock_nets]
   hold_wires $clocks
+  foreach pin [access_pins] {
+    puts $::report "wires of [clear_access_pin_nets $pin] nets of $pin's instance removed before the detailed route (BSD_ACCESS_PINS)"
+  }
+  flush $::report
   set iterations [expr {$converging ? $::converging_iterations : 24}]
   set failed [catch {
-    set routed 0
-    for {set attempt 0} {$attempt < 4 && !$routed} {incr attempt} {
-      utl::teeStringBegin
-      set stopped [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter $iterations -verbose 1} message]
-      set output [utl::teeStringEnd]
-      if {!$stopped} {
-        set routed 1
-        continue
-      }
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter $iterations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$stopped} {
       if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set failing [string range $pin [expr {[string last / $pin] + 1}] end]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-      if {$inst eq "NULL"} { error "DRT-1231 names $pin, whose instance $name is not found" }
-      set cleared 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $failing} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-      puts $::report "detailed route stopped on $pin without access point; wires of $cleared nets of $name removed"
-      flush $::report
+      restart_stage_for $pin
     }
-    if {!$routed} { error "detailed route still stops on pins without access points after $attempt attempts" }
     if {$converging} {
       set violations [drt::detailed_route_num_drvs]
       if {$violations > $::converging_limit} {
