@@ -64,8 +64,22 @@ other named nets again (``clear_violating_nets`` in ``flow/wires.tcl``). On c53'
 round stopped at 11 violations among eight nets in a crowd of ``a222oi_1`` cells, and with the nets
 put back the router stopped with DRT-0206, so the route stage passes the detailed route's own layout
 on and the ECO's antenna round does the repair. An antenna round's reroute that still has over
-1,000 violations after eight iterations is stopped and the round refused, in the
-route stage, the ECO and the slew stage, since no such reroute has converged (c81's route stage stood at 5,326 after nine).
+1,000 violations after eight iterations is stopped and the round refused, in the route stage, the
+ECO and the slew stage.
+
+Pins without access points
+--------------------------
+
+The router stops with DRT-1231 when a net that it routes again meets a pin without an access point
+(on c81's layout ``u_corr.sum_es[10]``'s ``RESET_B``, in every reroute). A second
+``detailed_route`` in the same session keeps the router's design from the stopped attempt, whose
+violations then stay in the count for good: probe p38 routed c81's route-stage antenna round in a
+fresh session after the same clearing and read 6,622 and 1,739 violations after iterations 0 and 1,
+exactly the in-session retry's 11,490 and 6,607 less the stopped attempt's 4,868
+(``runs/c82_fresh_reroute.rst``). So a reroute that stops so starts its stage's script again in a
+fresh session, with the pin added to ``BSD_ACCESS_PINS``, and each reroute of that session first
+removes the wires of the pin's instance's signal nets and of the pin's own net
+(``restart_stage_for`` in ``flow/wires.tcl``). The stage's work before the reroute is repeated.
 
 ECO
 ---

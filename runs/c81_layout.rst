@@ -112,12 +112,30 @@ The ECO's antenna round, on the same layout, repeated the route stage's round fi
 stopped after eight iterations at 5,326 violations, so the ECO passed the route stage's layout on
 (4,743 s for the stage). The slew stage started at 07:37.
 
+Slew stage, and the cause
+-------------------------
+
+The slew stage started again at 08:02 (the stop at landing had ended it). Sign-off on the ECO's
+layout read 721 pins over the slew limit at ss and 64 at tt; the edit sized 11 cells, isolated 7
+loads, shortened 4 delay cells, quickened 3 and moved 120 long nets up to met3 and met4. Its reroute
+stopped on the same pin at 80% of iteration 0 with 5,827 violations, went on after the five nets
+were cleared, and then read 13,586, 8,118, 7,703, 6,035 ... 5,830 and 5,827 from the twelfth
+iteration to the twenty-fourth, so the edit was refused (``detailed route of the edit: 5827
+violations``).
+
+The three stuck counts are each the count at which the first attempt stopped (route stage 4,868,
+ECO pass 1 143, slew edit 5,827). Probe p38 (``runs/c82_fresh_reroute.rst``) routed the route
+stage's round again in a fresh session after the same clearing: 6,622, 1,739, 1,322 and 798
+violations after iterations 0 to 3, the in-session retry's 11,490, 6,607, 6,190 and 5,666 less
+4,868 each. The router keeps its design from a stopped attempt within one session, and those
+violations never leave its count. So the ECO's pass 1 and the slew edit most likely routed clean and
+were refused for violations that were not there, and the route stage's round stood near 458, not
+5,326, after eight iterations. c81 was stopped at 09:00 in the slew stage's antenna session, and
+511e9aa's flow, which starts a stage again in a fresh session after DRT-1231, goes on from c81's
+detailed route as run c82.
+
 Not run or not read
 -------------------
 
-The slew, long-nets, leaves, insertion, gate-diode and finish stages, the hand-off views, sign-off and
-the own checks had not run when this record was written; the slew stage was running. The run is taken
-up by ``/var/cache/bsd-c81/run.sh`` in a clone of main whose flow files up to the ECO are equal in content
-to aa31eda's: make keeps every finished stage and starts again from the slew stage. The cause of the
-ECO pass's stuck violations and of the antenna rounds' non-convergence on this layout (440 diodes) has
-not been found.
+The long-nets, leaves, insertion, gate-diode and finish stages, the hand-off views, sign-off and the
+own checks of c81 did not run; c82 takes the layout up from the detailed route.

@@ -972,11 +972,31 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 115,096 instances, 47.1%
    * - c81
      - baaefe9 (c80's RTL with no commit while the ring slice's reset asserts), from an empty build folder
-     - slew stage under way; detailed route 0 violations in 22 rounds, 229 antenna nets on it; the route stage's and the ECO's antenna rounds and the ECO's timing pass refused; sign-off's structure, crossings, size, equiv, rtl and gatesim pass on its netlist and placement (``runs/c81_layout.rst``)
+     - stopped in the slew stage; detailed route 0 violations in 22 rounds, 229 antenna nets on it; the route stage's and the ECO's antenna rounds, the ECO's timing pass and the slew edit refused on counts that held the violations of a reroute stopped by DRT-1231 (found by p38); sign-off's structure, crossings, size, equiv, rtl and gatesim pass on its netlist and placement (``runs/c81_layout.rst``)
      - 57,609
      - +0.005 after the tree; -0.267 at global route after repair, 0.000 after the second repair; -0.365 on the detailed route (sign-off)
      - -0.365
      - +0.077 at ff (global route); +0.071 at ff on the detailed route (sign-off)
      - 23 after the second repair, 26 after the antenna stage
+     - 0 router violations (detailed route)
+     - not judged
+   * - p38
+     - as c81 (the route stage's antenna round 1 on c81's detailed route, its reroute in a fresh session after DRT-1231)
+     - 440 diodes; reroute 6,622, 1,739, 1,322, 798 ... violations, the in-session retry's counts less the stopped attempt's 4,868 (``runs/c82_fresh_reroute.rst``)
+     - as c81
+     - not judged
+     - not judged
+     - not judged
+     - as c81
+     - see the record
+     - as c81
+   * - c82
+     - as c81 (c81's stages up to the detailed route; 511e9aa's flow from the route stage on)
+     - route stage under way (``runs/c82_fresh_reroute.rst``)
+     - as c81
+     - -0.365 on the detailed route (sign-off, c81)
+     - -0.365
+     - +0.071 at ff on the detailed route (sign-off, c81)
+     - as c81
      - 0 router violations (detailed route)
      - not judged
