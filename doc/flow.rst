@@ -63,9 +63,10 @@ the round's diodes near them out, puts the nets that lose one back as they were 
 other named nets again (``clear_violating_nets`` in ``flow/wires.tcl``). On c53's detailed route the
 round stopped at 11 violations among eight nets in a crowd of ``a222oi_1`` cells, and with the nets
 put back the router stopped with DRT-0206, so the route stage passes the detailed route's own layout
-on and the ECO's antenna round does the repair. An antenna round's reroute that still has over
-1,000 violations after eight iterations is stopped and the round refused, in the route stage, the
-ECO and the slew stage.
+on and the ECO's antenna round does the repair. Each reroute is one ``detailed_route`` of 24
+iterations: split into eight and a second call of 16, c82's first round went from 458 to 608
+violations, since the second call starts the router's iteration schedule again, where p38's single
+call on the same layout reached 0.
 
 Pins without access points
 --------------------------

@@ -42,7 +42,7 @@ while {$found > 0 && $found <= $antenna_net_limit && $violations == 0 && $round 
   }
   puts $report "antenna round $round: $message"
   global_connect
-  if {[catch {reroute_holding_clocks 1} message]} {
+  if {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of antenna round $round stopped: $message"
     break
   }

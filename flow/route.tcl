@@ -58,7 +58,7 @@ while {$found > 0 && $round < 2} {
   puts $report "antenna round $round: $message"
   foreach net $held { $net setDoNotTouch 1 }
   global_connect
-  if {[catch {reroute_holding_clocks 1} message]} {
+  if {[catch reroute_holding_clocks message]} {
     puts $report "detailed route of antenna round $round stopped: $message"
     set violations -1
     break

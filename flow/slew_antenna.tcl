@@ -40,7 +40,7 @@ for {set round 1} {$round <= 2 && $found > 0 && $found <= $antenna_net_limit} {i
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   flush $report
-  set failed [catch {reroute_holding_clocks 1} message]
+  set failed [catch reroute_holding_clocks message]
   set ::unheld_clocks {}
   if {$failed} {
     puts $report "detailed route of antenna round $round stopped: $message"

@@ -195,12 +195,11 @@ proc repair_routed_antennas {ratio_margin} {
 
 # DETAILED ROUTE AGAIN, with the clock wires held
 # As reroute in config.tcl, but the clock nets stay FIXED.
-# An antenna round's reroute is judged after its first eight iterations (converging 1): still over
-# 1,000 violations, the round stops and its stage keeps the layout from before it, instead of
-# spending 16 more iterations of about four minutes each (r8's round stood at 5,174 after 42
-# minutes).
-set converging_iterations 8
-set converging_limit 1000
+# Each reroute is one detailed_route of 24 iterations. A reroute split into eight iterations and a
+# second call of 16 (aa31eda, to stop rounds over 1,000 violations early) does worse: the second call
+# starts the router's iteration schedule again, and run c82's route-stage round went from 458 after
+# eight iterations to 608 at the end, where probe p38's single call on the same layout reached 0 in
+# 23 (runs/c82_fresh_reroute.rst). The rounds that had looked stuck were the stale counts below.
 
 # PINS WITHOUT ACCESS POINTS
 # The router stops with DRT-1231 when a net that it routes again meets a pin without an access point
@@ -252,7 +251,7 @@ proc restart_stage_for {pin} {
   exit 0
 }
 
-proc reroute_holding_clocks {{converging 0}} {
+proc reroute_holding_clocks {} {
   set block [ord::get_db_block]
   set clocks [clock_nets]
   hold_wires $clocks
@@ -260,23 +259,13 @@ proc reroute_holding_clocks {{converging 0}} {
     puts $::report "wires of [clear_access_pin_nets $pin] nets of $pin's instance removed before the detailed route (BSD_ACCESS_PINS)"
   }
   flush $::report
-  set iterations [expr {$converging ? $::converging_iterations : 24}]
   set failed [catch {
     utl::teeStringBegin
-    set stopped [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter $iterations -verbose 1} message]
+    set stopped [catch {detailed_route -output_drc $::out/drc.rpt -droute_end_iter 24 -verbose 1} message]
     set output [utl::teeStringEnd]
     if {$stopped} {
       if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} { error $message }
       restart_stage_for $pin
-    }
-    if {$converging} {
-      set violations [drt::detailed_route_num_drvs]
-      if {$violations > $::converging_limit} {
-        error "$violations violations after $iterations iterations, over $::converging_limit: not converging"
-      }
-      if {$violations > 0} {
-        detailed_route -output_drc $::out/drc.rpt -droute_end_iter [expr {24 - $iterations}] -verbose 1
-      }
     }
     # A few violations left in one spot are routed again, without the diodes that the antenna round
     # placed there (clear_violating_nets): run c53's antenna round ended its 24 rounds with 11 met1
