@@ -65,3 +65,23 @@ detailed route; make found those equal in content and started at the route stage
 route stage's first attempt stopped on the pin as before and the stage started again with it
 named (``restart_stage_for: flow/route.tcl again``); the fresh session's reroute repeated p38's
 counts (1,739, 1,322, 798, 625 after iterations 1 to 4).
+
+That first try of c82's route stage ran 511e9aa's split reroute (eight iterations, then a second
+call of 16 when under 1,000): 458 violations after eight, then 666, 655 and 608 at the end of the
+second call, so the round was refused and the stage passed the detailed route's layout on (6,613 s).
+The second call starts the router's iteration schedule again; p38's single call of 24 iterations on
+the same layout read 458, 349, 179, 155, 136, 135, 135, 117, 114, 142, 108, 49, 2, 2 and 0 from the
+eighth iteration on, with 16 antenna nets left of 229. c82 was stopped in its ECO at 11:10, and
+9ee5bcb makes every reroute one call of 24 iterations.
+
+c82 started again from the route stage at 12:26 with 9ee5bcb. Its round 1 repeated p38's counts to
+0 violations, left 16 antenna nets, and sign-off's routing check passed on it (6 items), so it is
+the stage's layout so far. Round 2 (16 nets) was at 368 violations after nine iterations when this
+record was written.
+
+Not run or not read
+-------------------
+
+The rest of the route stage, the ECO and every later stage, the hand-off views, sign-off and the own
+checks of c82 had not run when this record was written. ``/var/cache/bsd-c82/run.sh`` takes the run
+up in a clone of main: make keeps every finished stage whose inputs are equal in content.

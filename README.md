@@ -12,23 +12,23 @@ and registers are in `doc/interface.rst`, the top owner's notes are in
 
 **The block is not signed off, and no layout of the present RTL is finished.**
 
-Run c81 is `make handoff`, `make handoff-views` and `make signoff RECORD=1`
-of baaefe9's RTL at eight threads, from an empty build folder
-(`runs/c81_layout.rst`), in a clone kept at main's head: its stages are taken
-up where they stopped, and make keeps a stage only while its inputs are equal
-in content (every stage up to the detailed route is baaefe9's, the route
-stage aa31eda's). Its global route met
-setup after the second repair (0.000 ns at ss, 23 overflows), the antenna
-stage left 2 nets and 26 overflows, and sign-off's structure, crossings, size,
-equiv, rtl and gatesim checks pass on its netlist and placement. Its detailed
-route converged to 0 violations in 22 rounds, with setup -0.365 ns at ss on 57
-endpoints and hold +0.071 ns on sign-off's extraction; the route stage's
-antenna round did not converge and passed the detailed route's layout on
-(229 antenna nets); the ECO's timing pass stood at 143 router violations and
-was refused, its antenna round stopped as the route stage's did, and the slew
-stage was running when this commit was made.
-Run c80, the same flow of 259f8e8 (the RTL before baaefe9's one-gate mend in
-the ring slice), was stopped in its route stage (`runs/c80_a321_layout.rst`).
+Run c82 is `make handoff`, `make handoff-views` and `make signoff RECORD=1`
+of baaefe9's RTL at eight threads, started from copies of run c81's stages up
+to the detailed route (`runs/c81_layout.rst`) with 511e9aa's flow from the
+route stage on (`runs/c82_fresh_reroute.rst`); make keeps a stage only while
+its inputs are equal in content. c81's global route met setup after the second
+repair (0.000 ns at ss, 23 overflows), the antenna stage left 2 nets and 26
+overflows, and sign-off's structure, crossings, size, equiv, rtl and gatesim
+checks pass on its netlist and placement. Its detailed route converged to 0
+violations in 22 rounds, with setup -0.365 ns at ss on 57 endpoints, hold
++0.071 ns and 229 antenna nets on sign-off's extraction. c81's route-stage
+antenna round, ECO timing pass and slew edit were all refused on router counts
+that still held the violations of an attempt stopped by DRT-1231 (a pin
+without access point); probe p38 showed this, and 511e9aa starts such a stage
+again in a fresh session, and 9ee5bcb makes each reroute one call of 24
+iterations. On c82's route stage so far, the first antenna round routed to 0
+violations with 16 antenna nets left of 229 and sign-off's routing check
+passing; its second round was running when this commit was made.
 
 The RTL detects the bootstrap as ATSC A/321 builds it (PN values mirrored about
 DC, 749 a symbol; a signaling symbol's B found at lag 504), `COMMIT` reads busy
@@ -38,8 +38,8 @@ may copy it. On it the bench passes all 16 items (11 runs), the crossing bench
 (`make test-crossings`) passes and the crossing proofs (`make
 prove-crossings`) pass for both crossings under any reset of either side.
 
-Every layout and sign-off figure in the table below that does not name c80 or
-c81 comes from layouts of the RTL before these changes (c9de1bd's). The last
+Every layout and sign-off figure in the table below that does not name c80,
+c81 or c82 comes from layouts of the RTL before these changes (c9de1bd's). The last
 sign-off known in full, s14 on run c77, ended `SIGNOFF OPEN` with 29 checks
 passed and only electrical open (19 pins over the slew limit at ss); run c78
 took those to 0, and its sign-off s15 passed 25 checks and failed none
@@ -166,14 +166,10 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
-- No finished layout of the present RTL, so no sign-off of it: c81 is under
-  way (`runs/c81_layout.rst`). On its layout the ECO's timing pass (143
-  router violations near the worst path's cells, from the first iteration)
-  and the antenna rounds of the route stage and the ECO (440 diodes, about
-  5,300 violations after eight iterations) were refused, for causes not yet
-  found, so the slew and later stages start from the detailed route's layout
-  with setup -0.365 ns and 229 antenna nets. The committed hand-off views, skew schedule
-  and integration tables and the layout picture are of c9de1bd's RTL.
+- No finished layout of the present RTL, so no sign-off of it: c82 is under
+  way (`runs/c82_fresh_reroute.rst`) from c81's detailed route (setup -0.365 ns
+  at ss, 229 antenna nets). The committed hand-off views, skew schedule and
+  integration tables and the layout picture are of c9de1bd's RTL.
 - No sign-off verdict on a layout built from committed files alone: c77 and
   c78 were built on c71's stages up to the slew stage, whose route, ECO and
   slew stages' input hashes were rewritten by hand. Release 1.0 follows a
