@@ -992,7 +992,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c81
    * - c82
      - as c81 (c81's stages up to the detailed route; 511e9aa's flow from the route stage on)
-     - route stage under way: antenna round 1 at 0 router violations, 16 antenna nets, routing check passing; round 2 running (``runs/c82_fresh_reroute.rst``)
+     - route stage: antenna round 1 at 0 router violations, 16 antenna nets, routing check passing; round 2 running when the build machine and the run were lost (``runs/c82_fresh_reroute.rst``)
      - as c81
      - -0.365 on the detailed route (sign-off, c81)
      - -0.365
@@ -1000,3 +1000,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c81
      - 0 router violations (detailed route)
      - not judged
+   * - c83
+     - baaefe9 (079e8a7's flow), from an empty build folder
+     - under way (``runs/c83_layout.rst``)
+     - see the record
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet

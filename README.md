@@ -12,23 +12,23 @@ and registers are in `doc/interface.rst`, the top owner's notes are in
 
 **The block is not signed off, and no layout of the present RTL is finished.**
 
-Run c82 is `make handoff`, `make handoff-views` and `make signoff RECORD=1`
-of baaefe9's RTL at eight threads, started from copies of run c81's stages up
-to the detailed route (`runs/c81_layout.rst`) with 511e9aa's flow from the
-route stage on (`runs/c82_fresh_reroute.rst`); make keeps a stage only while
-its inputs are equal in content. c81's global route met setup after the second
-repair (0.000 ns at ss, 23 overflows), the antenna stage left 2 nets and 26
-overflows, and sign-off's structure, crossings, size, equiv, rtl and gatesim
-checks pass on its netlist and placement. Its detailed route converged to 0
-violations in 22 rounds, with setup -0.365 ns at ss on 57 endpoints, hold
-+0.071 ns and 229 antenna nets on sign-off's extraction. c81's route-stage
-antenna round, ECO timing pass and slew edit were all refused on router counts
-that still held the violations of an attempt stopped by DRT-1231 (a pin
-without access point); probe p38 showed this, and 511e9aa starts such a stage
-again in a fresh session, and 9ee5bcb makes each reroute one call of 24
-iterations. On c82's route stage so far, the first antenna round routed to 0
-violations with 16 antenna nets left of 229 and sign-off's routing check
-passing; its second round was running when this commit was made.
+Run c83 is `make handoff`, `make handoff-views` and `make signoff RECORD=1`
+of baaefe9's RTL with 079e8a7's flow at eight threads, from an empty build
+folder (`runs/c83_layout.rst`): run c82, which had taken c81's stages up to
+the detailed route and was in its route stage, was lost with its build
+machine, so every stage runs again. c81's global route met setup after the
+second repair (0.000 ns at ss, 23 overflows), the antenna stage left 2 nets
+and 26 overflows, and sign-off's structure, crossings, size, equiv, rtl and
+gatesim checks pass on its netlist and placement. Its detailed route
+converged to 0 violations in 22 rounds, with setup -0.365 ns at ss on 57
+endpoints, hold +0.071 ns and 229 antenna nets on sign-off's extraction.
+c81's route-stage antenna round, ECO timing pass and slew edit were all
+refused on router counts that still held the violations of an attempt
+stopped by DRT-1231 (a pin without access point); probe p38 showed this,
+511e9aa starts such a stage again in a fresh session, and 9ee5bcb makes each
+reroute one call of 24 iterations. On c82's route stage, the first antenna
+round routed to 0 violations with 16 antenna nets left of 229 and sign-off's
+routing check passing (`runs/c82_fresh_reroute.rst`).
 
 The RTL detects the bootstrap as ATSC A/321 builds it (PN values mirrored about
 DC, 749 a symbol; a signaling symbol's B found at lag 504), `COMMIT` reads busy
@@ -39,7 +39,7 @@ may copy it. On it the bench passes all 16 items (11 runs), the crossing bench
 prove-crossings`) pass for both crossings under any reset of either side.
 
 Every layout and sign-off figure in the table below that does not name c80,
-c81 or c82 comes from layouts of the RTL before these changes (c9de1bd's). The last
+c81, c82 or c83 comes from layouts of the RTL before these changes (c9de1bd's). The last
 sign-off known in full, s14 on run c77, ended `SIGNOFF OPEN` with 29 checks
 passed and only electrical open (19 pins over the slew limit at ss); run c78
 took those to 0, and its sign-off s15 passed 25 checks and failed none
@@ -166,10 +166,11 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
-- No finished layout of the present RTL, so no sign-off of it: c82 is under
-  way (`runs/c82_fresh_reroute.rst`) from c81's detailed route (setup -0.365 ns
-  at ss, 229 antenna nets). The committed hand-off views, skew schedule and
-  integration tables and the layout picture are of c9de1bd's RTL.
+- No finished layout of the present RTL, so no sign-off of it: c83 is under
+  way from an empty build folder (`runs/c83_layout.rst`); the last routed
+  figures of this RTL are c81's detailed route (setup -0.365 ns at ss, 229
+  antenna nets). The committed hand-off views, skew schedule and integration
+  tables and the layout picture are of c9de1bd's RTL.
 - No sign-off verdict on a layout built from committed files alone: c77 and
   c78 were built on c71's stages up to the slew stage, whose route, ECO and
   slew stages' input hashes were rewritten by hand. Release 1.0 follows a
