@@ -949,6 +949,16 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not routed
      - not routed
      - not judged
+   * - m6
+     - 98cd6f5 (model probes, not kept)
+     - seed 3's control 106 (``memory_valid`` written at every valid symbol) needs a signaling symbol with one admitted peak; no symbol built on the model came near (327 to 697 peaks against 638 to 711 in the cases), since a correlation in a few bins is rounded by 40 LSB rms against a step of 11 LSB, and a spread one turns its angle, which moves the magnitude estimate by up to 11.8%; not killed and not proved equivalent; seed 3 again 90% (control 90%), 527 s, same survivors (``runs/m6_control_106.rst``)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
    * - c79
      - as r13 (main at b9df33a, then bb94e88 from the clock tree stage, from an empty build folder)
      - stages up to the route stage, each figure as c53's (overflow 9, 23, 14 at global route, 12 after the antenna stage; detailed route 0 violations in the same 33 rounds; 204 antenna nets, the route stage's round stopped with DRT-0206 and passed the detailed route on); stopped in the ECO (``runs/c79_clean_build.rst``)
