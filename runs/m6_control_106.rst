@@ -82,7 +82,11 @@ peak of 2,047. The probes were scratch scripts and are not kept in the repositor
        targets by 0.17 rad rms
 
 The triangle is the profile with the largest smallest step, so it sets the bound for a given peak. With the
-spectrum in a few bins its error is four times its step. With the spectrum spread, the error drops below a
+spectrum in a few bins its error is four times its step. The forward transform leaves about 1.2 LSB rms in
+every bin, and 1,498 bins add up to about 46 LSB at the scale of the largest bin. A triangle's peak is about
+twice its largest bin, so even with that bin at the full 16-bit range the peak stands about 1,000 times
+above the rounding. A step of 3.5 times the rounding of a difference at each of 2,048 samples needs about
+5,000. With the spectrum spread, the error drops below a
 step, but the angle then moves from sample to sample. A band-limited correlation has 1,498 complex bins,
 2,996 real values, against 4,096 conditions for a given magnitude and angle at every sample. The
 projections stopped at a residual of 25% of the magnitude, and no other profile we tried did better.
