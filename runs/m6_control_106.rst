@@ -45,8 +45,8 @@ The attempts
 
 Each attempt ran one symbol through ``run_symbol`` of ``model/bsd_model.py`` (bit exact with the RTL) at
 root 137 and PN seed 1, symbol 1's bits, theta 0 and an integer offset of 2, with the window quantized to a
-peak of 2,047. The probes were scratch scripts and are not kept in the repository. The error is that of
-``c`` against the same window carried through the passes in floating point.
+peak of 2,047. The probes were scratch scripts and are not kept in the repository. The rounding is the
+error of ``c`` against the same window carried through the passes in floating point, where it was measured.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ peak of 2,047. The probes were scratch scripts and are not kept in the repositor
    * - symbol
      - admitted peaks
      - largest magnitude
-     - error of ``c`` (rms)
+     - rounding
    * - the 88 symbols that the case files bring to a decision
      - 638 to 711
      - 8,502 to 23,044
@@ -86,8 +86,9 @@ spectrum in a few bins its error is four times its step. The forward transform l
 every bin, and 1,498 bins add up to about 46 LSB at the scale of the largest bin. A triangle's peak is about
 twice its largest bin, so even with that bin at the full 16-bit range the peak stands about 1,000 times
 above the rounding. A step of 3.5 times the rounding of a difference at each of 2,048 samples needs about
-5,000. With the spectrum spread, the error drops below a
-step, but the angle then moves from sample to sample. A band-limited correlation has 1,498 complex bins,
+5,000.
+
+With the spectrum spread, the rounding drops below a step, but the angle then moves from sample to sample. A band-limited correlation has 1,498 complex bins,
 2,996 real values, against 4,096 conditions for a given magnitude and angle at every sample. The
 projections stopped at a residual of 25% of the magnitude, and no other profile we tried did better.
 
