@@ -215,7 +215,9 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   core's reload), which took seed 2 to 93.3%. Of the other survivors of
   seeds 2 and 3, seed 2's 6 changes record word 5 by one cycle when the
   stream stops right after the sync window, which no run does, and has no
-  check; seed 3's control 106 is not settled; the rest are read as changing
+  check; seed 3's control 106 needs a signaling symbol with one admitted peak, and
+  probe m6 built none with fewer than 300 on the model (`runs/m6_control_106.rst`;
+  not a proof), so it stays a survivor; the rest are read as changing
   no port output (`runs/m5_unsettled_mutants.rst`).
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
