@@ -12,8 +12,16 @@ Stages
 
 Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``)::
 
-   synth 64 s, scan 5 s, floorplan 13 s, pdn 13 s, gplace 43 s
+   synth 64 s, scan 5 s, floorplan 13 s, pdn 13 s, gplace 43 s, place 1,761 s, cts 206 s,
+   groute 4,171 s
 
-Synthesis gives 57,609 cells (the synthesis log's count), as c81's.
+Nothing else ran beside it but a mutant draw on four cores (``runs/m6_control_106.rst``), so the
+stages took less time than c81's. Every figure so far equals c81's: 57,609 cells after synthesis
+(the synthesis log's count), 115,038 instances, 622,635 um2 of cells and 47.1% after placement,
+setup +0.005 ns at ss after the tree, global route overflow 19, 26 and 23, setup at ss -1.785 ns
+(total -293.649) on the first global route, -0.267 ns after the repair and 0.000 ns after the
+second, hold +0.077 ns at ff, and 129 and 54 slew misses after the two repairs. The flow repeats
+itself at a pinned thread count, so c83 is expected to repeat c81's detailed route (0 violations in
+22 rounds) and c82's route-stage round 1.
 
 The record goes on as the stages end.
