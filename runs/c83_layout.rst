@@ -13,7 +13,7 @@ Stages
 Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``)::
 
    synth 64 s, scan 5 s, floorplan 13 s, pdn 13 s, gplace 43 s, place 1,761 s, cts 206 s,
-   groute 4,171 s
+   groute 4,171 s, antenna 200 s, droute 4,529 s
 
 Nothing else ran beside it but a mutant draw on four cores (``runs/m6_control_106.rst``), so the
 stages took less time than c81's. Every figure so far equals c81's: 57,609 cells after synthesis
@@ -23,5 +23,14 @@ setup +0.005 ns at ss after the tree, global route overflow 19, 26 and 23, setup
 second, hold +0.077 ns at ff, and 129 and 54 slew misses after the two repairs. The flow repeats
 itself at a pinned thread count, so c83 is expected to repeat c81's detailed route (0 violations in
 22 rounds) and c82's route-stage round 1.
+
+Detailed route
+--------------
+
+The detailed route converged to 0 violations in 22 rounds (67,153, 38,606, 36,881, 11,978, 5,660,
+3,515, 2,417, 1,875, 1,381, 918, 543, 269, 180, 97, 31, 15, 15, 15, 1, 1, 1, 0) in 4,529 s. c81's
+read 60,192, 38,606, 36,873 and 11,974 in its first four rounds and the same counts from the fifth
+on; c81's was started again from the antenna stage's database in another session. The route stage
+started at 18:14.
 
 The record goes on as the stages end.
