@@ -1020,3 +1020,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not yet
      - not yet
      - not yet
+   * - p39
+     - as c83 (probe: ECO passes on c83's detailed route, no antenna round)
+     - ECO passes 1 to 3, each rerouted to 0 violations with the routing check passing (``runs/p39_eco_passes.rst``)
+     - as c83
+     - -0.3649, -0.1777, -0.0325, -0.0104 (sign-off, after the detailed route and each pass)
+     - -12.670, -0.222, -0.047, -0.019
+     - +0.0708 at ff (sign-off)
+     - not judged
+     - 0 router violations
+     - not judged
