@@ -13,7 +13,7 @@ Stages
 Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``)::
 
    synth 64 s, scan 5 s, floorplan 13 s, pdn 13 s, gplace 43 s, place 1,761 s, cts 206 s,
-   groute 4,171 s, antenna 200 s, droute 4,529 s
+   groute 4,171 s, antenna 200 s, droute 4,529 s, route 5,099 s
 
 Nothing else ran beside it but a mutant draw on four cores (``runs/m6_control_106.rst``), so the
 stages took less time than c81's. Every figure so far equals c81's: 57,609 cells after synthesis
@@ -30,7 +30,24 @@ Detailed route
 The detailed route converged to 0 violations in 22 rounds (67,153, 38,606, 36,881, 11,978, 5,660,
 3,515, 2,417, 1,875, 1,381, 918, 543, 269, 180, 97, 31, 15, 15, 15, 1, 1, 1, 0) in 4,529 s. c81's
 read 60,192, 38,606, 36,873 and 11,974 in its first four rounds and the same counts from the fifth
-on; c81's was started again from the antenna stage's database in another session. The route stage
-started at 18:14.
+on; c81's was started again from the antenna stage's database in another session.
+
+Route stage
+-----------
+
+The route stage (18:14 to 19:36, 5,099 s) found 229 antenna nets on the detailed route. Its first
+round's reroute stopped at once with DRT-1231 on ``u_corr.sum_es[10]$_DFFE_PN0P_/RESET_B``, and the
+stage started again in a fresh session with that pin's nets cleared (511e9aa). The rounds, each one
+call of 24 iterations (9ee5bcb):
+
+- round 1 (440 diodes, as c81's): 6,622, 1,739, 1,322, 798, 625, 596, 531, 474, 458, 349, 179, 155,
+  136, 135, 135, 117, 114, 142, 108, 49, 2, 2, 0 violations, exactly probe p38's; 16 antenna nets
+  left; sign-off's routing check passed (6 items);
+- round 2: 3,041, 1,074, 1,006, 685, 621, 510, 447, 421, 407, 368, 268, 166, 166, 95, 57, 31, 12,
+  12, 1, 1, 1, 0; 12 antenna nets left; routing check passed.
+
+The stage's layout is round 2's: 0 router violations, 12 nets over the antenna rule. The ECO started
+at 19:36; probe p39 (``runs/p39_eco_passes.rst``) ran its three timing passes on the detailed route
+beforehand and read setup at ss -0.365, -0.178, -0.033 and -0.010 ns on sign-off's extraction.
 
 The record goes on as the stages end.

@@ -1012,14 +1012,14 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not judged
    * - c83
      - baaefe9 (079e8a7's flow), from an empty build folder
-     - under way (``runs/c83_layout.rst``)
-     - see the record
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - route stage: two antenna rounds, 0 router violations, 12 antenna nets, routing check passing; ECO under way (``runs/c83_layout.rst``)
+     - 57,609
+     - -0.365 on the detailed route (p39's sign-off extraction)
+     - -12.670
+     - +0.0708 at ff on the detailed route (p39)
+     - 23 after the global route's second repair
+     - 0 router violations (route stage)
+     - 622,635 (placement)
    * - p39
      - as c83 (probe: ECO passes on c83's detailed route, no antenna round)
      - ECO passes 1 to 3, each rerouted to 0 violations with the routing check passing (``runs/p39_eco_passes.rst``)

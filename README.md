@@ -14,21 +14,21 @@ and registers are in `doc/interface.rst`, the top owner's notes are in
 
 Run c83 is `make handoff`, `make handoff-views` and `make signoff RECORD=1`
 of baaefe9's RTL with 079e8a7's flow at eight threads, from an empty build
-folder (`runs/c83_layout.rst`): run c82, which had taken c81's stages up to
-the detailed route and was in its route stage, was lost with its build
-machine, so every stage runs again. c81's global route met setup after the
-second repair (0.000 ns at ss, 23 overflows), the antenna stage left 2 nets
-and 26 overflows, and sign-off's structure, crossings, size, equiv, rtl and
-gatesim checks pass on its netlist and placement. Its detailed route
-converged to 0 violations in 22 rounds, with setup -0.365 ns at ss on 57
-endpoints, hold +0.071 ns and 229 antenna nets on sign-off's extraction.
-c81's route-stage antenna round, ECO timing pass and slew edit were all
-refused on router counts that still held the violations of an attempt
-stopped by DRT-1231 (a pin without access point); probe p38 showed this,
-511e9aa starts such a stage again in a fresh session, and 9ee5bcb makes each
-reroute one call of 24 iterations. On c82's route stage, the first antenna
-round routed to 0 violations with 16 antenna nets left of 229 and sign-off's
-routing check passing (`runs/c82_fresh_reroute.rst`).
+folder (`runs/c83_layout.rst`), since run c82 was lost with its build
+machine. Every figure up to the global route repeats c81's: setup +0.005 ns
+at ss after the tree, 0.000 ns after the global route's second repair (23
+overflows). The detailed route converged to 0 violations in 22 rounds
+(4,529 s). The route stage's two antenna rounds each routed to 0 violations
+(a pin without access point, DRT-1231, made the stage start again in a
+fresh session, as 511e9aa provides) and left 12 antenna nets of 229, with
+sign-off's routing check passing. Probe p39 (`runs/p39_eco_passes.rst`) ran
+the ECO's three timing passes on the detailed route: each rerouted to 0
+violations, and sign-off read setup at ss -0.365, -0.178, -0.033 and -0.010
+ns, hold +0.071 ns. The two endpoints left are fed by a net that crosses the
+die on 2,900 um of met1, which the slew stage moves up to met3 and met4. c83's
+ECO was running when this commit was made; the slew, long-net, leaf,
+insertion, gate-diode and finish stages, the hand-off views and sign-off
+follow.
 
 The RTL detects the bootstrap as ATSC A/321 builds it (PN values mirrored about
 DC, 749 a symbol; a signaling symbol's B found at lag 504), `COMMIT` reads busy
@@ -61,9 +61,9 @@ typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.365 ns on 57 endpoints on c81's detailed route, before the ECO and edit stages; +0.0764 ns (c78), +0.0777 ns (c77) | c81; s15; s14 |
-| hold at ff and tt, routed | no negative slack | +0.071 ns on c81's detailed route; +0.0601 ns at ff (c78); +0.060 ns at ff, +0.138 at tt (c77) | c81; s15; s14 |
-| `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree (c81); -0.107 ns (r3) | c81; r3 |
+| `clk_core` setup at ss, routed | no negative slack | -0.010 ns on 2 endpoints after the ECO's three passes on c83's detailed route (-0.365 ns on 57 before them), before the antenna and edit stages; +0.0764 ns (c78), +0.0777 ns (c77) | p39; s15; s14 |
+| hold at ff and tt, routed | no negative slack | +0.0708 ns at ff after the ECO passes on c83's detailed route (p39), as on c81's; +0.0601 ns at ff (c78); +0.060 ns at ff, +0.138 at tt (c77) | p39; s15; s14 |
+| `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree (c83, c81); -0.107 ns (r3) | c83; c81; r3 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c76) | s13 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` |
@@ -73,8 +73,8 @@ typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 | skew outside the groups | 0.6 ns | 0.341 ns (c77) | c77 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | ram_clock 0.109, acc_loop 0.102, peak_loop 0.009, captures within 0.071 on sign-off's extraction, check passing (c77) | c77 (check-schedule) |
 | global route | no overflow | 19 at the first route, 26 after repair, 23 after the second repair, 26 after the antenna stage (c81); 9, 23, 14 (c79) | c81; c79 |
-| routing | no violation | 0 router violations on c81's detailed route (22 rounds); 0 router violations, sign-off's routing check passing (c78, c77) | c81; s15; s14 |
-| antennas | none | 229 nets on c81's detailed route (2 on its global route after the antenna stage); 0 nets (c78, c77) | c81; s15; s14 |
+| routing | no violation | 0 router violations after c83's route stage (two antenna rounds, sign-off's routing check passing on each); 0 router violations, sign-off's routing check passing (c78, c77) | c83; s15; s14 |
+| antennas | none | 12 nets after c83's route stage (229 on its detailed route); 0 nets (c78, c77) | c83; s15; s14 |
 | SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.074 ns at worst, 0 of 176 over, on c81's detailed route | c81 |
 | static IR drop per rail | 2% | 1.591% (c77) | s14 |
 | power on the workload | plan: about 73 mW | 139.99 mW (c78); 139.95 mW on c56, of which the SRAMs 83.5 and the clock 18.8 (estimate) | s15; s7 |
@@ -167,10 +167,12 @@ Closed:
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
 - No finished layout of the present RTL, so no sign-off of it: c83 is under
-  way from an empty build folder (`runs/c83_layout.rst`); the last routed
-  figures of this RTL are c81's detailed route (setup -0.365 ns at ss, 229
-  antenna nets). The committed hand-off views, skew schedule and integration
-  tables and the layout picture are of c9de1bd's RTL.
+  way from an empty build folder (`runs/c83_layout.rst`), through its route
+  stage (0 router violations, 12 antenna nets). Sizing alone took setup to
+  -0.010 ns at ss on the detailed route (p39); whether the slew stage's move
+  of the last path's long nets to met3 and met4 closes it is not yet seen.
+  The committed hand-off views, skew schedule and integration tables and the
+  layout picture are of c9de1bd's RTL.
 - No sign-off verdict on a layout built from committed files alone: c77 and
   c78 were built on c71's stages up to the slew stage, whose route, ECO and
   slew stages' input hashes were rewritten by hand. Release 1.0 follows a
