@@ -39,7 +39,7 @@ may copy it. On it the bench passes all 16 items (11 runs), the crossing bench
 prove-crossings`) pass for both crossings under any reset of either side.
 
 Every layout and sign-off figure in the table below that does not name c80,
-c81, c82 or c83 comes from layouts of the RTL before these changes (c9de1bd's). The last
+c81, c82, c83 or p39 comes from layouts of the RTL before these changes (c9de1bd's). The last
 sign-off known in full, s14 on run c77, ended `SIGNOFF OPEN` with 29 checks
 passed and only electrical open (19 pins over the slew limit at ss); run c78
 took those to 0, and its sign-off s15 passed 25 checks and failed none
