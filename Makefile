@@ -89,11 +89,17 @@ $(BUILD)/route/route.rpt: $(BUILD)/route/$(DESIGN_NAME).odb ;
 
 # ECO: timing repair on the routed database, with the routed layout's extraction from a session of its own
 # Three timing passes, a session each, then the antenna rounds on the best layout (flow/eco.tcl).
+# A crash of the antenna session is written into eco.rpt and the best timing pass's layout (eco/state.tcl)
+# goes on, as in the slew stage: on run c83 repair_antennas stopped with signal 11 in
+# RepairAntennas::setDiodeLoc on the third pass's layout (12 antenna nets), which ended the whole stage.
+# The slew stage's antenna round and the gate-diode stage place their own diodes on what is left.
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN_NAME).odb $(BUILD)/route/route.rpt flow/extract.tcl flow/eco.tcl flow/eco_antenna.tcl flow/wires.tcl flow/edits.tcl scripts/routing_items.py scripts/slack_figures.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/eco/$(DESIGN_NAME).odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco,{ $(OPENROAD) flow/extract.tcl && ECO_PASS=1 $(OPENROAD) flow/eco.tcl && ECO_PASS=2 $(OPENROAD) flow/eco.tcl \
-	  && ECO_PASS=3 $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_antenna.tcl; })
+	  && ECO_PASS=3 $(OPENROAD) flow/eco.tcl && { $(OPENROAD) flow/eco_antenna.tcl || { \
+	  echo "antenna round stopped (exit $$? and see eco.log): the best timing pass's layout goes on" >> $(BUILD)/eco/eco.rpt; \
+	  best=$$(sed -n 's/^set ::best_odb //p' $(BUILD)/eco/state.tcl) && test -s "$$best" && cp "$$best" $(BUILD)/eco/$(DESIGN_NAME).odb; }; }; })
 eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 
 # SLEW REPAIR: the pins that sign-off finds over the slew limits on the ECO's layout, repaired at their
