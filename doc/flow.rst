@@ -93,6 +93,10 @@ slack check reads better slack (``scripts/slack_figures.py``). Cells on clock ne
 runs in a session of its own on the best layout. In c56 setup went from -0.498 ns on the route to
 -0.047 and -0.027 ns after passes 1 and 2, the third pass (-0.053 ns) was not kept, and the antenna
 round took 204 nets to 21.
+When that antenna session fails, the Makefile writes so into ``eco.rpt`` and passes the best timing
+pass's layout on, as the slew stage does with its own: on c83, ``repair_antennas`` stopped with signal
+11 on the third pass's layout (12 antenna nets), which had ended the stage. On c83 the passes took
+setup at ss from -0.374 to -0.204, -0.047 and -0.0175 ns (``runs/c83_layout.rst``).
 
 Slew stage
 ----------
@@ -171,7 +175,10 @@ Known limits
   long-nets stage reads the intact net's ``-verbose`` report. A gate pin that one diode does not cover
   is left.
 - The slew stage still routes a trunk net again when it swaps a trunk-fed delay cell (c65); the
-  insertion stage mends that after the leaves stage.
+  insertion stage mends that after the leaves stage. But the slew stage judges its edit first: on
+  probe p39 the quickened ``clock_delay_274795`` routed ``clock_trunk_4_2_net`` again, a launch clock
+  came 0.254 ns later, setup fell to -0.122 ns, and the edit, which had taken the pins over the slew
+  limit at ss from 721 to 532, was not kept (``runs/p39_eco_passes.rst``).
 - Most slew and antenna misses come from long nets that the router takes round the crowded east
   channel (r8: 812 of 3,786 nets over 300 um ran more than 1.5 times their half-perimeter). Cutting
   repeated wires at 500 um (r11) raised the global route's overflow from 35 to 2,475 and was dropped.

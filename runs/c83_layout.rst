@@ -50,4 +50,44 @@ The stage's layout is round 2's: 0 router violations, 12 nets over the antenna r
 at 19:36; probe p39 (``runs/p39_eco_passes.rst``) ran its three timing passes on the detailed route
 beforehand and read setup at ss -0.365, -0.178, -0.033 and -0.010 ns on sign-off's extraction.
 
-The record goes on as the stages end.
+ECO
+---
+
+The ECO started at 19:36 on the route stage's layout. Sign-off's extraction of it read setup -0.3738 ns
+at ss (total -13.150), hold +0.0734 ns. Each timing pass's reroute stopped first with DRT-1231 on the
+same pin and ran again in a fresh session, then ended with 0 violations and sign-off's routing check
+passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - cells changed, nets routed again
+     - repair's estimate of setup (ns)
+     - sign-off: worst setup, worst hold, total setup (ns)
+   * - 1, kept
+     - 32, 96
+     - -0.041
+     - -0.2035, +0.0735, -0.2710
+   * - 2, kept
+     - 13, 46
+     - +0.110
+     - -0.0471, +0.0735, -0.0666
+   * - 3, kept
+     - 4, 17
+     - +0.006
+     - -0.0175, +0.0735, -0.0331
+
+The antenna session that follows (``flow/eco_antenna.tcl``, 12 antenna nets) ended at 20:12 with
+signal 11 inside ``repair_antennas`` (``RepairAntennas::setDiodeLoc``, in ``dbInst::getBBox``), and
+the crash ended the stage and the run. 40d1285 makes the Makefile pass the best timing pass's layout
+on when that session fails, as the slew stage does for its own antenna session. The ECO's passes had
+been made with committed files, so that fallback was applied by hand in c83's folder (its lines of the
+recipe, with the crash's exit status 139), which wrote the line "antenna round stopped (exit 139 ...)"
+into ``eco.rpt`` and copied ``pass3.odb`` to the stage's database; ``make`` then went on to the slew
+stage at 20:24 with the ECO's input hash unchanged. The ECO's layout is pass 3's: setup -0.0175 ns at
+ss, 12 antenna nets.
+
+The slew stage was running when this record was written. Probe p39 ran the slew stage on its own
+pass 3 layout and its edit was not kept, since setup fell to -0.122 ns (``runs/p39_eco_passes.rst``);
+c83's is expected to do the same.

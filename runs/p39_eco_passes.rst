@@ -65,8 +65,30 @@ reaches detection control's gates at x 507 um through three ``buf_16`` repeaters
 met1, not met3. The slew stage already routes the nets of every setup path under 0.05 ns of slack that
 carry more than 100 um of met1 or met2 again on met3 and met4 (``raise_guides`` in ``flow/wires.tcl``),
 so on c83 these four nets will be moved up there, provided the slew stage's edit is kept (it needs fewer
-pins over the slew limit and no worse slack). p39 went on to run ``flow/slew.tcl`` on pass 3's layout
-at 19:34 to see that; its result is not in this record.
+pins over the slew limit and no worse slack).
+
+Slew stage on pass 3's layout
+-----------------------------
+
+p39 went on to run ``flow/slew.tcl`` on pass 3's layout (19:34 to 20:21, four threads). Sign-off
+before the edit: setup -0.0104 ns, hold +0.0708, 721 pins over the slew limit at ss, 64 at tt. The
+edit sized 11 drivers, put a buf_4 beside the loads of 8, left 13, shortened four delay cells and
+quickened three, routed 65 nets again and moved 103 long nets up (58,019 um of met1 and 31,227 um of
+met2 to met3 and met4). The reroute ended with 0 violations (7,762, 2,247, 1,896, 216, 80, 70, 37,
+37, 0) and the routing check passed. Sign-off on the edit: 532 pins over at ss, 2 at tt, but setup
+-0.1224 ns (total -0.2427) and hold +0.0212 ns, so the edit was not kept and pass 3's layout went on.
+
+The new worst path, ``u_tw0.phasor[1]`` to ``u_search.sum_plus[16]``, had +0.1268 ns before the
+edit; its data arcs and capture clock are unchanged to the picosecond, and its launch clock arrives
+0.254 ns later. The edit quickened ``clock_delay_274795`` (clkbuf_2 to buf_6, for clock_tap_6_channel1's
+sinks at up to 3.528 ns), whose input is ``clock_trunk_4_2_net``; a changed cell's nets all lose their
+wires, so the trunk net, which also feeds the five engine clock gates' buffers of ``gate_6_*`` and
+``clock_tap_6_south``, was routed again, and its edge at ``clock_trunk_4_2/Y`` went from 0.159 to 0.300
+ns and the next stage's delay from 0.274 to 0.470 ns. The insertion stage exists to route such a
+trunk again within its pins' box (``flow/insertion.tcl``), but the slew stage judges its edit before
+that, so the edit's slew repairs are lost with it. Whether the 103 raised nets helped the last ECO
+path could not be read, since the trunk moved the launch clocks of other paths. Not tried: the edit
+without the delay-cell swaps on trunk-fed cells.
 
 Not done: the ECO's antenna round (``flow/eco_antenna.tcl``) was not run, so p39's layouts keep the
 detailed route's 229 antenna nets; they are not c83's and go no further than this probe.

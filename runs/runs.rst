@@ -1012,11 +1012,11 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not judged
    * - c83
      - baaefe9 (079e8a7's flow), from an empty build folder
-     - route stage: two antenna rounds, 0 router violations, 12 antenna nets, routing check passing; ECO under way (``runs/c83_layout.rst``)
+     - ECO: three passes kept, 0 router violations, routing check passing; antenna session crashed (signal 11), pass 3 goes on with 12 antenna nets; slew stage under way (``runs/c83_layout.rst``)
      - 57,609
-     - -0.365 on the detailed route (p39's sign-off extraction)
-     - -12.670
-     - +0.0708 at ff on the detailed route (p39)
+     - -0.0175 after the ECO (sign-off's extraction); -0.374 on the route stage
+     - -0.033
+     - +0.0735 at ff after the ECO
      - 23 after the global route's second repair
      - 0 router violations (route stage)
      - 622,635 (placement)

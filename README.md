@@ -26,9 +26,12 @@ the ECO's three timing passes on the detailed route: each rerouted to 0
 violations, and sign-off read setup at ss -0.365, -0.178, -0.033 and -0.010
 ns, hold +0.071 ns. The two endpoints left are fed by a net that crosses the
 die on 2,900 um of met1, which the slew stage moves up to met3 and met4. c83's
-ECO was running when this commit was made; the slew, long-net, leaf,
-insertion, gate-diode and finish stages, the hand-off views and sign-off
-follow.
+own ECO passes read -0.374, -0.204, -0.047 and -0.0175 ns; its antenna
+session crashed in `repair_antennas`, and since 40d1285 the best pass's
+layout goes on in that case. c83 was in its slew stage when this commit was
+made; the long-net, leaf, insertion, gate-diode and finish stages, the
+hand-off views and sign-off follow. On p39 the slew stage's edit was refused
+for a clock trunk that it routed again (see Open).
 
 The RTL detects the bootstrap as ATSC A/321 builds it (PN values mirrored about
 DC, 749 a symbol; a signaling symbol's B found at lag 504), `COMMIT` reads busy
@@ -61,8 +64,8 @@ typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.010 ns on 2 endpoints after the ECO's three passes on c83's detailed route (-0.365 ns on 57 before them), before the antenna and edit stages; +0.0764 ns (c78), +0.0777 ns (c77) | p39; s15; s14 |
-| hold at ff and tt, routed | no negative slack | +0.0708 ns at ff after the ECO passes on c83's detailed route (p39), as on c81's; +0.0601 ns at ff (c78); +0.060 ns at ff, +0.138 at tt (c77) | p39; s15; s14 |
+| `clk_core` setup at ss, routed | no negative slack | -0.0175 ns after the ECO's three passes on c83's route stage (-0.374 ns before them), -0.010 ns on p39's like layout, before the edit stages; +0.0764 ns (c78), +0.0777 ns (c77) | c83; p39; s15; s14 |
+| hold at ff and tt, routed | no negative slack | +0.0735 ns at ff after c83's ECO passes, +0.0708 on p39's; +0.0601 ns at ff (c78); +0.060 ns at ff, +0.138 at tt (c77) | c83; p39; s15; s14 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree (c83, c81); -0.107 ns (r3) | c83; c81; r3 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed (c76) | s13 |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
@@ -167,12 +170,18 @@ Closed:
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
 - No finished layout of the present RTL, so no sign-off of it: c83 is under
-  way from an empty build folder (`runs/c83_layout.rst`), through its route
-  stage (0 router violations, 12 antenna nets). Sizing alone took setup to
-  -0.010 ns at ss on the detailed route (p39); whether the slew stage's move
-  of the last path's long nets to met3 and met4 closes it is not yet seen.
-  The committed hand-off views, skew schedule and integration tables and the
-  layout picture are of c9de1bd's RTL.
+  way from an empty build folder (`runs/c83_layout.rst`) and was in its
+  slew stage when this commit was made. Its ECO's three passes took setup at
+  ss from -0.374 to -0.0175 ns on sign-off's extraction, each reroute clean;
+  the ECO's antenna session then crashed in `repair_antennas` (signal 11),
+  and 40d1285 passes the best pass's layout on in that case (12 antenna nets
+  stay for the later stages). On probe p39's like layout the slew stage's
+  edit took the pins over the slew limit at ss from 721 to 532 but was not
+  kept: its swap of a delay cell fed by `clock_trunk_4_2_net` routed that
+  trunk again and made a launch clock 0.254 ns later (setup -0.122 ns)
+  (`runs/p39_eco_passes.rst`). Setup is therefore not yet met on any layout
+  of this RTL. The committed hand-off views, skew schedule and integration
+  tables and the layout picture are of c9de1bd's RTL.
 - No sign-off verdict on a layout built from committed files alone: c77 and
   c78 were built on c71's stages up to the slew stage, whose route, ECO and
   slew stages' input hashes were rewritten by hand. Release 1.0 follows a
