@@ -87,8 +87,9 @@ wires, so the trunk net, which also feeds the five engine clock gates' buffers o
 ns and the next stage's delay from 0.274 to 0.470 ns. The insertion stage exists to route such a
 trunk again within its pins' box (``flow/insertion.tcl``), but the slew stage judges its edit before
 that, so the edit's slew repairs are lost with it. Whether the 103 raised nets helped the last ECO
-path could not be read, since the trunk moved the launch clocks of other paths. Not tried: the edit
-without the delay-cell swaps on trunk-fed cells.
+path could not be read, since the trunk moved the launch clocks of other paths. A second run of the
+stage on the same layout, with a scratch ``flow/slew.tcl`` that leaves trunk-fed delay cells out of the
+schedule swaps (as ``flow/insertion.tcl`` does), started at 20:25; its result is not in this record.
 
 Not done: the ECO's antenna round (``flow/eco_antenna.tcl``) was not run, so p39's layouts keep the
 detailed route's 229 antenna nets; they are not c83's and go no further than this probe.
