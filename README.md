@@ -84,7 +84,7 @@ typical-only Liberty view, derated by 10%, so SRAM paths are estimates.
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over (c77; clocks check passing in s15 on c78) | s14; s15 |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins, no capacitance miss (c78) | s15 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% (c77) | c77 |
-| CI | about 20 minutes | 21 min 39 s on three cores beside c83's detailed route, 8 passed, 0 failed (c2b4f87, on the replacement build machine); 40 min 18 s on three cores beside c81's ECO and bench runs, 8 passed, 0 failed (6729f80; later commits change documents, records and flow stages from the route stage on, which CI does not run); 34 min 38 s on three cores beside two layouts (867f1ae); 25 min 13 s beside two layouts (6f2eb1d); 7 min 6 s on an idle machine (fcf609c) | CI dry runs |
+| CI | about 20 minutes | 28 min 55 s on three cores beside c83's slew stage and probe p39, 8 passed, 0 failed (b180bad; later commits change records only); 21 min 39 s beside c83's detailed route (c2b4f87); 40 min 18 s on three cores beside c81's ECO and bench runs, 8 passed, 0 failed (6729f80; later commits change documents, records and flow stages from the route stage on, which CI does not run); 34 min 38 s on three cores beside two layouts (867f1ae); 25 min 13 s beside two layouts (6f2eb1d); 7 min 6 s on an idle machine (fcf609c) | CI dry runs |
 
 ## RTL
 
