@@ -30,7 +30,7 @@ Detailed route
 The detailed route converged to 0 violations in 22 rounds (67,153, 38,606, 36,881, 11,978, 5,660,
 3,515, 2,417, 1,875, 1,381, 918, 543, 269, 180, 97, 31, 15, 15, 15, 1, 1, 1, 0) in 4,529 s. c81's
 read 60,192, 38,606, 36,873 and 11,974 in its first four rounds and the same counts from the fifth
-on; c81's was started again from the antenna stage's database in another session.
+on; c81's was started again from the antenna stage's database after its first attempt was lost.
 
 Route stage
 -----------
