@@ -174,11 +174,12 @@ Known limits
   disconnected while its wire still reaches them reads no violation where there is one (p31), so the
   long-nets stage reads the intact net's ``-verbose`` report. A gate pin that one diode does not cover
   is left.
-- The slew stage still routes a trunk net again when it swaps a trunk-fed delay cell (c65); the
-  insertion stage mends that after the leaves stage. But the slew stage judges its edit first: on
-  probe p39 the quickened ``clock_delay_274795`` routed ``clock_trunk_4_2_net`` again, a launch clock
-  came 0.254 ns later, setup fell to -0.122 ns, and the edit, which had taken the pins over the slew
-  limit at ss from 721 to 532, was not kept (``runs/p39_eco_passes.rst``).
+- A swap of a delay cell that a trunk net feeds routes the trunk again. The slew stage leaves such
+  cells out of its schedule swaps, as the insertion stage does, since on probe p39 the quickened
+  ``clock_delay_274795`` routed ``clock_trunk_4_2_net`` again, a launch clock came 0.254 ns later and
+  setup fell to -0.122 ns, so the edit was not kept (``runs/p39_eco_passes.rst``). A domain whose
+  only delay cells are trunk-fed is left to the insertion stage. The slew stage with this rule has
+  not yet finished on a layout.
 - Most slew and antenna misses come from long nets that the router takes round the crowded east
   channel (r8: 812 of 3,786 nets over 300 um ran more than 1.5 times their half-perimeter). Cutting
   repeated wires at 500 um (r11) raised the global route's overflow from 35 to 2,475 and was dropped.

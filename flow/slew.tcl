@@ -183,9 +183,13 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
     # The chain of delay cells right ahead of the root, and the longest of them.
     set chain {}
     set inst [[[[dict get $roots $root] findITerm A] getNet] getFirstDriverInst]
+    # A delay cell that a trunk net feeds is left out: its swap routes the trunk again (on c83's ECO
+    # layout in probe p39, clock_delay_274795 as a buf_6 took clock_trunk_4_2_net's edge from 0.159 to
+    # 0.300 ns and a launch clock 0.254 ns later), as flow/insertion.tcl leaves it out.
     while {$inst ne "NULL" && [dict exists $delay_cells [[$inst getMaster] getName]]} {
-      lappend chain $inst
-      set inst [[[$inst findITerm A] getNet] getFirstDriverInst]
+      set input [[$inst findITerm A] getNet]
+      if {![string match clock_trunk_* [$input getName]]} { lappend chain $inst }
+      set inst [$input getFirstDriverInst]
     }
     set longest ""
     foreach cell $chain {
