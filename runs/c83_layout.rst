@@ -88,6 +88,6 @@ into ``eco.rpt`` and copied ``pass3.odb`` to the stage's database; ``make`` then
 stage at 20:24 with the ECO's input hash unchanged. The ECO's layout is pass 3's: setup -0.0175 ns at
 ss, 12 antenna nets.
 
-The slew stage was running when this record was written. Probe p39 ran the slew stage on its own
-pass 3 layout and its edit was not kept, since setup fell to -0.122 ns (``runs/p39_eco_passes.rst``);
-c83's is expected to do the same.
+The slew stage was running at 20:55, when the run was stopped with its session. The build machine
+was then replaced and c83's build folder went with it, so its slew stage's result is unknown and
+none of its stages is kept. Run c84 (``runs/c84_layout.rst``) builds the same RTL again.

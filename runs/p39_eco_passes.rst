@@ -89,7 +89,8 @@ trunk again within its pins' box (``flow/insertion.tcl``), but the slew stage ju
 that, so the edit's slew repairs are lost with it. Whether the 103 raised nets helped the last ECO
 path could not be read, since the trunk moved the launch clocks of other paths. A second run of the
 stage on the same layout, with a scratch ``flow/slew.tcl`` that leaves trunk-fed delay cells out of the
-schedule swaps (as ``flow/insertion.tcl`` does), started at 20:25; its result is not in this record.
+schedule swaps (as ``flow/insertion.tcl`` does), started at 20:25 and was lost with the build machine before it ended, so its result is unknown.
+The rule went into ``flow/slew.tcl`` at 3d8b27b; run c84 (``runs/c84_layout.rst``) is its first use.
 
 Not done: the ECO's antenna round (``flow/eco_antenna.tcl``) was not run, so p39's layouts keep the
 detailed route's 229 antenna nets; they are not c83's and go no further than this probe.

@@ -1012,7 +1012,7 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not judged
    * - c83
      - baaefe9 (079e8a7's flow), from an empty build folder
-     - ECO: three passes kept, 0 router violations, routing check passing; antenna session crashed (signal 11), pass 3 goes on with 12 antenna nets; slew stage under way (``runs/c83_layout.rst``)
+     - ECO: three passes kept, 0 router violations, routing check passing; antenna session crashed (signal 11), pass 3 goes on with 12 antenna nets; slew stage stopped, build folder lost with the machine (``runs/c83_layout.rst``)
      - 57,609
      - -0.0175 after the ECO (sign-off's extraction); -0.374 on the route stage
      - -0.033
@@ -1030,3 +1030,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not judged
      - 0 router violations
      - not judged
+   * - c84
+     - baaefe9 (3d8b27b's flow), from an empty build folder
+     - under way (``runs/c84_layout.rst``)
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read

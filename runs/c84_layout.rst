@@ -1,0 +1,19 @@
+Run c84: baaefe9's layout with the slew stage's trunk rule
+=========================================================
+
+Run c83 (``runs/c83_layout.rst``) was lost with its build machine in its slew stage, so no stage of
+baaefe9's RTL is kept. c84 is ``make handoff``, ``make handoff-views`` and ``make signoff
+RECORD=1``, all at ``THREADS=8`` and pinned to eight cores, in a fresh clone of 5c0edc0 with an empty
+build folder, started at 22:32; 3d8b27b (the slew stage leaves trunk-fed delay cells out of its
+schedule swaps, ``runs/p39_eco_passes.rst``) was pulled into the clone during its placement stage,
+before make reached the slew stage. The flow repeats itself at a pinned thread count (c83 repeated
+c81 up to the global route), so every stage up to the ECO is expected to repeat c83's.
+
+Stages
+------
+
+Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``)::
+
+   synth 57 s, scan 4 s, floorplan 9 s, pdn 6 s, gplace 32 s
+
+The run was in its placement stage when this record was written.
