@@ -14,6 +14,8 @@ Stages
 
 Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``)::
 
-   synth 57 s, scan 4 s, floorplan 9 s, pdn 6 s, gplace 32 s
+   synth 57 s, scan 4 s, floorplan 9 s, pdn 6 s, gplace 32 s, place 1,565 s
 
-The run was in its placement stage when this record was written.
+A CI dry run of 3d8b27b ran beside it on three other cores. The placement equals c83's (115,038
+instances, 622,635 um2 of cells, 47.1%). The run was in its clock stage when this record was
+written.

@@ -63,7 +63,7 @@ paths are estimates.
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over | s14 (c77) |
 | slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins, no capacitance miss | s15 (c78) |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% | c77 |
-| CI | about 20 minutes | 28 min 55 s on three cores beside two layout runs, 8 passed, 0 failed | CI dry run of b180bad |
+| CI | about 20 minutes | 21 min 43 s on three cores beside a layout run, 8 passed, 0 failed (later commits change documents and records only) | CI dry run of 3d8b27b |
 
 ## Status
 
