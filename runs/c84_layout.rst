@@ -15,11 +15,14 @@ Stages
 Each stage's time is the wall-clock time that make recorded (``build/bsd/STAGE/time.txt``)::
 
    synth 57 s, scan 4 s, floorplan 9 s, pdn 6 s, gplace 32 s, place 1,565 s, cts 226 s,
-   groute 4,345 s, antenna 185 s, droute 3,655 s
+   groute 4,345 s, antenna 185 s, droute 3,655 s, route 4,669 s
 
 A CI dry run of 3d8b27b ran beside it on three other cores during placement. Every figure so far
 equals c83's: 115,038 instances, 622,635 um2 of cells and 47.1% after placement, setup +0.005 ns at
 ss after the tree, and on the global route setup at ss -1.785 ns (total -293.649), -0.267 ns after
 the repair and 0.000 ns after the second, hold +0.077 ns at ff. The detailed route converged to 0 violations in 22 rounds with c83's counts
-(67,153, 38,606, 36,881, 11,978 ... 1, 1, 1, 0). The run was in its route stage when this record
-was written.
+(67,153, 38,606, 36,881, 11,978 ... 1, 1, 1, 0). The route stage's two antenna rounds repeated
+c83's too: round 1 to 0 router violations with 16 antenna nets, sign-off's routing check passing (6
+items); round 2 to 0 violations with 12 antenna nets. Sign-off's extraction of the route stage's
+layout read setup -0.3738 ns at ss (total -13.150), hold +0.0734 ns, and the ECO's first pass took
+setup to -0.2035 ns (total -0.2710), as on c83. The run was in its ECO when this record was written.
