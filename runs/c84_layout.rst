@@ -40,3 +40,32 @@ The antenna session crashed as on c83 (exit 139, signal 11), and this time the M
 (40d1285) wrote "antenna round stopped (exit 139 and see eco.log): the best timing pass's layout goes
 on" into ``eco.rpt`` and passed pass 3's layout on, with nothing done by hand. The ECO's layout has 0
 router violations and 12 antenna nets. The slew stage started at 03:15.
+
+Slew stage
+----------
+
+Sign-off's extraction of the ECO's layout read 727 pins over the slew limit at ss, 45 at tt and 0
+at ff. With 3d8b27b's rule the clock schedule part swapped three delay cells for shorter ones and
+quickened none (``clock_tap_6_channel1``, which p39's edit had quickened through a trunk-fed cell,
+now reads "no delay cell to shorten"). The edit sized 12 drivers, isolated 8 loads behind a buf_4,
+left 12, routed 63 nets again and moved 101 long nets up (57,476 um of met1 and 30,715 um of met2
+to met3 and met4). Its reroute went 7,140, 2,066, 1,845, 296 ... 2, 2, 0 violations, and sign-off's
+routing check passed (6 items). Sign-off's extraction of the edit::
+
+   sign-off on bsd.odb (setup, hold, total setup ns; slew pins over at ss, tt, ff; clock pins over): -0.0175 0.0735 -0.0331 727 45 0 0
+   sign-off on edit.odb (setup, hold, total setup ns; slew pins over at ss, tt, ff; clock pins over): 0.1323 0.0732 0.0000 498 2 2 0
+   the edit is not kept (slack kept, no fewer pins over, or more on one count)
+
+So the trunk rule did what p39 asked of it: setup at ss went from -0.0175 to +0.1323 ns with no
+negative total, the first layout of baaefe9's RTL with setup met on sign-off's extraction, and the
+pins over the slew limit fell at ss and tt. The stage refused the edit because two pins at ff went
+over where none had been: ``_67816_/Y`` and the input of ``slew_repeater_56751``, 1.093 ns at ff
+and 4.325 ns at ss. ``_67816_`` is the a222oi_1 that drives ``_18963_`` (0.766 ns at ss before the
+edit), one of the eight nets isolated behind a buf_4 "beside its 1 loads"; the edge at its output
+grew more than fivefold, so the wire from it to the new buffer is far longer or more loaded than the
+wire to the load had been. That cause was not read on the layout before this record was written,
+and the edit's layout is not kept, so the stage goes on from the ECO's layout (setup -0.0175 ns).
+
+The stage's antenna rounds on the ECO's layout (12 antenna nets) were running when this record was
+written. The long-net, leaf, insertion, gate-diode and finish stages, the hand-off views, sign-off
+and the own checks have not run on c84.

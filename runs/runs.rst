@@ -1032,11 +1032,11 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not judged
    * - c84
      - baaefe9 (3d8b27b's flow), from an empty build folder
-     - under way (``runs/c84_layout.rst``)
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
+     - slew stage: the edit met setup (+0.1323 ns) but was refused for two new pins over the slew limit at ff; stages from longnets on not run (``runs/c84_layout.rst``)
+     - 57,609 (as c83)
+     - -0.0175 after the ECO; +0.1323 on the refused slew edit (sign-off's extraction)
+     - -0.033 after the ECO; 0.000 on the refused edit
+     - +0.0735 at ff after the ECO
+     - 23 after the global route's second repair
+     - 0 router violations (ECO; slew edit)
+     - 622,635 (placement)

@@ -14,11 +14,14 @@ and registers are in `doc/interface.rst`, the top owner's notes are in
 
 The present RTL is baaefe9's. Run c84 (`runs/c84_layout.rst`) builds its
 layout with `make handoff`, `make handoff-views` and `make signoff RECORD=1`
-at eight threads from an empty build folder; when this commit was made it
-was in its placement stage. The furthest layout of this RTL so far, c83
-(`runs/c83_layout.rst`), reached the slew stage with setup at ss -0.0175 ns
-and hold +0.0735 ns after the ECO, 0 router violations and 12 antenna nets,
-before its build folder was lost with its machine.
+at eight threads from an empty build folder, every stage from committed
+files. It repeated c83's figures to the ECO (setup at ss -0.0175 ns, hold
++0.0735 ns, 0 router violations, 12 antenna nets) and reached the slew
+stage, whose edit met setup (+0.1323 ns at ss, no negative total, hold
++0.0732 ns) and took the pins over the slew limit at ss from 727 to 498 and
+at tt from 45 to 2, but was not kept, since two pins at ff went over where
+none had been. The long-net, leaf, insertion, gate-diode and finish stages,
+the hand-off views, sign-off and `make check-sram-slew` have not run on it.
 
 The last finished layouts, c77 and c78, carry c9de1bd's RTL, which lacks
 three mends: it decodes no bootstrap built by A/321's rules, `COMMIT` can
@@ -37,26 +40,26 @@ The picture is run c76's final layout, drawn by `scripts/layout_picture.py` from
 
 Figures come from the runs named in the last column, recorded in `runs/`;
 `runs/runs.rst` has one line a run, with the commit that each was built
-from. Runs c81, c83 and p39 are of the present RTL, c76 to c79 of c9de1bd's.
+from. Runs c81, c83, c84 and p39 are of the present RTL, c76 to c79 of c9de1bd's.
 Timing rests on the SRAM's typical-only Liberty view, derated by 10%, so SRAM
 paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.0175 ns after the ECO, before the edit stages (-0.374 ns before the ECO); +0.0764 ns finished (c78) | c83; s15 |
-| hold at ff and tt, routed | no negative slack | +0.0735 ns at ff after the ECO; +0.0601 ns at ff finished (c78), +0.138 ns at tt (c77) | c83; s15; s14 |
-| `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree | c83 |
+| `clk_core` setup at ss, routed | no negative slack | -0.0175 ns after the ECO (-0.374 ns before it); +0.1323 ns on the slew stage's edit, not kept; +0.0764 ns finished (c78) | c84; s15 |
+| hold at ff and tt, routed | no negative slack | +0.0735 ns at ff after the ECO; +0.0601 ns at ff finished (c78), +0.138 ns at tt (c77) | c84; s15; s14 |
+| `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree | c84 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed | s13 (c76) |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` |
-| size | about 39,000 cells placed (plan: 34,000 synthesized) | 57,609 synthesized with one flop for each RTL register; 115,038 instances placed, with taps, scan and repair buffers | c83 |
-| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed | r3; c83 |
+| size | about 39,000 cells placed (plan: 34,000 synthesized) | 57,609 synthesized with one flop for each RTL register; 115,038 instances placed, with taps, scan and repair buffers | c84 |
+| starting utilization | 45% | 44.4% at the floorplan, 47.1% placed | r3; c84 |
 | insertion delay at every sink | 3.5 ns | 3.156 to 3.498 ns on sign-off's extraction | c77 (check-schedule) |
 | skew outside the groups | 0.6 ns | 0.341 ns | c77 |
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | ram_clock 0.109, acc_loop 0.102, peak_loop 0.009, captures within 0.071 on sign-off's extraction | c77 (check-schedule) |
 | global route | no overflow | 23 after the second repair, 26 after the antenna stage | c81 |
-| routing | no violation | 0 router violations after the ECO, sign-off's routing check passing | c83 |
-| antennas | none | 12 nets after the route stage, before the long-net and gate-diode stages; 0 finished (c78) | c83; s15 |
+| routing | no violation | 0 router violations after the ECO and on the slew stage's edit, sign-off's routing check passing | c84 |
+| antennas | none | 12 nets after the route stage and the ECO, before the long-net and gate-diode stages; 0 finished (c78) | c84; s15 |
 | SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.074 ns at worst, 0 of 176 over, on a detailed route only | c81 |
 | static IR drop per rail | 2% | 1.591% | s14 (c77) |
 | power on the workload | plan: about 73 mW | 139.99 mW, of which the SRAMs about 83.5 (estimate) | s15 (c78); s7 |
@@ -107,11 +110,14 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
-- No finished layout of the present RTL, so no sign-off of it (c84 under
-  way, above). Setup is not yet met on any layout of this RTL: c83's ECO
-  left -0.0175 ns at ss on two endpoints fed by `u_peak.best_second[0]`,
-  whose net crosses the die on about 2,900 um of met1 (`runs/p39_eco_passes.rst`);
-  the slew stage moves such nets to met3 and met4.
+- No finished layout of the present RTL, so no sign-off of it (c84, above).
+  The ECO leaves setup at ss at -0.0175 ns on two endpoints fed by
+  `u_peak.best_second[0]`, whose net crosses the die on about 2,900 um of
+  met1 (`runs/p39_eco_passes.rst`). The slew stage's edit moves such nets to
+  met3 and met4 and met setup on c84 (+0.1323 ns), but one of its eight
+  isolating buffers, `slew_repeater_56751` behind the a222oi_1 `_67816_`,
+  left that gate's output at 4.325 ns at ss and 1.093 ns at ff, so the edit
+  was refused; why that edge grew is not yet read.
 - No `SIGNOFF PASS` on a layout built from committed files alone, so release
   1.0 is not made. c78's sign-off s15 passed 25 checks and failed none
   before its report was lost, but c77 and c78 were built on stages whose
