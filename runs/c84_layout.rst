@@ -62,9 +62,17 @@ pins over the slew limit fell at ss and tt. The stage refused the edit because t
 over where none had been: ``_67816_/Y`` and the input of ``slew_repeater_56751``, 1.093 ns at ff
 and 4.325 ns at ss. ``_67816_`` is the a222oi_1 that drives ``_18963_`` (0.766 ns at ss before the
 edit), one of the eight nets isolated behind a buf_4 "beside its 1 loads"; the edge at its output
-grew more than fivefold, so the wire from it to the new buffer is far longer or more loaded than the
-wire to the load had been. That cause was not read on the layout before this record was written,
-and the edit's layout is not kept, so the stage goes on from the ECO's layout (setup -0.0175 ns).
+grew more than fivefold. Read on ``slew/edit.odb`` (a session on four cores): the driver sits at
+(3484.04, 606.56) um, the new buffer at (3484.50, 617.44) and the load, ``_67817_/B`` (nand2_4), at
+(3483.58, 612.00), all within 11 um, yet the global router's incremental route gave ``_18963_``, now
+from the driver to the buffer, 24 guides with 559 um of guide length, and the buffer's own net
+``slew_net_56709`` 11 guides with 104 um. The isolation did not lengthen the path; the router took
+both short nets round the crowded area east of x 3,470 um. The 0.766 ns edge at ss that made the
+stage isolate the load was most likely such a detour too, since an a222oi_1 driving 5 um of wire
+gives a far smaller edge. The next fix is to route the short nets of an isolation (and the other
+short nets that the edit touches) within their pins' box, as ``clock_leaf_guides`` does for clock
+nets, or to leave isolation out where the load lies within a few rows of the driver. Neither has been
+tried. The edit's layout is not kept, so the stage goes on from the ECO's layout (setup -0.0175 ns).
 
 The stage's antenna rounds on the ECO's layout (12 antenna nets) were running when this record was
 written. The long-net, leaf, insertion, gate-diode and finish stages, the hand-off views, sign-off

@@ -117,7 +117,10 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   met3 and met4 and met setup on c84 (+0.1323 ns), but one of its eight
   isolating buffers, `slew_repeater_56751` behind the a222oi_1 `_67816_`,
   left that gate's output at 4.325 ns at ss and 1.093 ns at ff, so the edit
-  was refused; why that edge grew is not yet read.
+  was refused. Driver, buffer and load lie within 11 um, but the global
+  router gave the driver's net 559 um of guides round the crowded east
+  channel. Routing such short nets within their pins' box is the next fix,
+  not yet tried.
 - No `SIGNOFF PASS` on a layout built from committed files alone, so release
   1.0 is not made. c78's sign-off s15 passed 25 checks and failed none
   before its report was lost, but c77 and c78 were built on stages whose
