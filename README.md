@@ -21,7 +21,9 @@ stage, whose edit met setup (+0.1323 ns at ss, no negative total, hold
 +0.0732 ns) and took the pins over the slew limit at ss from 727 to 498 and
 at tt from 45 to 2, but was not kept, since two pins at ff went over where
 none had been. The long-net, leaf, insertion, gate-diode and finish stages,
-the hand-off views, sign-off and `make check-sram-slew` have not run on it.
+the hand-off views, sign-off and `make check-sram-slew` have not run on it;
+when this commit was made c84 was in the slew stage's antenna rounds on the
+ECO's layout.
 
 The last finished layouts, c77 and c78, carry c9de1bd's RTL, which lacks
 three mends: it decodes no bootstrap built by A/321's rules, `COMMIT` can
