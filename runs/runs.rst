@@ -1040,3 +1040,23 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 23 after the global route's second repair
      - 0 router violations (ECO; slew edit)
      - 622,635 (placement)
+   * - s16
+     - baaefe9 (59acf0a, 3d8b27b's flow), ``make signoff`` from a clean checkout on two other machines
+     - finished and signed off: SIGNOFF FAIL on antenna (4 nets), slew (726 pins at ss, 45 at tt) and setup at ss; figures as its sign-off printed them, layout and logs not kept here (``runs/s16_clean_checkout.rst``)
+     - 57,609 (as c84)
+     - -0.008964 (sign-off, 2 endpoints)
+     - -0.01615
+     - not known
+     - not known
+     - not known
+     - not known
+   * - c85
+     - baaefe9 (59acf0a), from an empty build folder
+     - started 02:05, ``make signoff RECORD=1`` at eight threads (``runs/s16_clean_checkout.rst``)
+     - 57,609
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet

@@ -1,0 +1,61 @@
+Sign-off s16: the first finished layout of baaefe9's RTL
+========================================================
+
+``make signoff`` of 59acf0a, in a clean checkout with an empty build folder at the default eight
+threads, was run on two machines other than the build machine. Both ended ``SIGNOFF FAIL``. The
+figures below are those that its sign-off printed on both; the layout, the stage logs and
+``report.json`` are not kept here. 59acf0a's flow is 3d8b27b's (later commits change documents and
+records only), so every stage up to the ECO is c84's (``runs/c84_layout.rst``), which repeated
+c81's and c83's figure for figure. Run c85 (below) builds the same commit again on the build machine.
+
+Failed items
+------------
+
+Each stands in ``signoff/pending`` with these figures. None was listed there at 59acf0a, which is
+why the verdict was FAIL and not OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - ``antenna:nets``
+     - 4 nets over the rule, all on met3: ``net2486`` at ``_67199_/A`` (ratio 467.49), ``net2487``
+       at ``_67197_/D`` (675.62), ``net2494`` at ``_67951_/A1`` (2,498.05) and one more that the
+       summary did not name
+     - 400
+   * - ``electrical:slew/func/ss_100C_1v60``
+     - 726 pins over, worst ``ANTENNA_2066/DIODE`` and ``ANTENNA_2067/DIODE`` at 1.445 ns
+     - 0.75 ns
+   * - ``electrical:slew/func/tt_025C_1v80``
+     - 45 pins over, worst the same two diode pins at 0.9903 ns
+     - 0.75 ns
+   * - ``electrical:slew/shift/ss_100C_1v60``
+     - 726 pins over, worst the same two diode pins at 1.445 ns
+     - 0.75 ns
+   * - one more electrical item
+     - not named by the summary ("1 more items fail"); taken to be ``slew/shift/tt_025C_1v80``,
+       since the shift mode's count at ss equals the functional mode's
+     - 0.75 ns
+   * - ``slack:setup/func/ss_100C_1v60``
+     - -0.008964 ns, ``u_peak.best_second[0]`` to ``u_detect.product_operand[15]``; 2 of 16,784
+       endpoints miss, -0.01615 ns in all
+     - 0
+
+What the figures say
+--------------------
+
+The slew counts are those of the ECO's layout on c84 (727 pins at ss, 45 at tt, 0 at ff, read by the
+slew stage's own sign-off run), less one. Most likely, then, the slew stage's edit was refused as on c84 (two new pins at ff), and
+the long-net stage, which took c78's slew pins at ss from 315 to 50 and its antenna nets from 73 to
+11 in its first round, kept no edit that moved them; neither was read. Setup went from the ECO's
+-0.0175 ns to -0.008964 ns on the same start point, ``u_peak.best_second[0]``, whose net crosses the
+die on about 2,900 um of met1 (``runs/p39_eco_passes.rst``). Which stages kept an edit, and why the
+long-net rounds kept none, is not known without the stage logs; c85's logs will tell.
+
+Run c85
+-------
+
+``make signoff RECORD=1 THREADS=8`` of 59acf0a in a fresh clone with an empty build folder, pinned
+to cores 0 to 7, started at 02:05. Its stage times and figures are added here as it goes.

@@ -10,22 +10,22 @@ macros: four hold the 2,048-sample ring, four the working memory of the
 and registers are in `doc/interface.rst`, the top owner's notes are in
 `doc/integration.rst` and the layout flow is described in `doc/flow.rst`.
 
-**The block is not signed off, and no layout of the present RTL is finished.**
+**The block is not signed off.**
 
-The present RTL is baaefe9's. Run c84 (`runs/c84_layout.rst`) builds its
-layout with `make handoff`, `make handoff-views` and `make signoff RECORD=1`
-at eight threads from an empty build folder, every stage from committed
-files. It repeated c83's figures to the ECO (setup at ss -0.0175 ns, hold
-+0.0735 ns, 0 router violations, 12 antenna nets) and reached the slew
-stage, whose edit met setup (+0.1323 ns at ss, no negative total, hold
-+0.0732 ns) and took the pins over the slew limit at ss from 727 to 498 and
-at tt from 45 to 2, but was not kept, since two pins at ff went over where
-none had been. The long-net, leaf, insertion, gate-diode and finish stages,
-the hand-off views, sign-off and `make check-sram-slew` have not run on it;
-when this commit was made c84 was in the slew stage's antenna rounds on the
-ECO's layout.
+The present RTL is baaefe9's. Its first finished layout is that of `make
+signoff` of 59acf0a from a clean checkout at eight threads, on two machines
+other than the build machine; its sign-off, s16
+(`runs/s16_clean_checkout.rst`), ended `SIGNOFF FAIL` on antenna (4 nets on
+met3), slew (726 pins over at ss in both modes, 45 at tt) and setup at ss
+(-0.008964 ns on 2 endpoints). Those items now stand in `signoff/pending`
+with their figures; none of them is met. s16's layout, logs and report are
+not kept here. Run c85 builds the same commit again on the build machine,
+and is expected to repeat c84 (`runs/c84_layout.rst`) up to the ECO. c84 read setup at ss -0.0175 ns, hold
++0.0735 ns, 0 router violations and 12 antenna nets after the ECO, and
+whose slew stage's edit met setup (+0.1323 ns) and took the pins over at ss
+from 727 to 498 but was refused for two new pins over at ff.
 
-The last finished layouts, c77 and c78, carry c9de1bd's RTL, which lacks
+The last layouts finished on the build machine, c77 and c78, carry c9de1bd's RTL, which lacks
 three mends: it decodes no bootstrap built by A/321's rules, `COMMIT` can
 read not busy at the first access after a ring reset, and a reset can hand
 the other clock domain a torn copy of a register crossing's source. Their
@@ -42,13 +42,13 @@ The picture is run c76's final layout, drawn by `scripts/layout_picture.py` from
 
 Figures come from the runs named in the last column, recorded in `runs/`;
 `runs/runs.rst` has one line a run, with the commit that each was built
-from. Runs c81, c83, c84 and p39 are of the present RTL, c76 to c79 of c9de1bd's.
+from. Runs c81, c83 to c85, p39 and s16 are of the present RTL, c76 to c79 of c9de1bd's.
 Timing rests on the SRAM's typical-only Liberty view, derated by 10%, so SRAM
 paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.0175 ns after the ECO (-0.374 ns before it); +0.1323 ns on the slew stage's edit, not kept; +0.0764 ns finished (c78) | c84; s15 |
+| `clk_core` setup at ss, routed | no negative slack | -0.008964 ns finished, 2 endpoints (-0.0175 ns after the ECO; +0.1323 ns on c84's slew edit, not kept) | s16; c84 |
 | hold at ff and tt, routed | no negative slack | +0.0735 ns at ff after the ECO; +0.0601 ns at ff finished (c78), +0.138 ns at tt (c77) | c84; s15; s14 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree | c84 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed | s13 (c76) |
@@ -61,12 +61,12 @@ paths are estimates.
 | groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | ram_clock 0.109, acc_loop 0.102, peak_loop 0.009, captures within 0.071 on sign-off's extraction | c77 (check-schedule) |
 | global route | no overflow | 23 after the second repair, 26 after the antenna stage | c81 |
 | routing | no violation | 0 router violations after the ECO and on the slew stage's edit, sign-off's routing check passing | c84 |
-| antennas | none | 12 nets after the route stage and the ECO, before the long-net and gate-diode stages; 0 finished (c78) | c84; s15 |
+| antennas | none | 4 nets on met3 finished (12 in the router's count after the ECO) | s16; c84 |
 | SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.074 ns at worst, 0 of 176 over, on a detailed route only | c81 |
 | static IR drop per rail | 2% | 1.591% | s14 (c77) |
 | power on the workload | plan: about 73 mW | 139.99 mW, of which the SRAMs about 83.5 (estimate) | s15 (c78); s7 |
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over | s14 (c77) |
-| slew at ss | 0.75 ns (SDC), Liberty's limits | 0 pins, no capacitance miss | s15 (c78) |
+| slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 726 pins over at ss in both modes, 45 at tt, worst 1.445 ns at ss | s16 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% | c77 |
 | CI | about 20 minutes | 21 min 43 s on three cores beside a layout run, 8 passed, 0 failed (later commits change documents and records only) | CI dry run of 3d8b27b |
 
@@ -112,17 +112,20 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
-- No finished layout of the present RTL, so no sign-off of it (c84, above).
-  The ECO leaves setup at ss at -0.0175 ns on two endpoints fed by
-  `u_peak.best_second[0]`, whose net crosses the die on about 2,900 um of
-  met1 (`runs/p39_eco_passes.rst`). The slew stage's edit moves such nets to
-  met3 and met4 and met setup on c84 (+0.1323 ns), but one of its eight
-  isolating buffers, `slew_repeater_56751` behind the a222oi_1 `_67816_`,
-  left that gate's output at 4.325 ns at ss and 1.093 ns at ff, so the edit
-  was refused. Driver, buffer and load lie within 11 um, but the global
-  router gave the driver's net 559 um of guides round the crowded east
-  channel. Routing such short nets within their pins' box is the next fix,
-  not yet tried.
+- s16's misses on the present RTL's finished layout, each in
+  `signoff/pending`: 4 antenna nets on met3 (ratios up to 2,498 against
+  400), 726 pins over the slew limit at ss and 45 at tt, and setup at ss
+  -0.008964 ns on two endpoints fed by `u_peak.best_second[0]`, whose net
+  crosses the die on about 2,900 um of met1 (`runs/p39_eco_passes.rst`).
+  The slew stage's edit moves such nets to met3 and met4, and on c84 met
+  setup (+0.1323 ns) and took the pins over at ss from 727 to 498, but one
+  of its eight isolating buffers left its driver's output at 4.325 ns at ss
+  and 1.093 ns at ff, so the edit was refused: driver, buffer and load lie
+  within 11 um, but the global router gave the driver's net 559 um of
+  guides round the crowded east channel. Routing such short nets within
+  their pins' box is the next fix, not yet tried. Why the long-net and
+  gate-diode stages, which cleared c78's slew pins and antenna nets, left
+  these is not read yet.
 - No `SIGNOFF PASS` on a layout built from committed files alone, so release
   1.0 is not made. c78's sign-off s15 passed 25 checks and failed none
   before its report was lost, but c77 and c78 were built on stages whose
@@ -131,7 +134,8 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   design limit (`[[timing.macro_pin]]`, since OpenSTA's `set_max_transition`
   takes no pin), the flow repairs them to 0.10 ns, and `make check-sram-slew`
   holds them to 0.10 ns on sign-off's extraction at ss. It has not yet run
-  on a finished layout of this RTL.
+  on a finished layout of this RTL on the build machine, and s16's own
+  checks are not known here.
 - An echo of the direct path's strength 504 samples late, the B test's lag,
   bars every sync candidate on the model; up to 498 samples every bootstrap
   is recorded (`runs/m2_echo_reach.rst`, specification, Detection).
