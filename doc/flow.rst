@@ -178,8 +178,10 @@ Known limits
   cells out of its schedule swaps, as the insertion stage does, since on probe p39 the quickened
   ``clock_delay_274795`` routed ``clock_trunk_4_2_net`` again, a launch clock came 0.254 ns later and
   setup fell to -0.122 ns, so the edit was not kept (``runs/p39_eco_passes.rst``). A domain whose
-  only delay cells are trunk-fed is left to the insertion stage. The slew stage with this rule has
-  not yet finished on a layout.
+  only delay cells are trunk-fed is left to the insertion stage. With this rule the slew stage's edit
+  met setup on c84 (+0.1323 ns) but was refused for two new pins over the slew limit at ff, on a
+  short net that the incremental global route took round the crowded east channel
+  (``runs/c84_layout.rst``); s16's figures show no slew edit kept (``runs/s16_clean_checkout.rst``).
 - Most slew and antenna misses come from long nets that the router takes round the crowded east
   channel (r8: 812 of 3,786 nets over 300 um ran more than 1.5 times their half-perimeter). Cutting
   repeated wires at 500 um (r11) raised the global route's overflow from 35 to 2,475 and was dropped.
