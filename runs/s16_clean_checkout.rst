@@ -59,3 +59,15 @@ Run c85
 
 ``make signoff RECORD=1 THREADS=8`` of 59acf0a in a fresh clone with an empty build folder, pinned
 to cores 0 to 7, started at 02:05. Its stage times and figures are added here as it goes.
+
+c85's global route repeated c84's figures (overflow 19; setup at ss -1.785 ns, total -293.649 ns) in
+3,873 s, and its antenna stage (221 s) c81's (914 nets to 2, 6,192 diodes, overflow 26). Read on the
+antenna stage's database (``build/bsd/antenna/bsd.odb``):
+
+- ``ANTENNA_2066`` and ``ANTENNA_2067``, s16's worst slew pins, are 2 of the 16 diodes on
+  ``net3615``, from the buf_12 repeater ``wire3657`` to one load, ``_97500_/A0``, 777 um away; its
+  global-route guides run 2,725 um.
+- ``net2486``, ``net2487`` and ``net2494``, three of s16's four antenna nets, are repeater nets
+  across ``u_peak``'s comparators, from ``wire2528``, ``wire2529`` (buf_12) and ``wire2536`` (buf_8)
+  to 6, 6 and 8 loads over 665, 657 and 608 um, with 1,373, 1,669 and 1,062 um of guides; the gates
+  over the rule are or4_1 and a222oi_1 inputs.
