@@ -71,3 +71,7 @@ antenna stage's database (``build/bsd/antenna/bsd.odb``):
   across ``u_peak``'s comparators, from ``wire2528``, ``wire2529`` (buf_12) and ``wire2536`` (buf_8)
   to 6, 6 and 8 loads over 665, 657 and 608 um, with 1,373, 1,669 and 1,062 um of guides; the gates
   over the rule are or4_1 and a222oi_1 inputs.
+
+On c85's detailed route (``build/bsd/droute/bsd.odb``, 4,304 s, 0 violations), ``net3615`` is routed
+on 930 um of met1, 623 of met2, 34 of met3 and 378 of met4 (1,965 um for pins 777 um apart), and the
+three antenna nets on 410 to 574 um of met3 each.
