@@ -75,3 +75,7 @@ antenna stage's database (``build/bsd/antenna/bsd.odb``):
 On c85's detailed route (``build/bsd/droute/bsd.odb``, 4,304 s, 0 violations), ``net3615`` is routed
 on 930 um of met1, 623 of met2, 34 of met3 and 378 of met4 (1,965 um for pins 777 um apart), and the
 three antenna nets on 410 to 574 um of met3 each.
+
+c85's route stage (5,323 s) repeated c84's: round 1 to 0 router violations with 16 antenna nets and
+sign-off's routing check passing (6 items), round 2 to 0 violations with 12 antenna nets, routing
+check passing. The ECO started at 06:33.

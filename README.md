@@ -68,7 +68,7 @@ paths are estimates.
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over | s14 (c77) |
 | slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 726 pins over at ss in both modes, 45 at tt, worst 1.445 ns at ss | s16 |
 | hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% | c77 |
-| CI | about 20 minutes | 20 min 6 s on three cores beside a layout run, 8 passed, 0 failed | CI dry run of 657f28c |
+| CI | about 20 minutes | 22 min 29 s on three cores beside a layout run, 8 passed, 0 failed (later commits change documents and records only) | CI dry run of 16f30d3 |
 
 ## Status
 
