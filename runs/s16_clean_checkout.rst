@@ -79,3 +79,8 @@ three antenna nets on 410 to 574 um of met3 each.
 c85's route stage (5,323 s) repeated c84's: round 1 to 0 router violations with 16 antenna nets and
 sign-off's routing check passing (6 items), round 2 to 0 violations with 12 antenna nets, routing
 check passing. The ECO started at 06:33.
+
+c85's ECO (2,147 s) repeated c84's on sign-off's extraction: route -0.3738 ns (total -13.150, hold
++0.0734), passes 1 to 3 kept at -0.2035, -0.0471 and -0.0175 ns (total -0.0331, hold +0.0735), each
+with the routing check passing; the antenna session crashed (exit 139) and pass 3's layout went on,
+as on c84. The slew stage started at 07:01.
