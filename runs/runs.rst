@@ -1052,11 +1052,11 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - not known
    * - c85
      - baaefe9 (59acf0a), from an empty build folder
-     - started 02:05, ``make signoff RECORD=1`` at eight threads (``runs/s16_clean_checkout.rst``)
+     - slew stage (edit refused as on c84), stopped in its antenna rounds; every figure repeats c84's (``runs/s16_clean_checkout.rst``)
      - 57,609
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - -0.0175 after the ECO; +0.1323 on the refused slew edit (sign-off's extraction)
+     - -0.033 after the ECO
+     - +0.0735 at ff after the ECO
+     - 19 at the first global route, 26 after the antenna stage
+     - 0 router violations (route stage, ECO)
+     - 622,635 (placement)

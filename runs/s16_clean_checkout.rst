@@ -84,3 +84,9 @@ c85's ECO (2,147 s) repeated c84's on sign-off's extraction: route -0.3738 ns (t
 +0.0734), passes 1 to 3 kept at -0.2035, -0.0471 and -0.0175 ns (total -0.0331, hold +0.0735), each
 with the routing check passing; the antenna session crashed (exit 139) and pass 3's layout went on,
 as on c84. The slew stage started at 07:01.
+
+c85's slew stage repeated c84's: sign-off on the ECO's layout -0.0175 ns, 727 / 45 / 0 slew pins at
+ss / tt / ff; on the edit +0.1323 ns, 498 / 2 / 2; the edit not kept; the antenna rounds found 12
+nets on the ECO's layout. So s16's path through the slew stage is c84's. c85 was stopped when this
+record was written, in the slew stage's antenna rounds; its long-net stage, which would show why no
+later edit moved the slew pins, did not run.

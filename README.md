@@ -19,8 +19,9 @@ other than the build machine; its sign-off, s16
 met3), slew (726 pins over at ss in both modes, 45 at tt) and setup at ss
 (-0.008964 ns on 2 endpoints). Those items now stand in `signoff/pending`
 with their figures; none of them is met. s16's layout, logs and report are
-not kept here. Run c85 builds the same commit again on the build machine,
-and is expected to repeat c84 (`runs/c84_layout.rst`) up to the ECO. c84 read setup at ss -0.0175 ns, hold
+not kept here. Run c85 built the same commit again on the build machine
+and repeated c84 (`runs/c84_layout.rst`) figure for figure up to the slew
+stage, where it was stopped. c84 read setup at ss -0.0175 ns, hold
 +0.0735 ns, 0 router violations and 12 antenna nets after the ECO, and
 whose slew stage's edit met setup (+0.1323 ns) and took the pins over at ss
 from 727 to 498 but was refused for two new pins over at ff.
