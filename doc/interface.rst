@@ -303,8 +303,12 @@ fields are not stored and read 0. The core uses the committed set, which a
 write to ``COMMIT`` loads from them. A ring reset commits the reset values at
 the first ``clk_ring`` edge after it ends, or holds the commit as pending while an earlier commit's acknowledge is
 outstanding, and ``COMMIT`` reads busy until the core has loaded them. While
-the core is not working on a bootstrap, busy clears within five ``clk_ring``
-cycles of the edge that takes the last commit.
+the core is not working on a bootstrap and the status shows a load since the
+core reset, busy clears within five ``clk_ring`` cycles of the edge that takes
+the last commit. Before the status first shows a load after a core reset, busy
+also waits for it, which comes within 18 ``clk_ring`` cycles of the core's
+release: the slice renews the commit within ten, the core loads it within one
+more, and a snapshot is at most seven cycles old.
 
 Status registers 0x10 to 0x13 show the core's last snapshot, which is at most
 seven ``clk_ring`` cycles old. During a core reset they show the last snapshot

@@ -391,9 +391,14 @@ the request. The committed set stays frozen while request and synchronized
 acknowledge differ. A commit that arrives then is held as pending and made as
 soon as the first completes. ``COMMIT`` reads busy from a commit written until
 the core has loaded it, held commits included. While the core is not working
-on a bootstrap, busy clears within five ``clk_ring`` cycles of the edge that
-takes the last commit. We measured three on the slice's unit testbench over
-drifting clock phases and allow one more edge for each synchronizer.
+on a bootstrap and the status shows a load since the core reset, busy clears
+within five ``clk_ring`` cycles of the edge that takes the last commit. We
+measured three on the slice's unit testbench over drifting clock phases and
+allow one more edge for each synchronizer. Before the status first shows a
+load after a core reset, busy also waits for it, which comes within 18
+``clk_ring`` cycles of the core's release: the slice renews the commit within
+ten, the core loads it within one more, and a snapshot is at most seven cycles
+old (below).
 
 Status returns the same way. The slice toggles a snapshot request whenever it
 has copied the previous answer, and the core answers with a copy of its status

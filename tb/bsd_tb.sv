@@ -26,7 +26,7 @@ module bsd_tb;
   localparam int SYMBOL_SKEW_CYCLES = 16;                   // spread of signal_cycles over the three symbols
   localparam int DFE_LOST_EDGES = 2;                        // clk_dfe edges after a reset rise that lose a sample
   localparam int RING_LOST_EDGES = 2;                       // clk_ring edges after rst_ring_n rises that drop a flit
-  localparam int CORE_RELOAD_READS = 14;                    // 7 + 5 clk_ring cycles and two for the reads' flits
+  localparam int CORE_RELOAD_READS = 14;                    // tighter than the documented 18 cycles (check_core_reload)
   localparam int A321_THETA_TOLERANCE = 655;                // 0.01 subcarrier, see a321_run
 
   // REGISTERS
@@ -1386,9 +1386,10 @@ module bsd_tb;
   endtask
 
   // After a core reset alone the core has loaded nothing, and the slice commits the unchanged set again once a
-  // snapshot shows that. COMMIT may read 0 from the snapshot before the reset until then. A snapshot is at most
-  // seven clk_ring cycles old and busy clears within five cycles of the edge that takes the commit, so from read
-  // CORE_RELOAD_READS on, one read on each edge from the release, COMMIT must read 0.
+  // snapshot shows that. COMMIT may read 0 from the snapshot before the reset until then, and reads busy from the
+  // renewed commit until a snapshot shows its load. The documents bound that by 18 clk_ring cycles of the release;
+  // this check, one read on each edge from the release, asks for 0 from read CORE_RELOAD_READS on, which is
+  // tighter than that bound, and the run prints the last busy read that it saw.
   int reload_reads_most;
 
   task automatic check_core_reload();

@@ -158,6 +158,9 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   signaling symbol with one admitted peak, and none was found).
 - Record word 5 (the cycle counts) is only range-checked by the bench, not
   compared with the model.
+- After a core reset alone, the bench asks `COMMIT` to read not busy from
+  the 14th `clk_ring` edge after the release, which is tighter than the
+  documents' bound of 18 cycles; a design within that bound could fail it.
 - Power on the workload is 140 mW against the plan's 73 mW; the SRAMs take
   83.5 mW, of which 48 mW is the limits' own addition
   (`runs/w1_power_breakdown.rst`).
