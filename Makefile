@@ -107,7 +107,7 @@ eco: $(BUILD)/eco/$(DESIGN_NAME).odb
 # (flow/slew.tcl); then up to two antenna rounds with diodes that the flow places itself
 # (flow/slew_antenna.tcl), since repair_antennas crashed on the ECO's layout (runs c61 to c64). A crash
 # of that session is written into slew.rpt and the edit's layout goes on.
-$(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/slew/inputs.sha: $(BUILD)/eco/$(DESIGN_NAME).odb flow/slew.tcl flow/slew_antenna.tcl flow/wires.tcl flow/short_nets.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/slew/$(DESIGN_NAME).odb: $(BUILD)/slew/inputs.sha
 	$(call run_stage,slew,{ $(OPENROAD) flow/slew.tcl && { $(OPENROAD) flow/slew_antenna.tcl || { \
@@ -120,7 +120,7 @@ slew: $(BUILD)/slew/$(DESIGN_NAME).odb
 # up, and slow nets with one load a repeater at the middle of their route, as an edit of its own that
 # sign-off judges, in three rounds (flow/long_nets.tcl). The stage copies its input when it keeps no
 # edit, and a copy keeps its source's date, so the output is dated afresh.
-$(BUILD)/longnets/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/long_nets.tcl flow/wires.tcl flow/edits.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/longnets/inputs.sha: $(BUILD)/slew/$(DESIGN_NAME).odb flow/long_nets.tcl flow/wires.tcl flow/short_nets.tcl flow/edits.tcl scripts/slew_figures.py scripts/slack_figures.py scripts/antenna_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/longnets/$(DESIGN_NAME).odb: $(BUILD)/longnets/inputs.sha
 	$(call run_stage,longnets,{ LONGNETS_ROUND=1 $(OPENROAD) flow/long_nets.tcl && LONGNETS_ROUND=2 $(OPENROAD) flow/long_nets.tcl && LONGNETS_ROUND=3 $(OPENROAD) flow/long_nets.tcl && touch $(BUILD)/longnets/$(DESIGN_NAME).odb; })
@@ -137,7 +137,7 @@ leaves: $(BUILD)/leaves/$(DESIGN_NAME).odb
 # CLOCK INSERTION: a trunk net that an earlier edit routed again is routed within its pins' box, then
 # delay cells and roots of domains over the insertion limit or off their group's target are swapped,
 # each phase an edit of its own that sign-off and the schedule's arithmetic judge (flow/insertion.tcl).
-$(BUILD)/insertion/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/insertion.tcl flow/wires.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/insertion/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/insertion.tcl flow/wires.tcl flow/short_nets.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/insertion/$(DESIGN_NAME).odb: $(BUILD)/insertion/inputs.sha
 	$(call run_stage,insertion,{ INSERTION_PHASE=1 $(OPENROAD) flow/insertion.tcl && INSERTION_PHASE=2 $(OPENROAD) flow/insertion.tcl; })

@@ -114,6 +114,18 @@ themselves, since ``repair_antennas`` crashes on this layout (c61 to c64, p7). W
 check finds a signal net too close to a clock trunk's wire, that net is routed again with the trunk
 not held.
 
+Short nets of an edit
+---------------------
+
+The global router, run incrementally on a routed layout, reads the channels that the layout's own
+wires fill as full and can take an edit's short net far round them. The slew, long-nets and insertion
+stages therefore give each changed signal net of standard cells whose pins lie within eight gcells
+(55 um) each way, and whose guides reach more than two gcells beyond its pins' box, guides of its own:
+each pin's gcell on li1 and the box a gcell beyond its pins on met1 to met3
+(``flow/short_nets.tcl``). On c84's refused slew edit, ``_18963_`` (driver, repeater and load within
+11 um) had 559 um of guides reaching 89.7 um beyond its box; on c85's refused edit 18 nets would have
+been boxed. The ECO's passes do not yet use it.
+
 Long-nets stage
 ---------------
 
@@ -182,6 +194,7 @@ Known limits
   met setup on c84 (+0.1323 ns) but was refused for two new pins over the slew limit at ff, on a
   short net that the incremental global route took round the crowded east channel
   (``runs/c84_layout.rst``); s16's figures show no slew edit kept (``runs/s16_clean_checkout.rst``).
+  Such nets are now routed within their pins' box (above); no layout has yet been built with it.
 - Most slew and antenna misses come from long nets that the router takes round the crowded east
   channel (r8: 812 of 3,786 nets over 300 um ran more than 1.5 times their half-perimeter). Cutting
   repeated wires at 500 um (r11) raised the global route's overflow from 35 to 2,475 and was dropped.

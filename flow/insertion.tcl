@@ -34,6 +34,7 @@
 # or no worse than before (1 ps), no hold miss appears and no count of pins over a slew limit rises.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/short_nets.tcl
 source flow/edits.tcl
 source flow/clock_domains.tcl
 if {![info exists env(INSERTION_PHASE)] || $env(INSERTION_PHASE) ni {1 2}} { error "INSERTION_PHASE must be 1 or 2" }
@@ -418,6 +419,11 @@ if {$phase == 1} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -allow_congestion
+    # Short signal nets that the global router took far beyond their pins' box are routed within it
+    # (flow/short_nets.tcl).
+    set boxed [route_short_nets_in_box [dict values $touched]]
+    puts $report "short nets routed within their pins' box: [llength $boxed]"
+    foreach item $boxed { puts $report [format "  %s (guides reached %.1f um beyond the box)" {*}$item] }
     # Clock nets are routed within their pins' box on met3 and met4, as the leaves stage routes leaves:
     # the global router had given leaves met1 and met2 guides (probe p11).
     dict for {name net} $touched {

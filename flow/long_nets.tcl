@@ -46,6 +46,7 @@
 # would make the same edit and is not run.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/short_nets.tcl
 source flow/edits.tcl
 if {![info exists env(LONGNETS_ROUND)] || $env(LONGNETS_ROUND) ni {1 2 3}} { error "LONGNETS_ROUND must be 1, 2 or 3" }
 set round $env(LONGNETS_ROUND)
@@ -931,6 +932,15 @@ if {$round > 1 && !$kept_by_previous} {
     incr kept_corridor
   }
   puts $report "nets routed again in their old wires' gcells: $kept_corridor"
+  # New short nets that the global router took far beyond their pins' box are routed within it
+  # (flow/short_nets.tcl); their met1 then stays under the 100 um that moves a run up below.
+  set new_nets {}
+  dict for {name net} $touched {
+    if {![dict exists $corridor_guides $name]} { lappend new_nets $net }
+  }
+  set boxed [route_short_nets_in_box $new_nets]
+  puts $report "short nets routed within their pins' box: [llength $boxed]"
+  foreach item $boxed { puts $report [format "  %s (guides reached %.1f um beyond the box)" {*}$item] }
   # The long met1 runs of the nets routed again go up to met3 as in the slew stage; the global router
   # would otherwise put the long nets back on met1 (c65's antenna round: setup from +0.100 to -0.208
   # ns). Their long met2 runs stay: moved up to met4 beside u_fft_memory.bank1, where the grid's met4

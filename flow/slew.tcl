@@ -14,6 +14,7 @@
 # so the edit is made here cell by cell.
 source flow/config.tcl
 source flow/wires.tcl
+source flow/short_nets.tcl
 source flow/edits.tcl
 source flow/clock_domains.tcl
 set out [stage_dir slew]
@@ -532,6 +533,16 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
   puts $report "nets routed again: [dict size $touched]"
   flush $report
   global_route -end_incremental -allow_congestion
+  # Short nets of the edit that the global router took far beyond their pins' box are routed within it
+  # (flow/short_nets.tcl), and are not moved up below.
+  set boxed {}
+  foreach item [route_short_nets_in_box [dict values $touched]] {
+    lassign $item name beyond
+    dict set boxed $name $beyond
+    dict unset raised $name
+  }
+  puts $report "short nets routed within their pins' box: [dict size $boxed]"
+  dict for {name beyond} $boxed { puts $report [format "  %s (guides reached %.1f um beyond the box)" $name $beyond] }
   # LONG NETS ON MET3 AND MET4
   # The long nets found above, and the nets of the worst setup paths that run more than 100 um on met1
   # or met2, keep their global route but have its long met1 and met2 runs moved up to met3 and met4
@@ -544,7 +555,7 @@ if {[lrange $before 3 6] eq {0 0 0 0}} {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $raised [$net getName]]} continue
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $raised [$net getName]] || [dict exists $boxed [$net getName]]} continue
       if {[low_guide_length $net] > 100 * $dbu} { dict set raised [$net getName] $net }
     }
   }
