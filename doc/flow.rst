@@ -148,7 +148,10 @@ that wire's gcells, since the incremental global route took bank 1's write-data 
 (900 to 3,700 um, c73 and c74). A signal net that the routing check finds too close to a clock wire
 is routed again with every clock wire held and the clock's shapes at the miss covered by obstructions
 of their own extent, because the router reads a held wire of the trunk's rule at the layer's default
-width (c74, p33). Its antenna count comes from ``scripts/antenna_figures.py``. In c78 its three
+width (c74, p33). While a few violations are left after the route, the nets that the router's report
+names get their guide boxes a gcell wider on met1 to met3 and are routed again, up to twice
+(``reroute_widening``): in c85's round 1 the same two met1 shorts among those corridors outlasted the
+route and both of its retries in the same guides. Its antenna count comes from ``scripts/antenna_figures.py``. In c78 its three
 rounds took the slew pins at ss from 315 to 50, 16 and 15 and the antenna nets from 73 to 11, 8 and 5.
 
 Leaves and insertion stages

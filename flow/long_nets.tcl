@@ -304,6 +304,79 @@ proc bridge_boxes {boxes x y} {
   return $result
 }
 
+# The signal nets that the router's report names in its leftover violations get guides with room to
+# move: each of their guide boxes a gcell beyond on met1 to met3, and each pin's gcell on li1; their
+# wires are removed. Run c85's round 1 ended each of its three routes with the same two met1 shorts
+# (_44041_ against VDD where it crossed a row's rail, _43827_ against _44679_), among the corridors of
+# 220 nets routed again in their old wires' gcells on their old layers in a crowd of small gates, and
+# routing the named nets again in the same guides (clear_violating_nets) changed nothing. Returns the
+# names of the nets widened.
+proc widen_violating_nets {drc_file} {
+  global gcell
+  set block [ord::get_db_block]
+  set handle [open $drc_file]
+  set text [read $handle]
+  close $handle
+  set sources [regexp -all -inline {srcs:[^\n]*} $text]
+  if {[llength $sources] == 0} { error "$drc_file names no violation's sources" }
+  set names {}
+  foreach line $sources {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set names $name 1 }
+  }
+  set widened {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "$drc_file names net $name, which is not found" }
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach layer {met1 met2 met3} {
+        dict set boxes [list $layer [expr {[$box xMin] - $gcell}] [expr {[$box yMin] - $gcell}] [expr {[$box xMax] + $gcell}] [expr {[$box yMax] + $gcell}]] 1
+      }
+      odb::dbGuide_destroy $guide
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {(([$box xMin] + [$box xMax]) / 2 / $gcell) * $gcell}]
+      set y [expr {(([$box yMin] + [$box yMax]) / 2 / $gcell) * $gcell}]
+      lappend xs $x
+      lappend ys $y
+      foreach layer {li1 met1} { dict set boxes [list $layer $x $y [expr {$x + $gcell}] [expr {$y + $gcell}]] 1 }
+    }
+    # A net without guides gets its pins' box a gcell beyond on met1 to met3.
+    if {[llength $xs] > 0 && [dict size $boxes] <= 2 * [llength $xs]} {
+      set x0 [expr {[tcl::mathfunc::min {*}$xs] - $gcell}]
+      set y0 [expr {[tcl::mathfunc::min {*}$ys] - $gcell}]
+      set x1 [expr {[tcl::mathfunc::max {*}$xs] + 2 * $gcell}]
+      set y1 [expr {[tcl::mathfunc::max {*}$ys] + 2 * $gcell}]
+      foreach layer {met1 met2 met3} { dict set boxes [list $layer $x0 $y0 $x1 $y1] 1 }
+    }
+    foreach box [dict keys $boxes] { add_guide $net {*}$box }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend widened [$net getName]
+  }
+  return $widened
+}
+
+# The edit's detailed route (reroute_holding_clocks), and while a few violations are left (at most
+# violation_retry_limit), up to two more routes with the nets that they name widened.
+proc reroute_widening {} {
+  reroute_holding_clocks
+  for {set widen 1} {$widen <= 2} {incr widen} {
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0 || $violations > $::violation_retry_limit} return
+    set widened [widen_violating_nets $::out/drc.rpt]
+    puts $::report "detailed route left $violations violations; guides of [llength $widened] nets named in them widened to met1 to met3 a gcell beyond: $widened; route again (widened $widen)"
+    flush $::report
+    if {[llength $widened] == 0} return
+    reroute_holding_clocks
+  }
+}
+
 # Pins over the slew limit at ss in sign-off's report, by net (as the slew stage reads them).
 proc find_instance {name} {
   set block [ord::get_db_block]
@@ -1020,7 +1093,7 @@ if {$round > 1 && !$kept_by_previous} {
   flush $report
   if {$misplaced} {
     puts $report "the edit's placement is not legal: the input goes on"
-  } elseif {[catch reroute_holding_clocks message]} {
+  } elseif {[catch reroute_widening message]} {
     puts $report "detailed route of the edit stopped: $message"
   } else {
     set violations [drt::detailed_route_num_drvs]
