@@ -140,7 +140,9 @@ before's layout:
   rule takes a receiver sized from ``check_antennas -verbose``;
 - buffers driving nets over the slew limit go one size up, logic gates of size 2 at most go to the
   same function twice as strong, and a slow net with one load whose driver has no larger size gets a
-  ``buf_12`` at the middle of its own route.
+  ``buf_12`` at the middle of its own route;
+- a slow net with several loads whose driver has no larger size (a flop, a logic gate at its largest
+  size, or a buffer under ``buf_6``) gets a ``buf_12`` beside its driver for all its loads.
 
 New and changed cells move clear of the clock wires' li1 and met1 after legalization, since c68 and
 c72 had shorted a clock leaf at a receiver's pin. A changed net that had a wire is routed again in

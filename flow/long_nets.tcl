@@ -24,6 +24,9 @@
 # - Repeaters: a slow net with one load whose driver has no larger size here (a buf_16, a flop or a
 #   logic gate at its largest size) gets a buf_12 at the middle of its own route, where the load has
 #   0.2 ns of setup slack.
+# - Isolating buffers: a slow net with several loads whose driver has no larger size here (a flop, a
+#   logic gate at its largest size, or a buffer under buf_6) gets a buf_12 beside its driver for all
+#   its loads, where every load has 0.2 ns of setup slack.
 # - Clock nets over the rule are left (5 in c67): the diode rounds that let the router join a diode
 #   to a clock net left clock nets open (c67's antenna round).
 # The new and changed cells are legalized with every other cell locked, and each that lies under a
@@ -920,6 +923,57 @@ if {$round > 1 && !$kept_by_previous} {
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   dict set counts repeaters $repeaters
+
+  # ISOLATING BUFFERS
+  # A slow net with several loads whose driver has no larger size here (a flop, a logic gate at its
+  # largest size, or a buffer under buf_6) gets a buf_12 beside its driver that drives all its loads,
+  # so that the driver is left on a short net. Run c87's three rounds left 9 such signal nets over the
+  # limit at ss (up to 1.046 ns): flops' outputs to 2 to 6 loads 288 to 672 um apart (u_peak.mean[14],
+  # a sdfxtp_4), a nor2b_4 to 3 loads over 522 um of wire (_21068_), and buf_2 and buf_4 to 6 loads
+  # over 387 and 771 um (_18891_, _45141_). The loads' net keeps the old wire's gcells; the driver's
+  # new net is routed as a new one. A net that an earlier part of this edit changed, or with a load
+  # under 0.2 ns of setup slack, is left.
+  puts $report "\nisolating buffers, on nets with several loads and pins over the slew limit at ss whose driver has no larger size here"
+  set isolated 0
+  dict for {name net} $slow {
+    if {[$net getSigType] eq "CLOCK" || [dict exists $touched $name] || [dict exists $slow_diodes $name]} continue
+    set driver [output_of $net]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 3 || [$net getWire] eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[$driver_inst isDoNotTouch] || [dict exists $stronger $driver_master] || [dict exists $larger_logic $driver_master]} continue
+    if {[regexp {__(buf|clkbuf)_(6|8|12|16)$} $driver_master]} continue
+    set loads {}
+    set slack ""
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lappend loads $iterm
+      set pin_slack [get_property [sta_pin $iterm] slack_max]
+      if {![string is double -strict $pin_slack]} continue
+      if {$slack eq "" || $pin_slack < $slack} { set slack $pin_slack }
+    }
+    if {$slack ne "" && $slack < 0.2} {
+      puts $report [format "  %s: left (a load's slack %.3f ns)" $name $slack]
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} { lassign [$driver_inst getLocation] x y }
+    touch $net
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [lmap iterm $loads { sta_pin $iterm }] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name long_net_isolation_${round}_$index -net_name long_net_isolation_net_${round}_$index
+    set far [[lindex $loads 0] getNet]
+    if {[dict exists $old_boxes $name]} {
+      dict set old_boxes [$far getName] [dict get $old_boxes $name]
+      dict unset old_boxes $name
+    }
+    touch $far
+    incr index
+    incr isolated
+    puts $report [format "  %s: driver %s (%s), %d loads, buf_12 beside the driver%s" $name [$driver_inst getName] \
+      [regsub {sky130_fd_sc_hd__} $driver_master {}] [llength $loads] [expr {$slack eq "" ? "" : [format " (slack %.3f ns)" $slack]}]]
+  }
+  dict set counts isolated $isolated
 
   # STRONGER DRIVERS
   # After the buffers are inserted: a swap of master ahead of insert_buffer stops the resizer with
