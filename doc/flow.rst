@@ -124,7 +124,7 @@ stages therefore give each changed signal net of standard cells whose pins lie w
 each pin's gcell on li1 and the box a gcell beyond its pins on met1 to met3
 (``flow/short_nets.tcl``). On c84's refused slew edit, ``_18963_`` (driver, repeater and load within
 11 um) had 559 um of guides reaching 89.7 um beyond its box; on c85's refused edit 18 nets would have
-been boxed. The ECO's passes do not yet use it.
+been boxed; on c87's slew edit three were. The ECO's passes do not yet use it.
 
 Long-nets stage
 ---------------
@@ -199,7 +199,15 @@ Known limits
   met setup on c84 (+0.1323 ns) but was refused for two new pins over the slew limit at ff, on a
   short net that the incremental global route took round the crowded east channel
   (``runs/c84_layout.rst``); s16's figures show no slew edit kept (``runs/s16_clean_checkout.rst``).
-  Such nets are now routed within their pins' box (above); no layout has yet been built with it.
+  Such nets are now routed within their pins' box (above); with it the same edit was kept on c87
+  (``runs/c86_c88_layouts.rst``).
+- The clock-tree stage places the tap 6 and tap 7 domains and the clock gates fed from tap 6 close
+  under the 3.50 ns insertion limit (means 3.26 to 3.36 ns), and the routed layout reads them 0.1 to
+  0.3 ns later, up to 3.661 ns on c87; the insertion stage finds no delay cell to swap in their
+  chains, so ``make check-schedule`` fails (``signoff/pending``, ``bsd-schedule``).
+- The insertion stage's port root did not mend the clock net of ``u_fft_memory.bank1``'s port 0 on
+  c88 (15 pins over the slew limit at ss, 14 of them antenna diodes), and the long-nets stage leaves
+  clock nets.
 - Most slew and antenna misses come from long nets that the router takes round the crowded east
   channel (r8: 812 of 3,786 nets over 300 um ran more than 1.5 times their half-perimeter). Cutting
   repeated wires at 500 um (r11) raised the global route's overflow from 35 to 2,475 and was dropped.

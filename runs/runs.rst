@@ -1060,3 +1060,33 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 19 at the first global route, 26 after the antenna stage
      - 0 router violations (route stage, ECO)
      - 622,635 (placement)
+   * - c86
+     - baaefe9 (f01f0fc, flow equal to 59acf0a's), on c85's stages up to the slew stage
+     - finished: long-nets round 1 refused (two met1 shorts kept by both retries), later rounds not run; make signoff RECORD=1: SIGNOFF FAIL (rebuilt on c78's committed views; antenna, slack, electrical open as s16); check-schedule fails (299 sinks over 3.50 ns) (``runs/c86_c88_layouts.rst``)
+     - 57,609
+     - -0.0090 (gate-diode stage's sign-off figure)
+     - -0.016
+     - +0.0701 at ff
+     - as c85
+     - routing check passing, DRC passing
+     - as c85
+   * - c87
+     - baaefe9 (22610e6 and c52ae0d: short nets in their pins' box, widened retry), on c85's stages up to the ECO
+     - finished: slew edit kept (727 to 411 slew pins at ss), long-nets rounds 1 to 3 kept (87, 65, 64), insertion and gate-diode stages kept (63, antenna 0); make signoff RECORD=1: SIGNOFF OPEN, 29 passed, electrical open (63 pins at ss); check-schedule fails (320 sinks) (``runs/c86_c88_layouts.rst``)
+     - 57,609
+     - +0.122373 (sign-off)
+     - 0
+     - +0.069601 (sign-off)
+     - as c85
+     - routing check passing, DRC passing
+     - 706,536 (final)
+   * - c88
+     - baaefe9 (6ce8fd4: isolating buffers), on c87's stages up to the slew stage
+     - long-nets rounds 1 to 3 kept (57, 16, 16 slew pins at ss), insertion and gate-diode stages kept (15 pins, all on one clock net; antenna 0); sign-off below (``runs/c86_c88_layouts.rst``)
+     - 57,609
+     - +0.1167 (gate-diode stage's sign-off figure)
+     - 0
+     - +0.0699 at ff
+     - as c85
+     - routing check passing in each stage
+     - not read

@@ -22,7 +22,7 @@ lef = "build/bsd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[timing.macro_pin]]
 name = ["u_ring.bank*.macro/addr0*", "u_ring.bank*.macro/wmask0*", "u_ring.bank*.macro/addr1*",
   "u_fft_memory.bank*.macro/addr0*", "u_fft_memory.bank*.macro/wmask0*", "u_fft_memory.bank*.macro/addr1*"]
-reason = "the SRAM's Liberty limits address and mask pins to 0.04 ns, the last point of its tables, which no sky130_fd_sc_hd driver meets at ss; a clkinv_8 beside each drives it, the flow repairs them to 0.10 ns and make check-sram-slew holds them to 0.10 ns on sign-off's extraction at ss (0.072 ns at worst on run c80's detailed route)"
+reason = "the SRAM's Liberty limits address and mask pins to 0.04 ns, the last point of its tables, which no sky130_fd_sc_hd driver meets at ss; a clkinv_8 beside each drives it, the flow repairs them to 0.10 ns and make check-sram-slew holds them to 0.10 ns on sign-off's extraction at ss (0.073 ns at worst, 0 of 176 over, on run c87's finished layout)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

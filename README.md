@@ -12,63 +12,56 @@ and registers are in `doc/interface.rst`, the top owner's notes are in
 
 **The block is not signed off.**
 
-The present RTL is baaefe9's. Its first finished layout is that of `make
-signoff` of 59acf0a from a clean checkout at eight threads, on two machines
-other than the build machine; its sign-off, s16
-(`runs/s16_clean_checkout.rst`), ended `SIGNOFF FAIL` on antenna (4 nets on
-met3), slew (726 pins over at ss in both modes, 45 at tt) and setup at ss
-(-0.008964 ns on 2 endpoints). Those items now stand in `signoff/pending`
-with their figures; none of them is met. s16's layout, logs and report are
-not kept here. Run c85 built the same commit again on the build machine
-and repeated c84 (`runs/c84_layout.rst`) figure for figure up to the slew
-stage, where it was stopped. c84 read setup at ss -0.0175 ns, hold
-+0.0735 ns, 0 router violations and 12 antenna nets after the ECO, and
-whose slew stage's edit met setup (+0.1323 ns) and took the pins over at ss
-from 727 to 498 but was refused for two new pins over at ff.
+The present RTL is baaefe9's. Its latest finished layout is run c88's
+(`runs/c86_c88_layouts.rst`), built by `make` from committed files on the
+build machine: c85 (59acf0a, an empty build folder) up to the ECO, c87
+(22610e6 and c52ae0d) from the slew stage and c88 (6ce8fd4) from the
+long-nets stage, each stage rerun by make where its inputs' content had
+changed. c87's layout ended sign-off `SIGNOFF OPEN` with 29 checks passing and
+only electrical open (63 pins over the slew limit at ss); c88 took those to 15,
+all on one clock net, with setup +0.1167 ns at ss, hold +0.0699 ns and 0
+antenna nets in its stages' sign-off figures. Two misses stand: that clock
+net's 15 pins (`signoff/pending`) and the project's own `make check-schedule`
+(320 `clk_core` sinks over the 3.50 ns insertion limit on c87), so `make
+signoff` fails. The hand-off Liberty views in `handoff/` and the picture are
+c88's; the skew schedule's and integration notes' tables are still c76's, of
+c9de1bd's RTL.
 
-The last layouts finished on the build machine, c77 and c78, carry c9de1bd's RTL, which lacks
-three mends: it decodes no bootstrap built by A/321's rules, `COMMIT` can
-read not busy at the first access after a ring reset, and a reset can hand
-the other clock domain a torn copy of a register crossing's source. Their
-sign-offs (s14, s15) are summarized below. The hand-off views in `handoff/`
-are c78's, and the skew schedule's and integration notes' tables and the
-picture are c76's, all of c9de1bd's RTL.
+![bsd, run c88 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-![bsd, run c76 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
-
-The picture is run c76's final layout, drawn by `scripts/layout_picture.py` from
+The picture is run c88's final layout, drawn by `scripts/layout_picture.py` from
 `build/bsd/final/bsd.def`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`;
 `runs/runs.rst` has one line a run, with the commit that each was built
-from. Runs c81, c83 to c85, p39 and s16 are of the present RTL, c76 to c79 of c9de1bd's.
+from. Runs c81, c83 to c88, p39 and s16 are of the present RTL, c76 to c79 of c9de1bd's.
 Timing rests on the SRAM's typical-only Liberty view, derated by 10%, so SRAM
 paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | -0.008964 ns finished, 2 endpoints (-0.0175 ns after the ECO; +0.1323 ns on c84's slew edit, not kept) | s16; c84 |
-| hold at ff and tt, routed | no negative slack | +0.0735 ns at ff after the ECO; +0.0601 ns at ff finished (c78), +0.138 ns at tt (c77) | c84; s15; s14 |
+| `clk_core` setup at ss, routed | no negative slack | +0.122373 ns finished (sign-off); +0.1167 ns in c88's gate-diode stage | c87; c88 |
+| hold at ff and tt, routed | no negative slack | +0.069601 ns finished (sign-off); +0.0699 ns at ff in c88's gate-diode stage | c87; c88 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree | c84 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed | s13 (c76) |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 57,609 synthesized with one flop for each RTL register; 115,038 instances placed, with taps, scan and repair buffers | c84 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.1% placed | r3; c84 |
-| insertion delay at every sink | 3.5 ns | 3.156 to 3.498 ns on sign-off's extraction | c77 (check-schedule) |
-| skew outside the groups | 0.6 ns | 0.341 ns | c77 |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | ram_clock 0.109, acc_loop 0.102, peak_loop 0.009, captures within 0.071 on sign-off's extraction | c77 (check-schedule) |
+| insertion delay at every sink | 3.5 ns | 3.160 to 3.661 ns on sign-off's extraction, 320 sinks over (miss) | c87 (check-schedule) |
+| skew outside the groups | 0.6 ns | 0.501 ns | c87 (check-schedule) |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | spread ram_clock 0.161 (miss), acc_loop 0.045, peak_loop 0.020; captures within 0.068 on sign-off's extraction | c87 (check-schedule) |
 | global route | no overflow | 23 after the second repair, 26 after the antenna stage | c81 |
-| routing | no violation | 0 router violations after the ECO and on the slew stage's edit, sign-off's routing check passing | c84 |
-| antennas | none | 4 nets on met3 finished (12 in the router's count after the ECO) | s16; c84 |
-| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.074 ns at worst, 0 of 176 over, on a detailed route only | c81 |
+| routing | no violation | sign-off's routing, DRC and LVS checks passing | c87 |
+| antennas | none | 0 nets (sign-off's antenna check passing); 0 in c88's gate-diode stage | c87; c88 |
+| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.073 ns at worst, 0 of 176 over, finished layout | c87 |
 | static IR drop per rail | 2% | 1.591% | s14 (c77) |
-| power on the workload | plan: about 73 mW | 139.99 mW, of which the SRAMs about 83.5 (estimate) | s15 (c78); s7 |
+| power on the workload | plan: about 73 mW | 140.39 mW, of which the SRAMs about 83.5 (estimate) | c87; s7 |
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over | s14 (c77) |
-| slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 726 pins over at ss in both modes, 45 at tt, worst 1.445 ns at ss | s16 |
-| hold buffers at ff | under 8% of cell area | 31 cells, 314 um2 of 712,915 um2, 0.04% | c77 |
+| slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 63 pins over at ss finished, 0 at tt (c87); 15 at ss in c88's gate-diode stage, all on one clock net, 0.903 ns | c87; c88 |
+| hold buffers at ff | under 8% of cell area | 36 cells, 353 um2 of 706,536 um2, 0.05% | c87 |
 | CI | about 20 minutes | 22 min 29 s on three cores beside a layout run, 8 passed, 0 failed (later commits change documents and records only) | CI dry run of 16f30d3 |
 
 ## Status
@@ -113,30 +106,23 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
-- s16's misses on the present RTL's finished layout, each in
-  `signoff/pending`: 4 antenna nets on met3 (ratios up to 2,498 against
-  400), 726 pins over the slew limit at ss and 45 at tt, and setup at ss
-  -0.008964 ns on two endpoints fed by `u_peak.best_second[0]`, whose net
-  crosses the die on about 2,900 um of met1 (`runs/p39_eco_passes.rst`).
-  The slew stage's edit moves such nets to met3 and met4, and on c84 met
-  setup (+0.1323 ns) and took the pins over at ss from 727 to 498, but one
-  of its eight isolating buffers left its driver's output at 4.325 ns at ss
-  and 1.093 ns at ff, so the edit was refused: driver, buffer and load lie
-  within 11 um, but the global router gave the driver's net 559 um of
-  guides round the crowded east channel. Routing such short nets within
-  their pins' box is the next fix, not yet tried. Why the long-net and
-  gate-diode stages, which cleared c78's slew pins and antenna nets, left
-  these is not read yet.
-- No `SIGNOFF PASS` on a layout built from committed files alone, so release
-  1.0 is not made. c78's sign-off s15 passed 25 checks and failed none
-  before its report was lost, but c77 and c78 were built on stages whose
-  input hashes were rewritten by hand.
-- The SRAM address and mask pins: sign-off holds them to the SDC's 0.75 ns
-  design limit (`[[timing.macro_pin]]`, since OpenSTA's `set_max_transition`
-  takes no pin), the flow repairs them to 0.10 ns, and `make check-sram-slew`
-  holds them to 0.10 ns on sign-off's extraction at ss. It has not yet run
-  on a finished layout of this RTL on the build machine, and s16's own
-  checks are not known here.
+- The slew limit at ss: c88's layout keeps 15 pins over 0.75 ns, all on
+  the clock net of `u_fft_memory.bank1`'s port 0 (a `clkbuf_8` to the port's
+  root buffer with 14 antenna diodes, 0.903 ns). The insertion stage's port
+  root, which mended it on c78, found no larger root on this layout, and the
+  long-nets stage leaves clock nets (`signoff/pending`).
+- The skew schedule (`make check-schedule`, an own check of `make signoff`):
+  on c87, 320 `clk_core` sinks over the 3.50 ns insertion limit at ss (latest
+  3.661 ns) and the ram_clock group's spread at 0.161 ns against 0.15. The
+  late sinks are the leaves of the tap 6 and tap 7 domains and the clock gates
+  fed from tap 6, 0.1 to 0.3 ns later routed than the clock-tree stage placed
+  them; the insertion stage found nothing to swap. The mend belongs in the
+  clock-tree stage and needs a full run (`signoff/pending`, `bsd-schedule`).
+- No `SIGNOFF PASS`, so release 1.0 is not made. The skew schedule's and
+  integration notes' run tables (`make schedule-table`, `make
+  integration-tables`) are still c76's.
+- The ECO stage's passes do not route their short nets within their pins'
+  box as the slew, long-nets and insertion stages do.
 - An echo of the direct path's strength 504 samples late, the B test's lag,
   bars every sync candidate on the model; up to 498 samples every bootstrap
   is recorded (`runs/m2_echo_reach.rst`, specification, Detection).
