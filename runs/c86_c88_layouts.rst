@@ -107,3 +107,16 @@ ns (c87's ``cts.rpt``); routed, they read 3.38 to 3.67 ns. On c86's final layout
 (a ``clkbuf_16``) drives 0.277 pF at 0.431 ns of slew and its leaf adds 0.472 ns. The insertion stage
 found no delay-cell swap in their chains and no larger root. The mend belongs in the clock-tree stage,
 which a full run must rebuild.
+
+c88: ``SIGNOFF OPEN``, 29 passed, open: electrical (15 pins at ss in each mode, all on the clock net of
+``u_fft_memory.bank1``'s port 0, worst ``clock_ram_clock_u_fft_memory_bank1_port0_pin/A`` 0.9031
+ns), every other check passing: setup +0.116746 ns at ss, hold +0.069943 ns, power 140.397 mW, cell
+area 706,668 um2, wire length 5,349,880 um (``runs/signoff.csv``). Own checks: scan shift,
+four-state, hold area (36 cells, 353 um2, 0.05%), SRAM pin slew (0.073 ns, 0 of 176 over 0.10 ns)
+and layout pass; ``make check-schedule`` fails (clk_core sinks 3.160 to 3.658 ns, 319 over 3.50 ns,
+skew 0.498 ns; ram_clock spread 0.157 ns). The view check passes. So ``make signoff`` ends not signed off
+(``make signoff: not signed off, failed: signoff check-schedule``). The hand-off Liberty views in ``handoff/`` and the
+picture are c88's.
+
+A CI dry run of 1f1be79 in a clean clone with an empty HOME, on three pinned cores beside c88's
+sign-off: 8 passed, 0 failed, 19 min 55 s.

@@ -1082,11 +1082,11 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - 706,536 (final)
    * - c88
      - baaefe9 (6ce8fd4: isolating buffers), on c87's stages up to the slew stage
-     - long-nets rounds 1 to 3 kept (57, 16, 16 slew pins at ss), insertion and gate-diode stages kept (15 pins, all on one clock net; antenna 0); sign-off below (``runs/c86_c88_layouts.rst``)
+     - finished: long-nets rounds 1 to 3 kept (57, 16, 16 slew pins at ss), insertion and gate-diode stages kept (15 pins, all on one clock net; antenna 0); make signoff RECORD=1: SIGNOFF OPEN, 29 passed, electrical open (15 pins at ss); check-schedule fails (319 sinks) (``runs/c86_c88_layouts.rst``)
      - 57,609
-     - +0.1167 (gate-diode stage's sign-off figure)
+     - +0.116746 (sign-off)
      - 0
-     - +0.0699 at ff
+     - +0.069943 (sign-off)
      - as c85
-     - routing check passing in each stage
-     - not read
+     - routing check passing, DRC passing
+     - 706,668 (final)

@@ -17,13 +17,13 @@ The present RTL is baaefe9's. Its latest finished layout is run c88's
 build machine: c85 (59acf0a, an empty build folder) up to the ECO, c87
 (22610e6 and c52ae0d) from the slew stage and c88 (6ce8fd4) from the
 long-nets stage, each stage rerun by make where its inputs' content had
-changed. c87's layout ended sign-off `SIGNOFF OPEN` with 29 checks passing and
-only electrical open (63 pins over the slew limit at ss); c88 took those to 15,
-all on one clock net, with setup +0.1167 ns at ss, hold +0.0699 ns and 0
-antenna nets in its stages' sign-off figures. Two misses stand: that clock
-net's 15 pins (`signoff/pending`) and the project's own `make check-schedule`
-(320 `clk_core` sinks over the 3.50 ns insertion limit on c87), so `make
-signoff` fails. The hand-off Liberty views in `handoff/` and the picture are
+changed. Its sign-off ended `SIGNOFF OPEN`: 29 checks pass (setup +0.116746 ns
+at ss, hold +0.069943 ns, 0 antenna nets, routing, DRC, LVS, gate-level
+simulation and mutants among them) and only electrical is open, with 15 pins
+over the slew limit at ss, all on one clock net (`signoff/pending`). The
+project's own `make check-schedule` fails (319 `clk_core` sinks over the 3.50
+ns insertion limit), so `make signoff` ends not signed off. The figures are
+c88's, from the flow of 6ce8fd4, recorded in `runs/c86_c88_layouts.rst`. The hand-off Liberty views in `handoff/` and the picture are
 c88's; the skew schedule's and integration notes' tables are still c76's, of
 c9de1bd's RTL.
 
@@ -42,27 +42,27 @@ paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | +0.122373 ns finished (sign-off); +0.1167 ns in c88's gate-diode stage | c87; c88 |
-| hold at ff and tt, routed | no negative slack | +0.069601 ns finished (sign-off); +0.0699 ns at ff in c88's gate-diode stage | c87; c88 |
+| `clk_core` setup at ss, routed | no negative slack | +0.116746 ns finished (sign-off) | c88 |
+| hold at ff and tt, routed | no negative slack | +0.069943 ns finished (sign-off) | c88 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree | c84 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed | s13 (c76) |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 57,609 synthesized with one flop for each RTL register; 115,038 instances placed, with taps, scan and repair buffers | c84 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.1% placed | r3; c84 |
-| insertion delay at every sink | 3.5 ns | 3.160 to 3.661 ns on sign-off's extraction, 320 sinks over (miss) | c87 (check-schedule) |
-| skew outside the groups | 0.6 ns | 0.501 ns | c87 (check-schedule) |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | spread ram_clock 0.161 (miss), acc_loop 0.045, peak_loop 0.020; captures within 0.068 on sign-off's extraction | c87 (check-schedule) |
+| insertion delay at every sink | 3.5 ns | 3.160 to 3.658 ns on sign-off's extraction, 319 sinks over (miss) | c88 (check-schedule) |
+| skew outside the groups | 0.6 ns | 0.498 ns | c88 (check-schedule) |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | spread ram_clock 0.157 (miss), acc_loop 0.045, peak_loop 0.020 on sign-off's extraction (c88); captures within 0.068 (c87) | c88; c87 (check-schedule) |
 | global route | no overflow | 23 after the second repair, 26 after the antenna stage | c81 |
-| routing | no violation | sign-off's routing, DRC and LVS checks passing | c87 |
-| antennas | none | 0 nets (sign-off's antenna check passing); 0 in c88's gate-diode stage | c87; c88 |
-| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.073 ns at worst, 0 of 176 over, finished layout | c87 |
+| routing | no violation | sign-off's routing, DRC and LVS checks passing | c88 |
+| antennas | none | 0 nets (sign-off's antenna check passing) | c88 |
+| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.073 ns at worst, 0 of 176 over, finished layout | c88; c87 |
 | static IR drop per rail | 2% | 1.591% | s14 (c77) |
-| power on the workload | plan: about 73 mW | 140.39 mW, of which the SRAMs about 83.5 (estimate) | c87; s7 |
+| power on the workload | plan: about 73 mW | 140.397 mW, of which the SRAMs about 83.5 (estimate) | c88; s7 |
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over | s14 (c77) |
-| slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 63 pins over at ss finished, 0 at tt (c87); 15 at ss in c88's gate-diode stage, all on one clock net, 0.903 ns | c87; c88 |
-| hold buffers at ff | under 8% of cell area | 36 cells, 353 um2 of 706,536 um2, 0.05% | c87 |
-| CI | about 20 minutes | 22 min 29 s on three cores beside a layout run, 8 passed, 0 failed (later commits change documents and records only) | CI dry run of 16f30d3 |
+| slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 15 pins over at ss in both modes, all on one clock net, worst 0.9031 ns; 0 at tt and ff | c88 |
+| hold buffers at ff | under 8% of cell area | 36 cells, 353 um2 of 706,668 um2, 0.05% | c88 |
+| CI | about 20 minutes | 19 min 55 s on three cores beside a sign-off run, 8 passed, 0 failed (later commits change documents and records only) | CI dry run of 1f1be79 |
 
 ## Status
 
@@ -112,8 +112,8 @@ Open (each sign-off miss also stands in `signoff/pending` with its figure):
   root, which mended it on c78, found no larger root on this layout, and the
   long-nets stage leaves clock nets (`signoff/pending`).
 - The skew schedule (`make check-schedule`, an own check of `make signoff`):
-  on c87, 320 `clk_core` sinks over the 3.50 ns insertion limit at ss (latest
-  3.661 ns) and the ram_clock group's spread at 0.161 ns against 0.15. The
+  on c88, 319 `clk_core` sinks over the 3.50 ns insertion limit at ss (latest
+  3.658 ns) and the ram_clock group's spread at 0.157 ns against 0.15. The
   late sinks are the leaves of the tap 6 and tap 7 domains and the clock gates
   fed from tap 6, 0.1 to 0.3 ns later routed than the clock-tree stage placed
   them; the insertion stage found nothing to swap. The mend belongs in the
