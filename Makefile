@@ -137,10 +137,10 @@ leaves: $(BUILD)/leaves/$(DESIGN_NAME).odb
 # CLOCK INSERTION: a trunk net that an earlier edit routed again is routed within its pins' box, then
 # delay cells and roots of domains over the insertion limit or off their group's target are swapped,
 # each phase an edit of its own that sign-off and the schedule's arithmetic judge (flow/insertion.tcl).
-$(BUILD)/insertion/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/insertion.tcl flow/wires.tcl flow/short_nets.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
+$(BUILD)/insertion/inputs.sha: $(BUILD)/leaves/$(DESIGN_NAME).odb flow/insertion.tcl flow/wires.tcl flow/short_nets.tcl flow/path_guides.tcl flow/edits.tcl flow/clock_domains.tcl $(BUILD)/schedule/targets.rst scripts/slew_figures.py scripts/slack_figures.py scripts/routing_items.py $(COMMON) constraints/func.sdc FORCE
 	@scripts/stage_hash $@ $(filter-out FORCE,$^)
 $(BUILD)/insertion/$(DESIGN_NAME).odb: $(BUILD)/insertion/inputs.sha
-	$(call run_stage,insertion,{ INSERTION_PHASE=1 $(OPENROAD) flow/insertion.tcl && INSERTION_PHASE=2 $(OPENROAD) flow/insertion.tcl; })
+	$(call run_stage,insertion,{ INSERTION_PHASE=1 $(OPENROAD) flow/insertion.tcl && INSERTION_PHASE=2 $(OPENROAD) flow/insertion.tcl && INSERTION_PHASE=3 $(OPENROAD) flow/insertion.tcl; })
 insertion: $(BUILD)/insertion/$(DESIGN_NAME).odb
 
 # GATE DIODES: a gate pin over the antenna rule gets a diode beside it, joined by a met1 wire drawn

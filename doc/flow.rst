@@ -164,10 +164,23 @@ nearest leaf of the same master on the same feeder net that stays under 135 ps w
 changed leaf nets are routed again within their pins' box. In c67 ten sinks moved among nine leaves
 and the clock pins over 150 ps at tt went from 33 to 0.
 
-The insertion stage (``flow/insertion.tcl``, ``runs/c68_long_nets_insertion.rst``) first routes a
-trunk branch that an earlier edit had routed again within its pins' box (663 misses to 1 in p25), then
-times delay cells, a trunk-fed root grown in its own place and a port's pin cell, and keeps what
-sign-off and the schedule's arithmetic accept.
+The insertion stage (``flow/insertion.tcl``, ``runs/c68_long_nets_insertion.rst``,
+``runs/c89_insertion.rst``) first routes a trunk branch that an earlier edit had routed again within
+its pins' box (663 misses to 1 in p25). Its second and third phases, each an edit of its own on the
+layout before it, then
+
+- give a macro port's long net from its root to the cell beside the macro pin, where its slew at ss
+  is over 0.70 ns, a clkbuf_16 root in the root's own place (cells in the way pushed along the row or
+  moved by legalization) or else a repeater beside the root;
+- time in place, for each domain over 3.46 ns or more than 0.11 ns off its group's target, each delay
+  cell of its chain as each delay cell and buffer and taken out (trunk-fed cells too, the global
+  route's clock balance having put 0.25 ns cells ahead of domains that its parasitics read early),
+  a trunk-fed root grown in its own place, a clock gate's root taken out where the gate's sinks are
+  over the limit, a leaf tap split in two, and a port's pin cell;
+- route trunk nets and clock nets over 300 um along their old wires (``flow/path_guides.tcl``), since
+  a box over a macro let the router take a port net onto met1 and met2;
+
+and keep what sign-off and the schedule's arithmetic accept.
 
 Gate-diode stage
 ----------------
@@ -192,7 +205,8 @@ Known limits
   long-nets stage reads the intact net's ``-verbose`` report. A gate pin that one diode does not cover
   is left.
 - A swap of a delay cell that a trunk net feeds routes the trunk again. The slew stage leaves such
-  cells out of its schedule swaps, as the insertion stage does, since on probe p39 the quickened
+  cells out of its schedule swaps (the insertion stage now takes them, routing the trunk net along its
+  old wires), since on probe p39 the quickened
   ``clock_delay_274795`` routed ``clock_trunk_4_2_net`` again, a launch clock came 0.254 ns later and
   setup fell to -0.122 ns, so the edit was not kept (``runs/p39_eco_passes.rst``). A domain whose
   only delay cells are trunk-fed is left to the insertion stage. With this rule the slew stage's edit
