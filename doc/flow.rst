@@ -215,13 +215,16 @@ Known limits
   (``runs/c84_layout.rst``); s16's figures show no slew edit kept (``runs/s16_clean_checkout.rst``).
   Such nets are now routed within their pins' box (above); with it the same edit was kept on c87
   (``runs/c86_c88_layouts.rst``).
-- The clock-tree stage places the tap 6 and tap 7 domains and the clock gates fed from tap 6 close
-  under the 3.50 ns insertion limit (means 3.26 to 3.36 ns), and the routed layout reads them 0.1 to
-  0.3 ns later, up to 3.661 ns on c87; the insertion stage finds no delay cell to swap in their
-  chains, so ``make check-schedule`` fails (``signoff/pending``, ``bsd-schedule``).
-- The insertion stage's port root did not mend the clock net of ``u_fft_memory.bank1``'s port 0 on
-  c88 (15 pins over the slew limit at ss, 14 of them antenna diodes), and the long-nets stage leaves
-  clock nets.
+- The clock-tree stage balances every domain up to the latest tap at placement, and the global
+  route's clock balance adds delay cells where its parasitics read a domain early; routed, some of
+  those domains come out over the 3.50 ns insertion limit. The insertion stage takes such cells out,
+  but on c90 69 sinks stay 0.003 to 0.017 ns over, in ``clock_tap_6_south`` (leaves under the south
+  edge of ``u_fft_memory.bank1``, 1,386 um from the channel) and two clock gates; a tap nearer those
+  leaves belongs in the clock-tree stage (``signoff/pending``, ``bsd-schedule``).
+- A cell that the insertion stage moves aside for a larger root has its nets routed again, and the
+  gate-diode stage may find no site for a diode they then need (c90: ``net6398``, ratio 597).
+- A trunk stage split in two (tried on c90) ended its route with a met2 short against a held leaf
+  net that letting the leaf go did not clear, and is not in the flow.
 - Most slew and antenna misses come from long nets that the router takes round the crowded east
   channel (r8: 812 of 3,786 nets over 300 um ran more than 1.5 times their half-perimeter). Cutting
   repeated wires at 500 um (r11) raised the global route's overflow from 35 to 2,475 and was dropped.

@@ -1090,3 +1090,13 @@ c1's tree put every sink at 3.5 to 4.75 ns and used 51 hold buffers (0.08% of ce
      - as c85
      - routing check passing, DRC passing
      - 706,668 (final)
+   * - c90
+     - baaefe9 (18b7623: insertion stage takes trunk-fed delay cells and gate roots out, mends long port nets), on c88's stages up to the leaves stage
+     - finished: insertion phases 2 and 3 kept (schedule misses 323 to 92 to 69, slew pins 16 to 0), gate-diode stage kept (1 antenna net); make signoff RECORD=1: SIGNOFF OPEN, 29 passed, antenna open (1 net); check-schedule fails (69 sinks) (``runs/c89_insertion.rst``)
+     - 57,609
+     - +0.081089 (sign-off)
+     - 0
+     - +0.075944 (sign-off)
+     - as c85
+     - routing check passing, DRC passing
+     - 706,593 (final)

@@ -12,57 +12,57 @@ and registers are in `doc/interface.rst`, the top owner's notes are in
 
 **The block is not signed off.**
 
-The present RTL is baaefe9's. Its latest finished layout is run c88's
-(`runs/c86_c88_layouts.rst`), built by `make` from committed files on the
+The present RTL is baaefe9's. Its latest finished layout is run c90's
+(`runs/c89_insertion.rst`), built by `make` from committed files on the
 build machine: c85 (59acf0a, an empty build folder) up to the ECO, c87
-(22610e6 and c52ae0d) from the slew stage and c88 (6ce8fd4) from the
-long-nets stage, each stage rerun by make where its inputs' content had
-changed. Its sign-off ended `SIGNOFF OPEN`: 29 checks pass (setup +0.116746 ns
-at ss, hold +0.069943 ns, 0 antenna nets, routing, DRC, LVS, gate-level
-simulation and mutants among them) and only electrical is open, with 15 pins
-over the slew limit at ss, all on one clock net (`signoff/pending`). The
-project's own `make check-schedule` fails (319 `clk_core` sinks over the 3.50
-ns insertion limit), so `make signoff` ends not signed off. The figures are
-c88's, from the flow of 6ce8fd4, recorded in `runs/c86_c88_layouts.rst`. The hand-off Liberty views in `handoff/` and the picture are
-c88's; the skew schedule's and integration notes' tables are still c76's, of
-c9de1bd's RTL.
+(22610e6 and c52ae0d) from the slew stage, c88 (6ce8fd4) from the long-nets
+stage and c90 (18b7623) from the insertion stage, each stage rerun by make
+where its inputs' content had changed. Its sign-off ended `SIGNOFF OPEN`: 29
+checks pass (setup +0.081089 ns at ss, hold +0.075944 ns, 0 pins over the
+slew limit, routing, DRC, LVS, gate-level simulation and mutants among them)
+and only antenna is open, with one net (`signoff/pending`). The project's own
+`make check-schedule` fails (69 `clk_core` sinks over the 3.50 ns insertion
+limit, latest 3.517 ns), so `make signoff` ends not signed off. The figures
+are c90's, from the flow of 18b7623, recorded in `runs/c89_insertion.rst`. The
+hand-off Liberty views in `handoff/` and the picture are c90's; the skew
+schedule's and integration notes' tables are still c76's, of c9de1bd's RTL.
 
-![bsd, run c88 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
+![bsd, run c90 routed: ring banks west, working banks east, the end units at both ends](doc/layout.png)
 
-The picture is run c88's final layout, drawn by `scripts/layout_picture.py` from
+The picture is run c90's final layout, drawn by `scripts/layout_picture.py` from
 `build/bsd/final/bsd.def`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`;
 `runs/runs.rst` has one line a run, with the commit that each was built
-from. Runs c81, c83 to c88, p39 and s16 are of the present RTL, c76 to c79 of c9de1bd's.
+from. Runs c81, c83 to c90, p39 and s16 are of the present RTL, c76 to c79 of c9de1bd's.
 Timing rests on the SRAM's typical-only Liberty view, derated by 10%, so SRAM
 paths are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_core` setup at ss, routed | no negative slack | +0.116746 ns finished (sign-off) | c88 |
-| hold at ff and tt, routed | no negative slack | +0.069943 ns finished (sign-off) | c88 |
+| `clk_core` setup at ss, routed | no negative slack | +0.081089 ns finished (sign-off) | c90 |
+| hold at ff and tt, routed | no negative slack | +0.075944 ns finished (sign-off) | c90 |
 | `clk_core` setup at ss after placement | within 5% (WNS >= -0.625 ns) | +0.005 ns after the tree | c84 |
 | shift mode setup at ss | within 5% of 40 ns | +8.592 ns routed | s13 (c76) |
 | sync symbol, cycles | 21,000 | 17,344 | bench `test=workload` |
 | signaling symbol, cycles | 13,000 | 12,229 (12,241 at the ports) | bench `test=workload` |
 | size | about 39,000 cells placed (plan: 34,000 synthesized) | 57,609 synthesized with one flop for each RTL register; 115,038 instances placed, with taps, scan and repair buffers | c84 |
 | starting utilization | 45% | 44.4% at the floorplan, 47.1% placed | r3; c84 |
-| insertion delay at every sink | 3.5 ns | 3.160 to 3.658 ns on sign-off's extraction, 319 sinks over (miss) | c88 (check-schedule) |
-| skew outside the groups | 0.6 ns | 0.498 ns | c88 (check-schedule) |
-| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | spread ram_clock 0.157 (miss), acc_loop 0.045, peak_loop 0.020 on sign-off's extraction (c88); captures within 0.068 (c87) | c88; c87 (check-schedule) |
+| insertion delay at every sink | 3.5 ns | 3.209 to 3.517 ns on sign-off's extraction, 69 sinks over (miss) | c90 (check-schedule) |
+| skew outside the groups | 0.6 ns | 0.308 ns | c90 (check-schedule) |
+| groups within 0.15 ns of their target, capture registers of their macro pin | 0.15 ns | ram_clock 0.148, acc_loop 0.060, peak_loop 0.017 on sign-off's extraction; captures within 0.067 | c90 (check-schedule) |
 | global route | no overflow | 23 after the second repair, 26 after the antenna stage | c81 |
-| routing | no violation | sign-off's routing, DRC and LVS checks passing | c88 |
-| antennas | none | 0 nets (sign-off's antenna check passing) | c88 |
-| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.073 ns at worst, 0 of 176 over, finished layout | c88; c87 |
+| routing | no violation | sign-off's routing, DRC and LVS checks passing | c90 |
+| antennas | none | 1 net, `net6398` at ratio 597 on met3 (miss) | c90 |
+| SRAM address and mask pin slew at ss | 0.10 ns (`make check-sram-slew`) | 0.073 ns at worst, 0 of 176 over, finished layout | c90 |
 | static IR drop per rail | 2% | 1.591% | s14 (c77) |
-| power on the workload | plan: about 73 mW | 140.397 mW, of which the SRAMs about 83.5 (estimate) | c88; s7 |
+| power on the workload | plan: about 73 mW | 140.433 mW, of which the SRAMs about 83.5 (estimate) | c90; s7 |
 | clock-pin slew at tt | 150 ps | 143.4 ps, 0 of 8,180 pins over | s14 (c77) |
-| slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 15 pins over at ss in both modes, all on one clock net, worst 0.9031 ns; 0 at tt and ff | c88 |
-| hold buffers at ff | under 8% of cell area | 36 cells, 353 um2 of 706,668 um2, 0.05% | c88 |
-| CI | about 20 minutes | 19 min 55 s on three cores beside a sign-off run, 8 passed, 0 failed (later commits change documents and records only) | CI dry run of 1f1be79 |
+| slew at ss and tt | 0.75 ns (SDC), Liberty's limits | 0 pins over at ss, tt and ff | c90 |
+| hold buffers at ff | under 8% of cell area | 36 cells, 353 um2 of 706,593 um2, 0.05% | c90 |
+| CI | about 20 minutes | 18 min 37 s on four cores beside an insertion run, 8 passed, 0 failed (later commits change hand-off views, documents and records only) | CI dry run of 18b7623 |
 
 ## Status
 
@@ -106,18 +106,19 @@ Closed:
 
 Open (each sign-off miss also stands in `signoff/pending` with its figure):
 
-- The slew limit at ss: c88's layout keeps 15 pins over 0.75 ns, all on
-  the clock net of `u_fft_memory.bank1`'s port 0 (a `clkbuf_8` to the port's
-  root buffer with 14 antenna diodes, 0.903 ns). The insertion stage's port
-  root, which mended it on c78, found no larger root on this layout, and the
-  long-nets stage leaves clock nets (`signoff/pending`).
+- The antenna rule: c90's layout keeps one net over it, `net6398` at
+  `_68132_/A3` (ratio 597 on met3 against 400). The insertion stage moved a
+  `mux4_2` aside for the `u_fft_memory.bank1` port-0 root and routed its nets
+  again, and the gate-diode stage found no free sites with a clear met1 path
+  within 20 um (`signoff/pending`).
 - The skew schedule (`make check-schedule`, an own check of `make signoff`):
-  on c88, 319 `clk_core` sinks over the 3.50 ns insertion limit at ss (latest
-  3.658 ns) and the ram_clock group's spread at 0.157 ns against 0.15. The
-  late sinks are the leaves of the tap 6 and tap 7 domains and the clock gates
-  fed from tap 6, 0.1 to 0.3 ns later routed than the clock-tree stage placed
-  them; the insertion stage found nothing to swap. The mend belongs in the
-  clock-tree stage and needs a full run (`signoff/pending`, `bsd-schedule`).
+  on c90, 69 `clk_core` sinks over the 3.50 ns insertion limit at ss, 3.503
+  to 3.517 ns, in `clock_tap_6_south` (leaves under the south edge of
+  `u_fft_memory.bank1`, 1,386 um of wire from the channel) and the clock
+  gates `gate_6_5` and `gate_5_6`; ram_clock, acc_loop, peak_loop, skew and
+  captures pass. The insertion stage's remaining moves did not reach them; a
+  tap nearer those leaves belongs in the clock-tree stage and needs a full
+  run (`signoff/pending`, `bsd-schedule`).
 - No `SIGNOFF PASS`, so release 1.0 is not made. The skew schedule's and
   integration notes' run tables (`make schedule-table`, `make
   integration-tables`) are still c76's.
